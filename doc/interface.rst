@@ -270,8 +270,9 @@ Lane links
 ~~~~~~~~~~
 
 Save link. The lane sends a quadrant's four block headers on ``sv_hdr`` in
-block order (0 to 3), one per cycle, after the quadrant is packed. It then
-sends the quadrant's words in send order. The stream unit holds eight header
+block order (0 to 3), one per cycle, as soon as all four are known, and
+always before the quadrant's first word. It then sends the quadrant's words in
+send order. The stream unit holds eight header
 places and eight words for each lane, and the lane starts with eight word
 credits. A word uses one credit, and each ``sv_credit`` pulse returns one. A
 lane never has more than two quadrants whose headers are sent and whose words
@@ -280,7 +281,9 @@ are not, so the header places never overflow.
 Reload link. For each reload tile the stream unit sends the lane's four block
 headers on ``rl_hdr`` in block order, one per cycle, and then the lane's words
 in order. It sends a tile's headers only after it has sent every word of the
-tile before. The lane holds twelve header places and eight words, and the
+tile two before, so the headers of the next tile reach the lane while the
+words of the current one still flow. The lane holds twelve header places
+(three tiles) and eight words, and the
 stream unit starts with eight word credits for each lane. Each ``rl_credit``
 pulse returns one.
 

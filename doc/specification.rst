@@ -83,7 +83,8 @@ bits     field        meaning
 =======  ===========  ===========================================================
 4:0      depth_code   0 to 16: plane with residual width ``w`` = depth_code.
                       24: raw escape. The compressor writes no other value. The
-                      decoder reads 17 to 23 and 25 to 31 as the raw escape.
+                      decoder reads 17 to 23 and 25 to 31 as the raw escape,
+                      with the raw escape's length.
 5        stencil_raw  1: stencil stored row by row. 0: stencil constant.
 7:6      reserved     written as 0, ignored
 15:8     stencil      the constant stencil value, 0 when stencil_raw is 1
@@ -156,8 +157,8 @@ round robin over the four lengths:
        cur[pick] -= N
 
 Each lane is picked exactly ``n_q`` times, and after any step ``t`` lane ``q``
-has been picked less than one beat away from its even share ``t*n_q/N``. The save and the reload side compute the
-same sequence from the header beat.
+has been picked less than one beat away from its even share ``t*n_q/N``. The
+save and the reload side compute the same sequence from the header beat.
 
 Bursts
 ~~~~~~
@@ -199,17 +200,23 @@ A reload of slot ``s``:
    written its quadrant to the tile buffer and every read beat has returned.
    The same cycle gives its ``cmd_done``.
 
-A command that names a slot of ``SLOTS`` or above does nothing. It ends at
-once with ``cmd_done_error`` set and sets error bit ``slot_range``.
+A command that names a slot of ``SLOTS`` or above does nothing. It ends when
+it reaches the head of the queue, without waiting for any hazard rule, with
+``cmd_done_error`` set, and it sets error bit ``slot_range``.
+
+At most one ``cmd_done`` is given a cycle. A reload's ``cmd_done`` comes in the
+cycle of its release, so when a save ends in the same cycle, the save's
+``cmd_done`` waits.
 
 Save path
 ~~~~~~~~~
 
 Each lane reads its quadrant of the named entry in beat order and compresses
 it block by block into one half of its staging memory, while it sends the
-previous quadrant from the other half. When a quadrant is packed, the lane
-sends its four block headers on ``sv_hdr`` and then its payload words on
-``sv_data`` in send order, under credit from the stream unit. The lane reports
+previous quadrant from the other half. Once the last block's width class is
+known, the lane sends the four block headers on ``sv_hdr``, and then its
+payload words on ``sv_data`` in send order, under credit from the stream
+unit. The lane reports
 ``done`` (save) when it has read the last beat of the quadrant, after which the
 entry may be overwritten.
 
@@ -247,7 +254,8 @@ registered ``rs_ready`` is high it takes one issue event and one retire event
 each cycle, each naming a slot. Every counter has its own increment and
 decrement logic, and an updated count is visible to the sequencer and the
 registers in the next cycle. The two events may name the same slot in one
-cycle, and then the count does not change.
+cycle. The count then does not change and neither ``retire_zero`` nor
+``issue_max`` is set, although ``issue_held`` still is when the slot is held.
 
 Each of these sets a sticky bit in register ``ERROR``, and the counter holds at
 its limit:
@@ -373,8 +381,9 @@ landed to interlock, release register             3
 total                                             22
 ================================================  ======
 
-The row count holds because the shortest blocks are sent last and a lane's
-data arrives no faster than its rows can be written. This is the case for
+The row count holds because the longest blocks are sent last, so the rows of
+the last block are rebuilt while its words arrive, and because a lane's data
+arrives no faster than its rows can be written. This is the case for
 tiles compressed up to about 4:1. A denser tile, such as a cleared one, lands
 in a few beats, and the tile-buffer write port then needs 32 cycles a quadrant
 after the data. Such a tile cannot meet 24 cycles with this port. Its figure is

@@ -328,6 +328,9 @@ def summary_rows(tiles, images):
 
 
 def main():
+    global OUTPUT
+    if len(sys.argv) > 1:
+        OUTPUT = sys.argv[1]
     tiles = all_tiles()
     images = [fmt.encode_tile(tile) for tile in tiles]
 
