@@ -162,8 +162,12 @@ Registers
 ---------
 
 Byte addresses on ``apb_paddr``. Every register is 32 bits, and bits not
-listed read 0. An access to an address not listed ends with PSLVERR and has no
-effect. ``ID`` is in the ``pclk`` domain and is always readable. The others are
+listed read 0. An access below 0x100 to an address not listed ends with
+PSLVERR and has no effect, and so does any access that is not word aligned.
+The word-aligned window 0x100 to 0x1FC belongs to the stream unit: a word with
+no register there reads 0 without an error, and a write there has no effect.
+The top decodes only the window, so that a new stream register needs no change
+outside the stream unit. ``ID`` is in the ``pclk`` domain and is always readable. The others are
 in the ``clk`` domain, and an access to them ends with PSLVERR while the core
 is in reset. A write to a read-only register has no effect and no error.
 
