@@ -1,0 +1,492 @@
+module zsr_stream_reload (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+  input  wire         cmd_push,
+  input  wire [34:0]  cmd_addr,
+  output wire [2:0]   reloads_in_unit,
+  output wire [7:0]   rob_entries,
+  output wire         axi_arvalid,
+  input  wire         axi_arready,
+  output wire [3:0]   axi_arid,
+  output wire [39:0]  axi_araddr,
+  output wire [7:0]   axi_arlen,
+  input  wire         axi_rvalid,
+  output wire         axi_rready,
+  input  wire [1:0]   axi_rid,
+  input  wire [255:0] axi_rdata,
+  input  wire [1:0]   axi_rresp,
+  output wire [3:0]   rl_valid,
+  output wire [511:0] rl_data,
+  output wire [3:0]   rl_hdr_valid,
+  output wire [63:0]  rl_hdr,
+  input  wire [3:0]   rl_credit,
+  input  wire         done_block,
+  output wire         done_fire,
+  output wire         done_error,
+  output wire [7:0]   done_beats
+);
+
+  // reload places, indexed by read id
+  reg [34:0] entry_addr [0:3];
+  reg [3:0]  entry_wrap;
+  reg [3:0]  entry_header_in;
+  reg [3:0]  entry_sized;
+  reg [3:0]  entry_reserved;
+  reg [3:0]  entry_error;
+  reg [6:0]  entry_rob_base [0:3];
+  reg [7:0]  entry_received [0:3];
+  reg [27:0] entry_words [0:3];
+  reg [23:0] entry_lane_beats [0:3];
+  reg [3:0]  entry_odd [0:3];
+  reg [7:0]  entry_total [0:3];
+
+  reg [2:0] alloc_pointer;
+  reg [2:0] header_pointer;
+  reg [2:0] reserve_pointer;
+  reg [2:0] generator_pointer;
+  reg [2:0] dist_pointer;
+  reg [2:0] done_pointer;
+
+  wire [1:0] dist_entry = dist_pointer[1:0];
+  wire       dist_valid = dist_pointer != alloc_pointer;
+
+  assign reloads_in_unit = alloc_pointer - done_pointer;
+
+  always @(posedge clk) begin
+    if (cmd_push)
+      entry_addr[alloc_pointer[1:0]] <= cmd_addr;
+  end
+
+  // read fifo of two places behind the r channel
+  reg [1:0]   r_valid;
+  reg [255:0] r_data [0:1];
+  reg [1:0]   r_id [0:1];
+  reg [1:0]   r_resp [0:1];
+  reg         r_write;
+  reg         r_read;
+  reg         r_ready;
+  wire        head_pop;
+
+  assign axi_rready = r_ready;
+
+  wire [1:0] slot_pop = {head_pop & r_read, head_pop & !r_read};
+  wire [1:0] slot_keep = r_valid & ~slot_pop;
+  wire [1:0] slot_open = ~r_valid & {r_write, !r_write};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      r_valid <= 2'b00;
+      r_write <= 1'b0;
+      r_read <= 1'b0;
+      r_ready <= 1'b0;
+    end else begin
+      r_valid <= axi_rvalid ? (slot_keep | (slot_open & {2{r_ready}})) : slot_keep;
+      r_write <= axi_rvalid ? (r_write ^ r_ready) : r_write;
+      if (head_pop)
+        r_read <= !r_read;
+      r_ready <= slot_keep == 2'b00;
+    end
+  end
+
+  integer s;
+  always @(posedge clk) begin
+    for (s = 0; s < 2; s = s + 1) begin
+      if (slot_open[s]) begin
+        r_data[s] <= axi_rdata;
+        r_id[s] <= axi_rid;
+        r_resp[s] <= axi_rresp;
+      end
+    end
+  end
+
+  wire         head_valid = r_valid[r_read];
+  wire [255:0] head_data = r_data[r_read];
+  wire [1:0]   head_entry = r_id[r_read];
+  wire         head_error = r_resp[r_read] != 2'b00;
+  wire         head_is_header = !entry_header_in[head_entry];
+  wire [7:0]   head_index = entry_received[head_entry];
+
+  // header beats go to registers of their own, clock gated per place
+  wire header_fire = head_valid & head_is_header;
+
+  wire [1023:0] header_beats;
+  wire [3:0]    header_clock;
+
+  genvar e;
+  generate
+    for (e = 0; e < 4; e = e + 1) begin : g_header
+      zsr_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (header_fire & (head_entry == e)),
+        .scan_en   (scan_en),
+        .gated_clk (header_clock[e])
+      );
+
+      reg [255:0] beat;
+
+      always @(posedge header_clock[e]) begin
+        beat <= head_data;
+      end
+
+      assign header_beats[256*e +: 256] = beat;
+    end
+  endgenerate
+
+  // tile size, two stages behind the header beat
+  wire [27:0] head_words;
+
+  zsr_tile_words u_head_words (
+    .header_beat (head_data),
+    .lane_words  (head_words)
+  );
+
+  reg        size_valid;
+  reg [1:0]  size_entry;
+  reg [27:0] size_words;
+
+  wire [23:0] size_lane_beats;
+  wire [3:0]  size_odd;
+
+  genvar q;
+  generate
+    for (q = 0; q < 4; q = q + 1) begin : g_lane_beats
+      wire [6:0] words = size_words[7*q+6:7*q];
+      assign size_lane_beats[6*q+5:6*q] = words[6:1] + {5'd0, words[0]};
+      assign size_odd[q] = words[0];
+    end
+  endgenerate
+
+  wire [7:0] size_total = {2'b00, size_lane_beats[5:0]} + {2'b00, size_lane_beats[11:6]}
+                        + {2'b00, size_lane_beats[17:12]} + {2'b00, size_lane_beats[23:18]};
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      size_valid <= 1'b0;
+    else
+      size_valid <= header_fire;
+  end
+
+  always @(posedge clk) begin
+    if (header_fire) begin
+      size_entry <= head_entry;
+      size_words <= head_words;
+    end
+    if (size_valid) begin
+      entry_words[size_entry] <= size_words;
+      entry_lane_beats[size_entry] <= size_lane_beats;
+      entry_odd[size_entry] <= size_odd;
+      entry_total[size_entry] <= size_total;
+    end
+  end
+
+  // reorder buffer space
+  reg [6:0] rob_alloc;
+  reg [7:0] rob_used;
+
+  assign rob_entries = rob_used;
+
+  // reserve in tile order, because space frees in that order.
+  // the oldest tile is passed over, since its beats never wait
+  wire [1:0] reserve_entry = reserve_pointer[1:0];
+  wire       reserve_waiting = (reserve_pointer != alloc_pointer) & (reserve_pointer != dist_pointer);
+  wire [8:0] rob_after = {1'b0, rob_used} + {1'b0, entry_total[reserve_entry]};
+  wire       reserve_fire = reserve_waiting & entry_sized[reserve_entry] & (rob_after <= 9'd128);
+  wire       reserve_skip = (reserve_pointer != alloc_pointer) & (reserve_pointer == dist_pointer);
+
+  // payload reads of the oldest tile, or of any tile holding its reservation, oldest first
+  reg [3:0]  entry_issued;
+  reg        payload_active;
+  reg [1:0]  payload_entry;
+  reg [34:0] payload_cursor;
+  reg [7:0]  payload_remaining;
+
+  wire [3:0] dist_onehot = dist_valid ? (4'd1 << dist_pointer[1:0]) : 4'd0;
+  wire [3:0] issue_ready = entry_sized & ~entry_issued & (entry_reserved | dist_onehot);
+  reg  [3:0] issue_by_age;
+
+  always @(*) begin
+    case (dist_pointer[1:0])
+      2'd0: issue_by_age = issue_ready;
+      2'd1: issue_by_age = {issue_ready[0], issue_ready[3:1]};
+      2'd2: issue_by_age = {issue_ready[1:0], issue_ready[3:2]};
+      default: issue_by_age = {issue_ready[2:0], issue_ready[3]};
+    endcase
+  end
+
+  wire [1:0] issue_age = issue_by_age[0] ? 2'd0 : issue_by_age[1] ? 2'd1 : issue_by_age[2] ? 2'd2 : {2{issue_by_age[3]}};
+  wire [1:0] issue_entry = issue_age + dist_pointer[1:0];
+  wire       payload_start = !payload_active & (issue_ready != 4'd0);
+
+  wire       ar_free;
+  wire       header_request = header_pointer != alloc_pointer;
+  wire [4:0] payload_room = 5'd16 - {1'b0, payload_cursor[3:0]};
+  wire [7:0] payload_burst = (payload_remaining < {3'd0, payload_room}) ? payload_remaining : {3'd0, payload_room};
+  wire       header_push = header_request & ar_free;
+  wire       payload_push = !header_request & payload_active & ar_free;
+  wire       payload_end = payload_push & (payload_remaining == payload_burst);
+
+  wire [34:0] ar_beat_addr = header_request ? entry_addr[header_pointer[1:0]] : payload_cursor;
+  wire [1:0]  ar_id = header_request ? header_pointer[1:0] : payload_entry;
+  wire [7:0]  ar_len = header_request ? 8'd0 : payload_burst - 8'd1;
+  wire [1:0] ar_out_id;
+
+  assign axi_arid = {2'b00, ar_out_id};
+
+  zsr_stream_slice #(
+    .WIDTH (50)
+  ) u_ar_slice (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (header_push | payload_push),
+    .push_data ({ar_id, ar_len, ar_beat_addr, 5'd0}),
+    .free      (ar_free),
+    .out_valid (axi_arvalid),
+    .out_data  ({ar_out_id, axi_arlen, axi_araddr}),
+    .out_ready (axi_arready)
+  );
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      header_pointer <= 3'd0;
+      reserve_pointer <= 3'd0;
+      payload_active <= 1'b0;
+    end else begin
+      if (header_push)
+        header_pointer <= header_pointer + 3'd1;
+      if (reserve_fire | reserve_skip)
+        reserve_pointer <= reserve_pointer + 3'd1;
+      if (payload_start)
+        payload_active <= 1'b1;
+      else if (payload_end)
+        payload_active <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (payload_start) begin
+      payload_entry <= issue_entry;
+      payload_cursor <= entry_addr[issue_entry] + 35'd1;
+      payload_remaining <= entry_total[issue_entry];
+    end else if (payload_push) begin
+      payload_cursor <= {payload_cursor[34:4] + 31'd1, 4'd0};
+      payload_remaining <= payload_remaining - payload_burst;
+    end
+  end
+
+  // interleave for the tile being distributed, run ahead into a pick fifo
+  reg [3:0] pick_fifo [0:3];
+  reg [1:0] pick_write;
+  reg [1:0] pick_read;
+  reg [2:0] pick_count;
+
+  wire [1:0] generator_entry = generator_pointer[1:0];
+  wire       generator_busy;
+  wire [1:0] generator_pick;
+  wire       generator_single;
+  wire       generator_last;
+
+  wire pick_room = !pick_count[2];
+  wire generator_load = !generator_busy & (generator_pointer != alloc_pointer) & entry_sized[generator_entry] & pick_room;
+  wire generator_step = generator_busy & pick_room;
+  wire pick_pop;
+
+  zsr_interleave u_interleave (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .load        (generator_load),
+    .lane_beats  (entry_lane_beats[generator_entry]),
+    .lane_odd    (entry_odd[generator_entry]),
+    .total_beats (entry_total[generator_entry]),
+    .step        (generator_step),
+    .busy        (generator_busy),
+    .pick        (generator_pick),
+    .pick_single (generator_single),
+    .pick_last   (generator_last)
+  );
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      generator_pointer <= 3'd0;
+      pick_write <= 2'd0;
+      pick_read <= 2'd0;
+      pick_count <= 3'd0;
+    end else begin
+      if (generator_load)
+        generator_pointer <= generator_pointer + 3'd1;
+      if (generator_step)
+        pick_write <= pick_write + 2'd1;
+      if (pick_pop)
+        pick_read <= pick_read + 2'd1;
+      pick_count <= pick_count + {2'd0, generator_step} - {2'd0, pick_pop};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (generator_step)
+      pick_fifo[pick_write] <= {generator_pick, generator_single, generator_last};
+  end
+
+  wire [3:0] pick_head = pick_fifo[pick_read];
+  wire       pick_valid = pick_count != 3'd0;
+  wire [1:0] pick_lane = pick_head[3:2];
+  wire       pick_single = pick_head[1];
+  wire       pick_last = pick_head[0];
+
+  // oldest tile to the lanes, buffer output ahead of bypass
+  wire [7:0] dist_received = entry_received[dist_entry];
+  wire       dist_reserved = entry_reserved[dist_entry];
+
+  reg  [7:0] sent;
+  reg        rob_out_valid;
+  wire [3:0] lane_space;
+
+  wire head_is_dist = dist_valid & (head_entry == dist_entry);
+  wire bypass_ready = head_valid & !head_is_header & head_is_dist & !rob_out_valid & (head_index == sent);
+  wire dist_ready = rob_out_valid | bypass_ready;
+  wire dist_fire = dist_ready & pick_valid & lane_space[pick_lane];
+  wire bypass_fire = dist_fire & !rob_out_valid;
+  wire rob_consume = dist_fire & rob_out_valid;
+
+  assign pick_pop = dist_fire;
+
+  // beats of a younger tile, or of the oldest one out of turn, wait in the buffer
+  wire rob_write = head_valid & !head_is_header & !bypass_fire & (!head_is_dist | entry_reserved[head_entry]);
+  wire payload_pop = bypass_fire | rob_write;
+
+  assign head_pop = header_fire | payload_pop;
+
+  // reads stop below the received count, so an entry is never read in the cycle it is written
+  wire [7:0] read_index = rob_out_valid ? sent + 8'd1 : sent;
+  wire       rob_read = dist_valid & (!rob_out_valid | rob_consume) & (read_index < dist_received);
+  wire [6:0] read_address = entry_rob_base[dist_entry] + read_index[6:0];
+  wire [6:0] write_address = entry_rob_base[head_entry] + head_index[6:0];
+  wire [255:0] rob_data;
+
+  zsr_rob_ram u_rob_ram (
+    .clk           (clk),
+    .write_enable  (rob_write),
+    .write_address (write_address),
+    .write_data    (head_data),
+    .read_enable   (rob_read),
+    .read_address  (read_address),
+    .read_data     (rob_data)
+  );
+
+  wire [255:0] dist_data = rob_out_valid ? rob_data : head_data;
+  wire [7:0]   reserve_size = reserve_fire ? entry_total[reserve_entry] : 8'd0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      sent <= 8'd0;
+      rob_out_valid <= 1'b0;
+      dist_pointer <= 3'd0;
+      rob_alloc <= 7'd0;
+      rob_used <= 8'd0;
+    end else begin
+      rob_out_valid <= rob_read | (rob_out_valid & !rob_consume);
+      if (dist_fire) begin
+        sent <= pick_last ? 8'd0 : sent + 8'd1;
+        if (pick_last)
+          dist_pointer <= dist_pointer + 3'd1;
+      end
+      if (reserve_fire)
+        rob_alloc <= rob_alloc + entry_total[reserve_entry][6:0];
+      rob_used <= rob_used + reserve_size - {7'd0, dist_fire & dist_reserved};
+    end
+  end
+
+  // per place flags
+  wire done_ready;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_pointer <= 3'd0;
+      done_pointer <= 3'd0;
+      entry_wrap <= 4'd0;
+      entry_header_in <= 4'd0;
+      entry_sized <= 4'd0;
+      entry_reserved <= 4'd0;
+      entry_issued <= 4'd0;
+      entry_error <= 4'd0;
+      entry_received[0] <= 8'd0;
+      entry_received[1] <= 8'd0;
+      entry_received[2] <= 8'd0;
+      entry_received[3] <= 8'd0;
+    end else begin
+      if (cmd_push) begin
+        alloc_pointer <= alloc_pointer + 3'd1;
+        entry_wrap[alloc_pointer[1:0]] <= alloc_pointer[2];
+      end
+      if (header_fire)
+        entry_header_in[head_entry] <= 1'b1;
+      if (size_valid)
+        entry_sized[size_entry] <= 1'b1;
+      if (reserve_fire)
+        entry_reserved[reserve_entry] <= 1'b1;
+      if (payload_start)
+        entry_issued[issue_entry] <= 1'b1;
+      if (head_pop & head_error)
+        entry_error[head_entry] <= 1'b1;
+      if (payload_pop)
+        entry_received[head_entry] <= head_index + 8'd1;
+      if (done_fire) begin
+        done_pointer <= done_pointer + 3'd1;
+        entry_header_in[done_pointer[1:0]] <= 1'b0;
+        entry_sized[done_pointer[1:0]] <= 1'b0;
+        entry_reserved[done_pointer[1:0]] <= 1'b0;
+        entry_issued[done_pointer[1:0]] <= 1'b0;
+        entry_error[done_pointer[1:0]] <= 1'b0;
+        entry_received[done_pointer[1:0]] <= 8'd0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reserve_fire)
+      entry_rob_base[reserve_entry] <= rob_alloc;
+  end
+
+  // lane links
+  wire [11:0]  lane_tile;
+  wire [1023:0] lane_header_view;
+
+  generate
+    for (q = 0; q < 4; q = q + 1) begin : g_distrib
+      assign lane_header_view[256*q +: 64] = header_beats[256*0+64*q +: 64];
+      assign lane_header_view[256*q+64 +: 64] = header_beats[256*1+64*q +: 64];
+      assign lane_header_view[256*q+128 +: 64] = header_beats[256*2+64*q +: 64];
+      assign lane_header_view[256*q+192 +: 64] = header_beats[256*3+64*q +: 64];
+
+      zsr_distrib_lane u_lane (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .push          (dist_fire & (pick_lane == q)),
+        .push_single   (pick_single),
+        .push_words    (dist_data),
+        .space         (lane_space[q]),
+        .entry_sized   (entry_sized),
+        .entry_wrap    (entry_wrap),
+        .entry_headers (lane_header_view[256*q +: 256]),
+        .entry_words   ({entry_words[3][7*q +: 7], entry_words[2][7*q +: 7], entry_words[1][7*q +: 7], entry_words[0][7*q +: 7]}),
+        .tile_pointer  (lane_tile[3*q +: 3]),
+        .rl_valid      (rl_valid[q]),
+        .rl_data       (rl_data[128*q +: 128]),
+        .rl_hdr_valid  (rl_hdr_valid[q]),
+        .rl_hdr        (rl_hdr[16*q +: 16]),
+        .rl_credit     (rl_credit[q])
+      );
+    end
+  endgenerate
+
+  // a reload ends once every lane has sent all of its words
+  wire [1:0] done_entry = done_pointer[1:0];
+
+  assign done_ready = (done_pointer != alloc_pointer)
+                    & (lane_tile[2:0] != done_pointer) & (lane_tile[5:3] != done_pointer)
+                    & (lane_tile[8:6] != done_pointer) & (lane_tile[11:9] != done_pointer);
+  assign done_fire = done_ready & !done_block;
+  assign done_error = entry_error[done_entry];
+  assign done_beats = entry_total[done_entry] + 8'd1;
+
+endmodule
