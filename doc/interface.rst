@@ -228,7 +228,7 @@ port                   dir  width  meaning
 =====================  ===  =====  ==============================================================
 
 A lane takes every op; it has no ready. The sequencer keeps at most two saves
-and two reloads of each lane between op and ``done``. Saves are done in op
+and three reloads of each lane between op and ``done``. Saves are done in op
 order and reloads in op order, and a save and a reload run side by side. When
 a save and a reload report ``done`` in the same cycle, one waits a cycle.
 
@@ -277,8 +277,8 @@ Save link. The lane sends a quadrant's four block headers on ``sv_hdr`` in
 block order (0 to 3), one per cycle, as soon as all four are known, and
 always before the quadrant's first word. It then sends the quadrant's words in
 send order. The stream unit holds eight header
-places and eight words for each lane, and the lane starts with eight word
-credits. A word uses one credit, and each ``sv_credit`` pulse returns one. A
+places and ten words for each lane, and the lane starts with ten word
+credits, which cover the six-cycle credit loop of a raw quadrant. A word uses one credit, and each ``sv_credit`` pulse returns one. A
 lane never has more than two quadrants whose headers are sent and whose words
 are not, so the header places never overflow.
 

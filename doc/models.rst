@@ -93,8 +93,8 @@ Decisions of the model:
 * One lane stands for four, because every rule waits for all four lanes.
 * A lane holds at most two saves and two reloads between start and done. The
   stream unit holds at most two saves until their B responses and two reloads
-  until their reads return. The real stream unit takes four reloads, but two
-  already fill it with three commands.
+  until their reads return. The design allows three reloads a lane and four in
+  the stream unit, but two already fill the model with its three commands.
 * Lane writes of a reload are taken to begin when its header returns, which is
   the earliest that any payload can reach the lane.
 * The rasterizer never issues to a slot with a save pending or a reload held,

@@ -290,7 +290,7 @@ H4    reload   is a save to the same address that has not ended (the reload
 H5    reload   is a save of the same tile-buffer entry that some lane has not
                finished reading (the reload would overwrite data still to be
                saved)
-H6    any      would leave a lane with more than two saves or two reloads
+H6    any      would leave a lane with more than two saves or three reloads
                between start and lane ``done``, or the stream unit without a
                free command place (``st_cmd_ready`` low)
 ====  =======  ===================================================================

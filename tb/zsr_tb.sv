@@ -1919,8 +1919,8 @@ module zsr_tb;
       r_order = 1;
       r_delay_min = 30;
       r_delay_max = 30;
-      // Only B's header and payload can come back while A's payload is held, because the lanes
-      // take a third reload (C) only after A lands.
+      // A's payload is held back until all of B has returned, while C's header and payload
+      // are already outstanding, so B and C compete for the reorder buffer.
       hold_mask = 16'(1 << (base % 4));
       hold_beats = tile_beats(raw_tile);
       hold_cycles = 1500;

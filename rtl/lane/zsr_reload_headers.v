@@ -105,9 +105,9 @@ module zsr_reload_headers (
   end
 
   // pending reloads
-  reg  [3:0] op_entry [0:1];
-  reg        op_write;
-  reg        op_read;
+  reg  [3:0] op_entry [0:2];
+  reg  [1:0] op_write;
+  reg  [1:0] op_read;
   reg  [1:0] op_count;
 
   always @(posedge clk) begin
@@ -137,8 +137,8 @@ module zsr_reload_headers (
       write_group <= 2'd0;
       write_block <= 2'd0;
       group_ready <= 3'd0;
-      op_write <= 1'b0;
-      op_read <= 1'b0;
+      op_write <= 2'd0;
+      op_read <= 2'd0;
       op_count <= 2'd0;
       read_group <= 2'd0;
       read_position <= 2'd0;
@@ -151,10 +151,10 @@ module zsr_reload_headers (
       end
 
       if (op_valid) begin
-        op_write <= !op_write;
+        op_write <= (op_write == 2'd2) ? 2'd0 : op_write + 2'd1;
       end
       if (group_end) begin
-        op_read <= !op_read;
+        op_read <= (op_read == 2'd2) ? 2'd0 : op_read + 2'd1;
       end
       op_count <= op_count + {1'b0, op_valid} - {1'b0, group_end};
 

@@ -215,7 +215,7 @@ module zsr_save_sender (
   always @(posedge clk) begin
     if (!rst_n) begin
       credit_in <= 1'b0;
-      credits   <= 4'd8;
+      credits   <= 4'd10;
     end else begin
       credit_in <= sv_credit;
       credits   <= credits - {3'd0, issue} + {3'd0, credit_in};

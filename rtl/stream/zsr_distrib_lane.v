@@ -62,38 +62,56 @@ module zsr_distrib_lane (
     end
   end
 
-  // four block headers, then the tile's words
-  reg [2:0] tile;
-  reg       word_phase;
+  // block headers run up to one tile ahead of the words
+  reg [2:0] header_tile;
   reg [1:0] header_index;
+  reg [2:0] word_tile;
+  reg       word_active;
   reg [6:0] words_left;
 
-  wire [1:0]  entry = tile[1:0];
-  wire        entry_ready = entry_sized[entry] & (entry_wrap[entry] == tile[2]);
-  wire [63:0] lane_headers = entry_headers[64*entry +: 64];
-  wire        send_header = !word_phase & entry_ready;
+  wire [1:0]  header_entry = header_tile[1:0];
+  wire        header_entry_ready = entry_sized[header_entry] & (entry_wrap[header_entry] == header_tile[2]);
+  wire [2:0]  headers_ahead = header_tile - word_tile;
+  wire [63:0] lane_headers = entry_headers[64*header_entry +: 64];
 
-  assign send_word = word_phase & (count != 3'd0) & (credits != 4'd0);
-  assign tile_pointer = tile;
+  // the headers of a tile wait until every word of the tile two before is sent
+  wire send_header = header_entry_ready & !headers_ahead[1] & !headers_ahead[2];
+  wire last_header = send_header & (header_index == 2'd3);
+
+  wire [1:0] word_entry = word_tile[1:0];
+  wire [1:0] next_entry = word_entry + 2'd1;
+  wire       word_start = !word_active & ((headers_ahead != 3'd0) | last_header);
+  wire       tile_end = send_word & (words_left == 7'd1);
+  wire       next_announced = (headers_ahead == 3'd2) | ((headers_ahead == 3'd1) & last_header);
+
+  assign send_word = word_active & (count != 3'd0) & (credits != 4'd0);
+  assign tile_pointer = word_tile;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      tile <= 3'd0;
-      word_phase <= 1'b0;
+      header_tile <= 3'd0;
       header_index <= 2'd0;
-      words_left <= 7'd0;
     end else if (send_header) begin
       header_index <= header_index + 2'd1;
-      if (header_index == 2'd3) begin
-        word_phase <= 1'b1;
-        words_left <= entry_words[7*entry +: 7];
-      end
+      if (header_index == 2'd3)
+        header_tile <= header_tile + 3'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      word_tile <= 3'd0;
+      word_active <= 1'b0;
+      words_left <= 7'd0;
+    end else if (word_start) begin
+      word_active <= 1'b1;
+      words_left <= entry_words[7*word_entry +: 7];
+    end else if (tile_end) begin
+      word_tile <= word_tile + 3'd1;
+      word_active <= next_announced;
+      words_left <= entry_words[7*next_entry +: 7];
     end else if (send_word) begin
       words_left <= words_left - 7'd1;
-      if (words_left == 7'd1) begin
-        word_phase <= 1'b0;
-        tile <= tile + 3'd1;
-      end
     end
   end
 

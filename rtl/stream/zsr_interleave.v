@@ -77,6 +77,15 @@ module zsr_interleave (
       wire signed [9:0] kept = difference[p] + drift[p];
       wire signed [9:0] first_picked = difference[p] + drift_first[p];
       wire signed [9:0] second_picked = difference[p] + drift_second[p];
+      wire              first_won = winner[first_lane[p]];
+      wire              second_won = winner[second_lane[p]];
+      wire              neither_won = !first_won & !second_won;
+
+      // select with and-or terms rather than a mux, so that synthesis cannot
+      // share one adder behind the pick and lengthen the loop
+      wire signed [9:0] stepped = ({10{first_won}} & first_picked)
+                                | ({10{second_won}} & second_picked)
+                                | ({10{neither_won}} & kept);
 
       always @(posedge clk) begin
         if (load) begin
@@ -85,12 +94,7 @@ module zsr_interleave (
           drift_first[p] <= start - total_start;
           drift_second[p] <= start + total_start;
         end else if (step) begin
-          if (winner[first_lane[p]])
-            difference[p] <= first_picked;
-          else if (winner[second_lane[p]])
-            difference[p] <= second_picked;
-          else
-            difference[p] <= kept;
+          difference[p] <= stepped;
         end
       end
     end

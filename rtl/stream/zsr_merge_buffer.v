@@ -36,14 +36,14 @@ module zsr_merge_buffer (
   end
 
   // header places, two groups of four
-  reg [63:0] group [0:1];
+  reg [127:0] places;
   reg        group_write;
   reg [1:0]  header_index;
   reg        group_read;
   reg [1:0]  groups_complete;
 
   assign group_valid = groups_complete != 2'd0;
-  assign group_headers = group[group_read];
+  assign group_headers = group_read ? places[127:64] : places[63:0];
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -63,44 +63,63 @@ module zsr_merge_buffer (
     end
   end
 
-  always @(posedge clk) begin
-    if (header_valid_in)
-      group[group_write][16*header_index +: 16] <= header_in;
-  end
+  // one register per place, because a part-select write into a memory word
+  // is read differently by synthesis
+  genvar index;
+  generate
+    for (index = 0; index < 8; index = index + 1) begin : g_place
+      always @(posedge clk) begin
+        if (header_valid_in & ({group_write, header_index} == index))
+          places[16*index +: 16] <= header_in;
+      end
+    end
+  endgenerate
 
-  // word fifo in two banks, so that any two neighbouring words read in parallel
-  reg [127:0] bank_even [0:3];
-  reg [127:0] bank_odd [0:3];
-  reg [2:0]   write_pointer;
-  reg [2:0]   read_pointer;
+  // Word fifo of ten in two banks, so that any two neighbouring words read in
+  // parallel. Ten places cover the six-cycle credit loop with four words to
+  // spare, which a raw quadrant needs to keep its share of W busy.
+  reg [127:0] bank_even [0:4];
+  reg [127:0] bank_odd [0:4];
+  reg [2:0]   write_row;
+  reg         write_odd;
+  reg [2:0]   read_row;
+  reg         read_odd;
   reg [3:0]   count;
 
-  wire [1:0]   even_index = read_pointer[2:1] + {1'b0, read_pointer[0]};
-  wire [1:0]   odd_index = read_pointer[2:1];
-  wire [127:0] even_word = bank_even[even_index];
-  wire [127:0] odd_word = bank_odd[odd_index];
+  wire [2:0]   write_row_next = (write_row == 3'd4) ? 3'd0 : write_row + 3'd1;
+  wire [2:0]   read_row_next = (read_row == 3'd4) ? 3'd0 : read_row + 3'd1;
+  wire [127:0] even_word = bank_even[read_odd ? read_row_next : read_row];
+  wire [127:0] odd_word = bank_odd[read_row];
 
   assign word_count = count;
-  assign word_pair = read_pointer[0] ? {even_word, odd_word} : {odd_word, even_word};
+  assign word_pair = read_odd ? {even_word, odd_word} : {odd_word, even_word};
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
+      write_row <= 3'd0;
+      write_odd <= 1'b0;
+      read_row <= 3'd0;
+      read_odd <= 1'b0;
       count <= 4'd0;
     end else begin
-      if (word_valid_in)
-        write_pointer <= write_pointer + 3'd1;
-      read_pointer <= read_pointer + {1'b0, word_pop};
+      if (word_valid_in) begin
+        write_odd <= !write_odd;
+        if (write_odd)
+          write_row <= write_row_next;
+      end
+      if (word_pop[1] | (word_pop[0] & read_odd))
+        read_row <= read_row_next;
+      if (word_pop[0])
+        read_odd <= !read_odd;
       count <= count + {3'd0, word_valid_in} - {2'd0, word_pop};
     end
   end
 
   always @(posedge clk) begin
-    if (word_valid_in & !write_pointer[0])
-      bank_even[write_pointer[2:1]] <= word_in;
-    if (word_valid_in & write_pointer[0])
-      bank_odd[write_pointer[2:1]] <= word_in;
+    if (word_valid_in & !write_odd)
+      bank_even[write_row] <= word_in;
+    if (word_valid_in & write_odd)
+      bank_odd[write_row] <= word_in;
   end
 
   // one credit pulse per word taken

@@ -123,7 +123,7 @@ module zsr_sequencer #(
       if (save_lane_count[q] == 2'd2) begin
         lane_save_full = 1'b1;
       end
-      if (reload_lane_count[q] == 2'd2) begin
+      if (reload_lane_count[q] == 2'd3) begin
         lane_reload_full = 1'b1;
       end
     end

@@ -1,0 +1,183 @@
+Floorplan and clocking
+======================
+
+Yorkton-ZSR is built as two hardened partitions under a top level. The four
+codec lanes (``u_lane0`` to ``u_lane3``) are one ``zsr_lane`` block placed
+four times in a row along the south edge, each with its tile-buffer port on
+its own south edge. The stream unit (``u_stream``) stands against the north
+edge, in the middle, under the AXI pins. The top's own logic (interlock,
+command sequencer, APB registers and the lane stages) fills the north-west
+part of the die, next to the west-edge pins. Every size below is derived
+from the synthesized areas and is computed by the flow, so the numbers in
+this chapter are those of the current build.
+
+Partition sizes
+---------------
+
+A partition's die is 97.2 um high, which is 18 periods of the M6 band grid
+(see below) and leaves rows above and below the 84 um staging SRAM. Its
+core keeps 1.08 um (four rows) to the die on every side. The core width
+follows from the synthesized cell area, with every flop counted at the area
+of the scan flop that replaces it, plus the macro area, at the starting
+utilization (``flow/common/size_floorplan.tcl``).
+
+==============  ========  =======  ===========================  ============  ===============  ===================  ===========
+level           cells     flops    macros                       cell area     starting         core (um)            die (um)
+                                                                (um2)         utilization
+==============  ========  =======  ===========================  ============  ===============  ===================  ===========
+``zsr_lane``    52,488    11,866   2 x ``fakeram_256x128``      8,683         46%              263.41 x 95.04       265.572 x 97.2
+``zsr_stream``  63,381    12,399   4 x ``fakeregfile_128x64``   8,322         50%              224.56 x 95.04       227.718 x 97.2
+``zsr_top``     15,630    2,337    the five partitions          1,998         not fixed        the die              1087.236 x 205.2
+==============  ========  =======  ===========================  ============  ===============  ===================  ===========
+
+The lane and stream cell counts are those of the placed partition and of the
+stream unit's synthesis, and the top count is its own logic only. The whole
+design has about 295,900 cells, a little over twice the 126,000 of the
+original estimate, so every size here is taken from synthesis and not from
+the estimate.
+
+Top die and channels
+--------------------
+
+The top's die is computed from the partitions' dies
+(``flow/zsr_top/size_top.tcl``):
+
+* Lane ``q`` has its origin at x = q times the lane pitch, y = 0. The pitch
+  is the lane width plus a channel of at least 8 um, rounded up to 0.432 um,
+  the common multiple of the site width (0.054 um) and the M4 and M5 track
+  pitch (0.048 um). Every partition pin then lies on a top track. With a
+  lane of 265.572 um the pitch is 273.888 um and the channel 8.316 um.
+* The die width is three lane pitches plus one lane, 1087.236 um.
+* The channel between the lanes and the stream unit is the widest whole
+  number of band periods within 12 um, 10.8 um, because the stream unit's
+  origin must lie on the band grid.
+* The die height is a lane, the channel and the stream unit,
+  97.2 + 10.8 + 97.2 = 205.2 um, which is 38 band periods.
+* The stream unit is centred in x on the same 0.432 um grid, at
+  (429.84, 108.0) um.
+
+The die is 5.3 to 1 rather than about 4 to 1, because the lanes are as high
+as the stream unit and stand in one row. A 4 to 1 die at this width would
+need the north row to be about 70 um higher, which the stream unit does not
+fill.
+
+The top core is the whole die, because the lanes and the stream unit stand
+on the south and north die edges. The top keeps no rows in the channels
+between lanes (``MACRO_ROWS_HALO_X`` is half the channel or more), since no
+top logic belongs there and the lowest rail of such a row would lie on the
+die edge. The top's cells are placed in the 10.8 um channel and in the
+north-west and north-east areas beside the stream unit, about 42,000 um2
+each.
+
+Pins
+----
+
+==========================================  =========  ============================================================
+ports                                       edge       position
+==========================================  =========  ============================================================
+``tb<q>_*``                                 south      straight below pin ``tb_*`` of lane ``q``, same layer (M5)
+                                                       and size, between the lane's two SRAMs
+``axi_*``                                   north      straight above pin ``axi_*`` of the stream unit, M5; read
+                                                       data over the reorder buffer, write data to the east,
+                                                       address channels to the west
+``apb_*``, ``presetn``, ``pclk``            west       M4, from y = 110 um northwards
+``scan_*``, ``rst_n``, ``clk``              west       M4, above the APB port
+``cmd_*``, ``rs_*``                         west       M4, the northern end, raster events furthest north, next
+                                                       to the interlock
+==========================================  =========  ============================================================
+
+The west-edge ports are spread evenly between y = 110 um and 203.2 um in
+the order of the table. The tile-buffer and AXI ports are not buffered at
+the top (``DONT_BUFFER_PORTS``), because they lie on the partitions' own
+pins, where no top cell can stand. The partitions buffer those ports
+themselves.
+
+Macros
+------
+
+================================  ===================================  ===========  =====================================================
+macro                             position                             orientation  placement rule
+================================  ===================================  ===========  =====================================================
+``u_lane0`` to ``u_lane3``        (q x 273.888, 0)                     R0           south edge on the die edge
+``u_stream``                      (429.84, 108.0)                      R0           north edge on the die edge
+lane SRAM, west half              lane core west edge, centred in y    MY           pins face the lane's logic
+lane SRAM, east half              lane core east edge, centred in y    R0           pins face the lane's logic
+reorder buffer, four macros       north core edge, centred under the   R0, MY,      two back-to-back pairs, pins facing the open core
+                                  read data pins                       R0, MY       or the 16 um channel between the pairs
+================================  ===================================  ===========  =====================================================
+
+Every macro stays in R0 or MY. The partitions keep an 8 um soft keep-out
+in front of each lane SRAM's pins and 6 um in front of each reorder-buffer
+macro's pins, for the hold buffers of their inputs.
+
+M6 bands
+--------
+
+A third of the M6 tracks over the whole block is kept for the GPU's buses
+that cross it. The bands are horizontal, 1.8 um high, one in every 5.4 um
+period, from y = 3.6 um in the first period, on a grid that starts at the
+die origin of each level. Because every partition origin lies on a whole
+number of periods (y = 0 for the lanes, 108.0 um for the stream unit), a
+band of a partition continues the same band of the top.
+
+Each level writes the bands as M6 routing blockages across its whole die
+(``flow/common/m6_bands.tcl``): the partitions for their own dies, and the
+top from the west to the east edge, over the partitions and the channels
+alike. No M6 wire, pin or supply via of any level lies in a band. The
+partitions' M6 supply straps and the top's own M6 straps lie below the
+band of each period (0.756 um to 1.428 um of it), and the top's supply
+vias that pass M6 stand only where an M9 strap crosses one of those
+straps. The top's abstract for the chip must leave the bands free of
+obstructions, so that the GPU's router can use them.
+
+Power grid
+----------
+
+================  ==============================================================  ==========================================
+level             straps                                                          pins and connections
+================  ==============================================================  ==========================================
+partition         M1 and M2 rails, 0.018 um; M5 pairs, 0.12 um every 5.4 um;      supply pins on the M6 straps
+                  M6 pairs, 0.288 um every 5.4 um, below each band
+top, own rows     the partitions' M1, M2, M5 and M6 grid                          M6 joins M9 where they cross
+top mesh          M8, 1.6 um, centred on the bands, VSS and VDD alternating       supply pins on M9; M9 drops through M7 and
+                  every 5.4 um; M9, 1.6 um VDD and VSS pairs 0.8 um apart,        M8 to the partitions' M6 pins where it
+                  twelve pairs a lane pitch (22.824 um)                           crosses them
+================  ==============================================================  ==========================================
+
+One M9 pair stands in the middle of each channel between two lanes, where
+the rails of the channel reach the mesh only through M9, because the lanes
+block M1 to M6 on both sides. The M8 straps lie over the bands, where no
+other part of the grid is, and are cut over the partitions, which the M9
+pairs feed directly. The vias from M6 to M7 take a cut pitch of 0.078 um
+and those from M8 to M9 0.114 um, as the ASAP7 rule deck requires.
+
+Static IR drop is shared between the levels, because their drops add:
+1.0% of the supply inside each partition and 2.0% in the top grid, 3% in
+all. Macro power is 6 mW for each ``fakeram_256x128`` and 3 mW for each
+``fakeregfile_128x64``.
+
+Clock structure
+---------------
+
+``clk`` and ``pclk`` enter on the west edge. The top's ``clk`` tree drives
+the top's own registers and the ``clk`` pins of the five partitions, which
+lie on the partitions' north edges. Each partition has its own tree behind
+its pin, so the top balances its registers against the partitions' clock
+latency as given in their timing views. ``pclk`` reaches only the APB side
+of the register crossing in the north-west corner. Port budgets are counted
+from the mean clock arrival at the registers (``at_mean_arrival``), and the
+constraints are read again after the tree is built.
+
+Until the partitions have their own trees, their timing views are written
+from the placed databases with ideal clocks, one corner a session, from the
+partition constraints without their driving cell. Figures that rest on
+those views, or on the typical-only SRAM models, are estimates.
+
+Scan
+----
+
+The partitions' chains 0 to 9 pass through the top to its ports. The top
+stitches its own scan flops into chain 10 (``clk``) and chain 11
+(``pclk``), in a serpentine by rows of their global places. The
+synchronizers keep their plain flops and are in no chain, so no chain ends
+on a synchronizer's first stage.
