@@ -22,3 +22,49 @@ sdc = ["constraints/zsr_stream.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/zsr_stream.sdc"]
+
+# the flow stitches the chains; the RTL ties scan_out low
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+stage = "flow"
+reason = "scan chains stitched by location after global placement"
+
+# Partition port budgets. They are a first split of the period between the
+# partitions and the top's wires, to be replaced by the flat trial run's.
+[[timing.port]]
+name = ["axi_*"]
+modes = ["func"]
+input_ns = [0.0, 0.49]
+output_ns = [0.0, 0.49]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["l*_sv_*", "l*_rl_*", "st_*"]
+modes = ["func"]
+input_ns = [0.0, 0.63]
+output_ns = [0.0, 0.68]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["rst_n", "scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.30]
+output_ns = [0.0, 0.30]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

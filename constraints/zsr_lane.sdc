@@ -1,0 +1,93 @@
+source /opt/signoff/sdc.tcl
+
+# Sign-off sets SIGNOFF_MODE to func or shift. The flow leaves it unset and
+# scan_en free, so that the shift paths get hold repair too.
+set mode ""
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# clock
+set clk_period 937
+if {$mode eq "shift"} {
+  set clk_period 10000
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the macro's Liberty is a typical view only, so its delays take 10%
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# modes
+if {$mode eq "func"} {
+  # scan_en is tied low in functional mode
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  # scan_en is held high while the chains shift at 10 ns
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# boundary
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set outside [at_mean_arrival clk]
+
+# Budgets are external delays in ps. The lane keeps 257 ps for a link output
+# (flop, buffers and uncertainty) and 307 ps for a link input, which leaves
+# 373 ps for the top's wire of at most 300 um between lane and stream or
+# sequencer. These figures will be replaced by those of the flat trial run.
+set tile_buffer 350
+set link_in 630
+set link_out 680
+set control 300
+if {$mode eq "shift"} {
+  set tile_buffer 3000
+  set link_in 3000
+  set link_out 3000
+  set control 3000
+}
+
+# tile buffer
+# The lane's south edge lies on the die edge, so the top's 330 ps budget
+# grows only by the top's port buffer (20 ps).
+set tb_inputs [get_ports {tb_rd_req_ready tb_rd_valid tb_rd_data[*] tb_wr_ready}]
+set tb_outputs [get_ports {tb_rd_req_valid tb_rd_req_addr[*] tb_rd_ready tb_wr_valid tb_wr_addr[*] tb_wr_data[*]}]
+set_input_delay {*}$outside -max $tile_buffer $tb_inputs
+set_input_delay {*}$outside -min 0 $tb_inputs
+set_output_delay {*}$outside -max $tile_buffer $tb_outputs
+set_output_delay {*}$outside -min 0 $tb_outputs
+
+# save and reload links, sequencer
+set link_inputs [get_ports {sv_credit rl_valid rl_data[*] rl_hdr_valid rl_hdr[*] op_valid op_code op_tb_index[*]}]
+set link_outputs [get_ports {sv_valid sv_data[*] sv_hdr_valid sv_hdr[*] rl_credit done_valid done_code}]
+set_input_delay {*}$outside -max $link_in $link_inputs
+set_input_delay {*}$outside -min 0 $link_inputs
+set_output_delay {*}$outside -max $link_out $link_outputs
+set_output_delay {*}$outside -min 0 $link_outputs
+
+# reset and scan
+# rst_n and scan_en come from registers that the top places beside the
+# lane's pins, because each fans out to every flop of the lane. The scan
+# ports carry data only while the chains shift at 10 ns, so in functional
+# timing they take the same short external budget.
+set control_inputs [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay {*}$outside -max $control $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
+set_output_delay {*}$outside -max $control [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# scan enable in the flow
+if {$mode eq ""} {
+  # scan_en changes only between shift and capture, which run at 10 ns,
+  # so its paths get ten functional cycles (9.37 ns) and keep their hold
+  # check. Sign-off holds it constant in both modes.
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
+}

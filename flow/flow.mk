@@ -1,0 +1,106 @@
+ZSR_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+ZSR_BUILD = $(ZSR_ROOT)/build/flow
+
+# The platform sets its own list after the design's configuration, so the
+# whole list goes on the command line. DFFHQx4 has no scan twin.
+ZSR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=4 'DONT_USE_CELLS=$(ZSR_DONT_USE)'
+
+# the placed database that early sign-off and the floorplan check read;
+# CI stops at global placement and names 3_3_place_gp.odb
+ZSR_PLACED ?= 3_place.odb
+
+LANE_WORK = $(ZSR_BUILD)/zsr_lane
+LANE_RESULTS = $(LANE_WORK)/results/asap7/zsr_lane/base
+LANE_ORFS = $(ORFS) DESIGN_CONFIG=$(ZSR_ROOT)/flow/zsr_lane/config.mk WORK_HOME=$(LANE_WORK) $(LANE_ORFS_ARGS)
+
+STREAM_WORK = $(ZSR_BUILD)/zsr_stream
+STREAM_RESULTS = $(STREAM_WORK)/results/asap7/zsr_stream/base
+STREAM_ORFS = $(ORFS) DESIGN_CONFIG=$(ZSR_ROOT)/flow/zsr_stream/config.mk WORK_HOME=$(STREAM_WORK) $(STREAM_ORFS_ARGS)
+
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place early-lane
+.PHONY: stream-synth stream-floorplan stream-gpl stream-place early-stream
+.PHONY: check-floorplan check-floorplan-bad
+
+# Synthesis, with the synchronizer registers listed for the scan swap and
+# the cells counted. ORFS's run target pipes through tee, so each run is
+# judged by the file that it writes.
+define zsr_synth
+	$(1) synth
+	rm -f $(2)/synchronizers.txt $(2)/cells.txt
+	$(1) run-yosys RUN_YOSYS_ARGS='-c $(ZSR_ROOT)/flow/common/synchronizers.tcl'
+	$(1) run RUN_SCRIPT=$(ZSR_ROOT)/flow/common/count_cells.tcl RUN_LOG_NAME_STEM=1_cells
+	test -s $(2)/cells.txt
+endef
+
+# Floorplan, sized from the synthesized area.
+define zsr_floorplan
+	rm -f $(2)/floorplan.mk
+	$(1) run RUN_SCRIPT=$(ZSR_ROOT)/flow/common/size_floorplan.tcl RUN_LOG_NAME_STEM=2_size
+	test -s $(2)/floorplan.mk
+	$(1) floorplan
+endef
+
+# Placement report and picture.
+define zsr_report
+	rm -f $(2)/place_report.txt $(3)
+	$(1) run RUN_SCRIPT=$(ZSR_ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report
+	test -s $(2)/place_report.txt
+	$(1) run RUN_SCRIPT=$(ZSR_ROOT)/flow/common/snapshot.tcl RUN_LOG_NAME_STEM=3_snapshot
+	test -s $(3)
+endef
+
+# lane
+lane-synth:
+	$(call zsr_synth,$(LANE_ORFS),$(LANE_RESULTS))
+
+lane-floorplan: lane-synth
+	$(call zsr_floorplan,$(LANE_ORFS),$(LANE_WORK))
+
+lane-gpl: lane-floorplan
+	$(LANE_ORFS) $(LANE_RESULTS)/3_3_place_gp.odb
+
+lane-place: lane-floorplan
+	$(LANE_ORFS) place
+	$(call zsr_report,$(LANE_ORFS),$(LANE_RESULTS),$(ZSR_BUILD)/zsr_lane_placed.png)
+
+early-lane:
+	cd $(ZSR_ROOT) && signoff run signoff/zsr_lane.toml --early $(LANE_RESULTS)/$(ZSR_PLACED)
+
+# stream unit
+stream-synth:
+	$(call zsr_synth,$(STREAM_ORFS),$(STREAM_RESULTS))
+
+stream-floorplan: stream-synth
+	$(call zsr_floorplan,$(STREAM_ORFS),$(STREAM_WORK))
+
+stream-gpl: stream-floorplan
+	$(STREAM_ORFS) $(STREAM_RESULTS)/3_3_place_gp.odb
+
+stream-place: stream-floorplan
+	$(STREAM_ORFS) place
+	$(call zsr_report,$(STREAM_ORFS),$(STREAM_RESULTS),$(ZSR_BUILD)/zsr_stream_placed.png)
+
+early-stream:
+	cd $(ZSR_ROOT) && signoff run signoff/zsr_stream.toml --early $(STREAM_RESULTS)/$(ZSR_PLACED)
+
+# floorplan and scan targets
+CHECK_FLOORPLAN = openroad -no_init -no_splash -exit $(ZSR_ROOT)/scripts/check_floorplan.tcl
+
+check-floorplan:
+	cd $(ZSR_ROOT) && ZSR_LEVEL=zsr_lane ZSR_PLACED=$(ZSR_PLACED) $(CHECK_FLOORPLAN)
+	cd $(ZSR_ROOT) && ZSR_LEVEL=zsr_stream ZSR_PLACED=$(ZSR_PLACED) $(CHECK_FLOORPLAN)
+
+# The same check on a lane configuration that routes up to M7 and starts
+# at 60%, which must fail.
+check-floorplan-bad:
+	mkdir -p $(ZSR_BUILD)/bad
+	sed -e 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M7/' \
+	  -e 's/^export ZSR_UTILIZATION = .*/export ZSR_UTILIZATION = 60/' \
+	  $(ZSR_ROOT)/flow/zsr_lane/config.mk > $(ZSR_BUILD)/bad/config.mk
+	cd $(ZSR_ROOT) && ! ZSR_LEVEL=zsr_lane ZSR_PLACED=$(ZSR_PLACED) ZSR_CONFIG=$(ZSR_BUILD)/bad/config.mk \
+	  $(CHECK_FLOORPLAN) > $(ZSR_BUILD)/bad/check.out
+	grep -q "^FAIL  routing stops at M6 (MAX_ROUTING_LAYER M7)" $(ZSR_BUILD)/bad/check.out
+	grep -q "^FAIL  starting utilization set to 46% (60)" $(ZSR_BUILD)/bad/check.out
+	grep -q "^zsr_lane: 2 floorplan checks failed" $(ZSR_BUILD)/bad/check.out

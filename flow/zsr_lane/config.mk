@@ -1,0 +1,59 @@
+export ZSR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export ZSR_FLOW = $(ZSR_ROOT)/flow
+
+# design
+export DESIGN_NAME = zsr_lane
+export PLATFORM = asap7
+export VERILOG_FILES = $(sort $(wildcard $(ZSR_ROOT)/rtl/common/*.v) $(wildcard $(ZSR_ROOT)/rtl/lane/*.v))
+export SDC_FILE = $(ZSR_ROOT)/constraints/zsr_lane.sdc
+export ZSR_SDC = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+# LVT comes first because it gives the flops and the clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+# The die is 18 periods of the M6 band grid high: the staging SRAM's 84 um
+# plus rows above and below it. The width follows from the synthesized area.
+export ZSR_DIE_HEIGHT = 97.2
+export ZSR_UTILIZATION = 46
+export ZSR_BAND_PERIOD = 5.4
+-include $(WORK_HOME)/floorplan.mk
+export FOOTPRINT_TCL = $(ZSR_FLOW)/zsr_lane/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(ZSR_FLOW)/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(ZSR_FLOW)/zsr_lane/macros.tcl
+# The macro placer still runs after the script and checks each fixed macro
+# with this halo against the core. The keep-outs are the script's own.
+export MACRO_PLACE_HALO = 1 1
+# rows stop 2 um short of each macro, which keeps its pin edge clear
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(ZSR_FLOW)/common/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(ZSR_FLOW)/common/port_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(ZSR_FLOW)/common/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(ZSR_FLOW)/common/eco_space.tcl
+# the compressor's width-class logic, which ECO 1 changes
+export ZSR_ECO_CELLS = u_save.u_compressor.u_width.*
+export SKIP_REPORT_METRICS = 1
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ZSR_FLOW)/common/post_cts.tcl

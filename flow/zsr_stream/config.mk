@@ -1,0 +1,67 @@
+export ZSR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export ZSR_FLOW = $(ZSR_ROOT)/flow
+
+# design
+export DESIGN_NAME = zsr_stream
+export PLATFORM = asap7
+export VERILOG_FILES = $(sort $(wildcard $(ZSR_ROOT)/rtl/common/*.v) $(wildcard $(ZSR_ROOT)/rtl/stream/*.v))
+export SDC_FILE = $(ZSR_ROOT)/constraints/zsr_stream.sdc
+export ZSR_SDC = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+# LVT comes first because it gives the flops and the clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+# The die is 18 periods of the M6 band grid high, as tall as a lane, which
+# keeps the lane links on the west and east edges within about 110 um of
+# the reorder buffer. The width follows from the synthesized area.
+export ZSR_DIE_HEIGHT = 97.2
+export ZSR_UTILIZATION = 50
+export ZSR_BAND_PERIOD = 5.4
+-include $(WORK_HOME)/floorplan.mk
+export FOOTPRINT_TCL = $(ZSR_FLOW)/zsr_stream/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(ZSR_FLOW)/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(ZSR_FLOW)/zsr_stream/macros.tcl
+# The macro placer still runs after the script and checks each fixed macro
+# with this halo against the core. The keep-outs are the script's own.
+export MACRO_PLACE_HALO = 1 1
+# Reorder buffer: the two pairs of macros stand 30 um apart, so that the
+# inner pin edges face rows of their own (wider than 14 um, so they get
+# taps), and 10.8 um below the core's top, where the read data registers
+# sit. Both followed from the congestion of the first placement, which lay
+# in a 16 um channel between the pairs and around the macros.
+export ZSR_MACRO_GAP = 30
+export ZSR_MACRO_STRIP = 10.8
+# rows stop 2 um short of each macro, which keeps its pin edge clear
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(ZSR_FLOW)/common/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(ZSR_FLOW)/common/port_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(ZSR_FLOW)/common/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(ZSR_FLOW)/common/eco_space.tcl
+# the register block, which ECO 2 extends with a counter and a register
+export ZSR_ECO_CELLS = u_regs.*
+export SKIP_REPORT_METRICS = 1
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ZSR_FLOW)/common/post_cts.tcl
