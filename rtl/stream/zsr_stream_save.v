@@ -10,7 +10,7 @@ module zsr_stream_save (
   output wire          group_pop,
   input  wire [15:0]   word_count,
   input  wire [1023:0] word_pair,
-  output reg  [7:0]    word_pop,
+  output wire [7:0]    word_pop,
   output wire          axi_awvalid,
   input  wire          axi_awready,
   output wire [39:0]   axi_awaddr,
@@ -259,11 +259,18 @@ module zsr_stream_save (
   assign pick_pop = beat_fire;
   assign beat_queue_pop = beat_fire & head_is_header;
 
-  always @(*) begin
-    word_pop = 8'd0;
-    if (beat_fire & !head_is_header)
-      word_pop[2*head_lane +: 2] = head_single ? 2'd1 : 2'd2;
-  end
+  // Decode each lane's pop field on its own. Yosys writes the part-select
+  // write at 2*head_lane as a select at a negative offset, which its netlist
+  // simulates as zero, so no word would ever be popped.
+  wire       payload_fire = beat_fire & !head_is_header;
+  wire [1:0] pop_words = head_single ? 2'd1 : 2'd2;
+
+  genvar lane;
+  generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_word_pop
+      assign word_pop[2*lane +: 2] = (payload_fire & (head_lane == lane)) ? pop_words : 2'd0;
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (!rst_n)
