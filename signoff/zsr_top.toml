@@ -22,3 +22,22 @@ sdc = ["constraints/zsr_top.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/zsr_top.sdc"]
+
+# the partitions, as hardened blocks
+[[macro]]
+name = "zsr_lane"
+lef = "build/flow/zsr_top/views/zsr_lane.lef"
+gds = "build/flow/zsr_lane/results/asap7/zsr_lane/base/6_final.gds"
+lib = { slow = "build/flow/zsr_top/views/zsr_lane_slow.lib", fast = "build/flow/zsr_top/views/zsr_lane_fast.lib", typical = "build/flow/zsr_top/views/zsr_lane_typical.lib" }
+
+[[macro]]
+name = "zsr_stream"
+lef = "build/flow/zsr_top/views/zsr_stream.lef"
+gds = "build/flow/zsr_stream/results/asap7/zsr_stream/base/6_final.gds"
+lib = { slow = "build/flow/zsr_top/views/zsr_stream_slow.lib", fast = "build/flow/zsr_top/views/zsr_stream_fast.lib", typical = "build/flow/zsr_top/views/zsr_stream_typical.lib" }
+
+# the flow stitches the chains; the RTL ties the top's own scan outputs low
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+stage = "flow"
+reason = "scan chains stitched by location after global placement"

@@ -1319,8 +1319,8 @@ module zsr_tb;
     // saves from entries 0 to 7 interleaved with reloads into entries 8 to 15
     start_measuring();
     for (int k = 0; k < 8; k++) begin
-      mixed_saves.push_back(send(SAVE, 32 + k, k, region(16 + k)));
-      mixed_reloads.push_back(send(RELOAD, 40 + k, 8 + k, region(8 + k)));
+      mixed_saves.push_back(send(SAVE, (32 + k) % slots, k, region(16 + k)));
+      mixed_reloads.push_back(send(RELOAD, (40 + k) % slots, 8 + k, region(8 + k)));
     end
     wait_idle(20000);
     stop_measuring("saves and reloads together");
@@ -1337,7 +1337,7 @@ module zsr_tb;
       if (t >= 16 && t < 24)
         continue;
       load_region(region(32 + t), t);
-      rec = send(RELOAD, 50, t % 16, region(32 + t));
+      rec = send(RELOAD, 50 % slots, t % 16, region(32 + t));
       wait_done(rec, 5000);
       settle(8);
       $display("tile %0d, %0d beats: release %0d cycles after the last R beat", t, rec.beats, rec.latency);
@@ -1553,10 +1553,10 @@ module zsr_tb;
 
     // odd number of accesses, the last a clear of a fresh retire_zero
     apb_write(REG_SLOT_SELECT, 5);
-    u_raster.retire(7'd40, 1);
+    u_raster.retire(7'(40 % slots), 1);
     settle(4);
     apb_write(REG_ERROR, 32'h1);
-    u_raster.retire(7'd40, 1);
+    u_raster.retire(7'(40 % slots), 1);
     settle(4);
     if (u_apb.accesses % 2 == 0)
       expect_register(REG_ID, ID_VALUE, "ID");
@@ -1610,7 +1610,7 @@ module zsr_tb;
     presetn = 1'b1;
     apb_read(REG_ERROR, data);
     $display("clear of ERROR cut by PRESETn: %s", data[ERR_RETIRE_ZERO] ? "not performed" : "performed");
-    u_raster.retire(7'd40, 1);
+    u_raster.retire(7'(40 % slots), 1);
     settle(200);
     expect_errors(6'b000001);
     clear_errors();

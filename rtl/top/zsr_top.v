@@ -1,5 +1,5 @@
 module zsr_top #(
-  parameter SLOTS = 64
+  parameter SLOTS = 32
 ) (
   input  wire         clk,
   input  wire         pclk,
@@ -126,6 +126,24 @@ module zsr_top #(
     .rst_n  (apb_rst_n)
   );
 
+  // partition resets
+  // Each partition takes its reset from a stage of its own beside its rst_n
+  // pin, because the core reset would otherwise cross the whole die inside
+  // the partition's input budget. Assertion stays asynchronous, and every
+  // partition leaves reset two cycles after the top's own logic.
+  wire [4:0] partition_rst_n;
+
+  genvar part;
+  generate
+    for (part = 0; part < 5; part = part + 1) begin : g_partition_reset
+      zsr_reset_sync u_reset (
+        .clk    (clk),
+        .arst_n (core_rst_n),
+        .rst_n  (partition_rst_n[part])
+      );
+    end
+  endgenerate
+
   // lane links
   wire         l0_sv_valid;
   wire [127:0] l0_sv_data;
@@ -208,7 +226,7 @@ module zsr_top #(
 
   zsr_lane u_lane0 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (partition_rst_n[0]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[1:0]),
     .scan_out        (scan_out[1:0]),
@@ -241,7 +259,7 @@ module zsr_top #(
 
   zsr_lane u_lane1 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (partition_rst_n[1]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[3:2]),
     .scan_out        (scan_out[3:2]),
@@ -274,7 +292,7 @@ module zsr_top #(
 
   zsr_lane u_lane2 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (partition_rst_n[2]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[5:4]),
     .scan_out        (scan_out[5:4]),
@@ -307,7 +325,7 @@ module zsr_top #(
 
   zsr_lane u_lane3 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (partition_rst_n[3]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[7:6]),
     .scan_out        (scan_out[7:6]),
@@ -340,7 +358,7 @@ module zsr_top #(
 
   zsr_stream u_stream (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (partition_rst_n[4]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[9:8]),
     .scan_out        (scan_out[9:8]),
