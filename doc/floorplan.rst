@@ -21,20 +21,22 @@ follows from the synthesized cell area, with every flop counted at the area
 of the scan flop that replaces it, plus the macro area, at the starting
 utilization (``flow/common/size_floorplan.tcl``).
 
-==============  ========  =======  ===========================  ============  ===============  ===================  ===========
-level           cells     flops    macros                       cell area     starting         core (um)            die (um)
-                                                                (um2)         utilization
-==============  ========  =======  ===========================  ============  ===============  ===================  ===========
-``zsr_lane``    52,488    11,866   2 x ``fakeram_256x128``      8,683         46%              263.41 x 95.04       265.572 x 97.2
-``zsr_stream``  63,381    12,399   4 x ``fakeregfile_128x64``   8,322         50%              224.56 x 95.04       227.718 x 97.2
-``zsr_top``     15,630    2,337    the five partitions          1,998         not fixed        the die              1087.236 x 205.2
-==============  ========  =======  ===========================  ============  ===============  ===================  ===========
+==============  ========  =======  ===========================  ============  ===========  ===================  ================
+level           cells     flops    macros                       cell area     utilization  core (um)            die (um)
+                                                                (um2)
+==============  ========  =======  ===========================  ============  ===========  ===================  ================
+``zsr_lane``    52,488    12,424   2 x ``fakeram_256x128``      8,683         45.9%        263.412 x 95.04      265.572 x 97.2
+``zsr_stream``  65,772    12,657   4 x ``fakeregfile_128x64``   9,668         50.3%        225.558 x 95.04      227.718 x 97.2
+``zsr_top``     15,498    2,337    the five partitions          2,214         57.2%        1087.236 x 205.2     1087.236 x 205.2
+==============  ========  =======  ===========================  ============  ===========  ===================  ================
 
-The lane and stream cell counts are those of the placed partition and of the
-stream unit's synthesis, and the top count is its own logic only. The whole
-design has about 295,900 cells, a little over twice the 126,000 of the
-original estimate, so every size here is taken from synthesis and not from
-the estimate.
+The partition figures are those of their placed databases from which the
+top's views were written, and utilization counts cells and macros over the
+core. The top's figures are its own placed cells, and its utilization
+counts the five partitions as macros. The whole design has about 296,000
+cells (the flat trial run below), a little over twice the 126,000 of the
+original estimate, so every size here is taken from synthesis and not
+from the estimate.
 
 Top die and channels
 --------------------
@@ -151,7 +153,7 @@ other part of the grid is, and are cut over the partitions, which the M9
 pairs feed directly. The vias from M6 to M7 take a cut pitch of 0.078 um
 and those from M8 to M9 0.114 um, as the ASAP7 rule deck requires.
 
-Static IR drop is shared between the levels, because their drops add:
+Static IR drop is divided between the levels, because their drops add:
 1.0% of the supply inside each partition and 2.0% in the top grid, 3% in
 all. Macro power is 6 mW for each ``fakeram_256x128`` and 3 mW for each
 ``fakeregfile_128x64``.
@@ -181,3 +183,54 @@ stitches its own scan flops into chain 10 (``clk``) and chain 11
 (``pclk``), in a serpentine by rows of their global places. The
 synchronizers keep their plain flops and are in no chain, so no chain ends
 on a synchronizer's first stage.
+
+Port budgets from the flat trial run
+------------------------------------
+
+The partition budgets inside the block are taken from a flat trial run
+(``make flat-place``, ``flow/flat``): the whole RTL with ``SLOTS`` = 64,
+synthesized with the lane and the stream unit as kept modules and placed
+flat, 295,900 cells, in the top's die. Each partition's cells are fenced
+into the core that the partition has in the top, the SRAMs stand where the
+partitions place them, and the top's pins and M6 bands are those of the
+top. Timing-driven global placement took 32 minutes on four threads.
+Detailed placement stopped inside the fences (DPL-0017, a lane cell more
+than 500 sites from a free place), and a wider search did not end within
+27 minutes. The figures below therefore come from the resized global
+placement (``3_4_place_resized.odb``), with placement parasitics at the
+slow corner and ideal clocks, and they are estimates.
+
+A budget is an external delay in ps, as the partition constraints take
+it. For an input it is the arrival at the first cell inside the
+partition, and for an output it is the time that the rest of the path
+needs after the partition's driver (the period less the uncertainty and
+the required time at that driver). Each figure is over all four lanes,
+because the lane is one block.
+
+======  =====  ===================================================  ======  ===  =====  ========  =======
+level   ports  interface                                            median  90%  worst  proposed  current
+======  =====  ===================================================  ======  ===  =====  ========  =======
+lane    in     ``sv_credit``, ``rl_*``                              249     334  390    390       630
+lane    out    ``sv_*``, ``rl_credit``                              152     313  471    480       680
+lane    in     ``op_*``                                             370     785  805    810       630
+lane    out    ``done_*``                                           532     827  827    830       680
+lane    in     ``tb_*``                                             599     672  680    350       350
+lane    out    ``tb_*``                                             547     683  980    350       350
+stream  in     ``l<q>_sv_*``, ``l<q>_rl_credit``                    242     355  539    540       630
+stream  out    ``l<q>_rl_*``, ``l<q>_sv_credit``                    157     237  412    420       680
+stream  in     ``st_cmd_*``, ``st_reg_addr``                        260     266  313    320       630
+stream  out    ``st_cmd_ready``, ``st_done_*``, ``st_reg_rd_data``  479     487  490    490       680
+stream  in     ``axi_*``                                            636     649  759    490       490
+stream  out    ``axi_*``                                            583     626  717    490       490
+======  =====  ===================================================  ======  ===  =====  ========  =======
+
+The proposed budget is the worst figure rounded up to 10 ps for the
+interfaces between the levels. The lane's ``op_*`` and ``done_*`` ports
+meet the top's lane stages, which stand near the sequencer, so lane 3
+needs almost the whole cycle on that wire. Those ports must be
+registered at the pin inside the lane. For the tile-buffer and AXI ports
+the top's own budgets hold (330 ps and 470 ps at the top pins, plus 20 ps
+for the top's wire to the partition pin straight above or below). The
+flat figures there are larger, because in the flat run the first register
+behind a port can stand deeper in the partition than the partitions' own
+flow allows, which holds port registers at their pins.

@@ -3,8 +3,11 @@ Yorkton-ZSR interface
 
 All ports of the ``clk`` domain are sampled and driven on the rising edge of
 ``clk``. Every output of every level, partitions included, comes straight from
-a flop, and every input feeds flops through at most one gate, so no port has a
-combinational path to another port. A valid/ready transfer takes place in a
+a flop or is a constant, and every input feeds flops through at most one
+gate, so no port has a combinational path to another port. The constant
+outputs are ``axi_awid``, ``axi_arid[3:2]``, ``axi_awaddr[4:0]`` and
+``axi_araddr[4:0]`` (all 0), the stream unit's ``st_reg_rd_data[31:16]`` and
+a lane's ``sv_hdr[7:6]``. A valid/ready transfer takes place in a
 cycle in which both are high. A sender never lowers valid or changes the
 payload of a transfer that has not taken place.
 

@@ -30,6 +30,12 @@ Lane ``q`` serves tile-buffer quadrant ``q``. The size parameter is ``SLOTS``
 of ``zsr_top``, the number of interlock slots (32 to 96). Slot ports are 7 bits
 wide whatever ``SLOTS`` is.
 
+The first synthesis gave 54,600 cells for a lane, 71,300 for the stream unit
+and 15,600 for the top's own logic at 64 slots, about 105 cells a slot. The
+whole design is then about 305,000 cells, so ``SLOTS`` is set to 32, the value
+that comes nearest the 126,000 cells of the requirement. Every size of the
+floorplan is derived from these counts (see the floorplan chapter).
+
 Samples, tiles and blocks
 -------------------------
 
@@ -314,8 +320,10 @@ for setup and 8 ps for hold in both modes.
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
 is asserted asynchronously and released through a two-flop synchronizer in
 ``zsr_top``. All other flops reset synchronously from the synchronizer's
-output, because no ASAP7 scan flop has an asynchronous reset. The partitions
-receive the synchronized reset on their ``rst_n`` ports.
+output, because no ASAP7 scan flop has an asynchronous reset. Each partition
+receives its reset on its ``rst_n`` port from a two-flop stage of its own,
+cleared asynchronously by the synchronized core reset, so every partition
+leaves reset two cycles after the top's own logic.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

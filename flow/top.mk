@@ -1,0 +1,94 @@
+FLAT_WORK = $(ZSR_BUILD)/flat
+FLAT_RESULTS = $(FLAT_WORK)/results/asap7/zsr_top/base
+FLAT_ORFS = $(ORFS) DESIGN_CONFIG=$(ZSR_ROOT)/flow/flat/config.mk WORK_HOME=$(FLAT_WORK) $(FLAT_ORFS_ARGS)
+
+.PHONY: flat-synth flat-floorplan flat-gpl flat-place flat-budgets
+.PHONY: top-synth top-floorplan top-gpl top-place early-top early-top-synth
+
+# flat trial run
+flat-synth:
+	$(call zsr_synth,$(FLAT_ORFS),$(FLAT_RESULTS))
+
+flat-floorplan: flat-synth
+	rm -f $(FLAT_WORK)/floorplan.mk
+	$(FLAT_ORFS) run RUN_SCRIPT=$(ZSR_ROOT)/flow/zsr_top/size_top.tcl RUN_LOG_NAME_STEM=2_size
+	test -s $(FLAT_WORK)/floorplan.mk
+	$(FLAT_ORFS) floorplan
+
+flat-gpl: flat-floorplan
+	$(FLAT_ORFS) $(FLAT_RESULTS)/3_3_place_gp.odb
+
+# Detailed placement is left out (see the configuration), so the flat run
+# ends with the resized global placement and the budgets read from it.
+flat-place: flat-floorplan
+	$(FLAT_ORFS) $(FLAT_RESULTS)/3_4_place_resized.odb
+	$(flat_budgets)
+
+flat-budgets:
+	$(flat_budgets)
+
+define flat_budgets
+	rm -f $(FLAT_RESULTS)/budgets.txt
+	$(FLAT_ORFS) run RUN_SCRIPT=$(ZSR_ROOT)/flow/flat/budgets.tcl RUN_LOG_NAME_STEM=3_budgets
+	test -s $(FLAT_RESULTS)/budgets.txt
+endef
+
+# Partition views for the top, one corner a session. The placed database
+# is copied first, so that the views, the flat run and the top floorplan
+# all use one state of a partition that may be rebuilt meanwhile.
+TOP_WORK = $(ZSR_BUILD)/zsr_top
+TOP_VIEWS = $(TOP_WORK)/views
+
+define zsr_abstract
+	mkdir -p $(TOP_WORK)/$(1)_abstract $(TOP_VIEWS)
+	cp $(2)/$(ZSR_PLACED) $(TOP_VIEWS)/$(1).odb
+	for corner in slow fast typical; do \
+	  $(ORFS) DESIGN_CONFIG=$(ZSR_ROOT)/flow/$(1)/config.mk WORK_HOME=$(TOP_WORK)/$(1)_abstract \
+	    run RUN_SCRIPT=$(ZSR_ROOT)/flow/zsr_top/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    ZSR_PARTITION=$(1) ZSR_CORNER=$$corner ZSR_VIEWS=$(TOP_VIEWS) \
+	    ZSR_PARTITION_DB=$(TOP_VIEWS)/$(1).odb ZSR_PARTITION_SDC=$(ZSR_ROOT)/constraints/$(1).sdc || exit 1; \
+	done
+	test -s $(TOP_VIEWS)/$(1).lef -a -s $(TOP_VIEWS)/$(1)_slow.lib -a -s $(TOP_VIEWS)/$(1)_fast.lib -a -s $(TOP_VIEWS)/$(1)_typical.lib
+endef
+
+.PHONY: lane-abstract stream-abstract
+
+lane-abstract:
+	$(call zsr_abstract,zsr_lane,$(LANE_RESULTS))
+
+stream-abstract:
+	$(call zsr_abstract,zsr_stream,$(STREAM_RESULTS))
+
+# top, with the partitions as hard macros
+TOP_RESULTS = $(TOP_WORK)/results/asap7/zsr_top/base
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(ZSR_ROOT)/flow/zsr_top/config.mk WORK_HOME=$(TOP_WORK) $(TOP_ORFS_ARGS)
+
+top-synth:
+	for view in zsr_lane.lef zsr_lane.odb zsr_lane_slow.lib zsr_lane_fast.lib zsr_lane_typical.lib \
+	  zsr_stream.lef zsr_stream.odb zsr_stream_slow.lib zsr_stream_fast.lib zsr_stream_typical.lib; do \
+	  test -s $(TOP_VIEWS)/$$view || { echo "missing $(TOP_VIEWS)/$$view: make lane-abstract stream-abstract"; exit 1; }; \
+	done
+	$(call zsr_synth,$(TOP_ORFS),$(TOP_RESULTS))
+
+top-floorplan: top-synth
+	rm -f $(TOP_WORK)/floorplan.mk
+	$(TOP_ORFS) run RUN_SCRIPT=$(ZSR_ROOT)/flow/zsr_top/size_top.tcl RUN_LOG_NAME_STEM=2_size
+	test -s $(TOP_WORK)/floorplan.mk
+	$(TOP_ORFS) floorplan
+
+top-gpl: top-floorplan
+	$(TOP_ORFS) $(TOP_RESULTS)/3_3_place_gp.odb
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+	$(call zsr_report,$(TOP_ORFS),$(TOP_RESULTS),$(ZSR_BUILD)/zsr_top_placed.png)
+	rm -f $(TOP_RESULTS)/place_report_func.txt
+	$(TOP_ORFS) run RUN_SCRIPT=$(ZSR_ROOT)/flow/zsr_top/report_func.tcl RUN_LOG_NAME_STEM=3_report_func
+	test -s $(TOP_RESULTS)/place_report_func.txt
+
+early-top:
+	cd $(ZSR_ROOT) && signoff run signoff/zsr_top.toml --early $(TOP_RESULTS)/3_place.odb
+
+# CI judges the top on its synthesized netlist
+early-top-synth:
+	cd $(ZSR_ROOT) && signoff run signoff/zsr_top.toml --early $(TOP_RESULTS)/1_2_yosys.v

@@ -1,0 +1,62 @@
+export ZSR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export ZSR_FLOW = $(ZSR_ROOT)/flow
+export ZSR_VIEWS = $(ZSR_ROOT)/build/flow/zsr_top/views
+
+# design
+# The partitions are hard macros, known to synthesis by their Liberty.
+export DESIGN_NAME = zsr_top
+export PLATFORM = asap7
+export VERILOG_FILES = $(sort $(wildcard $(ZSR_ROOT)/rtl/common/*.v) $(wildcard $(ZSR_ROOT)/rtl/top/*.v))
+export SDC_FILE = $(ZSR_ROOT)/constraints/zsr_top.sdc
+export ZSR_SDC = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(ZSR_VIEWS)/zsr_lane.lef $(ZSR_VIEWS)/zsr_stream.lef
+export ADDITIONAL_LIBS = $(ZSR_VIEWS)/zsr_lane_slow.lib $(ZSR_VIEWS)/zsr_stream_slow.lib
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ZSR_VIEWS)/zsr_lane_fast.lib $(ZSR_VIEWS)/zsr_stream_fast.lib
+
+# synthesis
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+# The die follows from the partitions' own dies (size_top.tcl). The core
+# is the whole die, because the lanes and the stream unit stand on its
+# south and north edges.
+export ZSR_BAND_PERIOD = 5.4
+export ZSR_CORE_MARGIN = 0
+export ZSR_LANE_DB = $(ZSR_VIEWS)/zsr_lane.odb
+export ZSR_STREAM_DB = $(ZSR_VIEWS)/zsr_stream.odb
+-include $(WORK_HOME)/floorplan.mk
+export FOOTPRINT_TCL = $(ZSR_FLOW)/zsr_top/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(ZSR_FLOW)/zsr_top/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(ZSR_FLOW)/zsr_top/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+# The 8.1 um channels between the lanes keep no rows. Their lowest rail
+# would lie on the die edge, where pdngen cannot drop vias to it, and no
+# top logic belongs between two lanes.
+export MACRO_ROWS_HALO_X = 4.1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(ZSR_FLOW)/zsr_top/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+# The tile-buffer and AXI ports lie on the partitions' own pins, where no
+# top cell can stand, so the ports are not buffered.
+export PLACE_DENSITY = 0.60
+export DONT_BUFFER_PORTS = 1
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(ZSR_FLOW)/common/port_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(ZSR_FLOW)/zsr_top/post_global_place.tcl
+export SKIP_REPORT_METRICS = 1
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ZSR_FLOW)/common/post_cts.tcl

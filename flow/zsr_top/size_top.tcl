@@ -1,0 +1,47 @@
+# Die of the top from the partitions' own dies: four lanes in a row on
+# the south edge, the stream unit centred against the north edge.
+proc die_of {path} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $path
+  set block [[$db getChip] getBlock]
+  set die [$block getDieArea]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set size [list [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}]]
+  odb::dbDatabase_destroy $db
+  return $size
+}
+lassign [die_of $::env(ZSR_LANE_DB)] lane_width lane_height
+lassign [die_of $::env(ZSR_STREAM_DB)] stream_width stream_height
+
+# Partition origins stay on 0.432 um, the common multiple of the site
+# width (0.054) and the M4 and M5 track pitch (0.048), so that every
+# partition pin lies on a top track.
+set grid 0.432
+set lane_channel 8.0
+set lane_pitch [expr {ceil(($lane_width + $lane_channel) / $grid - 1e-6) * $grid}]
+set die_width [expr {3 * $lane_pitch + $lane_width}]
+
+# The stream unit's origin must sit on the M6 band grid, so the channel
+# above the lanes is the widest whole number of band periods within 12 um.
+set period $::env(ZSR_BAND_PERIOD)
+set channel [expr {floor(12.0 / $period + 1e-6) * $period}]
+set die_height [expr {$lane_height + $channel + $stream_height}]
+set stream_x [expr {round(($die_width - $stream_width) / 2 / $grid) * $grid}]
+set stream_y [expr {$lane_height + $channel}]
+foreach {name value} [list lane $lane_height stream $stream_height die $die_height] {
+  if {abs($value / $period - round($value / $period)) > 1e-6} {
+    utl::error FLW 980 "$name height $value um is not a whole number of M6 band periods"
+  }
+}
+
+set output [open $::env(WORK_HOME)/floorplan.mk w]
+puts $output [format "export DIE_AREA = 0 0 %.3f %.3f" $die_width $die_height]
+set margin $::env(ZSR_CORE_MARGIN)
+puts $output [format "export CORE_AREA = %.3f %.3f %.3f %.3f" $margin $margin \
+  [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+puts $output [format "export ZSR_LANE_PITCH = %.3f" $lane_pitch]
+puts $output [format "export ZSR_STREAM_ORIGIN = %.3f %.3f" $stream_x $stream_y]
+close $output
+puts [format "lanes %.3f x %.3f um at a pitch of %.3f um (channel %.3f um), stream unit %.3f x %.3f um at (%.3f, %.3f), channel %.1f um, die %.3f x %.3f um" \
+  $lane_width $lane_height $lane_pitch [expr {$lane_pitch - $lane_width}] $stream_width $stream_height \
+  $stream_x $stream_y $channel $die_width $die_height]
