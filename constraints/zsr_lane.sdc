@@ -39,18 +39,22 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 set outside [at_mean_arrival clk]
 
-# Budgets are external delays in ps. The lane keeps 257 ps for a link output
-# (flop, buffers and uncertainty) and 307 ps for a link input, which leaves
-# 373 ps for the top's wire of at most 300 um between lane and stream or
-# sequencer. These figures will be replaced by those of the flat trial run.
+# Budgets are external delays in ps, from the flat trial run (the worst
+# figure over the four lanes, rounded up). The op and done ports meet the
+# top's lane stages, which may stand near the sequencer, so the lane keeps
+# their registers at the pins.
 set tile_buffer 350
-set link_in 630
-set link_out 680
+set link_in 390
+set link_out 480
+set op_in 810
+set done_out 830
 set control 300
 if {$mode eq "shift"} {
   set tile_buffer 3000
   set link_in 3000
   set link_out 3000
+  set op_in 3000
+  set done_out 3000
   set control 3000
 }
 
@@ -64,13 +68,21 @@ set_input_delay {*}$outside -min 0 $tb_inputs
 set_output_delay {*}$outside -max $tile_buffer $tb_outputs
 set_output_delay {*}$outside -min 0 $tb_outputs
 
-# save and reload links, sequencer
-set link_inputs [get_ports {sv_credit rl_valid rl_data[*] rl_hdr_valid rl_hdr[*] op_valid op_code op_tb_index[*]}]
-set link_outputs [get_ports {sv_valid sv_data[*] sv_hdr_valid sv_hdr[*] rl_credit done_valid done_code}]
+# save and reload links
+set link_inputs [get_ports {sv_credit rl_valid rl_data[*] rl_hdr_valid rl_hdr[*]}]
+set link_outputs [get_ports {sv_valid sv_data[*] sv_hdr_valid sv_hdr[*] rl_credit}]
 set_input_delay {*}$outside -max $link_in $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
 set_output_delay {*}$outside -max $link_out $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
+
+# sequencer
+set op_inputs [get_ports {op_valid op_code op_tb_index[*]}]
+set done_outputs [get_ports {done_valid done_code}]
+set_input_delay {*}$outside -max $op_in $op_inputs
+set_input_delay {*}$outside -min 0 $op_inputs
+set_output_delay {*}$outside -max $done_out $done_outputs
+set_output_delay {*}$outside -min 0 $done_outputs
 
 # reset and scan
 # rst_n and scan_en come from registers that the top places beside the

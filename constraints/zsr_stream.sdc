@@ -39,18 +39,20 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 set outside [at_mean_arrival clk]
 
-# Budgets are external delays in ps. The stream unit keeps 257 ps for a link
-# output (flop, buffers and uncertainty) and 307 ps for a link input, which
-# leaves 373 ps for the top's wire of at most 300 um to a lane or to the
-# sequencer. These figures will be replaced by those of the flat trial run.
+# Budgets are external delays in ps, from the flat trial run (the worst
+# figure over the four lane links, rounded up).
 set fabric 490
-set link_in 630
-set link_out 680
+set link_in 540
+set link_out 420
+set sequencer_in 320
+set sequencer_out 490
 set control 300
 if {$mode eq "shift"} {
   set fabric 3000
   set link_in 3000
   set link_out 3000
+  set sequencer_in 3000
+  set sequencer_out 3000
   set control 3000
 }
 
@@ -75,9 +77,9 @@ set_output_delay {*}$outside -min 0 $lane_outputs
 # sequencer and register port
 set sequencer_inputs [get_ports {st_cmd_valid st_cmd_op st_cmd_addr[*] st_reg_addr[*]}]
 set sequencer_outputs [get_ports {st_cmd_ready st_done_valid st_done_op st_done_error st_reg_rd_data[*]}]
-set_input_delay {*}$outside -max $link_in $sequencer_inputs
+set_input_delay {*}$outside -max $sequencer_in $sequencer_inputs
 set_input_delay {*}$outside -min 0 $sequencer_inputs
-set_output_delay {*}$outside -max $link_out $sequencer_outputs
+set_output_delay {*}$outside -max $sequencer_out $sequencer_outputs
 set_output_delay {*}$outside -min 0 $sequencer_outputs
 
 # reset and scan

@@ -29,8 +29,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "flow"
 reason = "scan chains stitched by location after global placement"
 
-# Partition port budgets. They are a first split of the period between the
-# partitions and the top's wires, to be replaced by the flat trial run's.
+# partition port budgets, from the flat trial run
 [[timing.port]]
 name = ["tb_*"]
 modes = ["func"]
@@ -40,10 +39,18 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
-name = ["sv_*", "rl_*", "op_*", "done_*"]
+name = ["sv_*", "rl_*"]
 modes = ["func"]
-input_ns = [0.0, 0.63]
-output_ns = [0.0, 0.68]
+input_ns = [0.0, 0.39]
+output_ns = [0.0, 0.48]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["op_*", "done_*"]
+modes = ["func"]
+input_ns = [0.0, 0.81]
+output_ns = [0.0, 0.83]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -29,8 +29,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "flow"
 reason = "scan chains stitched by location after global placement"
 
-# Partition port budgets. They are a first split of the period between the
-# partitions and the top's wires, to be replaced by the flat trial run's.
+# partition port budgets, from the flat trial run
 [[timing.port]]
 name = ["axi_*"]
 modes = ["func"]
@@ -40,10 +39,18 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
-name = ["l*_sv_*", "l*_rl_*", "st_*"]
+name = ["l*_sv_*", "l*_rl_*"]
 modes = ["func"]
-input_ns = [0.0, 0.63]
-output_ns = [0.0, 0.68]
+input_ns = [0.0, 0.54]
+output_ns = [0.0, 0.42]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["st_*"]
+modes = ["func"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.49]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -24,7 +24,8 @@ foreach inst [$block getInsts] {
     }
     continue
   }
-  set register [lindex [split [$inst getName] \$] 0]
+  # the database escapes the brackets of generate names, the list does not
+  set register [string map {\\ {}} [lindex [split [$inst getName] \$] 0]]
   if {[dict exists $synchronizers $register]} {
     incr kept
     continue

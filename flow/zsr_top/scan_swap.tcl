@@ -21,7 +21,8 @@ set kept 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
-  set register [lindex [split [$inst getName] \$] 0]
+  # the database escapes the brackets of generate names, the list does not
+  set register [string map {\\ {}} [lindex [split [$inst getName] \$] 0]]
   if {[dict exists $synchronizers $register]} {
     incr kept
     continue
