@@ -57,7 +57,8 @@ bench: $(addprefix bench-,$(LEVELS))
 bench-%:
 	$(SIGNOFF) signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench
 
-mutants: $(addprefix mutants-,$(LEVELS))
+mutants:
+	$(MAKE) -j 3 $(addprefix mutants-,$(LEVELS))
 
 mutants-%:
 	$(SIGNOFF) signoff/$*.toml --only mutants --out build/signoff/$*.mutants

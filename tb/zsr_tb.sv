@@ -2091,6 +2091,20 @@ module zsr_tb;
     expect_slot(slots - 1, 1, 1'b0, 1'b0);
     expect_slot(127, 0, 1'b0, 1'b0);
 
+    // every other counter through bit 5 and back to zero
+    for (int s = 0; s < slots - 1; s++)
+      if (s != 5 && s != 6)
+        u_raster.issue(7'(s), 33 + s % 8);
+    for (int s = 0; s < slots - 1; s++)
+      if (s != 5 && s != 6)
+        expect_slot(s, 33 + s % 8, 1'b0, 1'b0);
+    for (int s = 0; s < slots - 1; s++)
+      if (s != 5 && s != 6)
+        u_raster.retire(7'(s), 33 + s % 8);
+    for (int s = 0; s < slots - 1; s++)
+      if (s != 5 && s != 6)
+        expect_slot(s, 0, 1'b0, 1'b0);
+
     // a save waiting for slot 5 holds a reload behind it in the queue
     tile_a = 0;
     tile_b = find_tile(24, 31, 2, 60, 0);

@@ -8,6 +8,9 @@ module zsr_reset_sync (
   reg stage2;
 
   // asynchronous assertion, release after two edges
+  // Kept, because synthesis would otherwise merge the equal stages that
+  // stand beside different partitions into one.
+  (* keep *)
   always @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
       stage1 <= 1'b0;

@@ -84,12 +84,20 @@ module zsr_merge_buffer (
   reg         write_odd;
   reg [2:0]   read_row;
   reg         read_odd;
+  reg [2:0]   even_row;
   reg [3:0]   count;
 
   wire [2:0]   write_row_next = (write_row == 3'd4) ? 3'd0 : write_row + 3'd1;
   wire [2:0]   read_row_next = (read_row == 3'd4) ? 3'd0 : read_row + 3'd1;
-  wire [127:0] even_word = bank_even[read_odd ? read_row_next : read_row];
+  wire [127:0] even_word = bank_even[even_row];
   wire [127:0] odd_word = bank_odd[read_row];
+
+  // the even bank's row is kept in a register of its own, so that its
+  // wide read mux is selected straight from flops
+  wire         read_advance = word_pop[1] | (word_pop[0] & read_odd);
+  wire [2:0]   read_row_new = read_advance ? read_row_next : read_row;
+  wire         read_odd_new = word_pop[0] ? !read_odd : read_odd;
+  wire [2:0]   read_row_new_next = (read_row_new == 3'd4) ? 3'd0 : read_row_new + 3'd1;
 
   assign word_count = count;
   assign word_pair = read_odd ? {even_word, odd_word} : {odd_word, even_word};
@@ -100,6 +108,7 @@ module zsr_merge_buffer (
       write_odd <= 1'b0;
       read_row <= 3'd0;
       read_odd <= 1'b0;
+      even_row <= 3'd0;
       count <= 4'd0;
     end else begin
       if (word_valid_in) begin
@@ -107,10 +116,9 @@ module zsr_merge_buffer (
         if (write_odd)
           write_row <= write_row_next;
       end
-      if (word_pop[1] | (word_pop[0] & read_odd))
-        read_row <= read_row_next;
-      if (word_pop[0])
-        read_odd <= !read_odd;
+      read_row <= read_row_new;
+      read_odd <= read_odd_new;
+      even_row <= read_odd_new ? read_row_new_next : read_row_new;
       count <= count + {3'd0, word_valid_in} - {2'd0, word_pop};
     end
   end
