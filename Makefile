@@ -54,13 +54,13 @@ lock:
 
 bench: $(addprefix bench-,$(LEVELS))
 
-bench-%:
+$(addprefix bench-,$(LEVELS)): bench-%:
 	$(SIGNOFF) signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench
 
 mutants:
 	$(MAKE) -j 3 $(addprefix mutants-,$(LEVELS))
 
-mutants-%:
+$(addprefix mutants-,$(LEVELS)): mutants-%:
 	$(SIGNOFF) signoff/$*.toml --only mutants --out build/signoff/$*.mutants
 
 # every check at every level, outside CI

@@ -5,7 +5,9 @@ ZSR_BUILD = $(ZSR_ROOT)/build/flow
 # The platform sets its own list after the design's configuration, so the
 # whole list goes on the command line. DFFHQx4 has no scan twin.
 ZSR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=4 'DONT_USE_CELLS=$(ZSR_DONT_USE)'
+# ORFS writes some results as side products of a step, so each of its runs
+# is serial even when the levels run side by side.
+ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=4 'DONT_USE_CELLS=$(ZSR_DONT_USE)'
 
 # the placed database that early sign-off and the floorplan check read;
 # CI stops at global placement and names 3_3_place_gp.odb
