@@ -17,9 +17,21 @@ bench-2         37c6bf7  all           RTL testbench     \          \         \ 
 mutants-2       37c6bf7  zsr_top       mutant check      \          \         \     \         \    \                Yosys-read design still fails
 lane-place-2    37c6bf7  zsr_lane      placement         -12.7      -12.7     \     \         \    264.9 x 95.0     45.8% utilization
 stream-place-2  37c6bf7  zsr_stream    placement         +1.4       0.0       \     \         \    243.2 x 95.0     50.4% utilization
+lane-place-3    2cfd315  zsr_lane      placement         -26.0      -43.6     \     \         \    264.9 x 95.0     45.9%; flat budgets
+stream-place-3  2cfd315  zsr_stream    placement         -78.1      -104.8    \     \         \    243.8 x 95.0     50.4%; flat budgets
+flat-place-1    a7f67ee  flat          global placement  -1244.7    \         \     \         \    1087.2 x 205.2   detailed placement failed; budgets
+top-place-1     a7f67ee  zsr_top       placement         -414.9     -766.5    -9.9  \         \    1087.2 x 205.2   reset to lane 3 across the die
+top-place-2     2cfd315  zsr_top       placement         -242.6     -327.5    -9.9  \         \    1087.2 x 205.2   reset stages merged by synthesis
+mutants-3       37c6bf7  zsr_top       mutant check      \          \         \     \         \    \                25 of 30 caught (bar 26)
+stream-place-4  29ebc9d  zsr_stream    placement         -69.6      -2907.5   \     \         \    243.8 x 95.0     W data mux select
+mutants-4       29ebc9d  lane, stream  mutant check      \          \         \     \         \    \                both pass
+mutants-5       29ebc9d  zsr_top       mutant check      \          \         \     \         \    \                26 of 30 caught; pass
+ci-1            29ebc9d  all           CI script         \          \         \     \         \    \                bench and mutants never ran; ORFS under -j
 ==============  =======  ============  ================  =========  ========  ====  ========  ===  ===============  ================================
 
 Records: ``bench-1.rst``, ``bench-2.rst``, ``mutants-1.rst`` (also
-``mutants-2``), ``lane-place-1.rst``, ``stream-place-1.rst`` and
-``place-2.rst`` (``lane-place-2`` and ``stream-place-2``). The layout
-pictures of the placed partitions are in ``pictures/``.
+``mutants-2``), ``mutants-3.rst`` (to ``mutants-5``), ``lane-place-1.rst``,
+``stream-place-1.rst``, ``place-2.rst``, ``place-3.rst`` (``lane-place-3``,
+``stream-place-3`` and ``stream-place-4``), ``flat-place-1.rst``,
+``top-place.rst`` and ``ci-1.rst``. The layout pictures of the placed levels
+are in ``pictures/``.

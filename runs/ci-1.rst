@@ -1,0 +1,17 @@
+ci-1: the CI script on a fresh clone
+====================================
+
+``.ci/run`` was run on a fresh clone of commit ``29ebc9d`` with an empty HOME
+and the CI variable set. It failed after 8.6 minutes::
+
+    make[1]: Nothing to be done for 'bench-zsr_lane'.
+    make[2]: Nothing to be done for 'mutants-zsr_top'.
+    make[3]: *** No rule to make target '.../2_1_floorplan.sdc', needed by '.../2_floorplan.sdc'.  Stop.
+
+The bench and mutant targets were phony pattern rules, which make does not
+apply, so neither had run; the earlier bench and mutant figures came from
+direct ``signoff run`` calls. They are static pattern rules now. The two
+partitions' flows ran side by side under ``make -j 2``, and the jobserver
+reached ORFS, whose floorplan step writes ``2_1_floorplan.sdc`` as a side
+product without a rule of its own. Every ORFS run is serial now
+(commit ``9cff3c6``).
