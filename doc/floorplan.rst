@@ -25,16 +25,17 @@ utilization (``flow/common/size_floorplan.tcl``).
 level           cells     flops    macros                       cell area     utilization  core (um)            die (um)
                                                                 (um2)
 ==============  ========  =======  ===========================  ============  ===========  ===================  ================
-``zsr_lane``    52,488    12,424   2 x ``fakeram_256x128``      8,683         45.9%        263.412 x 95.04      265.572 x 97.2
-``zsr_stream``  65,772    12,657   4 x ``fakeregfile_128x64``   9,668         50.3%        225.558 x 95.04      227.718 x 97.2
-``zsr_top``     15,498    2,337    the five partitions          2,214         57.2%        1087.236 x 205.2     1087.236 x 205.2
+``zsr_lane``    53,090    12,430   2 x ``fakeram_256x128``      8,734         45.9%        264.87 x 95.04       267.03 x 97.2
+``zsr_stream``  72,240    13,709   4 x ``fakeregfile_128x64``   10,560        50.4%        243.81 x 95.04       245.97 x 97.2
+``zsr_top``     11,762    1,963    the five partitions          1,754         57.8%        1092.582 x 205.2     1092.582 x 205.2
 ==============  ========  =======  ===========================  ============  ===========  ===================  ================
 
-The partition figures are those of their placed databases from which the
-top's views were written, and utilization counts cells and macros over the
+The figures are those of runs ``lane-place-3``, ``stream-place-4`` and
+``top-place-3`` (``SLOTS`` = 32). The partition figures are those of the
+placed databases from which the top's views were written, and utilization counts cells and macros over the
 core. The top's figures are its own placed cells, and its utilization
 counts the five partitions as macros. The whole design has about 296,000
-cells (the flat trial run below), a little over twice the 126,000 of the
+placed cells, a little over twice the 126,000 of the
 original estimate, so every size here is taken from synthesis and not
 from the estimate.
 
@@ -48,15 +49,15 @@ The top's die is computed from the partitions' dies
   is the lane width plus a channel of at least 8 um, rounded up to 0.432 um,
   the common multiple of the site width (0.054 um) and the M4 and M5 track
   pitch (0.048 um). Every partition pin then lies on a top track. With a
-  lane of 265.572 um the pitch is 273.888 um and the channel 8.316 um.
-* The die width is three lane pitches plus one lane, 1087.236 um.
+  lane of 267.03 um the pitch is 275.184 um and the channel 8.154 um.
+* The die width is three lane pitches plus one lane, 1092.582 um.
 * The channel between the lanes and the stream unit is the widest whole
   number of band periods within 12 um, 10.8 um, because the stream unit's
   origin must lie on the band grid.
 * The die height is a lane, the channel and the stream unit,
   97.2 + 10.8 + 97.2 = 205.2 um, which is 38 band periods.
 * The stream unit is centred in x on the same 0.432 um grid, at
-  (429.84, 108.0) um.
+  (423.36, 108.0) um.
 
 The die is 5.3 to 1 rather than about 4 to 1, because the lanes are as high
 as the stream unit and stand in one row. A 4 to 1 die at this width would
@@ -100,8 +101,8 @@ Macros
 ================================  ===================================  ===========  =====================================================
 macro                             position                             orientation  placement rule
 ================================  ===================================  ===========  =====================================================
-``u_lane0`` to ``u_lane3``        (q x 273.888, 0)                     R0           south edge on the die edge
-``u_stream``                      (429.84, 108.0)                      R0           north edge on the die edge
+``u_lane0`` to ``u_lane3``        (q x 275.184, 0)                     R0           south edge on the die edge
+``u_stream``                      (423.36, 108.0)                      R0           north edge on the die edge
 lane SRAM, west half              lane core west edge, centred in y    MY           pins face the lane's logic
 lane SRAM, east half              lane core east edge, centred in y    R0           pins face the lane's logic
 reorder buffer, four macros       north core edge, centred under the   R0, MY,      two back-to-back pairs, pins facing the open core

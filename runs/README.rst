@@ -27,6 +27,7 @@ stream-place-4  29ebc9d  zsr_stream    placement         -69.6      -2907.5   \ 
 mutants-4       29ebc9d  lane, stream  mutant check      \          \         \     \         \    \                both pass
 mutants-5       29ebc9d  zsr_top       mutant check      \          \         \     \         \    \                26 of 30 caught; pass
 ci-1            29ebc9d  all           CI script         \          \         \     \         \    \                bench and mutants never ran; ORFS under -j
+top-place-3     29ebc9d  zsr_top       placement         +7.8       0.0       -9.9  \         \    1092.6 x 205.2   func mode; early sign-off passes
 ==============  =======  ============  ================  =========  ========  ====  ========  ===  ===============  ================================
 
 Records: ``bench-1.rst``, ``bench-2.rst``, ``mutants-1.rst`` (also
