@@ -20,11 +20,12 @@ ci: model-test vectors-check lock
 	$(MAKE) mutants
 	$(MAKE) ci-flow
 
-# CI stops the partitions at global placement, judges that database, and
-# synthesizes the top on views made from it
-ci-flow: export ZSR_PLACED = 3_3_place_gp.odb
+# CI takes the partitions through placement, checking the global placement
+# on the way, judges the placed databases, and synthesizes the top on views
+# made from them. The keep-outs in front of the macros hold only once the
+# cells are legalized, so the floorplan check reads the placed database.
 ci-flow:
-	$(MAKE) -j 2 lane-gpl stream-gpl
+	$(MAKE) -j 2 lane-place stream-place
 	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) early-lane early-stream
 	$(MAKE) lane-abstract stream-abstract

@@ -1,5 +1,5 @@
-ci-1: the CI script on a fresh clone
-====================================
+ci-1 and ci-2: the CI script on a fresh clone
+=============================================
 
 ``.ci/run`` was run on a fresh clone of commit ``29ebc9d`` with an empty HOME
 and the CI variable set. It failed after 8.6 minutes::
@@ -15,3 +15,16 @@ partitions' flows ran side by side under ``make -j 2``, and the jobserver
 reached ORFS, whose floorplan step writes ``2_1_floorplan.sdc`` as a side
 product without a rule of its own. Every ORFS run is serial now
 (commit ``9cff3c6``).
+
+``ci-2`` ran commit ``9cff3c6`` the same way. The testbench passed at every
+level and the mutant check passed at every level (7, 13 and 16 minutes, side
+by side), and both partitions reached global placement. The floorplan check
+then failed on the globally placed lane::
+
+    FAIL  no cell in the keep-out before a macro's pins (12 found)
+
+The keep-outs in front of the SRAM pins are soft blockages that hold once
+the cells are legalized, so a global placement breaks them by design. CI now
+takes both partitions through detailed placement and checks that database,
+which adds a few minutes; the checks after global placement still run on the
+way.
