@@ -76,10 +76,10 @@ Open, each with its figure in `signoff/pending`:
 `make test` is the test command; CI runs it through `.ci/run`. It runs the
 reference model's tests, checks the committed vectors against the model,
 compares the locked limits, runs the testbench and the mutants through the
-sign-off command at every level, takes both partitions through global
-placement (failing on an unconstrained endpoint, an unmatched constraint, an
-illegal macro or an unconnected supply), holds them to the floorplan and scan
-targets (and sees that check fail once on a wrong configuration), writes
+sign-off command at every level, takes both partitions through placement
+(failing after global placement on an unconstrained endpoint, an unmatched
+constraint, an illegal macro or an unconnected supply), holds them to the
+floorplan and scan targets (and sees that check fail once on a wrong configuration), writes
 partition views, synthesizes the top on them, and runs early sign-off on
 every level.
 
