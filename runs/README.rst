@@ -29,11 +29,12 @@ mutants-5       29ebc9d  zsr_top       mutant check      \          \         \ 
 ci-1            29ebc9d  all           CI script         \          \         \     \         \    \                bench and mutants never ran; ORFS under -j
 top-place-3     29ebc9d  zsr_top       placement         +7.8       0.0       -9.9  \         \    1092.6 x 205.2   func mode; early sign-off passes
 ci-2            9cff3c6  all           CI script         \          \         \     \         \    \                bench, mutants pass; keep-out check on global placement
+ci-3            4d38661  all           CI flow part      \          \         \     \         \    \                placement, floorplan checks, early sign-off at every level pass
 ==============  =======  ============  ================  =========  ========  ====  ========  ===  ===============  ================================
 
 Records: ``bench-1.rst``, ``bench-2.rst``, ``mutants-1.rst`` (also
 ``mutants-2``), ``mutants-3.rst`` (to ``mutants-5``), ``lane-place-1.rst``,
 ``stream-place-1.rst``, ``place-2.rst``, ``place-3.rst`` (``lane-place-3``,
 ``stream-place-3`` and ``stream-place-4``), ``flat-place-1.rst``,
-``top-place.rst`` and ``ci-1.rst`` (also ``ci-2``). The layout pictures of the placed levels
+``top-place.rst`` and ``ci-1.rst`` (also ``ci-2`` and ``ci-3``). The layout pictures of the placed levels
 are in ``pictures/``.

@@ -1,5 +1,5 @@
-ci-1 and ci-2: the CI script on a fresh clone
-=============================================
+ci-1 to ci-3: the CI script on a fresh clone
+============================================
 
 ``.ci/run`` was run on a fresh clone of commit ``29ebc9d`` with an empty HOME
 and the CI variable set. It failed after 8.6 minutes::
@@ -28,3 +28,11 @@ the cells are legalized, so a global placement breaks them by design. CI now
 takes both partitions through detailed placement and checks that database,
 which adds a few minutes; the checks after global placement still run on the
 way.
+
+``ci-3`` ran the flow part of CI (``make ci-flow``) on commit ``4d38661`` in
+the clone of ``ci-2``, whose synthesis, floorplan and global placement it
+reused. Both partitions were placed, both floorplan checks passed (29 and 32
+items), the check on the wrong configuration failed as it must, and early
+sign-off passed on both partitions and on the top's synthesized netlist
+(lock, constrained, exceptions and sdc). It took 15.6 minutes, so the whole
+CI run is about 50 minutes on this machine, against the aim of 20.
