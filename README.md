@@ -67,6 +67,8 @@ Open, each with its figure in `signoff/pending`:
 - cleared tiles take 40 cycles from the last R beat to release,
 - the stream unit's synthesized size is over 1.5 times its planned 38,000
   cells,
+- CI takes about 50 minutes on this machine (runs ci-2 and ci-3), against
+  the aim of 20; the mutant checks and the two placements are most of it,
 - clock trees, routing, GDS and every sign-off check after placement, the
   project's own scan shift, four-state and flat-timing scripts, and the two
   ECOs.
