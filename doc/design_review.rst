@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each finding below is a failing case worked through
-the plan. The fixes are part of the specification, and each finding is covered
-by a testbench run (``tb/README.rst`` lists the runs), a model or a flow check.
-Findings R1 to R10 come from the first review and S1 to S6 from a second one.
+The plan was reviewed before design work against the requirements alone.
+Each finding below is a failing case worked through the plan. The fixes are
+part of the specification, and each finding is covered by a testbench run
+(``tb/README.rst`` lists the runs), a model or a flow check. Findings R1 to
+R10 come from the first review and S1 to S6 from a second one.
 
 =====  ========  ===========================================================  ===========================================================  ====================================================
 id     severity  failing case                                                 fix                                                          covered by

@@ -12,7 +12,7 @@ traces gave four causes.
   header read of 24 cycles, reservation, payload read of 24 cycles), more
   than the 64 cycles that one 2:1 tile keeps R busy. A lane now takes three.
 * The save link's credit loop is six cycles, and eight credits left about two
-  words of lead, so a raw quadrant ran out of credits and W idled for a cycle
+  words of headroom, so a raw quadrant ran out of credits and W idled for a cycle
   at beat 47 of the tiles with a raw quadrant. The stream unit now holds ten
   words a lane and the lane starts with ten credits (1,044 flops more).
 * The interleave kept its adder behind the pick select; the adds now stand
