@@ -121,6 +121,10 @@ port                dir  width
 ``axi_rlast``       in   1
 ==================  ===  =====
 
+The stream unit does not read ``axi_bid``, ``axi_rid[3:2]`` or ``axi_rlast``.
+Writes use ID 0 and reads IDs 0 to 3, and the beats of each read burst are
+counted from the burst's own ``axi_arlen``.
+
 A response other than OKAY (``bresp`` or ``rresp`` not 0) sets error bit
 ``axi_write`` or ``axi_read`` and marks the tile's ``cmd_done_error``. The data
 of such a read still goes to the lanes, so the tile completes.

@@ -30,6 +30,19 @@ hold = { scan_en = 0 }
 stage = "layout"
 reason = "scan chains stitched by location after global placement"
 
+# constant and unread AXI and register bits (interface, constant outputs)
+[[allow]]
+what = "constant_output"
+names = ["axi_awid[*]", "axi_arid[2]", "axi_arid[3]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]",
+  "axi_awaddr[3]", "axi_awaddr[4]", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]",
+  "axi_araddr[4]", "st_reg_rd_data[*]"]
+reason = "write ID 0, read IDs 0 to 3, 32-byte aligned bursts, 16-bit registers (interface, constant outputs)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid[*]", "axi_rid[2]", "axi_rid[3]", "axi_rlast"]
+reason = "writes use ID 0 and reads IDs 0 to 3, and the beats of each burst are counted from its own length (interface, AXI4 master)"
+
 # partition port budgets, from the flat trial run
 [[timing.port]]
 name = ["axi_*"]
