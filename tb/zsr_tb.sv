@@ -70,6 +70,8 @@ module zsr_tb;
   logic   pclk;
   logic   rst_n;
   logic   presetn;
+  logic   reset_applied;
+  wire    environment_rst_n;
   longint cycle;
   int     slots;
   string  test_name;
@@ -87,6 +89,8 @@ module zsr_tb;
     #1.713;
     forever #2.5 pclk = ~pclk;
   end
+
+  assign environment_rst_n = rst_n && reset_applied;
 
   // tile buffer
   wire  [3:0]        tb_rd_req_valid;
@@ -293,7 +297,7 @@ module zsr_tb;
 
   zsr_tb_tile_buffer u_tile_buffer (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (environment_rst_n),
     .rd_req_valid         (tb_rd_req_valid),
     .rd_req_ready         (tb_rd_req_ready),
     .rd_req_addr          (tb_rd_req_addr),
@@ -312,7 +316,7 @@ module zsr_tb;
 
   zsr_tb_axi_memory u_memory (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (environment_rst_n),
     .awvalid            (axi_awvalid),
     .awready            (axi_awready),
     .awid               (axi_awid),
@@ -371,7 +375,7 @@ module zsr_tb;
 
   zsr_tb_raster u_raster (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (environment_rst_n),
     .slots            (slots),
     .rs_ready         (rs_ready),
     .issue_valid      (rs_issue_valid),
@@ -897,6 +901,7 @@ module zsr_tb;
   initial begin
     cycle = 0;
     failures = 0;
+    reset_applied = 1'b0;
     reset_edges = 0;
     release_edges = 100;
     reset_seen = 1'b0;
@@ -917,14 +922,14 @@ module zsr_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
 
-    if (!rst_n) begin
+    if (reset_applied && !rst_n) begin
       reset_edges++;
       release_edges = 0;
       if (reset_edges == 1)
         drop_in_flight();
       if (reset_edges >= 2)
         check_reset_outputs();
-    end else begin
+    end else if (reset_applied) begin
       reset_edges = 0;
       release_edges++;
       if (release_edges <= 3)
@@ -1197,7 +1202,6 @@ module zsr_tb;
 
   task automatic bring_up();
     logic [31:0] config_value;
-    // both resets fall after time 0 so that the synchronizers see an edge
     rst_n = 1'b1;
     presetn = 1'b1;
     cmd_valid = 1'b0;
@@ -1210,9 +1214,17 @@ module zsr_tb;
     slots = 64;
     quiet_environment();
     #(period_ns * 0.3);
-    rst_n = 1'b0;
     presetn = 1'b0;
-    repeat (6) @(posedge clk);
+
+    // The core reset falls only after two clk edges, so that the synchronized
+    // reset has risen and its fall clears the partition reset stages from any
+    // initial state. Until then the design is not judged and the environment
+    // is held in reset.
+    repeat (2) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    reset_applied = 1'b1;
+    repeat (4) @(posedge clk);
     #(period_ns * 0.3);
     presetn = 1'b1;
     repeat (4) @(posedge clk);
