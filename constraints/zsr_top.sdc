@@ -169,11 +169,13 @@ if {$mode eq ""} {
 # two-flop reset synchronizers, so their only check is the recovery of
 # the synchronizer flops. The bound keeps port budget and wire within one
 # core cycle. There is no hold check to keep, because the synchronizer
-# takes a release in any cycle.
-set_input_delay {*}$core -max $test [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$apb -max $test [get_ports presetn]
-set_input_delay {*}$apb -min 0 [get_ports presetn]
+# takes a release in any cycle. Their budgets count from the clock edge
+# at the port, because a bound that ignores clock latency would otherwise
+# still count the reference register's latency (-333 ps in top-cts-4).
+set_input_delay -clock clk -max $test [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock pclk -max $test [get_ports presetn]
+set_input_delay -clock pclk -min 0 [get_ports presetn]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

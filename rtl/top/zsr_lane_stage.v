@@ -13,6 +13,10 @@ module zsr_lane_stage (
   output reg        done_code
 );
 
+  // Kept, because synthesis would otherwise merge the op registers of all
+  // four stages into one set, which then drives lane 3 from beside the
+  // sequencer, 800 um away.
+  (* keep *)
   always @(posedge clk) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
