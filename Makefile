@@ -75,14 +75,17 @@ $(addprefix mutants-,$(LEVELS)): mutants-%:
 # Every level from its sources to GDS, the partitions' views from their
 # routed databases, then the sign-off command and the project's own checks
 # at every level. It runs for hours, outside CI. A level's failure does not
-# stop the others; the target fails at the end if any failed.
+# stop the others; the target fails at the end if any failed. The
+# partitions route one after the other, because each detailed route takes
+# about 25 GB.
 signoff:
-	$(MAKE) -j 2 lane-route stream-route
+	$(MAKE) lane-route
+	$(MAKE) stream-route
 	$(MAKE) lane-abstract stream-abstract ZSR_PLACED=6_final.odb
 	$(MAKE) top-route
 	status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	  $(SIGNOFF) signoff/$$level.toml --record --out build/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) checks || status=1; \
 	exit $$status

@@ -8,8 +8,8 @@ ZSR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # ORFS writes some results as side products of a step, so each of its runs
 # is serial even when the levels run side by side.
 # Thread counts are pinned, since results repeat only at a fixed count:
-# four up to placement, seven from the clock tree on, so that the two
-# partitions route side by side on the machine's 15 cores.
+# four up to placement and seven from the clock tree on. A partition's
+# detailed route takes about 25 GB, so routes run one at a time.
 ORFS_BASE = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) 'DONT_USE_CELLS=$(ZSR_DONT_USE)'
 ORFS = $(ORFS_BASE) NUM_CORES=4
 ORFS_ROUTE = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) 'DONT_USE_CELLS=$(ZSR_DONT_USE_ROUTE)' NUM_CORES=7

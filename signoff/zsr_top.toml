@@ -15,6 +15,19 @@ model = "tb/models/fakeram_256x128.v"
 name = "fakeregfile_128x64"
 model = "tb/models/fakeregfile_128x64.v"
 
+# the hardened partitions, by the views written from their routed databases
+[[macro]]
+name = "zsr_lane"
+lef = "build/flow/zsr_top/views/zsr_lane.lef"
+gds = "build/flow/zsr_lane/results/asap7/zsr_lane/base/6_final.gds"
+lib = { slow = "build/flow/zsr_top/views/zsr_lane_slow.lib", typical = "build/flow/zsr_top/views/zsr_lane_typical.lib", fast = "build/flow/zsr_top/views/zsr_lane_fast.lib" }
+
+[[macro]]
+name = "zsr_stream"
+lef = "build/flow/zsr_top/views/zsr_stream.lef"
+gds = "build/flow/zsr_stream/results/asap7/zsr_stream/base/6_final.gds"
+lib = { slow = "build/flow/zsr_top/views/zsr_stream_slow.lib", typical = "build/flow/zsr_top/views/zsr_stream_typical.lib", fast = "build/flow/zsr_top/views/zsr_stream_fast.lib" }
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zsr_top.sdc"]

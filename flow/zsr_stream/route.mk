@@ -1,6 +1,2 @@
-# Detailed routing stops after its first pass (about 50 minutes on seven
-# threads), and the antenna repair after it is left out, so that the first
-# full pass reaches GDS and sign-off at every level. The router's remaining
-# violations stand in the run record and in signoff/pending.
-export DETAILED_ROUTE_END_ITERATION = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Detailed routing runs to the router's own end, with the antenna repair
+# after it, as in the lane.

@@ -1,6 +1,5 @@
-# Detailed routing stops after two passes, and the antenna repair after it
-# is left out, so that the first full pass reaches GDS and sign-off at
-# every level. The router's remaining violations stand in the run record
-# and in signoff/pending.
-export DETAILED_ROUTE_END_ITERATION = 2
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Detailed routing runs to the router's own end, with the antenna repair
+# after it, as in the partitions.
+# Ports drawn on the partition pins beneath them need no wire, and get one
+# inside the shared shape so that the routed check holds.
+export POST_DETAIL_ROUTE_TCL = $(ZSR_FLOW)/zsr_top/post_detail_route.tcl
