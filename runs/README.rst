@@ -45,7 +45,32 @@ gatesim-1         0559675  zsr_lane      gate simulation    \         \         
 bench-6           c6f14c2  zsr_top       RTL testbench      \         \         \       \         \      \               9 of 9 runs pass with the fixed bench
 ci-5              0841e7d  all           CI script          \         \         \       \         \      \               pass in 33.9 min
 signoff-stream-1  92165b9  zsr_stream    sign-off, partial  -7.0      \         -0.5    0         2,693  243.7 x 95.0    slew on 76 pins; DRC, LVS not run
+top-cts-4         926204f  zsr_top       clock tree         -333.1    \         -126.9  \         \      1092.6 x 210.6  routed views; stream pin slew 294 ps; false reset bound
+top-cts-6         7a6bdb3  zsr_top       clock tree         -36.8     \         -82.8   \         \      1092.6 x 210.6  a buffer beside each partition clock pin
+top-cts-7         7a6bdb3  zsr_top       global route       -79.7     \         \       0         \      1092.6 x 210.6  partitions padded, chain balanced; lane stages merged
+signoff-lane-2    d944663  zsr_lane      sign-off           -21.1     \         -15.8   0         0      264.9 x 95.0    recorded; as signoff-lane-1; gatesim on the old bench
+gatesim-2         a8ab017  zsr_lane      gate simulation    \         \         \       \         \      \               random start 3 passes with the fixed bench, 72 of 72
+top-cts-8         7a6bdb3  zsr_top       global route       -65.2     \         -77.9   0         \      1092.6 x 210.6  stages kept; placed +58.1; reset stage recovery -49.8
+top-cts-9         307bdb7  zsr_top       global route       -65.2     \         -78.4   0         \      1092.6 x 210.6  reset stages clocked through chains; lane 3 done path
+top-cts-10        \        zsr_top       global route       -91.6     \         -81.6   0         \      1092.6 x 210.6  lane stages held halfway; worse, taken out
+top-cts-11        307bdb7  zsr_top       global route       -65.2     \         -78.4   0         \      1092.6 x 210.6  repeats top-cts-9, routed as top-route-4
+ci-6              307bdb7  all           CI script          \         \         \       \         \      \               pass in 42.7 min at low priority on a loaded machine
+stream-route-2    0883b3a  zsr_stream    GDS                \         \         \       0         0      243.7 x 95.0    routed to the end, 0 router violations
+signoff-stream-2  721ebe8  zsr_stream    sign-off           -13.9     \         -1.8    0         0      243.7 x 95.0    recorded; slew 92 pins, clock slew 17 pins; stale rows
+top-route-4       307bdb7  zsr_top       detailed route     \         \         \       0         \      1092.6 x 210.6  0 router violations; not saved, shared pin shapes
+checks-final-1    69b72ea  lane, stream  own checks         \         \         \       \         \      \               scan shift, four-state and port skew pass on final netlists
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
+
+The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,
+``721ebe8`` and ``69b72ea`` are not in the history: the machine they were
+made on was replaced before they were pushed. Their content was committed
+again as ``9a3cd1f`` (stream unit allowances), ``f8bcbfb`` (testbench,
+for ``a8ab017``), ``7ab7be4`` (top clock balance, reset budgets and the
+kept lane stages, for ``7a6bdb3`` and ``307bdb7``) and ``1e1a312`` (route
+settings and make signoff, for ``0883b3a`` and ``721ebe8``), with the
+records after them. The intermediate states of the top's clock-tree hook
+between ``top-cts-4`` and ``top-cts-11`` are not kept: only the last one,
+that of ``top-cts-9`` to ``-11``, is.
 
 Records: ``bench-1.rst``, ``bench-2.rst``, ``mutants-1.rst`` (also
 ``mutants-2``), ``mutants-3.rst`` (to ``mutants-5``), ``lane-place-1.rst``,
@@ -55,8 +80,12 @@ Records: ``bench-1.rst``, ``bench-2.rst``, ``mutants-1.rst`` (also
 ``stream-place-5.rst`` (also ``stream-place-6``), ``lane-route-1.rst``,
 ``ci-4.rst``, ``top-cts.rst`` (``top-cts-1`` to ``-3`` and ``top-route-1``
 to ``-3``), ``signoff-lane-1.rst``, ``stream-route-1.rst``,
-``gatesim-1.rst`` (also ``bench-6``) and ``signoff-stream-1.rst``; ``ci-5``
-repeated ``ci-4`` on a later commit. The layout pictures are in
+``gatesim-1.rst`` (also ``bench-6`` and ``gatesim-2``),
+``signoff-stream-1.rst``; ``top-cts.rst`` also holds ``top-cts-4`` to
+``-11``, ``signoff-lane-1.rst`` holds ``signoff-lane-2`` and
+``stream-route-1.rst`` holds ``stream-route-2``. ``ci-5`` and ``ci-6``
+repeated ``ci-4`` on later commits. ``checks-final-1.rst`` holds the own
+checks on the routed partitions. The layout pictures are in
 ``pictures/``.
 
 RTL freeze

@@ -75,3 +75,28 @@ The netlist therefore computes what the RTL computes, and the gate-level
 failure must come from how the netlist simulates (cells without delay,
 clock gates and clock buffers in zero-delay simulation) or from the 24
 points that were not proved. It is traced next.
+
+signoff-lane-2: the whole run recorded
+--------------------------------------
+
+The whole sign-off run was repeated on the same routed lane, from commit
+``d944663``, with ``--record``, and its 18 figures are the lane's rows of
+``runs/signoff.csv``. Every figure of ``signoff-lane-1`` came out the
+same: setup -21.1 ps at func/SS (6 of 25,164 endpoints), output setup
+-19.9 ps on ``done_valid``, hold -15.8 ps at SS and -14.3 ps at FF on
+``op_valid`` to ``reload_op``, 44 pins over the slew limit at SS (69 at FF,
+worst 0.373 ns) and 83.8 ps of clock slew on 2 of 12,430 register clock
+pins. Clock latency is 295 ps at SS, 218 ps at TT and 175 ps at FF, skew
+60.4 ps and port skew 18.2 ps. Coverage at the lane's level is 100% of
+lines and branches, mutants 28 of 30 (control 18 of 20) with the same four
+survivors, IR drop 0.30%, power 36.8 mW, and DRC, LVS, crossings,
+equivalence, structure and routing pass.
+
+The testbench and the top's lane stage (``7a6bdb3``, a keep attribute)
+were changed while the run went on. The
+gate simulation had been compiled before the change and failed from
+random start 3 on both netlists as before; its rerun with the fixed bench
+passes all 72 gate runs (``gatesim-2``). The bench group had compiled
+after it and passed. The only check that failed outright was ``record``,
+on the pending row that this run's own figures made stale; the row is
+removed.

@@ -17,40 +17,47 @@ the west and the reload path to the east.
 
 ## Status
 
-**Not signed off.** The codec lane is routed clean to GDS and has had a
-whole sign-off run (`signoff-lane-1`, verdict FAIL). The stream unit is
-routed to GDS with two detailed-routing passes, 2,693 router violations
-left, and has had the sign-off command's layout and timing groups
-(`signoff-stream-1`). The top is globally routed without overflow
-(`top-route-3`) but not detail-routed, and has had no sign-off run after
+**Not signed off.** Both partitions are routed clean to GDS and have had
+whole sign-off runs with their figures in `runs/signoff.csv`: the codec
+lane (`signoff-lane-2`) and the stream unit (`signoff-stream-2`). Each
+fails only on slack, slew and clock slew, and the stream unit also on its
+locked cell count. The top's detailed route reached no violation
+(`top-route-4`), but the flow stopped on nets it took for unrouted before
+saving the database; that is fixed, and the top is to be routed again on
+views from the final partitions. The top has had no sign-off run after
 placement. The figures come from the runs named (records in `runs/`); the
-RTL is that of commit `92165b9` and the testbench that of `c6f14c2`.
+RTL is that of commit `7ab7be4` and the testbench that of `f8bcbfb`. Runs
+that name commits which are not in the history (`runs/README.rst` lists
+them) ran the same content before it was committed again.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| save throughput, 2:1 tiles | 64 cycles a tile | 64.00 | bench-6, signoff-lane-1 |
-| reload throughput, 2:1 tiles | 64 cycles a tile | 64.43 (open) | bench-6 |
-| save and reload together | 64 cycles a tile each | 64.00 and 68.50 (open) | bench-2 |
-| release latency, tiles up to 4:1 | 24 cycles | 16 | bench-6 |
-| release latency, cleared tiles | 24 cycles | 40 (open, tile-buffer port bound) | bench-6 |
-| setup WNS, routed, SS with OCV | 0 | lane -21.1 ps, stream -7.0 ps (open) | signoff-lane-1, signoff-stream-1 |
-| hold WNS, routed, SS and FF | 0 | lane -15.8 ps, stream -0.5 ps (open) | signoff-lane-1, signoff-stream-1 |
-| lane gate-level simulation | every run passes | passes from zeros, ones, random 1 and 2; fails from random 3 at start-up (open) | gatesim-1 |
-| lane DRC, LVS, antennas | the specification's limits | pass | signoff-lane-1 |
-| IR drop per rail | 3% | lane 0.30% | signoff-lane-1 |
-| slew at SS | 0.32 ns | 44 pins over in the lane, 76 in the stream unit (open) | signoff-lane-1, signoff-stream-1 |
-| clock slew at TT | 60 ps | lane 83.8 ps on 2 pins (open) | signoff-lane-1 |
-| router violations | 0 | lane 0, stream unit 2,693 (open) | lane-route-1, stream-route-1 |
-| placed setup WNS, top, functional mode | within about 5% | -10.7 ps | top-route-3 |
-| SLVT share of cells | 28% at most | lane 9.0%, stream 4.0%, top 26.6% (placed) | own check, placed |
+| save throughput, 2:1 tiles | 64 cycles a tile | 64.00 | signoff-lane-2, signoff-stream-2 |
+| reload throughput, 2:1 tiles | 64 cycles a tile | 64.43 (open) | signoff-lane-2 |
+| save and reload together | 64 cycles a tile each | 64.00 and 68.50 (open) | signoff-lane-2 |
+| release latency, tiles up to 4:1 | 24 cycles | 16 | signoff-lane-2 |
+| release latency, cleared tiles | 24 cycles | 40 (open, tile-buffer port bound) | signoff-lane-2 |
+| setup WNS, routed, SS with OCV | 0 | lane -21.1 ps, stream -13.9 ps (open) | signoff-lane-2, signoff-stream-2 |
+| hold WNS, routed, SS and FF | 0 | lane -15.8 ps, stream -1.8 ps (open) | signoff-lane-2, signoff-stream-2 |
+| top global route, after repair | 0 | setup -65.2 ps (lane 3 done path), hold -78.4 ps (port nets) (open) | top-cts-11 |
+| gate-level simulation | every run passes | lane 72 of 72, stream unit every run | gatesim-2, signoff-stream-2 |
+| DRC, LVS, antennas, router | the specification's limits | pass at both partitions | signoff-lane-2, signoff-stream-2 |
+| IR drop per rail | 3% | lane 0.30%, stream unit 0.95% | signoff-lane-2, signoff-stream-2 |
+| slew at SS | 0.32 ns | 44 pins over in the lane, 92 in the stream unit (open) | signoff-lane-2, signoff-stream-2 |
+| capacitance | 23.04 fF | stream unit 1 pin at 24.3 fF (open) | signoff-stream-2 |
+| clock slew at TT | 60 ps | lane 83.8 ps on 2 pins, stream 91.6 ps on 17 (open) | signoff-lane-2, signoff-stream-2 |
+| placed setup WNS, top, functional mode | within about 5% | +58.1 ps | top-cts-11 |
+| SLVT share of cells | 28% at most | lane 9.0%, stream 4.0%, top 26.6% (placed, before `7ab7be4`) | own check, placed |
 | starting utilization | lane 46%, stream 50% | 45.9%, 50.2% | lane-place-3, stream-place-6 |
 | channels between partitions | 12 um at most | 8.154 um between lanes, 10.8 um to the stream unit | own check, placed |
-| total placed cells | about 126,000 | about 296,000 with `SLOTS` = 32 (open) | placement reports |
-| line and branch coverage | 90% each | 99.7% and 99.6% | ci-4 |
-| mutants caught | 85% of 30, 70% of 20 in control | lane 28 of 30, stream 28, top 26; control passes | signoff-lane-1, stream-place-6, mutants-5 |
+| total placed cells | about 126,000 | about 343,000 with `SLOTS` = 32: lane 62,739 four times, stream unit 79,319, top about 13,000 (open) | signoff-lane-2, signoff-stream-2, top-cts-11 |
+| line and branch coverage | 90% each | 100% and 100% at the partitions, 99.7% and 99.6% at the top | signoff-lane-2, signoff-stream-2, ci-4 |
+| mutants caught | 85% of 30, 70% of 20 in control | lane 28 of 30, stream 28, top 26; control passes | signoff-lane-2, signoff-stream-2, ci-6 |
 
-The RTL is frozen at commit `92165b9` (see `runs/README.rst`). From there
-on an RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit `92165b9` (see `runs/README.rst`). The one
+change since is `7ab7be4`, which keeps the lane stages' registers apart
+in synthesis, asked for by a global-route miss of 79.7 ps on lane 3
+(`top-cts-7`).
 
 Closed:
 
@@ -61,17 +68,18 @@ Closed:
 - the Python reference model with its tests, and two Murphi models run by
   `make model` outside CI (`doc/models.rst`),
 - the full RTL at every level at full size, with `SLOTS` set to 32, and the
-  top-level testbench passing all nine runs at every level, with 99.7% of
-  lines and 99.6% of branches covered,
+  top-level testbench passing all nine runs at every level from zeros, and
+  on both partitions' netlists from ones and three random starts,
 - placed slow-corner timing within 5% of the period at every level,
-- the codec lane from clock tree to GDS with no router or DRC violation,
-  and its netlist equal to the RTL in the sign-off comparison (24 of
-  38,182 points rest on random cycles rather than a proof),
-- the lane's gate-level failure traced to testbench fields without a
-  starting value, and fixed in the testbench (`runs/gatesim-1.rst`),
-- the flow from clock tree to GDS, run to GDS on both partitions, with the SRAMs clocked
-  from the register tree, the top's reset stages clocked with their
-  partitions, content-based stage stamps and route settings by level,
+- both partitions from clock tree to GDS with no router, DRC, LVS or
+  antenna violation, their netlists equal to the RTL, and whole sign-off
+  runs recorded,
+- the top's clock tree balanced against the partitions: a buffer beside
+  each partition clock pin, early partitions padded, the register tree's
+  delay chain trimmed, and the partition reset stages clocked with the
+  registers around them (`runs/top-cts.rst`),
+- the flow from clock tree to GDS with content-based stage stamps and
+  route settings by level, and `make signoff`,
 - the project's own checks (scan shift through every chain, four-state
   reset simulation, flat timing, SLVT share, utilization and channels,
   cells against estimates, port-register skew), each with a bad input
@@ -79,27 +87,32 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- the stream unit's detailed routing was stopped after two passes with
-  2,693 violations, and its gate simulation, equivalence, crossings,
-  power, IR drop, DRC and LVS have not been run,
-- the top is not detail-routed: one top detailed route and one partition
-  route do not fit in memory together, and the top's tree leaves its
-  registers about 200 ps after the partitions' registers
-  (`runs/top-cts.rst`),
-- the lane misses setup by 21.1 ps and hold by 15.8 ps on its sequencer
-  ports, the stream unit by 7.0 and 0.5 ps; slew is over its limit on 44
-  and 76 pins, and the lane's clock slew on 2 pins,
-- every bench run fails at start-up from one random initial state, in RTL
-  as in netlists, because the partition reset synchronizers' falling reset
-  edge is not seen in simulation,
-- flat timing and the simulation checks on the final netlists, and the
-  lane's sign-off figures in `runs/signoff.csv`,
-- the whole design is about 2.3 times the 126,000 cells of the requirement,
+- the top's detailed route, GDS and sign-off run: the previous route
+  ended with no violation but was not saved (`top-route-4`), and the top
+  is to be routed again from its clock tree on the final partition views,
+- hold at the fast corner on the 2,784 port nets that run straight to
+  partition pins (-78.4 ps at global route): the top's long clock wires to
+  the partition pins shrink less at the fast corner than its register
+  tree, from which the port budgets count (`runs/top-cts.rst`),
+- lane 3's done path at the top (-65.2 ps at global route), which needs a
+  second register stage near the lane,
+- setup and hold at both partitions (lane -21.1 and -15.8 ps, stream unit
+  -13.9 and -1.8 ps), slew on 44 and 92 pins, capacitance on 1 pin and
+  clock slew on 2 and 17 pins, for which a scripted ECO stage on the
+  routed databases is not landed yet,
+- flat timing, SLVT share, utilization and cell estimates on the final
+  netlists, which wait for the top; scan shift, four-state and port skew
+  pass on both routed partitions (`runs/checks-final-1.rst`),
+- mutants that the bench does not catch: 2 of 30 in the lane and 2 of its
+  20 control mutants, 2 and 2 in the stream unit (signoff-lane-2,
+  signoff-stream-2), and 4 of 30 at the top (ci-6), each listed with its
+  line by the sign-off command; they need sharper bench checks,
+- the whole design is about 2.7 times the 126,000 cells of the requirement,
   mostly flops that the protocol's buffers need,
 - reload throughput is 64.43 cycles a tile, 68.50 while saves run too, and
   cleared tiles take 40 cycles from the last R beat to release,
-- CI takes 33.9 minutes (run ci-5), against the aim of 20; the top's
-  mutant check alone takes 23,
+- CI takes 42.7 minutes at low priority on a loaded machine (run ci-6),
+  against the aim of 20; the top's mutant check alone takes 23 to 26,
 - the two ECOs.
 
 ## Using it
