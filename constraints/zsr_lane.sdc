@@ -41,13 +41,18 @@ set outside [at_mean_arrival clk]
 
 # Budgets are external delays in ps, from the flat trial run (the worst
 # figure over the four lanes, rounded up). The op and done ports meet the
-# top's lane stages, which may stand near the sequencer, so the lane keeps
-# their registers at the pins.
+# top's lane stages. In the flat trial synthesis had merged the stages
+# beside the sequencer, and their wire to lane 3 took 810 ps in and 830 ps
+# out. The top now keeps one op stage a lane, which stands between the
+# sequencer and the lane, and two done stages, so each wire crosses about
+# half the distance: half of each flat figure beyond a register's 50 ps
+# clock-to-output, plus those 50 ps, rounded up (430 and 440). The lane
+# still keeps their registers at the pins.
 set tile_buffer 350
 set link_in 390
 set link_out 480
-set op_in 810
-set done_out 830
+set op_in 430
+set done_out 440
 set control 300
 if {$mode eq "shift"} {
   set tile_buffer 3000

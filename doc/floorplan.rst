@@ -264,3 +264,17 @@ for the top's wire to the partition pin straight above or below). The
 flat figures there are larger, because in the flat run the first register
 behind a port can stand deeper in the partition than the partitions' own
 flow allows, which holds port registers at their pins.
+
+The lane's ``op_*`` and ``done_*`` budgets were later cut to 430 and
+440 ps. In the flat trial synthesis had merged the four lane stages into
+one set beside the sequencer. The top's global route then showed lane 3's
+done path 66 ps short with one stage, wherever the placer put it
+(``top-cts-8`` and ``top-cts-10`` in the run records), and the lane
+itself could not meet setup and hold on its op ports within the 100 ps
+that 810 ps left it. The top now keeps one op stage a lane, which stands
+between the sequencer and the lane (x = 541 um for lane 3 in
+``top-cts-8``), and two done stages, so each wire crosses about half the
+800 um. Each new figure is half of the flat one beyond a register's
+50 ps clock-to-output, plus those 50 ps, rounded up. The flat trial was
+not run again with the new stages; the top's own timing on the lane's
+views is what holds the top to these figures.

@@ -385,8 +385,8 @@ lane FIFO to decoder window                       1
 unpack and rebuild pipeline                       3
 rows still to emit after the last word, at most   8
 tile-buffer write register                        1
-landed to interlock, release register             3
-total                                             22
+landed through lane stages, interlock, release    4
+total                                             23
 ================================================  ======
 
 The row count holds because the longest blocks are sent last, so the rows of

@@ -3,8 +3,8 @@ design = "designs/zsr_lane.json"
 
 [files]
 synth = "build/flow/zsr_lane/results/asap7/zsr_lane/base/1_2_yosys.v"
-odb = "build/flow/zsr_lane/results/asap7/zsr_lane/base/6_final.odb"
-gds = "build/flow/zsr_lane/results/asap7/zsr_lane/base/6_final.gds"
+odb = "build/flow/zsr_lane/final/6_final.odb"
+gds = "build/flow/zsr_lane/final/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -61,8 +61,8 @@ load_ff = 4.0
 [[timing.port]]
 name = ["op_*", "done_*"]
 modes = ["func"]
-input_ns = [0.0, 0.81]
-output_ns = [0.0, 0.83]
+input_ns = [0.0, 0.43]
+output_ns = [0.0, 0.44]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

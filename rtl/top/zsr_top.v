@@ -569,7 +569,8 @@ module zsr_top #(
     .error_slot_range    (error_command_range)
   );
 
-  // one register stage each way between the sequencer and every lane
+  // register stages between the sequencer and every lane: one for the
+  // ops, two for the completions
   zsr_lane_stage u_lane_stage0 (
     .clk            (clk),
     .rst_n          (core_rst_n),
