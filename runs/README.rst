@@ -59,6 +59,7 @@ stream-route-2    0883b3a  zsr_stream    GDS                \         \         
 signoff-stream-2  721ebe8  zsr_stream    sign-off           -13.9     \         -1.8    0         0      243.7 x 95.0    recorded; slew 92 pins, clock slew 17 pins; stale rows
 top-route-4       307bdb7  zsr_top       detailed route     \         \         \       0         \      1092.6 x 210.6  0 router violations; not saved, shared pin shapes
 checks-final-1    69b72ea  lane, stream  own checks         \         \         \       \         \      \               scan shift, four-state and port skew pass on final netlists
+bench-7           0e3e16e   zsr_top       RTL testbench      \         \         \       \         \      \               lane stages: one op and two done registers; reload 63.71
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,
@@ -85,7 +86,8 @@ to ``-3``), ``signoff-lane-1.rst``, ``stream-route-1.rst``,
 ``-11``, ``signoff-lane-1.rst`` holds ``signoff-lane-2`` and
 ``stream-route-1.rst`` holds ``stream-route-2``. ``ci-5`` and ``ci-6``
 repeated ``ci-4`` on later commits. ``checks-final-1.rst`` holds the own
-checks on the routed partitions. The layout pictures are in
+checks on the routed partitions, and ``bench-7.rst`` the lane stage
+arrangements. The layout pictures are in
 ``pictures/``.
 
 RTL freeze
