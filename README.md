@@ -26,17 +26,18 @@ locked cell count. The top's detailed route reached no violation
 saving the database; that is fixed, and the top is to be routed again on
 views from the final partitions. The top has had no sign-off run after
 placement. The figures come from the runs named (records in `runs/`); the
-RTL is that of commit `7ab7be4` and the testbench that of `f8bcbfb`. Runs
+RTL is that of commit `7ab7be4` and the testbench that of `f8bcbfb`,
+except the bench figures of `bench-7`, which come from `0e3e16e`. Runs
 that name commits which are not in the history (`runs/README.rst` lists
 them) ran the same content before it was committed again.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| save throughput, 2:1 tiles | 64 cycles a tile | 64.00 | signoff-lane-2, signoff-stream-2 |
-| reload throughput, 2:1 tiles | 64 cycles a tile | 64.43 (open) | signoff-lane-2 |
-| save and reload together | 64 cycles a tile each | 64.00 and 68.50 (open) | signoff-lane-2 |
-| release latency, tiles up to 4:1 | 24 cycles | 16 | signoff-lane-2 |
-| release latency, cleared tiles | 24 cycles | 40 (open, tile-buffer port bound) | signoff-lane-2 |
+| save throughput, 2:1 tiles | 64 cycles a tile | 64.00 | bench-7 |
+| reload throughput, 2:1 tiles | 64 cycles a tile | 63.71 | bench-7 |
+| save and reload together | 64 cycles a tile each | 64.00 and 67.50 (open) | bench-7 |
+| release latency, tiles up to 4:1 | 24 cycles | 17 | bench-7 |
+| release latency, cleared tiles | 24 cycles | 41 (open, tile-buffer port bound) | bench-7 |
 | setup WNS, routed, SS with OCV | 0 | lane -21.1 ps, stream -13.9 ps (open) | signoff-lane-2, signoff-stream-2 |
 | hold WNS, routed, SS and FF | 0 | lane -15.8 ps, stream -1.8 ps (open) | signoff-lane-2, signoff-stream-2 |
 | top global route, after repair | 0 | setup -65.2 ps (lane 3 done path), hold -78.4 ps (port nets) (open) | top-cts-11 |
@@ -54,10 +55,12 @@ them) ran the same content before it was committed again.
 | line and branch coverage | 90% each | 100% and 100% at the partitions, 99.7% and 99.6% at the top | signoff-lane-2, signoff-stream-2, ci-4 |
 | mutants caught | 85% of 30, 70% of 20 in control | lane 28 of 30, stream 28, top 26; control passes | signoff-lane-2, signoff-stream-2, ci-6 |
 
-The RTL was frozen at commit `92165b9` (see `runs/README.rst`). The one
-change since is `7ab7be4`, which keeps the lane stages' registers apart
-in synthesis, asked for by a global-route miss of 79.7 ps on lane 3
-(`top-cts-7`).
+The RTL was frozen at commit `92165b9` (see `runs/README.rst`). Two
+changes since, both at the top, were asked for by the top's global
+route: `7ab7be4` keeps the lane stages' registers apart in synthesis
+(79.7 ps short on lane 3 in `top-cts-7`), and `0e3e16e` gives each lane's
+done path a second register (66 ps short in `top-cts-8`), after which the
+lane's op and done budgets are 430 and 440 ps (`runs/bench-7.rst`).
 
 Closed:
 
@@ -109,8 +112,10 @@ Open, each with its figure in `signoff/pending`:
   line by the sign-off command; they need sharper bench checks,
 - the whole design is about 2.7 times the 126,000 cells of the requirement,
   mostly flops that the protocol's buffers need,
-- reload throughput is 64.43 cycles a tile, 68.50 while saves run too, and
-  cleared tiles take 40 cycles from the last R beat to release,
+- reload throughput is 67.50 cycles a tile while saves run too, and
+  cleared tiles take 41 cycles from the last R beat to release; alone,
+  reloads take 63.71 cycles a tile in the bench, close to the goal of 64
+  (bench-7),
 - CI takes 42.7 minutes at low priority on a loaded machine (run ci-6),
   against the aim of 20; the top's mutant check alone takes 23 to 26,
 - the two ECOs.
