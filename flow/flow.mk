@@ -8,11 +8,14 @@ ZSR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # ORFS writes some results as side products of a step, so each of its runs
 # is serial even when the levels run side by side.
 # Thread counts are pinned, since results repeat only at a fixed count:
-# four up to placement and seven from the clock tree on. A partition's
-# detailed route takes about 25 GB, so routes run one at a time.
+# four up to placement, seven for the clock tree, global route and finish,
+# and twelve for detailed routing. A partition's detailed route takes about
+# 25 GB, so detailed routes run one at a time and may take most of the
+# machine.
 ORFS_BASE = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) 'DONT_USE_CELLS=$(ZSR_DONT_USE)'
 ORFS = $(ORFS_BASE) NUM_CORES=4
 ORFS_ROUTE = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) 'DONT_USE_CELLS=$(ZSR_DONT_USE_ROUTE)' NUM_CORES=7
+ZSR_DRT_CORES = 12
 # From the clock tree on, the HB delay cells are free for hold repair: the
 # scan chains' shift paths took 10,907 hold buffers in the lane without them
 # (lane-route-1). The rest of the *xp* cells stay barred.
@@ -89,7 +92,7 @@ define zsr_back_end
 	sha256sum $(2)/3_place.odb | cut -d' ' -f1 > $(2)/3_place.stamp
 	$(call zsr_stage,$(1),$(2),4_cts,$(2)/3_place.stamp,$(3)/config.mk $(4) $(ZSR_CTS_INPUTS),do-cts)
 	$(call zsr_stage,$(1),$(2),5_1_grt,$(2)/4_cts.stamp,$(3)/config.mk,do-5_1_grt)
-	$(call zsr_stage,$(1),$(2),5_route,$(2)/5_1_grt.stamp,$(3)/route.mk,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call zsr_stage,$(1) NUM_CORES=$(ZSR_DRT_CORES),$(2),5_route,$(2)/5_1_grt.stamp,$(3)/route.mk,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call zsr_stage,$(1),$(2),6_final,$(2)/5_route.stamp,$(3)/route.mk,do-finish do-gds)
 	$(1) run RUN_SCRIPT=$(ZSR_ROOT)/flow/common/snapshot.tcl RUN_LOG_NAME_STEM=6_snapshot ZSR_SNAPSHOT=6_final
 	test -s $(2)/6_final.gds -a -s $(2)/6_final.odb
