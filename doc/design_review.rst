@@ -5,61 +5,76 @@ The plan was reviewed before design work against the requirements alone.
 Each finding below is a failing case worked through the plan. The fixes are
 part of the specification, and each finding is covered by a testbench run
 (``tb/README.rst`` lists the runs), a model or a flow check. Findings R1 to
-R10 come from the first review and S1 to S6 from a second one.
+R10 come from the first review, S1 to S6 from a second one, and T1 to T3
+from a review of the lane stages' second done register.
 
 =====  ========  ===========================================================  ===========================================================  ====================================================
 id     severity  failing case                                                 fix                                                          covered by
 =====  ========  ===========================================================  ===========================================================  ====================================================
-R1     high      Round-robin payload order on 128-bit lane links. A 2:1       Even interleave (smooth weighted round robin) computed      ``workload``: ``save_cycles_per_tile`` and
-                 tile with lane lengths 22, 14, 14 and 13 beats takes 72      from the four lengths in the header. Block headers move     ``reload_cycles_per_tile`` at most 64 on tiles with
-                 cycles, and one with a raw quadrant about 85, because the    to 16-bit sidebands, so a raw quadrant is exactly 64        uneven quadrants and a raw quadrant
+R1     high      Round-robin payload order on 128-bit lane links. A 2:1       Even interleave (smooth weighted round robin) computed       ``workload``: ``save_cycles_per_tile`` and
+                 tile with lane lengths 22, 14, 14 and 13 beats takes 72      from the four lengths in the header. Block headers move      ``reload_cycles_per_tile`` at most 64 on tiles with
+                 cycles, and one with a raw quadrant about 85, because the    to 16-bit sidebands, so a raw quadrant is exactly 64         uneven quadrants and a raw quadrant
                  last lane left can move only one beat every two cycles.      link words.
-R2     high      Reload writes and decoder reads share one single-port half.  The decoder takes reload words without a round trip         ``workload`` latency phase, tile 24 and the mixed
-                 A raw last block waits for all its words and then reads      through the SRAM. Since S2 the words never enter the        tiles with raw last blocks
+R2     high      Reload writes and decoder reads share one single-port half.  The decoder takes reload words without a round trip          ``workload`` latency phase, tile 24 and the mixed
+                 A raw last block waits for all its words and then reads      through the SRAM. Since S2 the words never enter the         tiles with raw last blocks
                  them back one a cycle, giving 26 to 28 cycles of release     halves at all.
                  latency.
-R3     high      A cleared tile lands in a few beats, and the lane holding    Rows are decoded as their words arrive. Tiles up to about   ``workload``: ``release_latency_cycles``; ``dense``:
-                 the last beat still has 32 rows to write, about 44 cycles    4:1 meet 24 cycles. Denser tiles are bound by the           ``release_latency_dense_cycles``, listed as an open
-                 against 24.                                                  tile-buffer write port, which this design cannot change.   item
-R4     medium    On reload the stream unit consumes the header beat, so a     Each lane gets its four block headers on ``rl_hdr``         every reload, checked sample by sample against the
-                 lane cannot tell a block's width, mode or end.               before its payload.                                         reference model's tiles
-R5     medium    Save C of entry 7 followed by reload D into entry 7: D's     Rules H5 (reload waits for the save's reads) and H1 (save   ``hazards``; Murphi slot model
+R3     high      A cleared tile lands in a few beats, and the lane holding    Rows are decoded as their words arrive. Tiles up to about    ``workload``: ``release_latency_cycles``; ``dense``:
+                 the last beat still has 32 rows to write, about 44 cycles    4:1 meet 24 cycles. Denser tiles are bound by the            ``release_latency_dense_cycles``, listed as an open
+                 against 24.                                                  tile-buffer write port, which this design cannot change.     item
+R4     medium    On reload the stream unit consumes the header beat, so a     Each lane gets its four block headers on ``rl_hdr``          every reload, checked sample by sample against the
+                 lane cannot tell a block's width, mode or end.               before its payload.                                          reference model's tiles
+R5     medium    Save C of entry 7 followed by reload D into entry 7: D's     Rules H5 (reload waits for the save's reads) and H1 (save    ``hazards``; Murphi slot model
                  writes overtake C's reads from row 12 on, and C saves D's    waits for a reload into its entry to land).
                  data unseen.
-R6     high      A core reset alone cuts a burst after 40 of 63 W beats. The  ``rst_n`` also resets the fabric port, the tile buffer and  ``reset_core``
+R6     high      A core reset alone cuts a burst after 40 of 63 W beats. The  ``rst_n`` also resets the fabric port, the tile buffer and   ``reset_core``
                  slave still owes 23 beats, and old responses arrive as new   the raster pipe. Tiles in flight are lost.
                  traffic.
-R7     high      Raster events have no ready. Issues dropped in a core reset  Registered ``rs_ready``, low in reset. A retire at zero    ``reset_core``, ``errors``
+R7     high      Raster events have no ready. Issues dropped in a core reset  Registered ``rs_ready``, low in reset. A retire at zero      ``reset_core``, ``errors``
                  let a later retire wrap the count, and the next save hangs.  and an issue at the maximum set sticky errors and the
                                                                               count holds.
-R8     medium    The toggle handshake loses phase when one side is reset      Replaced by the four-phase handshake of S5.                 ``reset_apb``, ``reset_core``
+R8     medium    The toggle handshake loses phase when one side is reset      Replaced by the four-phase handshake of S5.                  ``reset_apb``, ``reset_core``
                  alone: a phantom access after ``presetn``, a replayed one
                  after ``rst_n``.
-R9     medium    At 0.124 um2 a cell the lane came out at 50% and the         Sizes at 0.145 um2 a cell: lanes about 140 by 98 um,        first synthesis cell count and the floorplan check
-                 stream unit at 54%, and the channel 14 um against 12.        stream unit 160 by 50 um, channels of 12 um at most.        of utilization and channel widths
-R10    medium    A tile read as two bursts on two IDs returns its second      All reads of one tile use one ID. IDs differ only between   ``hazards``: a tile across a 4 KB boundary with IDs
-                 burst first, and release takes about 63 cycles.              tiles.                                                      returned out of order
-S1     high      Reads of tiles A, B and C are outstanding. All 128 beats of  A tile that is not the oldest issues its payload reads     ``hazards``: A, B (all raw) and C with B returned
-                 raw tile B return first and fill the reorder buffer. C's     only after reserving entries for all its beats. The         first; Murphi reorder-buffer model with three
-                 next beat has no entry, ``rready`` stays low and A's beats   oldest passes straight through. Header beats have their     tiles, and its variant without reservation, which
-                 wait for ever.                                               own registers.                                              deadlocks
-S2     high      A save and a reload in one lane need more accesses than two  Reload words go under credit into an eight-word flop FIFO   ``workload``: saves and reloads running together,
-                 single-port halves give. A raw save uses all 128 accesses    ahead of the decoder and never enter the halves.            both rates measured
+R9     medium    At 0.124 um2 a cell the lane came out at 50% and the         Sizes at 0.145 um2 a cell: lanes about 140 by 98 um,         first synthesis cell count and the floorplan check
+                 stream unit at 54%, and the channel 14 um against 12.        stream unit 160 by 50 um, channels of 12 um at most.         of utilization and channel widths
+R10    medium    A tile read as two bursts on two IDs returns its second      All reads of one tile use one ID. IDs differ only between    ``hazards``: a tile across a 4 KB boundary with IDs
+                 burst first, and release takes about 63 cycles.              tiles.                                                       returned out of order
+S1     high      Reads of tiles A, B and C are outstanding. All 128 beats of  A tile that is not the oldest issues its payload reads       ``hazards``: A, B (all raw) and C with B returned
+                 raw tile B return first and fill the reorder buffer. C's     only after reserving entries for all its beats. The          first; Murphi reorder-buffer model with three
+                 next beat has no entry, ``rready`` stays low and A's beats   oldest passes straight through. Header beats have their      tiles, and its variant without reservation, which
+                 wait for ever.                                               own registers.                                               deadlocks
+S2     high      A save and a reload in one lane need more accesses than two  Reload words go under credit into an eight-word flop FIFO    ``workload``: saves and reloads running together,
+                 single-port halves give. A raw save uses all 128 accesses    ahead of the decoder and never enter the halves.             both rates measured
                  of 64 cycles, so the reload starves or the save loses a
                  tile time.
-S3     medium    Blocks whose first two rows are raw and last two are exact   Blocks start on word boundaries and are sent shortest       ``workload`` latency phase with tile 24 (raw first
-                 planes: the final beat brings both flat blocks, 16 rows      first, in an order both sides derive from the headers.      blocks, flat last blocks)
+S3     medium    Blocks whose first two rows are raw and last two are exact   Blocks start on word boundaries and are sent shortest        ``workload`` latency phase with tile 24 (raw first
+                 planes: the final beat brings both flat blocks, 16 rows      first, in an order both sides derive from the headers.       blocks, flat last blocks)
                  remain, and release takes about 29 cycles on a 2.4:1 tile.
-S4     high      A reload from X followed by a save of another entry to X.    Rule H2: a save waits until every earlier reload from its   ``hazards``; Murphi slot model
+S4     high      A reload from X followed by a save of another entry to X.    Rule H2: a save waits until every earlier reload from its    ``hazards``; Murphi slot model
                  AXI does not order reads against writes, so the save's data  address has all its read beats back. Rule H3 orders two
                  can land between the reload's header and payload reads,      saves to one address.
                  and the reload decodes new payload with an old header.
-S5     medium    After an odd number of accesses both toggles are 1. A reset  Four-phase level handshake idling at 0, with address and    ``reset_apb`` after an odd number of accesses and in
-                 of the APB side alone clears its toggle, and the core sees   data held in registers that no reset clears. After either  mid-access, with an access in the first cycle after
-                 a new request. Loading the toggle at reset end replays a     reset a side waits for the other's level to be 0, and a    each reset
+S5     medium    After an odd number of accesses both toggles are 1. A reset  Four-phase level handshake idling at 0, with address and     ``reset_apb`` after an odd number of accesses and in
+                 of the APB side alone clears its toggle, and the core sees   data held in registers that no reset clears. After either    mid-access, with an access in the first cycle after
+                 a new request. Loading the toggle at reset end replays a     reset a side waits for the other's level to be 0, and a      each reset
                  write that was in flight.                                    core side leaving reset answers a pending request with an
                                                                               error and no access.
-S6     medium    The M6 bands are free only inside the partitions. A track    The same bands continue from the west to the east edge of  partition floorplan check now; the check on the
-                 crossing the block meets top wires and the M8/M9 grid's      the top, free of M6 wires, pins and supply vias, and stay   routed top is not built yet
+S6     medium    The M6 bands are free only inside the partitions. A track    The same bands continue from the west to the east edge of    partition floorplan check now; the check on the
+                 crossing the block meets top wires and the M8/M9 grid's      the top, free of M6 wires, pins and supply vias, and stay    routed top is not built yet
                  vias in the channels and the top logic.                      unobstructed in the hand-off LEF.
+T1     medium    The reload figure moves by up to three cycles a tile with    None in the design yet. The figure is given with its         ``bench-7`` record, eight seeds;
+                 the random R order of the bench's AXI memory: 63.71 to       spread, and reload throughput stays open.                    ``reload_cycles_per_tile`` in every bench run
+                 66.79 over eight seeds, mean 65.3, against 65.4 before the
+                 change. One seed's 63.71 does not show the goal met.
+T2     medium    Nothing places lane 3's op stage. At x = 300 um its wire to  Open. Hold each stage near its lane with a placement         none yet; top timing on the routed lane's views
+                 the lane's pins is about 660 um, some 590 ps, against the    region, or check at the top the arrival at each lane's op
+                 lane's op budget of 430 ps. The top's timing on the lane's   pins and the time left after its done pins.
+                 views still passes, because the views model the lane's own
+                 pin timing, so a lane that used its whole budget would fail
+                 only at the top.
+T3     low       The done budget halves 830 ps around a 50 ps clock-to-       440 ps is kept, which leaves the top 10 ps more than         lane sign-off port timing
+                 output, but an output budget holds none, since the           needed.
+                 launching register is inside the lane. Halving around the
+                 capture register's setup gives about 430 ps.
 =====  ========  ===========================================================  ===========================================================  ====================================================

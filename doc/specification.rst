@@ -385,7 +385,7 @@ lane FIFO to decoder window                       1
 unpack and rebuild pipeline                       3
 rows still to emit after the last word, at most   8
 tile-buffer write register                        1
-landed through lane stages, interlock, release    4
+landed, two done stages, release register         4
 total                                             23
 ================================================  ======
 

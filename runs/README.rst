@@ -60,6 +60,7 @@ signoff-stream-2  721ebe8  zsr_stream    sign-off           -13.9     \         
 top-route-4       307bdb7  zsr_top       detailed route     \         \         \       0         \      1092.6 x 210.6  0 router violations; not saved, shared pin shapes
 checks-final-1    69b72ea  lane, stream  own checks         \         \         \       \         \      \               scan shift, four-state and port skew pass on final netlists
 bench-7           0e3e16e   zsr_top       RTL testbench      \         \         \       \         \      \               lane stages: one op and two done registers; reload 63.71
+bench-8           0e3e16e  zsr_top       RTL testbench      \         \         \       \         \      \               reload over eight seeds: mean 65.30, 65.38 before
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,
@@ -87,7 +88,7 @@ to ``-3``), ``signoff-lane-1.rst``, ``stream-route-1.rst``,
 ``stream-route-1.rst`` holds ``stream-route-2``. ``ci-5`` and ``ci-6``
 repeated ``ci-4`` on later commits. ``checks-final-1.rst`` holds the own
 checks on the routed partitions, and ``bench-7.rst`` the lane stage
-arrangements. The layout pictures are in
+arrangements and ``bench-8``. The layout pictures are in
 ``pictures/``.
 
 RTL freeze

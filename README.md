@@ -34,7 +34,7 @@ them) ran the same content before it was committed again.
 | target | limit | measured | run |
 |---|---|---|---|
 | save throughput, 2:1 tiles | 64 cycles a tile | 64.00 | bench-7 |
-| reload throughput, 2:1 tiles | 64 cycles a tile | 63.71 | bench-7 |
+| reload throughput, 2:1 tiles | 64 cycles a tile | 63.71 at the bench's seed, mean 65.30 over eight seeds (open) | bench-7, bench-8 |
 | save and reload together | 64 cycles a tile each | 64.00 and 67.50 (open) | bench-7 |
 | release latency, tiles up to 4:1 | 24 cycles | 17 | bench-7 |
 | release latency, cleared tiles | 24 cycles | 41 (open, tile-buffer port bound) | bench-7 |
@@ -112,10 +112,10 @@ Open, each with its figure in `signoff/pending`:
   line by the sign-off command; they need sharper bench checks,
 - the whole design is about 2.7 times the 126,000 cells of the requirement,
   mostly flops that the protocol's buffers need,
-- reload throughput is 67.50 cycles a tile while saves run too, and
-  cleared tiles take 41 cycles from the last R beat to release; alone,
-  reloads take 63.71 cycles a tile in the bench, close to the goal of 64
-  (bench-7),
+- reload throughput: 63.71 cycles a tile at the bench's own seed, but
+  63.71 to 66.79 (mean 65.30) over eight seeds of the bench memory's read
+  order, and 67.50 at the bench's seed while saves run too (bench-8);
+  cleared tiles take 41 cycles from the last R beat to release,
 - CI takes 42.7 minutes at low priority on a loaded machine (run ci-6),
   against the aim of 20; the top's mutant check alone takes 23 to 26,
 - the two ECOs.
