@@ -47,11 +47,13 @@ model-test:
 vectors:
 	python3 model/make_vectors.py
 
-# The committed vectors must be what the model writes today.
+# The committed vectors and test cases must be what the model writes today.
 vectors-check:
-	rm -rf build/vectors
+	rm -rf build/vectors build/cases
 	python3 model/make_vectors.py build/vectors > /dev/null
 	diff -r tb/vectors build/vectors
+	python3 tests/cases/make_send_order.py build/cases
+	for file in build/cases/*.hex; do diff $$file tests/cases/$$(basename $$file) || exit 1; done
 
 # Murphi models, outside CI
 model:

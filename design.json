@@ -12,7 +12,7 @@
     "top": "zsr_tb",
     "files": ["tb/zsr_tb_*.sv", "tb/zsr_tb.sv"],
     "inc": [],
-    "data": ["tb/vectors"],
+    "data": ["tb/vectors", "tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [

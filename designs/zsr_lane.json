@@ -28,7 +28,7 @@
     ],
     "inc": [],
     "data": [
-      "tb/vectors"
+      "tb/vectors", "tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -167,6 +167,7 @@ module zsr_tb;
 
   // environment settings
   int          tb_rd_req_ready_percent;
+  logic [3:0]  tb_rd_req_hold;
   int          tb_wr_ready_percent;
   int          tb_rd_delay_min;
   int          tb_rd_delay_max;
@@ -309,6 +310,7 @@ module zsr_tb;
     .wr_addr              (tb_wr_addr),
     .wr_data              (tb_wr_data),
     .rd_req_ready_percent (tb_rd_req_ready_percent),
+    .rd_req_hold          (tb_rd_req_hold),
     .wr_ready_percent     (tb_wr_ready_percent),
     .rd_delay_min         (tb_rd_delay_min),
     .rd_delay_max         (tb_rd_delay_max)
@@ -392,10 +394,12 @@ module zsr_tb;
   );
 
   // reference vectors
-  logic [255:0] tile_vectors [0:8191];
-  logic [255:0] image_vectors [0:8255];
-  logic [15:0]  beat_vectors [0:63];
-  logic [31:0]  lane_vectors [0:63];
+  localparam int TILES = 68;
+
+  logic [255:0] tile_vectors [0:128*TILES-1];
+  logic [255:0] image_vectors [0:129*TILES-1];
+  logic [15:0]  beat_vectors [0:TILES-1];
+  logic [31:0]  lane_vectors [0:TILES-1];
 
   // contents left by the commands accepted so far, or -1 when unknown
   int entry_tile [16];
@@ -1146,6 +1150,7 @@ module zsr_tb;
   // environment profiles
   task automatic quiet_environment();
     tb_rd_req_ready_percent = 100;
+    tb_rd_req_hold = '0;
     tb_wr_ready_percent = 100;
     tb_rd_delay_min = 1;
     tb_rd_delay_max = 1;
@@ -1319,6 +1324,8 @@ module zsr_tb;
     wait_idle(20000);
     stop_measuring("saves");
     $display("FIGURE save_cycles_per_tile %0.2f", per_tile(saves[1].w_first, saves[15].w_first, 14));
+    if (per_tile(saves[1].w_first, saves[15].w_first, 14) > 64.0)
+      fail("back-to-back 2:1 saves take more than 64 cycles a tile");
 
     // back-to-back reloads into other entries
     start_measuring();
@@ -1327,6 +1334,8 @@ module zsr_tb;
     wait_idle(20000);
     stop_measuring("reloads");
     $display("FIGURE reload_cycles_per_tile %0.2f", per_tile(reloads[1].r_last, reloads[15].r_last, 14));
+    if (per_tile(reloads[1].r_last, reloads[15].r_last, 14) > 64.0)
+      fail("back-to-back 2:1 reloads take more than 64 cycles a tile");
 
     // saves from entries 0 to 7 interleaved with reloads into entries 8 to 15
     start_measuring();
@@ -1381,6 +1390,13 @@ module zsr_tb;
         worst = rec.latency;
     end
     $display("FIGURE release_latency_dense_cycles %0d", worst);
+
+    // saves of the send-order tiles, one at a time
+    for (int t = 64; t < TILES; t++) begin
+      load_entry(t - 64, t);
+      void'(send(SAVE, t - 64, t - 64, region(t - 40)));
+      wait_idle(3000);
+    end
   endtask
 
   // core reset alone
@@ -1756,6 +1772,16 @@ module zsr_tb;
     expect_errors(6'b100000);
     clear_errors();
 
+    // done counts past 255
+    for (int i = 0; i < 256; i++) begin
+      void'(send(SAVE, slots, 2, region(31)));
+      void'(send(RELOAD, 127, 3, region(21)));
+    end
+    wait_idle(5000);
+    expect_register(REG_SAVES_DONE, saves_ended, "SAVES_DONE");
+    expect_register(REG_RELOADS_DONE, reloads_ended, "RELOADS_DONE");
+    clear_errors();
+
     // write error response
     write_error_enable = 1'b1;
     write_error_tile = region(40);
@@ -1949,6 +1975,17 @@ module zsr_tb;
       r_delay_min = 12;
       r_delay_max = 12;
     end
+
+    // Two saves while quadrant 0 holds off its read requests, so that lanes 1 to 3
+    // have sent the block headers of both tiles before lane 0 sends any.
+    load_entry(0, 2);
+    load_entry(1, 50);
+    tb_rd_req_hold = 4'b0001;
+    void'(send(SAVE, 18, 0, region(30)));
+    void'(send(SAVE, 19, 1, region(31)));
+    settle(300);
+    tb_rd_req_hold = 4'b0000;
+    wait_idle(8000);
     expect_errors(6'b0);
   endtask
 
@@ -2137,7 +2174,7 @@ module zsr_tb;
     if (!reload.done) begin
       expect_register(REG_STATUS, 32'h100, "STATUS with one reload in flight");
       apb_read(REG_STREAM_STATUS, data);
-      if (data[3:0] != 0 || data[7:4] != 1)
+      if (data[3:0] != 0 || data[7:4] != 1 || data[15:8] != 0)
         fail($sformatf("STREAM_STATUS reads %h with one reload in the stream unit", data));
     end else
       fail("reload ended before its slow reads could be observed");
@@ -2156,6 +2193,25 @@ module zsr_tb;
     settle(8);
     expect_register(REG_LAST_SAVE_BEATS, tile_beats(tile_b), "LAST_SAVE_BEATS");
     expect_register(REG_LAST_RELOAD_BEATS, tile_beats(tile_b), "LAST_RELOAD_BEATS");
+
+    // The oldest reload reserves no reorder-buffer entries, so a reload alone in
+    // the stream unit shows none once its header beat is in and its payload is not.
+    r_delay_min = 150;
+    r_delay_max = 150;
+    for (int i = 0; i < 5; i++) begin
+      reload = send(RELOAD, 31, 4 + i, region(3));
+      while (reload.r_beats == 0 && !reload.done)
+        @(posedge clk);
+      settle(4);
+      apb_read(REG_STREAM_STATUS, data);
+      if (reload.r_beats != 1)
+        fail("reload payload returned before STREAM_STATUS could be read");
+      else if (data[7:0] != 8'h10 || data[15:8] != 0)
+        fail($sformatf("STREAM_STATUS reads %h with reload %0d alone in the stream unit", data, i));
+      wait_done(reload, 3000);
+    end
+    r_delay_min = 12;
+    r_delay_max = 12;
 
     u_raster.retire(7'd6, 7);
     u_raster.retire(7'(slots - 1), 1);
@@ -2177,7 +2233,11 @@ module zsr_tb;
     $readmemh("tb/vectors/images.hex", image_vectors);
     $readmemh("tb/vectors/beats.hex", beat_vectors);
     $readmemh("tb/vectors/lanes.hex", lane_vectors);
-    for (int t = 0; t < 64; t++) begin
+    $readmemh("tests/cases/send_order_tiles.hex", tile_vectors, 128 * 64);
+    $readmemh("tests/cases/send_order_images.hex", image_vectors, 129 * 64);
+    $readmemh("tests/cases/send_order_beats.hex", beat_vectors, 64);
+    $readmemh("tests/cases/send_order_lanes.hex", lane_vectors, 64);
+    for (int t = 0; t < TILES; t++) begin
       int sum;
       sum = 0;
       for (int q = 0; q < 4; q++)

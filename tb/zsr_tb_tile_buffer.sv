@@ -16,6 +16,7 @@ module zsr_tb_tile_buffer (
   input  logic [3:0][255:0] wr_data,
 
   input  int                rd_req_ready_percent,
+  input  logic [3:0]        rd_req_hold,
   input  int                wr_ready_percent,
   input  int                rd_delay_min,
   input  int                rd_delay_max
@@ -105,7 +106,7 @@ module zsr_tb_tile_buffer (
         end
         rd_valid[q] <= valid_next;
 
-        rd_req_ready[q] <= chance(rd_req_ready_percent);
+        rd_req_ready[q] <= !rd_req_hold[q] && chance(rd_req_ready_percent);
         wr_ready[q] <= chance(wr_ready_percent);
       end
     end
