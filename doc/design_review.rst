@@ -67,10 +67,10 @@ T1     medium    The reload figure moves by up to three cycles a tile with    No
                  the random R order of the bench's AXI memory: 63.71 to       spread, and reload throughput stays open.                    ``reload_cycles_per_tile`` in every bench run
                  66.79 over eight seeds, mean 65.3, against 65.4 before the
                  change. One seed's 63.71 does not show the goal met.
-T2     medium    Nothing places lane 3's op stage. At x = 300 um its wire to  Open. Hold each stage near its lane with a placement         none yet; top timing on the routed lane's views
-                 the lane's pins is about 660 um, some 590 ps, against the    region, or check at the top the arrival at each lane's op
-                 lane's op budget of 430 ps. The top's timing on the lane's   pins and the time left after its done pins.
-                 views still passes, because the views model the lane's own
+T2     medium    Nothing places lane 3's op stage. At x = 300 um its wire to  The top's placement holds each lane's op register and first  ``top-place-4`` (placed, +15.7 ps); the routed top
+                 the lane's pins is about 660 um, some 590 ps, against the    done register at the lane's pins. Each stage takes its       is still to run
+                 lane's op budget of 430 ps. The top's timing on the lane's   lane's own reset, since the core reset reached lane 3's
+                 views still passes, because the views model the lane's own   stage 900 ps late.
                  pin timing, so a lane that used its whole budget would fail
                  only at the top.
 T3     low       The done budget halves 830 ps around a 50 ps clock-to-       440 ps is kept, which leaves the top 10 ps more than         lane sign-off port timing

@@ -276,6 +276,8 @@ between the sequencer and the lane (x = 541 um for lane 3 in
 ``top-cts-8``), and two done stages, so each wire crosses about half the
 800 um. Each new figure is half of the flat one beyond a register's
 50 ps clock-to-output, plus those 50 ps, rounded up. The flat trial was
-not run again with the new stages. Nothing yet places the op stages, and
-the top's timing on the lane's views checks the lane's own pin timing,
-not these budgets (findings T2 and T3 of the design review).
+not run again with the new stages. The top's timing on the lane's views
+checks the lane's own pin timing, not these budgets, so the top's
+placement holds each lane's op register and first done register at the
+lane's pins, where the budgets hold by construction (findings T2 and T3
+of the design review).

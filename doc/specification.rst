@@ -323,7 +323,8 @@ is asserted asynchronously and released through a two-flop synchronizer in
 output, because no ASAP7 scan flop has an asynchronous reset. Each partition
 receives its reset on its ``rst_n`` port from a two-flop stage of its own,
 cleared asynchronously by the synchronized core reset, so every partition
-leaves reset two cycles after the top's own logic.
+leaves reset two cycles after the top's own logic. The register stages
+between the sequencer and each lane take that lane's reset.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

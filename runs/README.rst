@@ -61,6 +61,8 @@ top-route-4       307bdb7  zsr_top       detailed route     \         \         
 checks-final-1    69b72ea  lane, stream  own checks         \         \         \       \         \      \               scan shift, four-state and port skew pass on final netlists
 bench-7           0e3e16e   zsr_top       RTL testbench      \         \         \       \         \      \               lane stages: one op and two done registers; reload 63.71
 bench-8           0e3e16e  zsr_top       RTL testbench      \         \         \       \         \      \               reload over eight seeds: mean 65.30, 65.38 before
+mutants-6         0e3e16e  all           mutant check       \         \         \       \         \      \               top 28 of 30, stream 29, lane 28; control 20, 18, 18
+top-place-4       (next)   zsr_top       placement          +15.7     0.0       -9.9    \         \      1092.6 x 210.6  scratch, placed views; stages held at lane pins, lane resets
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,
@@ -88,7 +90,8 @@ to ``-3``), ``signoff-lane-1.rst``, ``stream-route-1.rst``,
 ``stream-route-1.rst`` holds ``stream-route-2``. ``ci-5`` and ``ci-6``
 repeated ``ci-4`` on later commits. ``checks-final-1.rst`` holds the own
 checks on the routed partitions, and ``bench-7.rst`` the lane stage
-arrangements and ``bench-8``. The layout pictures are in
+arrangements and ``bench-8``, ``mutants-6.rst`` the survivors' checks
+and ``top-place-4.rst`` the lane stages' placement. The layout pictures are in
 ``pictures/``.
 
 RTL freeze

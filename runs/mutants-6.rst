@@ -2,7 +2,8 @@ mutants-6: sharper bench checks for the surviving mutants
 =========================================================
 
 The mutant check (``signoff run signoff/LEVEL.toml --only mutants``) was
-run at every level on commit ``0e3e16e``, and each survivor was traced to
+run at every level on the RTL of ``0e3e16e`` with the bench of ``875c49a``,
+and each survivor was traced to
 what it changes at the pins. Where the specification or the interface
 document states a rule that the change breaks, the bench got a check of
 that rule; the RTL was not touched.

@@ -53,7 +53,7 @@ export PLACE_DENSITY = 0.60
 export DONT_BUFFER_PORTS = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL = $(ZSR_FLOW)/common/port_registers.tcl
+export PRE_GLOBAL_PLACE_TCL = $(ZSR_FLOW)/zsr_top/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(ZSR_FLOW)/zsr_top/post_global_place.tcl
 export SKIP_REPORT_METRICS = 1
 

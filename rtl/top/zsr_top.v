@@ -571,9 +571,12 @@ module zsr_top #(
 
   // register stages between the sequencer and every lane: one for the
   // ops, two for the completions
+  // Each stage takes its lane's reset, since the core reset reached lane 3's
+  // stage 900 ps after its synchronizer. The stream unit leaves reset with
+  // the lanes, so the sequencer starts nothing while the stages are held.
   zsr_lane_stage u_lane_stage0 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (partition_rst_n[0]),
     .op_valid_in    (op_valid),
     .op_code_in     (op_code),
     .op_tb_index_in (op_tb_index),
@@ -588,7 +591,7 @@ module zsr_top #(
 
   zsr_lane_stage u_lane_stage1 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (partition_rst_n[1]),
     .op_valid_in    (op_valid),
     .op_code_in     (op_code),
     .op_tb_index_in (op_tb_index),
@@ -603,7 +606,7 @@ module zsr_top #(
 
   zsr_lane_stage u_lane_stage2 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (partition_rst_n[2]),
     .op_valid_in    (op_valid),
     .op_code_in     (op_code),
     .op_tb_index_in (op_tb_index),
@@ -618,7 +621,7 @@ module zsr_top #(
 
   zsr_lane_stage u_lane_stage3 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (partition_rst_n[3]),
     .op_valid_in    (op_valid),
     .op_code_in     (op_code),
     .op_tb_index_in (op_tb_index),
