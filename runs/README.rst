@@ -62,7 +62,7 @@ checks-final-1    69b72ea  lane, stream  own checks         \         \         
 bench-7           0e3e16e   zsr_top       RTL testbench      \         \         \       \         \      \               lane stages: one op and two done registers; reload 63.71
 bench-8           0e3e16e  zsr_top       RTL testbench      \         \         \       \         \      \               reload over eight seeds: mean 65.30, 65.38 before
 mutants-6         0e3e16e  all           mutant check       \         \         \       \         \      \               top 28 of 30, stream 29, lane 28; control 20, 18, 18
-top-place-4       (next)   zsr_top       placement          +15.7     0.0       -9.9    \         \      1092.6 x 210.6  scratch, placed views; stages held at lane pins, lane resets
+top-place-4       73caaa0  zsr_top       placement          +15.7     0.0       -9.9    \         \      1092.6 x 210.6  scratch, placed views; stages held at lane pins, lane resets
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,
