@@ -5,6 +5,7 @@ export TMPDIR := /tmp
 
 include flow/flow.mk
 include flow/top.mk
+include flow/eco.mk
 include scripts/coverage.mk
 include scripts/sta.mk
 include scripts/sim.mk
@@ -74,15 +75,17 @@ mutants:
 $(addprefix mutants-,$(LEVELS)): mutants-%:
 	$(SIGNOFF) signoff/$*.toml --only mutants --out build/signoff/$*.mutants
 
-# Every level from its sources to GDS, the partitions' views from their
-# routed databases, then the sign-off command and the project's own checks
-# at every level. It runs for hours, outside CI. A level's failure does not
-# stop the others; the target fails at the end if any failed. The
-# partitions route one after the other, because each detailed route takes
-# about 25 GB.
+# Every level from its sources to GDS, each partition with its ECO stage,
+# the partitions' views from their final databases, then the sign-off
+# command and the project's own checks at every level. It runs for hours,
+# outside CI. A level's failure does not stop the others; the target fails
+# at the end if any failed. The partitions route one after the other,
+# because each detailed route takes about 25 GB.
 signoff:
 	$(MAKE) lane-route
+	$(MAKE) lane-eco
 	$(MAKE) stream-route
+	$(MAKE) stream-eco
 	$(MAKE) lane-abstract stream-abstract ZSR_PLACED=6_final.odb
 	$(MAKE) top-route
 	status=0; \

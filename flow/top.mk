@@ -40,7 +40,7 @@ TOP_WORK = $(ZSR_BUILD)/zsr_top
 TOP_VIEWS = $(TOP_WORK)/views
 
 # A routed partition (ZSR_PLACED = 6_final.odb) gives its views with its
-# extracted parasitics.
+# extracted parasitics, from its last stage (final/, after its ECO).
 define zsr_abstract
 	mkdir -p $(TOP_WORK)/$(1)_abstract $(TOP_VIEWS)
 	cp $(2)/$(ZSR_PLACED) $(TOP_VIEWS)/$(1).odb
@@ -56,11 +56,13 @@ endef
 
 .PHONY: lane-abstract stream-abstract top-final top-route
 
+zsr_view_source = $(if $(filter 6_final.odb,$(ZSR_PLACED)),$(1)/final,$(2))
+
 lane-abstract:
-	$(call zsr_abstract,zsr_lane,$(LANE_RESULTS))
+	$(call zsr_abstract,zsr_lane,$(call zsr_view_source,$(LANE_WORK),$(LANE_RESULTS)))
 
 stream-abstract:
-	$(call zsr_abstract,zsr_stream,$(STREAM_RESULTS))
+	$(call zsr_abstract,zsr_stream,$(call zsr_view_source,$(STREAM_WORK),$(STREAM_RESULTS)))
 
 # top, with the partitions as hard macros
 TOP_RESULTS = $(TOP_WORK)/results/asap7/zsr_top/base
@@ -93,6 +95,7 @@ top-place: top-floorplan
 # The top's back end reads the partitions' views, so a new view reruns it.
 top-final:
 	$(call zsr_back_end,$(TOP_ORFS_ROUTE),$(TOP_RESULTS),$(ZSR_ROOT)/flow/zsr_top,$(ZSR_ROOT)/constraints/zsr_top.sdc $(ZSR_ROOT)/flow/zsr_top/pre_cts.tcl $(ZSR_ROOT)/flow/zsr_top/post_cts.tcl $(TOP_VIEWS))
+	ln -sfn results/asap7/zsr_top/base $(TOP_WORK)/final
 
 top-route: top-place
 	$(MAKE) -f $(ZSR_ROOT)/Makefile top-final

@@ -15,6 +15,8 @@ SIM_RUN = bash $(SIM_SCRIPTS)/run.sh
 SIM_OPENROAD = openroad -no_init -no_splash -threads 2 -exit
 
 sim_results = $(SIM_ROOT)/build/flow/$(1)/results/asap7/$(1)/base
+# the final netlist is that of a level's last stage (final/, after its ECO)
+sim_stage_results = $(if $(filter 6_final,$(SIM_STAGE)),$(SIM_ROOT)/build/flow/$(1)/final,$(call sim_results,$(1)))
 sim_netlist = $(SIM_OUT)/netlists/$(1).$(SIM_STAGE).v
 
 # A missing input fails with its name rather than make's own message.
@@ -60,13 +62,13 @@ sim_netlists = $(call sim_netlist,$(1)) $(foreach part,$(SIM_PARTS_$(1)),$(call 
 # The stage's own netlist when the flow wrote one (6_final.v), otherwise
 # one written from its database.
 define sim_level_netlist
-$(call sim_netlist,$(1)): $(SIM_SCRIPTS)/netlist.tcl $(call sim_input,$(call sim_results,$(1))/$(SIM_STAGE).odb)
+$(call sim_netlist,$(1)): $(SIM_SCRIPTS)/netlist.tcl $(call sim_input,$(call sim_stage_results,$(1))/$(SIM_STAGE).odb)
 	mkdir -p $$(@D)
 	rm -f $$@
-	if [ -s $(call sim_results,$(1))/$(SIM_STAGE).v ]; then \
-	  cp $(call sim_results,$(1))/$(SIM_STAGE).v $$@.new; \
+	if [ -s $(call sim_stage_results,$(1))/$(SIM_STAGE).v ]; then \
+	  cp $(call sim_stage_results,$(1))/$(SIM_STAGE).v $$@.new; \
 	else \
-	  ZSR_DB=$(call sim_results,$(1))/$(SIM_STAGE).odb ZSR_NETLIST=$$@.new \
+	  ZSR_DB=$(call sim_stage_results,$(1))/$(SIM_STAGE).odb ZSR_NETLIST=$$@.new \
 	    $(SIM_OPENROAD) $(SIM_SCRIPTS)/netlist.tcl > $$@.log 2>&1 || { tail -n 5 $$@.log; echo "FAIL netlist of $(1) $(SIM_STAGE)"; exit 1; }; \
 	fi
 	test -s $$@.new
@@ -142,7 +144,7 @@ $(foreach level,$(SIM_LEVELS),$(eval $(call sim_level,$(level))))
 # of two flops of chain 0 swapped, which closes lines 100 to 2999 of the
 # list into a loop, and one whose done_valid flop has no D input.
 SIM_BAD = $(SIM_OUT)/bad.$(SIM_STAGE)
-SIM_LANE_DB = $(call sim_results,zsr_lane)/$(SIM_STAGE).odb
+SIM_LANE_DB = $(call sim_stage_results,zsr_lane)/$(SIM_STAGE).odb
 
 $(SIM_BAD)/zsr_lane.swap_si.v: $(SIM_SCRIPTS)/netlist.tcl $(call sim_input,$(SIM_LANE_DB)) $(call sim_input,$(SIM_LANE_LISTS)_0.txt)
 	mkdir -p $(@D)

@@ -3,8 +3,8 @@ design = "designs/zsr_stream.json"
 
 [files]
 synth = "build/flow/zsr_stream/results/asap7/zsr_stream/base/1_2_yosys.v"
-odb = "build/flow/zsr_stream/results/asap7/zsr_stream/base/6_final.odb"
-gds = "build/flow/zsr_stream/results/asap7/zsr_stream/base/6_final.gds"
+odb = "build/flow/zsr_stream/final/6_final.odb"
+gds = "build/flow/zsr_stream/final/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/zsr_top/results/asap7/zsr_top/base/1_2_yosys.v"
-odb = "build/flow/zsr_top/results/asap7/zsr_top/base/6_final.odb"
-gds = "build/flow/zsr_top/results/asap7/zsr_top/base/6_final.gds"
+odb = "build/flow/zsr_top/final/6_final.odb"
+gds = "build/flow/zsr_top/final/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -14,19 +14,6 @@ model = "tb/models/fakeram_256x128.v"
 [[macro]]
 name = "fakeregfile_128x64"
 model = "tb/models/fakeregfile_128x64.v"
-
-# the hardened partitions, by the views written from their routed databases
-[[macro]]
-name = "zsr_lane"
-lef = "build/flow/zsr_top/views/zsr_lane.lef"
-gds = "build/flow/zsr_lane/results/asap7/zsr_lane/base/6_final.gds"
-lib = { slow = "build/flow/zsr_top/views/zsr_lane_slow.lib", typical = "build/flow/zsr_top/views/zsr_lane_typical.lib", fast = "build/flow/zsr_top/views/zsr_lane_fast.lib" }
-
-[[macro]]
-name = "zsr_stream"
-lef = "build/flow/zsr_top/views/zsr_stream.lef"
-gds = "build/flow/zsr_stream/results/asap7/zsr_stream/base/6_final.gds"
-lib = { slow = "build/flow/zsr_top/views/zsr_stream_slow.lib", typical = "build/flow/zsr_top/views/zsr_stream_typical.lib", fast = "build/flow/zsr_top/views/zsr_stream_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -40,13 +27,13 @@ sdc = ["constraints/zsr_top.sdc"]
 [[macro]]
 name = "zsr_lane"
 lef = "build/flow/zsr_top/views/zsr_lane.lef"
-gds = "build/flow/zsr_lane/results/asap7/zsr_lane/base/6_final.gds"
+gds = "build/flow/zsr_lane/final/6_final.gds"
 lib = { slow = "build/flow/zsr_top/views/zsr_lane_slow.lib", fast = "build/flow/zsr_top/views/zsr_lane_fast.lib", typical = "build/flow/zsr_top/views/zsr_lane_typical.lib" }
 
 [[macro]]
 name = "zsr_stream"
 lef = "build/flow/zsr_top/views/zsr_stream.lef"
-gds = "build/flow/zsr_stream/results/asap7/zsr_stream/base/6_final.gds"
+gds = "build/flow/zsr_stream/final/6_final.gds"
 lib = { slow = "build/flow/zsr_top/views/zsr_stream_slow.lib", fast = "build/flow/zsr_top/views/zsr_stream_fast.lib", typical = "build/flow/zsr_top/views/zsr_stream_typical.lib" }
 
 # the flow stitches the chains; the RTL ties the top's own scan outputs low

@@ -68,8 +68,8 @@ export HOLD_SLACK_MARGIN = 12
 # routing and GDS
 # The partitions' own GDS are merged into the top's; their SRAMs have no
 # layout.
-export ADDITIONAL_GDS = $(ZSR_ROOT)/build/flow/zsr_lane/results/asap7/zsr_lane/base/6_final.gds \
-  $(ZSR_ROOT)/build/flow/zsr_stream/results/asap7/zsr_stream/base/6_final.gds
+export ADDITIONAL_GDS = $(ZSR_ROOT)/build/flow/zsr_lane/final/6_final.gds \
+  $(ZSR_ROOT)/build/flow/zsr_stream/final/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 export PRE_FINAL_REPORT_TCL = $(ZSR_FLOW)/zsr_top/pre_final_report.tcl
 

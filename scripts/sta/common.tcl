@@ -14,6 +14,10 @@ proc level_database {level} {
   if {![dict exists $::stage_databases $::stage]} {
     error "unknown stage $::stage (final, cts or placed)"
   }
+  # a level's last stage, its ECO for the partitions, stands behind final/
+  if {$::stage eq "final"} {
+    return build/flow/$level/final/6_final.odb
+  }
   return build/flow/$level/results/asap7/$level/base/[dict get $::stage_databases $::stage]
 }
 

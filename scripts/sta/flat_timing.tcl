@@ -43,7 +43,7 @@ proc sources {level} {
   if {[file exists $signoff/layout/final.v]} {
     return [list $signoff/layout/final.v $signoff/parasitics/$::corner.spef "sign-off netlist and extraction"]
   }
-  set flow build/flow/$level/results/asap7/$level/base
+  set flow build/flow/$level/final
   return [list $flow/6_final.v $flow/6_final.spef "flow netlist, one extraction for every corner"]
 }
 

@@ -31,7 +31,7 @@ proc final_parasitics {level corner} {
   if {[file exists $signoff]} {
     return $signoff
   }
-  set flow build/flow/$level/results/asap7/$level/base/6_final.spef
+  set flow build/flow/$level/final/6_final.spef
   if {[file exists $flow]} {
     return $flow
   }

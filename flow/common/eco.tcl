@@ -1,0 +1,427 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+set ::started [clock seconds]
+
+proc log_step {text} {
+  puts [format "eco: %5d s  %s" [expr {[clock seconds] - $::started}] $text]
+}
+
+# The ECO runs as two sessions of the flow, each within the time that one
+# run may take: the edit step (ZSR_ECO_STEP edit) repairs, legalizes and
+# finds the pin access points, and the route step routes the changed nets.
+set step $::env(ZSR_ECO_STEP)
+if {$step eq "edit"} {
+  load_design routed.odb routed.sdc
+} else {
+  load_design 5_eco_edit.odb 5_eco_edit.sdc
+}
+set block [ord::get_db_block]
+
+if {$step eq "edit"} {
+  # Scan flops are barred from synthesis, which must not add flops, but an
+  # existing one may be sized or change threshold here.
+  set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use [get_lib_cells */SDFH*]
+
+  # parasitics and constraints
+  # The port budgets count from the mean clock arrival, which the constraints
+  # measure as they are read, so the parasitics are read before them. They
+  # are read again after them, since a later set_load misses the net models
+  # that the first reading left.
+  proc read_parasitics {} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(RESULTS_DIR)/routed.spef
+    }
+  }
+  read_parasitics
+  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  source $::env(ZSR_SDC)
+  read_parasitics
+
+  proc report_state {stage} {
+    foreach corner $::env(CORNERS) {
+      set scene [sta::find_scene $corner]
+      log_step [format "%-7s %-4s setup %7.2f ps (tns %8.2f), hold %7.2f ps (tns %8.2f)" $stage $corner \
+        [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+        [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+    }
+    log_step "$stage slew violations [sta::max_slew_violation_count],\
+  capacitance violations [sta::max_capacitance_violation_count]"
+  }
+  report_state routed
+
+  # starting point
+  # Every instance and net is recorded, so that the nets whose pins changed
+  # or moved can be found once the repairs are legalized.
+  remove_fillers
+  set before_inst [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_inst [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+  }
+  set before_net [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set before_net [$net getName] [net_pins $net]
+    }
+  }
+
+  global_route -start_incremental
+
+  # The resizer estimates each net that it changes from placement and keeps
+  # the extracted parasitics of every other net.
+  est::set_parasitics_src placement
+
+  # electrical
+  # A 10% margin keeps the repaired nets under the limits once extracted.
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  report_state design
+
+  # clock pins
+  # The typical corner's limit is held at the slow corner, where clock slews
+  # are larger. A register on a trunk net, far from its driver, moves to the
+  # nearest leaf buffer of that trunk; on a leaf net, the leaf buffer is
+  # made larger.
+  set clock_limit 60.0
+  set clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_limit} {
+      lappend clock_pins [sta::sta_to_db_pin $pin]
+    }
+  }
+  log_step "[llength $clock_pins] register clock pins over $clock_limit ps"
+  foreach iterm $clock_pins {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    lassign [[$iterm getInst] getLocation] x y
+    set leaf ""
+    set leaf_distance 1e18
+    foreach load [$net getITerms] {
+      set buffer [$load getInst]
+      if {![$load isInputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} { continue }
+      lassign [$buffer getLocation] buffer_x buffer_y
+      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+      if {$distance < $leaf_distance} {
+        set leaf_distance $distance
+        set leaf [[$buffer getFirstOutput] getNet]
+      }
+    }
+    if {$leaf ne ""} {
+      $iterm disconnect
+      $iterm connect $leaf
+      log_step "$name moved from [$net getName] to [$leaf getName]"
+    } else {
+      set driver [[$net getFirstOutput] getInst]
+      set larger [dict get {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+        [[$driver getMaster] getName]]
+      replace_cell [$driver getName] $larger
+      log_step "$name: leaf buffer [$driver getName] sized to $larger"
+    }
+  }
+  report_state clocks
+
+  # output ports
+  # The register of an output port that misses setup is clocked one buffer
+  # earlier, from the input net of its leaf buffer, and is put back if that
+  # costs the port its hold at either corner.
+  foreach path [find_timing_paths -path_delay max -to [all_outputs] -slack_max 0 -group_path_count 100] {
+    set port [get_full_name [get_property $path endpoint]]
+    set iterm [[[sta::sta_to_db_pin [get_property $path startpoint]] getInst] findITerm CLK]
+    set leaf [$iterm getNet]
+    set buffer [[$leaf getFirstOutput] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      log_step "$port: register on [$leaf getName], which no leaf buffer drives, left alone"
+      continue
+    }
+    set trunk [[$buffer findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $trunk
+    set hold [get_property [lindex [find_timing_paths -path_delay min -to [get_ports $port]] 0] slack]
+    if {$hold < 0} {
+      $iterm disconnect
+      $iterm connect $leaf
+      log_step "$port: register left on [$leaf getName], since its hold would be $hold"
+    } else {
+      log_step "$port: register moved from [$leaf getName] to [$trunk getName], hold $hold"
+    }
+  }
+  report_state ports
+
+  # timing
+  # Setup keeps 5 ps for the difference between the estimated parasitics of
+  # the repaired nets and their extraction after routing. Hold keeps the
+  # partition's own margin, which covers flat timing at the top.
+  repair_timing -setup -setup_margin 5 -verbose
+  repair_timing -hold -setup_margin 5 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  report_state timing
+
+  # legalization
+  # Cells that the repairs left alone are locked, so that only new and
+  # resized cells move.
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_inst $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before_inst $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # changed nets
+  set added 0
+  set resized 0
+  set moved 0
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_inst $name]} {
+      incr added
+    } else {
+      lassign [dict get $before_inst $name] master location orient
+      if {$master ne [[$inst getMaster] getName]} {
+        incr resized
+      } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+        incr moved
+      } else {
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $before_net $name] || [dict get $before_net $name] ne [net_pins $net])} {
+      dict set changed $name 1
+    }
+  }
+  log_step "$added cells added, $resized resized, $moved moved; [dict size $changed] nets to reroute"
+  foreach name [dict keys $changed] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion
+
+  # guides
+  # Detailed routing assigns tracks afresh to every net with a guide, and the
+  # routed database still holds the guides of all nets. Only the nets
+  # rerouted here keep theirs: new guides where global routing redid them,
+  # the old ones where their pins stayed in the same global routing cells.
+  set guided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} { continue }
+    # Global routing drops the wires of every net that it saw change, also
+    # where the repairs put a net back as it was, so those are rerouted too.
+    if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      dict set changed [$net getName] 1
+    }
+    if {![dict exists $changed [$net getName]]} {
+      $net clearGuides
+    } elseif {[llength [$net getGuides]]} {
+      incr guided
+    } elseif {[$net getITermCount] + [$net getBTermCount] > 1} {
+      error "eco: net [$net getName] is to be rerouted but has no guides"
+    }
+  }
+  log_step "$guided nets with guides, all of them rerouted ([dict size $changed] changed)"
+  foreach name [lsort [dict keys $changed]] {
+    puts "eco: reroute $name"
+  }
+
+  # pin access
+  # The access points are found here, with every net still routed, and the
+  # route step reads them.
+  set access_args {}
+  append_env_var access_args dbProcessNode -db_process_node 1
+  append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  pin_access {*}$access_args
+  log_step "pin access done"
+
+  write_db $::env(RESULTS_DIR)/5_eco_edit.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_eco_edit.sdc
+} else {
+  # detailed routing
+  # The router visits every tile that holds a routed net, which for this
+  # partition costs about as much as routing it afresh, and it finds new
+  # access points for pins whose wires then no longer meet them (DRT-1231).
+  # The nets that keep their wires are therefore held as special nets, with
+  # their shapes as special wires, while the changed nets are routed. The
+  # router then accesses only the changed nets' pins and meets the held wires
+  # as fixed shapes, and each held net gets its own wire back afterwards.
+  proc def_wire_shapes {file held} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set shapes [dict create]
+    set channel [open $file]
+    while {[gets $channel line] >= 0 && ![string match "NETS *" $line]} {}
+    set net ""
+    while {[gets $channel line] >= 0} {
+      set line [string trim $line]
+      if {$line eq "END NETS"} { break }
+      if {[string match "- *" $line]} {
+        set name [lindex [split $line] 1]
+        set net [expr {[dict exists $held $name] ? [$block findNet $name] : ""}]
+        continue
+      }
+      if {$net eq ""} { continue }
+      if {[string match "+ ROUTED *" $line]} {
+        set tokens [lrange [regexp -all -inline {\S+} $line] 2 end]
+      } elseif {[string match "NEW *" $line]} {
+        set tokens [lrange [regexp -all -inline {\S+} $line] 1 end]
+      } else {
+        continue
+      }
+      # a segment is as wide as its layer or its net's rule, and TAPER keeps
+      # the layer's width
+      set layer [$tech findLayer [lindex $tokens 0]]
+      set width [$layer getWidth]
+      set rule [$net getNonDefaultRule]
+      if {$rule ne "NULL" && [lindex $tokens 1] ne "TAPER" && [$rule getLayerRule $layer] ne "NULL"} {
+        set width [[$rule getLayerRule $layer] getWidth]
+      }
+      set points {}
+      for {set i 1} {$i < [llength $tokens]} {incr i} {
+        set token [lindex $tokens $i]
+        switch -- $token {
+          TAPER - ";" {}
+          MASK - TAPERRULE { incr i }
+          "(" {
+            set end [lsearch -start $i $tokens ")"]
+            lassign [lrange $tokens [expr {$i + 1}] [expr {$end - 1}]] point_x point_y ext
+            set i $end
+            if {$point_x ne "*"} { set x $point_x }
+            if {$point_y ne "*"} { set y $point_y }
+            lappend points [list $x $y [expr {$ext eq "" ? $width / 2 : $ext}]]
+          }
+          RECT {
+            lassign [lrange $tokens [expr {$i + 2}] [expr {$i + 5}]] dx1 dy1 dx2 dy2
+            incr i 6
+            dict lappend shapes $name [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+          }
+          default {
+            set via [$tech findVia $token]
+            if {$via eq "NULL"} { set via [$block findVia $token] }
+            if {$via eq "NULL"} { error "eco: via $token of net $name not found" }
+            dict lappend shapes $name [list $via $x $y]
+          }
+        }
+      }
+      set half [expr {$width / 2}]
+      for {set k 1} {$k < [llength $points]} {incr k} {
+        lassign [lindex $points [expr {$k - 1}]] x1 y1 ext1
+        lassign [lindex $points $k] x2 y2 ext2
+        if {$x1 > $x2 || $y1 > $y2} {
+          lassign [list $x2 $y2 $ext2 $x1 $y1 $ext1] x1 y1 ext1 x2 y2 ext2
+        }
+        if {$y1 == $y2} {
+          dict lappend shapes $name [list $layer [expr {$x1 - $ext1}] [expr {$y1 - $half}] [expr {$x2 + $ext2}] [expr {$y1 + $half}]]
+        } else {
+          dict lappend shapes $name [list $layer [expr {$x1 - $half}] [expr {$y1 - $ext1}] [expr {$x1 + $half}] [expr {$y2 + $ext2}]]
+        }
+      }
+    }
+    close $channel
+    return $shapes
+  }
+
+  # held nets
+  set changed [dict create]
+  set held [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} { continue }
+    if {[llength [$net getGuides]]} {
+      dict set changed [$net getName] 1
+    } elseif {[$net getWire] ne "NULL"} {
+      dict set held [$net getName] $net
+    }
+  }
+  write_def $::env(RESULTS_DIR)/5_eco_held.def
+  set shapes [def_wire_shapes $::env(RESULTS_DIR)/5_eco_held.def $held]
+  file delete $::env(RESULTS_DIR)/5_eco_held.def
+
+  set wires [dict create]
+  set held_length 0
+  dict for {name net} $held {
+    set wire [$net getWire]
+    incr held_length [$wire length]
+    $wire detach
+    dict set wires $name $wire
+    $net setSpecial
+    set swire [odb::dbSWire_create $net ROUTED]
+    if {[dict exists $shapes $name]} {
+      foreach shape [dict get $shapes $name] {
+        odb::dbSBox_create $swire {*}$shape COREWIRE
+      }
+    }
+  }
+  log_step "[dict size $changed] nets to route, [dict size $held] held"
+
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log -no_pin_access -drc_report_iter_step 1 -verbose 1]
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  detailed_route {*}$route_args
+  log_step "detailed routing done"
+
+  dict for {name wire} $wires {
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
+    incr held_length -[$wire length]
+  }
+  if {$held_length != 0} {
+    error "eco: the held nets came back $held_length dbu shorter"
+  }
+  log_step "held nets released with their wires unchanged"
+
+  # The kit has no antenna rules, so a violation here is an error of the
+  # flow and stops it.
+  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log]
+  if {$antennas > 0} {
+    error "eco: $antennas nets break antenna rules"
+  }
+  if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+  }
+
+  # fill and supplies
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  log_step "done"
+
+  write_db $::env(RESULTS_DIR)/5_route.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+}

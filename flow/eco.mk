@@ -1,0 +1,56 @@
+# Timing and electrical ECO on a routed partition, as the last stage of its
+# flow: an edit step and a route step (flow/common/eco.tcl), then ORFS's
+# own finish (extraction, reports) and GDS on its result. The ECO works in
+# a folder of its own, from copies of the routed database, its constraints
+# and its parasitics, so that the routed stages are never written. Each
+# step reruns when the content of its inputs changes. ORFS's run target
+# pipes through tee, so each step is judged by the database that it
+# writes.
+#
+# Everything downstream (sign-off, the partition views, the top's GDS, the
+# project's own checks) reads a level's last stage through the link
+# build/flow/LEVEL/final, which the ECO points at its own results.
+ZSR_ECO_SCRIPT = $(ZSR_ROOT)/flow/common/eco.tcl
+# The routing of the changed nets was proven on four threads.
+ZSR_ECO_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) 'DONT_USE_CELLS=$(ZSR_DONT_USE_ROUTE)' NUM_CORES=4
+
+LANE_ECO_WORK = $(ZSR_BUILD)/zsr_lane_eco
+STREAM_ECO_WORK = $(ZSR_BUILD)/zsr_stream_eco
+
+.PHONY: lane-eco stream-eco
+
+# zsr_eco: level, routed work home, routed results, ECO work home
+define zsr_eco
+	test -s $(3)/6_final.odb -a -s $(3)/6_final.spef -a -s $(3)/6_final.stamp
+	mkdir -p $(4)/results/asap7/$(1)/base
+	if $(ZSR_STAMP) $(4)/results/asap7/$(1)/base/5_eco_edit.stamp $(3)/6_final.stamp \
+	  $(ZSR_ECO_SCRIPT) $(ZSR_ROOT)/flow/$(1)/config.mk $(ZSR_ROOT)/constraints/$(1).sdc; then :; else \
+	  rm -f $(4)/results/asap7/$(1)/base/5_eco_edit.stamp $(4)/results/asap7/$(1)/base/5_eco_edit.odb && \
+	  cp $(2)/floorplan.mk $(4)/floorplan.mk && \
+	  cp $(3)/6_final.odb $(4)/results/asap7/$(1)/base/routed.odb && \
+	  cp $(3)/6_final.sdc $(4)/results/asap7/$(1)/base/routed.sdc && \
+	  cp $(3)/6_final.spef $(4)/results/asap7/$(1)/base/routed.spef && \
+	  $(ZSR_ECO_ORFS) DESIGN_CONFIG=$(ZSR_ROOT)/flow/$(1)/config.mk WORK_HOME=$(4) \
+	    run RUN_SCRIPT=$(ZSR_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_eco_edit ZSR_ECO_STEP=edit && \
+	  test -s $(4)/results/asap7/$(1)/base/5_eco_edit.odb && \
+	  mv $(4)/results/asap7/$(1)/base/5_eco_edit.stamp.new $(4)/results/asap7/$(1)/base/5_eco_edit.stamp; fi
+	test -s $(4)/results/asap7/$(1)/base/5_eco_edit.stamp
+	if $(ZSR_STAMP) $(4)/results/asap7/$(1)/base/5_eco_route.stamp $(4)/results/asap7/$(1)/base/5_eco_edit.stamp $(ZSR_ECO_SCRIPT); then :; else \
+	  rm -f $(4)/results/asap7/$(1)/base/5_eco_route.stamp $(4)/results/asap7/$(1)/base/5_route.odb $(4)/results/asap7/$(1)/base/5_route.sdc && \
+	  $(ZSR_ECO_ORFS) DESIGN_CONFIG=$(ZSR_ROOT)/flow/$(1)/config.mk WORK_HOME=$(4) \
+	    run RUN_SCRIPT=$(ZSR_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_eco_route ZSR_ECO_STEP=route && \
+	  test -s $(4)/results/asap7/$(1)/base/5_route.odb -a -s $(4)/results/asap7/$(1)/base/5_route.sdc && \
+	  mv $(4)/results/asap7/$(1)/base/5_eco_route.stamp.new $(4)/results/asap7/$(1)/base/5_eco_route.stamp; fi
+	test -s $(4)/results/asap7/$(1)/base/5_eco_route.stamp
+	$(call zsr_stage,$(ZSR_ECO_ORFS) DESIGN_CONFIG=$(ZSR_ROOT)/flow/$(1)/config.mk WORK_HOME=$(4),$(4)/results/asap7/$(1)/base,6_final,$(4)/results/asap7/$(1)/base/5_eco_route.stamp,$(ZSR_ROOT)/flow/$(1)/route.mk,do-finish do-gds)
+	$(ZSR_ECO_ORFS) DESIGN_CONFIG=$(ZSR_ROOT)/flow/$(1)/config.mk WORK_HOME=$(4) \
+	  run RUN_SCRIPT=$(ZSR_ROOT)/flow/common/snapshot.tcl RUN_LOG_NAME_STEM=6_snapshot ZSR_SNAPSHOT=6_final
+	test -s $(4)/results/asap7/$(1)/base/6_final.gds -a -s $(4)/results/asap7/$(1)/base/6_final.odb -a -s $(4)/results/asap7/$(1)/base/6_final.spef
+	ln -sfn ../$(notdir $(4))/results/asap7/$(1)/base $(2)/final
+endef
+
+lane-eco:
+	$(call zsr_eco,zsr_lane,$(LANE_WORK),$(LANE_RESULTS),$(LANE_ECO_WORK))
+
+stream-eco:
+	$(call zsr_eco,zsr_stream,$(STREAM_WORK),$(STREAM_RESULTS),$(STREAM_ECO_WORK))
