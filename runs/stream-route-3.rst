@@ -1,5 +1,5 @@
 stream-route-3: the stream unit rebuilt on twelve routing threads
-================================================================
+=================================================================
 
 The stream unit was built again from its sources on a machine whose
 earlier build folder was lost, with detailed routing on twelve threads
