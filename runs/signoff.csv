@@ -17,10 +17,10 @@ zsr_lane,setup_slack_ns,0.005479
 zsr_lane,synth_cells,54600
 zsr_lane,timed_endpoints,51180
 zsr_lane,wire_length_um,396669
-zsr_stream,bench_release_latency_cycles,16
-zsr_stream,bench_release_latency_dense_cycles,40
-zsr_stream,bench_reload_cycles_per_tile,64.43
-zsr_stream,bench_reload_cycles_per_tile_concurrent,68.5
+zsr_stream,bench_release_latency_cycles,17
+zsr_stream,bench_release_latency_dense_cycles,41
+zsr_stream,bench_reload_cycles_per_tile,63.71
+zsr_stream,bench_reload_cycles_per_tile_concurrent,67.5
 zsr_stream,bench_save_cycles_per_tile,64
 zsr_stream,bench_save_cycles_per_tile_concurrent,64
 zsr_stream,cell_area_um2,11346
@@ -30,7 +30,7 @@ zsr_stream,excepted_endpoints,0
 zsr_stream,exceptions,2
 zsr_stream,hold_slack_ns,-0.001836
 zsr_stream,period_ns,0.937
-zsr_stream,power_mw,70.5845
+zsr_stream,power_mw,70.5667
 zsr_stream,setup_slack_ns,-0.013941
 zsr_stream,synth_cells,72681
 zsr_stream,timed_endpoints,57764
