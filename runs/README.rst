@@ -67,6 +67,7 @@ lane-route-2      6b36b13  zsr_lane      GDS                +3.1      \         
 stream-route-3    6b36b13  zsr_stream    GDS                \         \         \       0         0      243.7 x 95.0    repeats stream-route-2 exactly; 12 threads, 1 h 28 min
 signoff-lane-3    01924a0  zsr_lane      sign-off           +5.5      \         +7.5    0         0      264.9 x 95.0    recorded; FAIL: gatesim reload check at two starts, slew 22 pins
 signoff-stream-3  01924a0  zsr_stream    sign-off           -13.9     \         -1.8    0         0      243.7 x 95.0    recorded; repeats signoff-stream-2; gatesim reload check at two starts
+lane-eco-1        01924a0  zsr_lane      ECO, GDS           -5.5      -39.2     \       \         1      264.9 x 95.0    slew cleared; one short left by the router; setup behind tb_wr_ready
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,
@@ -98,7 +99,8 @@ arrangements and ``bench-8``, ``mutants-6.rst`` the survivors' checks
 ``top-place-4.rst`` the lane stages' placement, ``lane-route-2.rst``
 the lane rebuilt with its new budgets, ``stream-route-3.rst`` the stream
 unit rebuilt, ``signoff-lane-3.rst`` the rebuilt lane's sign-off and
-``signoff-stream-3.rst`` the rebuilt stream unit's. The layout pictures are in
+``signoff-stream-3.rst`` the rebuilt stream unit's, and ``lane-eco-1.rst``
+the lane's ECO stage. The layout pictures are in
 ``pictures/``.
 
 RTL freeze

@@ -17,19 +17,22 @@ the west and the reload path to the east.
 
 ## Status
 
-**Not signed off.** Both partitions are routed clean to GDS and have had
-whole sign-off runs with their figures in `runs/signoff.csv`: the codec
-lane (`signoff-lane-2`) and the stream unit (`signoff-stream-2`). Each
-fails only on slack, slew and clock slew, and the stream unit also on its
-locked cell count. The top's detailed route reached no violation
-(`top-route-4`), but the flow stopped on nets it took for unrouted before
-saving the database; that is fixed, and the top is to be routed again on
-views from the final partitions. The top has had no sign-off run after
-placement. The figures come from the runs named (records in `runs/`); the
-RTL is that of commit `7ab7be4` and the testbench that of `f8bcbfb`,
-except the bench figures of `bench-7`, which come from `0e3e16e`. Runs
-that name commits which are not in the history (`runs/README.rst` lists
-them) ran the same content before it was committed again.
+**Not signed off.** Both partitions were rebuilt from their sources and
+routed clean to GDS in this revision, and each has had a whole sign-off
+run recorded in `runs/signoff.csv`: the codec lane before its ECO stage
+(`signoff-lane-3`) and the stream unit (`signoff-stream-3`). The lane now
+meets setup, hold and clock slew with its new op and done budgets; it
+fails on slew (22 pins) and on the testbench's 64-cycle reload check,
+which gate simulation misses from two of its random start states. The
+stream unit fails on the same reload check, and stays open on slack,
+slew, clock slew and its locked cell count. The ECO stage cleared the
+lane's slew but left setup 5.5 ps short on 11 endpoints and one short
+that its router could not clear (`lane-eco-1`). The top has no routed
+database in this revision and no sign-off run after placement. The
+figures come from the runs named (records in `runs/`), at the commits
+that `runs/README.rst` gives for each. Runs that name commits which are
+not in the history (`runs/README.rst` lists them) ran the same content
+before it was committed again.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -38,29 +41,31 @@ them) ran the same content before it was committed again.
 | save and reload together | 64 cycles a tile each | 64.00 and 67.50 (open) | bench-7 |
 | release latency, tiles up to 4:1 | 24 cycles | 17 | bench-7 |
 | release latency, cleared tiles | 24 cycles | 41 (open, tile-buffer port bound) | bench-7 |
-| setup WNS, routed, SS with OCV | 0 | lane -21.1 ps, stream -13.9 ps (open) | signoff-lane-2, signoff-stream-2 |
-| hold WNS, routed, SS and FF | 0 | lane -15.8 ps, stream -1.8 ps (open) | signoff-lane-2, signoff-stream-2 |
-| top global route, after repair | 0 | setup -65.2 ps (lane 3 done path), hold -78.4 ps (port nets) (open) | top-cts-11 |
-| gate-level simulation | every run passes | lane 72 of 72, stream unit every run | gatesim-2, signoff-stream-2 |
-| DRC, LVS, antennas, router | the specification's limits | pass at both partitions | signoff-lane-2, signoff-stream-2 |
-| IR drop per rail | 3% | lane 0.30%, stream unit 0.95% | signoff-lane-2, signoff-stream-2 |
-| slew at SS | 0.32 ns | 44 pins over in the lane, 92 in the stream unit (open) | signoff-lane-2, signoff-stream-2 |
-| capacitance | 23.04 fF | stream unit 1 pin at 24.3 fF (open) | signoff-stream-2 |
-| clock slew at TT | 60 ps | lane 83.8 ps on 2 pins, stream 91.6 ps on 17 (open) | signoff-lane-2, signoff-stream-2 |
-| placed setup WNS, top, functional mode | within about 5% | +58.1 ps | top-cts-11 |
+| setup WNS, routed, SS with OCV | 0 | lane +5.5 ps (-5.5 ps after its ECO stage), stream -13.9 ps (open) | signoff-lane-3, lane-eco-1, signoff-stream-3 |
+| hold WNS, routed, SS and FF | 0 | lane +7.5 ps, stream -1.8 ps (open) | signoff-lane-3, signoff-stream-3 |
+| top global route, after repair | 0 | setup -65.2 ps (lane 3 done path), hold -78.4 ps (port nets), before the second done stage (open) | top-cts-11 |
+| gate-level simulation | every run passes | 16 of 18 at both partitions: the workload's reload check fails from two random starts (open) | signoff-lane-3, signoff-stream-3 |
+| DRC, LVS, antennas, router | the specification's limits | pass at both partitions | signoff-lane-3, signoff-stream-3 |
+| IR drop per rail | 3% | lane 0.28%, stream unit 0.95% | signoff-lane-3, signoff-stream-3 |
+| slew at SS | 0.32 ns | 22 pins over in the lane (none after its ECO stage), 92 in the stream unit (open) | signoff-lane-3, lane-eco-1, signoff-stream-3 |
+| capacitance | 23.04 fF | stream unit 1 pin at 24.3 fF (open) | signoff-stream-3 |
+| clock slew at TT | 60 ps | lane 49.8 ps, stream unit 91.6 ps on 17 pins (open) | signoff-lane-3, signoff-stream-3 |
+| placed setup WNS, top, functional mode | within about 5% | +15.7 ps on placed partition views | top-place-4 |
 | SLVT share of cells | 28% at most | lane 9.0%, stream 4.0%, top 26.6% (placed, before `7ab7be4`) | own check, placed |
 | starting utilization | lane 46%, stream 50% | 45.9%, 50.2% | lane-place-3, stream-place-6 |
 | channels between partitions | 12 um at most | 8.154 um between lanes, 10.8 um to the stream unit | own check, placed |
-| total placed cells | about 126,000 | about 343,000 with `SLOTS` = 32: lane 62,739 four times, stream unit 79,319, top about 13,000 (open) | signoff-lane-2, signoff-stream-2, top-cts-11 |
-| line and branch coverage | 90% each | 100% and 100% at the partitions, 99.7% and 99.6% at the top | signoff-lane-2, signoff-stream-2, ci-4 |
-| mutants caught | 85% of 30, 70% of 20 in control | lane 28 of 30, stream 28, top 26; control passes | signoff-lane-2, signoff-stream-2, ci-6 |
+| total placed cells | about 126,000 | about 342,000 with `SLOTS` = 32: lane 62,481 four times, stream unit 79,319, top about 13,000 (open) | signoff-lane-3, signoff-stream-3, top-cts-11 |
+| line and branch coverage | 90% each | 100% and 100% at the partitions, 99.7% and 99.6% at the top | signoff-lane-3, signoff-stream-3, ci-4 |
+| mutants caught | 85% of 30, 70% of 20 in control | lane 28 of 30, stream 29, top 28; control 18, 18 and 20 of 20 | signoff-lane-3, signoff-stream-3, mutants-6 |
 
-The RTL was frozen at commit `92165b9` (see `runs/README.rst`). Two
-changes since, both at the top, were asked for by the top's global
-route: `7ab7be4` keeps the lane stages' registers apart in synthesis
-(79.7 ps short on lane 3 in `top-cts-7`), and `0e3e16e` gives each lane's
-done path a second register (66 ps short in `top-cts-8`), after which the
-lane's op and done budgets are 430 and 440 ps (`runs/bench-7.rst`).
+The RTL was frozen at commit `92165b9` (see `runs/README.rst`). Three
+changes since, all at the top, were asked for by the top's own reports:
+`7ab7be4` keeps the lane stages' registers apart in synthesis (79.7 ps
+short on lane 3 in `top-cts-7`), `0e3e16e` gives each lane's done path a
+second register (66 ps short in `top-cts-8`), after which the lane's op
+and done budgets are 430 and 440 ps (`runs/bench-7.rst`), and `73caaa0`
+resets each lane stage from its lane's own reset (76.8 ps short on the
+core reset's run to lane 3 in `top-place-4`).
 
 Closed:
 
@@ -76,13 +81,19 @@ Closed:
 - placed slow-corner timing within 5% of the period at every level,
 - both partitions from clock tree to GDS with no router, DRC, LVS or
   antenna violation, their netlists equal to the RTL, and whole sign-off
-  runs recorded,
+  runs recorded; the lane meets setup, hold and clock slew,
 - the top's clock tree balanced against the partitions: a buffer beside
   each partition clock pin, early partitions padded, the register tree's
   delay chain trimmed, and the partition reset stages clocked with the
   registers around them (`runs/top-cts.rst`),
 - the flow from clock tree to GDS with content-based stage stamps and
-  route settings by level, and `make signoff`,
+  route settings by level, detailed routing on twelve threads (1 h 27 min
+  a partition), a scripted ECO stage on each routed partition, and
+  `make signoff`,
+- the lane stages at the top: one op register and two done registers
+  between the sequencer and each lane, reset by the lane's own reset and
+  held at the lane pins in placement, with the lane's op and done budgets
+  at 430 and 440 ps (`runs/bench-7.rst`, `runs/top-place-4.rst`),
 - the project's own checks (scan shift through every chain, four-state
   reset simulation, flat timing, SLVT share, utilization and channels,
   cells against estimates, port-register skew), each with a bad input
@@ -90,34 +101,35 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's detailed route, GDS and sign-off run: the previous route
-  ended with no violation but was not saved (`top-route-4`), and the top
-  is to be routed again from its clock tree on the final partition views,
+- the top's clock tree, route, GDS and sign-off run on views of the
+  final partitions; the top was last routed before the second done stage
+  (`top-route-4`, not saved), and its new stage placement has been judged
+  only at placement (`top-place-4`),
 - hold at the fast corner on the 2,784 port nets that run straight to
-  partition pins (-78.4 ps at global route): the top's long clock wires to
-  the partition pins shrink less at the fast corner than its register
-  tree, from which the port budgets count (`runs/top-cts.rst`),
-- lane 3's done path at the top (-65.2 ps at global route), which needs a
-  second register stage near the lane,
-- setup and hold at both partitions (lane -21.1 and -15.8 ps, stream unit
-  -13.9 and -1.8 ps), slew on 44 and 92 pins, capacitance on 1 pin and
-  clock slew on 2 and 17 pins, for which a scripted ECO stage on the
-  routed databases is not landed yet,
-- flat timing, SLVT share, utilization and cell estimates on the final
-  netlists, which wait for the top; scan shift, four-state and port skew
-  pass on both routed partitions (`runs/checks-final-1.rst`),
-- mutants that the bench does not catch: 2 of 30 in the lane and 2 of its
-  20 control mutants, 2 and 2 in the stream unit (signoff-lane-2,
-  signoff-stream-2), and 4 of 30 at the top (ci-6), each listed with its
-  line by the sign-off command; they need sharper bench checks,
-- the whole design is about 2.7 times the 126,000 cells of the requirement,
-  mostly flops that the protocol's buffers need,
+  partition pins (-78.4 ps at global route in `top-cts-11`): the top's
+  long clock wires to the partition pins shrink less at the fast corner
+  than its register tree, from which the port budgets count,
 - reload throughput: 63.71 cycles a tile at the bench's own seed, but
   63.71 to 66.79 (mean 65.30) over eight seeds of the bench memory's read
-  order, and 67.50 at the bench's seed while saves run too (bench-8);
-  cleared tiles take 41 cycles from the last R beat to release,
-- CI takes 42.7 minutes at low priority on a loaded machine (run ci-6),
-  against the aim of 20; the top's mutant check alone takes 23 to 26,
+  order (bench-8), so gate simulation fails the bench's 64-cycle check
+  from two of its random starts at both partitions; 67.50 while saves run
+  too, and cleared tiles take 41 cycles from the last R beat to release,
+- the lane's ECO stage: it clears slew, but setup is 5.5 ps short on 11
+  endpoints behind `tb_wr_ready` after it, and its router left one short
+  between a rerouted net and a held one (`lane-eco-1`); the stream unit's
+  ECO stage has not run (setup -13.9 ps, hold -1.8 ps, slew on 92 pins,
+  capacitance on 1 pin and clock slew on 17),
+- flat timing, SLVT share, utilization and cell estimates on the final
+  netlists, which wait for the top; scan shift, four-state and port skew
+  passed on the routed partitions of the previous revision
+  (`runs/checks-final-1.rst`) and have not run on this one,
+- mutants that survive as equivalent, performance-only or unreachable at
+  the pins (`mutants-6`): 2 of 30 in the lane, 1 in the stream unit and
+  2 at the top,
+- the whole design is about 2.7 times the 126,000 cells of the requirement,
+  mostly flops that the protocol's buffers need,
+- CI took 42.7 minutes at low priority on a loaded machine (run ci-6),
+  against the aim of 20,
 - the two ECOs.
 
 ## Using it
