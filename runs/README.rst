@@ -68,6 +68,7 @@ stream-route-3    6b36b13  zsr_stream    GDS                \         \         
 signoff-lane-3    01924a0  zsr_lane      sign-off           +5.5      \         +7.5    0         0      264.9 x 95.0    recorded; FAIL: gatesim reload check at two starts, slew 22 pins
 signoff-stream-3  01924a0  zsr_stream    sign-off           -13.9     \         -1.8    0         0      243.7 x 95.0    recorded; repeats signoff-stream-2; gatesim reload check at two starts
 lane-eco-1        01924a0  zsr_lane      ECO, GDS           -5.5      -39.2     \       \         1      264.9 x 95.0    slew cleared; one short left by the router; setup behind tb_wr_ready
+top-cts-12        fa6f69b  zsr_top       global route       -137.1    -346.6    -33.9   0         \      1092.6 x 210.6  final views; lane 3 done stage 337 ps of clock skew
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,
@@ -99,8 +100,9 @@ arrangements and ``bench-8``, ``mutants-6.rst`` the survivors' checks
 ``top-place-4.rst`` the lane stages' placement, ``lane-route-2.rst``
 the lane rebuilt with its new budgets, ``stream-route-3.rst`` the stream
 unit rebuilt, ``signoff-lane-3.rst`` the rebuilt lane's sign-off and
-``signoff-stream-3.rst`` the rebuilt stream unit's, and ``lane-eco-1.rst``
-the lane's ECO stage. The layout pictures are in
+``signoff-stream-3.rst`` the rebuilt stream unit's, ``lane-eco-1.rst``
+the lane's ECO stage, and ``top-cts-12.rst`` the top on the rebuilt
+partitions. The layout pictures are in
 ``pictures/``.
 
 RTL freeze

@@ -24,15 +24,16 @@ run recorded in `runs/signoff.csv`: the codec lane before its ECO stage
 meets setup, hold and clock slew with its new op and done budgets; it
 fails on slew (22 pins) and on the testbench's 64-cycle reload check,
 which gate simulation misses from two of its random start states. The
-stream unit fails on the same reload check, and stays open on slack,
-slew, clock slew and its locked cell count. The ECO stage cleared the
-lane's slew but left setup 5.5 ps short on 11 endpoints and one short
-that its router could not clear (`lane-eco-1`). The top has no routed
-database in this revision and no sign-off run after placement. The
-figures come from the runs named (records in `runs/`), at the commits
-that `runs/README.rst` gives for each. Runs that name commits which are
-not in the history (`runs/README.rst` lists them) ran the same content
-before it was committed again.
+stream unit fails on the same reload check, and stays open on slack, slew,
+clock slew and its locked cell count. The ECO stage cleared the lane's
+slew but left setup 5.5 ps short on 11 endpoints and one short that its
+router could not clear (`lane-eco-1`). The top is globally routed on views
+of the final partitions (`top-cts-12`) but not detail-routed, and has had
+no sign-off run after placement. The figures come from the runs named
+(records in `runs/`), at the commits that `runs/README.rst` gives for
+each. Runs that name commits which are not in the history
+(`runs/README.rst` lists them) ran the same content before it was
+committed again.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -43,18 +44,18 @@ before it was committed again.
 | release latency, cleared tiles | 24 cycles | 41 (open, tile-buffer port bound) | bench-7 |
 | setup WNS, routed, SS with OCV | 0 | lane +5.5 ps (-5.5 ps after its ECO stage), stream -13.9 ps (open) | signoff-lane-3, lane-eco-1, signoff-stream-3 |
 | hold WNS, routed, SS and FF | 0 | lane +7.5 ps, stream -1.8 ps (open) | signoff-lane-3, signoff-stream-3 |
-| top global route, after repair | 0 | setup -65.2 ps (lane 3 done path), hold -78.4 ps (port nets), before the second done stage (open) | top-cts-11 |
+| top global route, after repair | 0 | setup -137.1 ps (lane 3 done stage, clock skew), hold -33.9 ps (port nets) (open) | top-cts-12 |
 | gate-level simulation | every run passes | 16 of 18 at both partitions: the workload's reload check fails from two random starts (open) | signoff-lane-3, signoff-stream-3 |
 | DRC, LVS, antennas, router | the specification's limits | pass at both partitions | signoff-lane-3, signoff-stream-3 |
 | IR drop per rail | 3% | lane 0.28%, stream unit 0.95% | signoff-lane-3, signoff-stream-3 |
 | slew at SS | 0.32 ns | 22 pins over in the lane (none after its ECO stage), 92 in the stream unit (open) | signoff-lane-3, lane-eco-1, signoff-stream-3 |
 | capacitance | 23.04 fF | stream unit 1 pin at 24.3 fF (open) | signoff-stream-3 |
 | clock slew at TT | 60 ps | lane 49.8 ps, stream unit 91.6 ps on 17 pins (open) | signoff-lane-3, signoff-stream-3 |
-| placed setup WNS, top, functional mode | within about 5% | +15.7 ps on placed partition views | top-place-4 |
-| SLVT share of cells | 28% at most | lane 9.0%, stream 4.0%, top 26.6% (placed, before `7ab7be4`) | own check, placed |
+| placed setup WNS, top, functional mode | within about 5% | +21.4 ps | top-cts-12 |
+| SLVT share of cells | 28% at most | lane 9.0%, stream 4.0%, top 25.0% (placed) | lane-route-2, stream-route-3, top-cts-12 |
 | starting utilization | lane 46%, stream 50% | 45.9%, 50.2% | lane-place-3, stream-place-6 |
 | channels between partitions | 12 um at most | 8.154 um between lanes, 10.8 um to the stream unit | own check, placed |
-| total placed cells | about 126,000 | about 342,000 with `SLOTS` = 32: lane 62,481 four times, stream unit 79,319, top about 13,000 (open) | signoff-lane-3, signoff-stream-3, top-cts-11 |
+| total placed cells | about 126,000 | about 342,000 with `SLOTS` = 32: lane 62,481 four times, stream unit 79,319, top 12,366 placed (open) | signoff-lane-3, signoff-stream-3, top-cts-12 |
 | line and branch coverage | 90% each | 100% and 100% at the partitions, 99.7% and 99.6% at the top | signoff-lane-3, signoff-stream-3, ci-4 |
 | mutants caught | 85% of 30, 70% of 20 in control | lane 28 of 30, stream 29, top 28; control 18, 18 and 20 of 20 | signoff-lane-3, signoff-stream-3, mutants-6 |
 
@@ -101,12 +102,12 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's clock tree, route, GDS and sign-off run on views of the
-  final partitions; the top was last routed before the second done stage
-  (`top-route-4`, not saved), and its new stage placement has been judged
-  only at placement (`top-place-4`),
+- the top's detailed route, GDS and sign-off run: on views of the final
+  partitions it is globally routed with setup 137.1 ps short on lane 3's
+  done stage, whose register held at the lane is clocked 337 ps after the
+  one beside the sequencer (`top-cts-12`),
 - hold at the fast corner on the 2,784 port nets that run straight to
-  partition pins (-78.4 ps at global route in `top-cts-11`): the top's
+  partition pins (-33.9 ps at global route in `top-cts-12`): the top's
   long clock wires to the partition pins shrink less at the fast corner
   than its register tree, from which the port budgets count,
 - reload throughput: 63.71 cycles a tile at the bench's own seed, but
