@@ -69,6 +69,8 @@ signoff-lane-3    01924a0  zsr_lane      sign-off           +5.5      \         
 signoff-stream-3  01924a0  zsr_stream    sign-off           -13.9     \         -1.8    0         0      243.7 x 95.0    recorded; repeats signoff-stream-2; gatesim reload check at two starts
 lane-eco-1        01924a0  zsr_lane      ECO, GDS           -5.5      -39.2     \       \         1      264.9 x 95.0    slew cleared; one short left by the router; setup behind tb_wr_ready
 top-cts-12        fa6f69b  zsr_top       global route       -137.1    -346.6    -33.9   0         \      1092.6 x 210.6  final views; lane 3 done stage 337 ps of clock skew
+ci-7              332dae9  all           CI script          \         \         \       \         \      \               bench and coverage pass at every level; stopped before mutants
+ci-8              fa6f69b  all           CI flow part       \         \         \       \         \      \               vectors-check and ci-flow pass, 26.5 min beside sign-off runs
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,
@@ -94,16 +96,19 @@ to ``-3``), ``signoff-lane-1.rst``, ``stream-route-1.rst``,
 ``signoff-stream-1.rst``; ``top-cts.rst`` also holds ``top-cts-4`` to
 ``-11``, ``signoff-lane-1.rst`` holds ``signoff-lane-2`` and
 ``stream-route-1.rst`` holds ``stream-route-2``. ``ci-5`` and ``ci-6``
-repeated ``ci-4`` on later commits. ``checks-final-1.rst`` holds the own
-checks on the routed partitions, and ``bench-7.rst`` the lane stage
-arrangements and ``bench-8``, ``mutants-6.rst`` the survivors' checks
-``top-place-4.rst`` the lane stages' placement, ``lane-route-2.rst``
-the lane rebuilt with its new budgets, ``stream-route-3.rst`` the stream
-unit rebuilt, ``signoff-lane-3.rst`` the rebuilt lane's sign-off and
-``signoff-stream-3.rst`` the rebuilt stream unit's, ``lane-eco-1.rst``
-the lane's ECO stage, and ``top-cts-12.rst`` the top on the rebuilt
-partitions. The layout pictures are in
-``pictures/``.
+repeated ``ci-4`` on later commits; ``ci-7`` ran ``.ci/run`` on a clean
+clone and was stopped after the bench and coverage had passed at every
+level, to free the machine for routing, and ``ci-8`` ran the vectors
+check and the flow part on a later clean clone. The mutant checks did
+not run on the top's RTL of ``73caaa0``; ``mutants-6`` ran them on the
+RTL before it. ``checks-final-1.rst`` holds the own checks on the routed partitions.
+``bench-7.rst`` holds the lane stage arrangements and ``bench-8``,
+``mutants-6.rst`` the survivors' checks, ``top-place-4.rst`` the lane
+stages' placement, ``lane-route-2.rst`` and ``stream-route-3.rst`` the
+partitions rebuilt, ``signoff-lane-3.rst`` and ``signoff-stream-3.rst``
+their sign-off runs, ``lane-eco-1.rst`` the lane's ECO stage, and
+``top-cts-12.rst`` the top on the rebuilt partitions. The layout
+pictures are in ``pictures/``.
 
 RTL freeze
 ----------

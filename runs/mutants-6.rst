@@ -32,8 +32,8 @@ lane 101    one-cycle reset                     cannot occur: partition resets l
                                                 cycles or more
 ==========  ==================================  ===============================================
 
-Caught after the new checks, each seen to fail on its mutant applied by
-hand in a scratch copy and then counted again by the mutant check:
+Caught after the new checks, each seen to fail on its mutant applied to
+a scratch copy and then counted again by the mutant check:
 
 ======  ============  ============
 level   all 30        control 20

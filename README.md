@@ -130,7 +130,8 @@ Open, each with its figure in `signoff/pending`:
 - the whole design is about 2.7 times the 126,000 cells of the requirement,
   mostly flops that the protocol's buffers need,
 - CI took 42.7 minutes at low priority on a loaded machine (run ci-6),
-  against the aim of 20,
+  against the aim of 20; in this revision its parts ran separately beside
+  the routes (ci-7, ci-8), and no whole CI run has been timed,
 - the two ECOs.
 
 ## Using it
