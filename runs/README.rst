@@ -71,6 +71,7 @@ lane-eco-1        01924a0  zsr_lane      ECO, GDS           -5.5      -39.2     
 top-cts-12        fa6f69b  zsr_top       global route       -137.1    -346.6    -33.9   0         \      1092.6 x 210.6  final views; lane 3 done stage 337 ps of clock skew
 ci-7              332dae9  all           CI script          \         \         \       \         \      \               bench and coverage pass at every level; stopped before mutants
 ci-8              fa6f69b  all           CI flow part       \         \         \       \         \      \               vectors-check and ci-flow pass, 26.5 min beside sign-off runs
+mutants-7         62eb1b2  zsr_top       mutant check       \         \         \       \         \      \               28 of 30 on the final top RTL; survivors 17 and 27 as in mutants-6
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,
@@ -99,9 +100,8 @@ to ``-3``), ``signoff-lane-1.rst``, ``stream-route-1.rst``,
 repeated ``ci-4`` on later commits; ``ci-7`` ran ``.ci/run`` on a clean
 clone and was stopped after the bench and coverage had passed at every
 level, to free the machine for routing, and ``ci-8`` ran the vectors
-check and the flow part on a later clean clone. The mutant checks did
-not run on the top's RTL of ``73caaa0``; ``mutants-6`` ran them on the
-RTL before it. ``checks-final-1.rst`` holds the own checks on the routed partitions.
+check and the flow part on a later clean clone. The top's mutant check
+on the RTL of ``73caaa0`` ran on its own as ``mutants-7``. ``checks-final-1.rst`` holds the own checks on the routed partitions.
 ``bench-7.rst`` holds the lane stage arrangements and ``bench-8``,
 ``mutants-6.rst`` the survivors' checks, ``top-place-4.rst`` the lane
 stages' placement, ``lane-route-2.rst`` and ``stream-route-3.rst`` the
