@@ -69,6 +69,7 @@ signoff-lane-3    01924a0  zsr_lane      sign-off           +5.5      \         
 signoff-stream-3  01924a0  zsr_stream    sign-off           -13.9     \         -1.8    0         0      243.7 x 95.0    recorded; repeats signoff-stream-2; gatesim reload check at two starts
 lane-eco-1        01924a0  zsr_lane      ECO, GDS           -5.5      -39.2     \       \         1      264.9 x 95.0    slew cleared; one short left by the router; setup behind tb_wr_ready
 top-cts-12        fa6f69b  zsr_top       global route       -137.1    -346.6    -33.9   0         \      1092.6 x 210.6  final views; lane 3 done stage 337 ps of clock skew
+top-cts-13        0bb8ffd  zsr_top       global route       -109.1    -640.7    -92.8   0         \      1092.6 x 210.6  held stages on reset-stage chains; not kept
 ci-7              332dae9  all           CI script          \         \         \       \         \      \               bench and coverage pass at every level; stopped before mutants
 ci-8              fa6f69b  all           CI flow part       \         \         \       \         \      \               vectors-check and ci-flow pass, 26.5 min beside sign-off runs
 mutants-7         62eb1b2  zsr_top       mutant check       \         \         \       \         \      \               28 of 30 on the final top RTL; survivors 17 and 27 as in mutants-6
@@ -107,7 +108,8 @@ on the RTL of ``73caaa0`` ran on its own as ``mutants-7``. ``checks-final-1.rst`
 stages' placement, ``lane-route-2.rst`` and ``stream-route-3.rst`` the
 partitions rebuilt, ``signoff-lane-3.rst`` and ``signoff-stream-3.rst``
 their sign-off runs, ``lane-eco-1.rst`` the lane's ECO stage, and
-``top-cts-12.rst`` the top on the rebuilt partitions. The layout
+``top-cts-12.rst`` the top on the rebuilt partitions and the trial
+``top-cts-13``. The layout
 pictures are in ``pictures/``.
 
 RTL freeze

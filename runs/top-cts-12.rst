@@ -41,3 +41,28 @@ each lane's clock pin, whose arrival matches the top's mean register
 latency, and to run the top on to detailed routing. The fast-corner hold
 on the port nets to the partition pins (-33.9 ps, against -78.4 ps in
 ``top-cts-11``) is still open.
+
+top-cts-13: the held stage registers on their lane's reset-stage chain
+-----------------------------------------------------------------------
+
+As a trial on commit ``0bb8ffd``, with its hook changes uncommitted, the
+24 held stage registers of lanes 1 to 3 left the clock net before the
+tree and joined their lane's reset stages after it, on the buffer chain
+as long as the partition's insertion delay. They were then clocked at
+808 to 836 ps, against the top's mean of 927.8 ps. The done path's miss
+went, but the miss moved to the op registers, which now capture early,
+and fast-corner hold on the port nets grew:
+
+==============================  ===============  ===============
+figure, global route            top-cts-12       top-cts-13
+==============================  ===============  ===============
+setup WNS (ps)                  -137.1           -109.1
+setup TNS (ps)                  -346.6           -640.7
+worst setup endpoint            lane 3 done      lane 3 op
+hold WNS (ps)                   -33.9            -92.8
+==============================  ===============  ===============
+
+The trial's hook changes were not kept. The op registers need a clock
+near the top's mean register latency and the first done registers one
+earlier than the sequencer side's, so the two groups need their own
+chains; that is the next step.
