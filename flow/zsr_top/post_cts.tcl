@@ -35,6 +35,7 @@ foreach entry $::zsr_stage_clocks {
   set best_distance 1e18
   foreach partition [$block getInsts] {
     if {![[$partition getMaster] isBlock]} { continue }
+    if {[lindex $entry 2] ne "" && [$partition getName] ne [lindex $entry 2]} { continue }
     set box [[$partition findITerm clk] getBBox]
     set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
     if {$distance < $best_distance} {
