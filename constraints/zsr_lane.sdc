@@ -54,6 +54,8 @@ set link_out 480
 set op_in 430
 set done_out 440
 set control 300
+# early arrival at the inputs that run straight from the top's ports
+set port_hold_budget -60
 if {$mode eq "shift"} {
   set tile_buffer 3000
   set link_in 3000
@@ -69,7 +71,13 @@ if {$mode eq "shift"} {
 set tb_inputs [get_ports {tb_rd_req_ready tb_rd_valid tb_rd_data[*] tb_wr_ready}]
 set tb_outputs [get_ports {tb_rd_req_valid tb_rd_req_addr[*] tb_rd_ready tb_wr_valid tb_wr_addr[*] tb_wr_data[*]}]
 set_input_delay {*}$outside -max $tile_buffer $tb_inputs
-set_input_delay {*}$outside -min 0 $tb_inputs
+# The top's tile-buffer inputs run straight from its ports to these pins,
+# and the top can place no cell on them. At the fast corner the top's long
+# clock wire to the lane's clock pin shrinks less than its register tree,
+# from which its port budgets count, so the data comes early: the top's
+# hold missed by up to 44.9 ps at lanes 0 and 3 (top-cts-15, global
+# route). The lane takes 60 ps of that into its own hold repair.
+set_input_delay {*}$outside -min $port_hold_budget $tb_inputs
 set_output_delay {*}$outside -max $tile_buffer $tb_outputs
 set_output_delay {*}$outside -min 0 $tb_outputs
 
