@@ -98,6 +98,8 @@ if {$step eq "edit"} {
     }
   }
   log_step "[llength $clock_pins] register clock pins over $clock_limit ps"
+  # a leaf buffer is sized once, however many of its pins are over
+  set sized [dict create]
   foreach iterm $clock_pins {
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     set net [$iterm getNet]
@@ -118,7 +120,10 @@ if {$step eq "edit"} {
       $iterm disconnect
       $iterm connect $leaf
       log_step "$name moved from [$net getName] to [$leaf getName]"
+    } elseif {[dict exists $sized [$net getName]]} {
+      log_step "$name: leaf buffer of [$net getName] already sized"
     } else {
+      dict set sized [$net getName] 1
       set driver [[$net getFirstOutput] getInst]
       set larger [dict get {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
         [[$driver getMaster] getName]]
@@ -156,11 +161,14 @@ if {$step eq "edit"} {
   report_state ports
 
   # timing
-  # Setup keeps 5 ps for the difference between the estimated parasitics of
-  # the repaired nets and their extraction after routing. Hold keeps the
-  # partition's own margin, which covers flat timing at the top.
-  repair_timing -setup -setup_margin 5 -verbose
-  repair_timing -hold -setup_margin 5 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  # Setup keeps a margin for the difference between the estimated parasitics
+  # of the repaired nets and their extraction after routing: on the lane a
+  # repeater with 102 loads that repair_design added was 22.7 ps slower once
+  # routed than its estimate (lane-eco-1, with a margin of 5 ps). Hold keeps
+  # the partition's own margin, which covers flat timing at the top.
+  set setup_margin 25
+  repair_timing -setup -setup_margin $setup_margin -verbose
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   report_state timing
 
   # legalization
@@ -230,6 +238,8 @@ if {$step eq "edit"} {
   # routed database still holds the guides of all nets. Only the nets
   # rerouted here keep theirs: new guides where global routing redid them,
   # the old ones where their pins stayed in the same global routing cells.
+  # The other nets keep their guides too, for the route step's second round,
+  # and the route step reads the list of nets to reroute from a file.
   set guided 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} { continue }
@@ -239,17 +249,20 @@ if {$step eq "edit"} {
       dict set changed [$net getName] 1
     }
     if {![dict exists $changed [$net getName]]} {
-      $net clearGuides
+      continue
     } elseif {[llength [$net getGuides]]} {
       incr guided
     } elseif {[$net getITermCount] + [$net getBTermCount] > 1} {
       error "eco: net [$net getName] is to be rerouted but has no guides"
     }
   }
-  log_step "$guided nets with guides, all of them rerouted ([dict size $changed] changed)"
+  log_step "$guided nets with guides to reroute ([dict size $changed] changed)"
+  set output [open $::env(RESULTS_DIR)/5_eco_changed.txt w]
   foreach name [lsort [dict keys $changed]] {
     puts "eco: reroute $name"
+    puts $output $name
   }
+  close $output
 
   # pin access
   # The access points are found here, with every net still routed, and the
@@ -348,63 +361,169 @@ if {$step eq "edit"} {
     return $shapes
   }
 
-  # held nets
-  set changed [dict create]
-  set held [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} { continue }
-    if {[llength [$net getGuides]]} {
-      dict set changed [$net getName] 1
-    } elseif {[$net getWire] ne "NULL"} {
-      dict set held [$net getName] $net
+  # Held nets become special nets with their shapes as special wires, and
+  # get their own wires back after routing. Their guides are kept aside,
+  # since the router reads a special net's guides too.
+  proc hold_nets {held} {
+    set block [ord::get_db_block]
+    write_def $::env(RESULTS_DIR)/5_eco_held.def
+    set shapes [def_wire_shapes $::env(RESULTS_DIR)/5_eco_held.def $held]
+    file delete $::env(RESULTS_DIR)/5_eco_held.def
+    set wires [dict create]
+    dict for {name net} $held {
+      set wire [$net getWire]
+      $wire detach
+      dict set wires $name [list $wire [$wire length]]
+      save_guides $net
+      $net clearGuides
+      $net setSpecial
+      set swire [odb::dbSWire_create $net ROUTED]
+      if {[dict exists $shapes $name]} {
+        foreach shape [dict get $shapes $name] {
+          odb::dbSBox_create $swire {*}$shape COREWIRE
+        }
+      }
     }
+    return $wires
   }
-  write_def $::env(RESULTS_DIR)/5_eco_held.def
-  set shapes [def_wire_shapes $::env(RESULTS_DIR)/5_eco_held.def $held]
-  file delete $::env(RESULTS_DIR)/5_eco_held.def
 
-  set wires [dict create]
-  set held_length 0
-  dict for {name net} $held {
-    set wire [$net getWire]
-    incr held_length [$wire length]
-    $wire detach
-    dict set wires $name $wire
-    $net setSpecial
-    set swire [odb::dbSWire_create $net ROUTED]
-    if {[dict exists $shapes $name]} {
-      foreach shape [dict get $shapes $name] {
-        odb::dbSBox_create $swire {*}$shape COREWIRE
+  proc release_nets {wires} {
+    set block [ord::get_db_block]
+    dict for {name entry} $wires {
+      lassign $entry wire length
+      set net [$block findNet $name]
+      foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+      }
+      $net clearSpecial
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $wire attach $net
+      if {[$wire length] != $length} {
+        error "eco: held net $name came back [expr {$length - [$wire length]}] dbu shorter"
       }
     }
   }
-  log_step "[dict size $changed] nets to route, [dict size $held] held"
 
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log -no_pin_access -drc_report_iter_step 1 -verbose 1]
-  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  append_env_var route_args dbProcessNode -db_process_node 1
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  detailed_route {*}$route_args
-  log_step "detailed routing done"
-
-  dict for {name wire} $wires {
-    set net [$block findNet $name]
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
+  set ::saved_guides [dict create]
+  proc save_guides {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
     }
-    $net clearSpecial
+    if {[llength $guides]} {
+      dict set ::saved_guides [$net getName] $guides
+    }
+  }
+
+  proc restore_guides {net} {
+    $net clearGuides
+    foreach guide [dict get $::saved_guides [$net getName]] {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+    }
+  }
+
+  # The router's report names the nets of each violation that it left.
+  proc violation_nets {report} {
+    set nets [dict create]
+    set count 0
+    if {![file exists $report]} {
+      error "eco: the router wrote no report $report"
+    }
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+      if {[string match "violation type:*" $line]} {
+        incr count
+      } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source $sources {
+          if {[regexp {^net:(.+)$} $source -> name]} {
+            dict set nets $name 1
+          }
+        }
+      }
+    }
+    close $channel
+    return [list $count [dict keys $nets]]
+  }
+
+  proc route_round {round iterations} {
+    set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_$round.rpt \
+      -output_maze $::env(RESULTS_DIR)/maze.log -no_pin_access -drc_report_iter_step 1 -verbose 1 \
+      -droute_end_iter $iterations]
+    append_env_var route_args dbProcessNode -db_process_node 1
+    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    detailed_route {*}$route_args
+    lassign [violation_nets $::env(REPORTS_DIR)/5_route_drc_$round.rpt] count nets
+    log_step "routing round $round done: $count violations on [llength $nets] nets"
+    return [list $count $nets]
+  }
+
+  # first round: the changed nets, all others held
+  set channel [open $::env(RESULTS_DIR)/5_eco_changed.txt]
+  set changed [dict create]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    if {$name ne ""} { dict set changed $name 1 }
+  }
+  close $channel
+  set held [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed [$net getName]]} { continue }
     if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+      dict set held [$net getName] $net
     }
-    $wire attach $net
-    incr held_length -[$wire length]
   }
-  if {$held_length != 0} {
-    error "eco: the held nets came back $held_length dbu shorter"
-  }
+  set wires [hold_nets $held]
+  log_step "[dict size $changed] nets to route, [dict size $held] held"
+  # In lane-eco-1 the router was down to one violation after its fifth pass
+  # and spent 55 more on it, a short against a held net that it may not
+  # move; the first round therefore ends after 12 passes.
+  lassign [route_round 1 12] count nets
+  release_nets $wires
   log_step "held nets released with their wires unchanged"
+
+  # second round: every net named in a violation that is left, held or
+  # changed, is routed again from its guides, and all others are held
+  if {$count > 0} {
+    set free [dict create]
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} { continue }
+      if {![llength [$net getGuides]] && ![dict exists $::saved_guides $name]} {
+        log_step "$name has no guides and stays as it is"
+        continue
+      }
+      dict set free $name $net
+    }
+    set held [dict create]
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [dict exists $free [$net getName]]} { continue }
+      if {[$net getWire] ne "NULL"} {
+        dict set held [$net getName] $net
+      }
+    }
+    set wires [hold_nets $held]
+    dict for {name net} $free {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {![llength [$net getGuides]]} {
+        restore_guides $net
+      }
+      puts "eco: second round reroutes $name"
+    }
+    log_step "[dict size $free] nets named in violations to route again, [dict size $held] held"
+    lassign [route_round 2 64] count nets
+    release_nets $wires
+    log_step "held nets released with their wires unchanged"
+  }
+  # A violation left is not an error of the stage: sign-off's routing check
+  # reports it.
+  log_step "$count routing violations left"
 
   # The kit has no antenna rules, so a violation here is an error of the
   # flow and stops it.
