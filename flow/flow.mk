@@ -93,7 +93,7 @@ define zsr_back_end
 	$(call zsr_stage,$(1),$(2),4_cts,$(2)/3_place.stamp,$(3)/config.mk $(4) $(ZSR_CTS_INPUTS),do-cts)
 	$(call zsr_stage,$(1),$(2),5_1_grt,$(2)/4_cts.stamp,$(3)/config.mk,do-5_1_grt)
 	$(call zsr_stage,$(1) NUM_CORES=$(ZSR_DRT_CORES),$(2),5_route,$(2)/5_1_grt.stamp,$(3)/route.mk,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
-	$(call zsr_stage,$(1),$(2),6_final,$(2)/5_route.stamp,$(3)/route.mk,do-finish do-gds)
+	$(call zsr_stage,$(1),$(2),6_final,$(2)/5_route.stamp,$(3)/route.mk $(wildcard $(3)/pre_final_report.tcl),do-finish do-gds)
 	$(1) run RUN_SCRIPT=$(ZSR_ROOT)/flow/common/snapshot.tcl RUN_LOG_NAME_STEM=6_snapshot ZSR_SNAPSHOT=6_final
 	test -s $(2)/6_final.gds -a -s $(2)/6_final.odb
 endef
