@@ -166,9 +166,12 @@ if {$step eq "edit"} {
   # repeater with 102 loads that repair_design added was 22.7 ps slower once
   # routed than its estimate (lane-eco-1, with a margin of 5 ps). Hold keeps
   # the partition's own margin, which covers flat timing at the top.
+  # Hold repair keeps 5 ps of setup: its buffers sit on short nets beside
+  # the pins they delay, and with 25 ps it inserted none on the stream
+  # unit's AXI inputs (hold -37.9 ps left of -48.1 ps, stream-eco-2).
   set setup_margin 25
   repair_timing -setup -setup_margin $setup_margin -verbose
-  repair_timing -hold -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_timing -hold -setup_margin 5 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   report_state timing
 
   # legalization
