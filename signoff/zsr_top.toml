@@ -42,3 +42,45 @@ ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0 }
 stage = "layout"
 reason = "scan chains stitched by location after global placement"
+
+# the register map's writable fields end at bit 6
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable register field lies above bit 6: ERROR takes bits 5 to 0 and SLOT_SELECT bits 6 to 0 (interface, register map)"
+
+# crossings between clk and pclk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_core.ack", "u_apb_core.core_up", "u_apb_slave.req"]
+reason = "four-phase level handshake between the APB side and the core side, two flip-flops for each level (specification, register crossing)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "core reset, asserted at once and released through two flip-flops (specification, clocks, resets and modes)"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
+reason = "APB reset, asserted at once and released through two flip-flops (specification, clocks, resets and modes)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.hold_addr", "u_apb_slave.hold_wdata", "u_apb_slave.hold_write"]
+to = ["u_apb_core.addr", "u_apb_core.wdata", "u_apb_core.write"]
+reason = "access fields held in registers while req is high; the core side takes them once its req synchronizer shows req (specification, register crossing)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_core.rdata", "u_apb_core.error"]
+to = ["u_apb_slave.apb_prdata", "u_apb_slave.apb_pslverr"]
+reason = "read data and error held in registers while ack is high; the APB side takes them once its ack synchronizer shows ack (specification, register crossing)"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane*.scan_in", "u_stream.scan_in"]
+reason = "scan shift data into the partitions' chains, taken only with scan_en high while the chains shift; functional mode holds scan_en low (specification, scan and clock gating)"
