@@ -9,18 +9,18 @@ STA_MODES ?= func shift
 STA_CORNERS ?= SS TT FF
 STA_CHECKS = build/checks
 STA_SCRIPTS = scripts/sta
-STA_ENV = FLOW_HOME=$(FLOW_HOME) ZSR_STAGE=$(STA_STAGE) \
+STA_ENV = FLOW_HOME=$(FLOW_HOME) ZSR_STAGE=$(STA_STAGE) ZSR_PARTITIONS='$(STA_PARTITIONS)' \
   ZSR_DB_zsr_lane=$(ZSR_DB_zsr_lane) ZSR_DB_zsr_stream=$(ZSR_DB_zsr_stream) ZSR_DB_zsr_top=$(ZSR_DB_zsr_top)
 STA_OPENROAD = openroad -no_init -no_splash -exit
 STA_PARTITIONS = zsr_lane zsr_stream
 
 .PHONY: sta-checks sta-checks-bad
 .PHONY: flat-timing flat-timing-views flat-timing-bad slvt-share slvt-share-bad utilization utilization-bad
-.PHONY: cell-estimates cell-estimates-bad port-skew port-skew-bad
+.PHONY: cell-estimates cell-estimates-bad port-skew port-skew-bad port-buffers port-buffers-bad
 
-sta-checks: flat-timing slvt-share utilization cell-estimates port-skew
+sta-checks: flat-timing slvt-share utilization cell-estimates port-skew port-buffers
 
-sta-checks-bad: flat-timing-bad slvt-share-bad utilization-bad cell-estimates-bad port-skew-bad
+sta-checks-bad: flat-timing-bad slvt-share-bad utilization-bad cell-estimates-bad port-skew-bad port-buffers-bad
 
 # sta_check takes the check and its script. A run that leaves no summary
 # line has failed.
@@ -124,3 +124,12 @@ port-skew:
 
 port-skew-bad:
 	$(call sta_bad,port-skew,clock,zsr_lane,zsr_lane [A-Z]* data: [0-9]* port registers over)
+
+# The top's sign-off sees the partitions through their Liberty views, so a
+# buffer behind each partition port is proven from the partition's own
+# database instead.
+port-buffers:
+	$(call sta_check,port-buffers,port_buffers.tcl)
+
+port-buffers-bad:
+	$(call sta_bad,port-buffers,buffer,zsr_lane,zsr_lane tb_wr_ready input meets [0-9]* pins other than a buffer input)

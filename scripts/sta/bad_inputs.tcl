@@ -2,7 +2,7 @@
 # copy of a level's database with one fault (ZSR_BAD).
 source [file join [file dirname [info script]] common.tcl]
 set fault $::env(ZSR_BAD)
-set level [dict get {slvt zsr_lane clock zsr_lane moved zsr_top cells zsr_top} $fault]
+set level [dict get {slvt zsr_lane clock zsr_lane moved zsr_top cells zsr_top buffer zsr_lane} $fault]
 set target $::env(ZSR_BAD_DB)
 read_db [level_database $level]
 set block [ord::get_db_block]
@@ -81,6 +81,34 @@ switch $fault {
     $clock_pin disconnect
     $clock_pin connect $net
     puts "six buffers ahead of [$register getName]/CLK"
+  }
+  buffer {
+    # the buffer behind tb_wr_ready goes, and its loads move onto the port net
+    set net [[$block findBTerm tb_wr_ready] getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || ![regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      puts "tb_wr_ready does not meet exactly one buffer"
+      exit 1
+    }
+    set buffer [[lindex $iterms 0] getInst]
+    set name [$buffer getName]
+    set output ""
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    set loads_net [$output getNet]
+    set moved 0
+    foreach iterm [$loads_net getITerms] {
+      if {$iterm eq $output} continue
+      $iterm disconnect
+      $iterm connect $net
+      incr moved
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $loads_net
+    puts "$name removed, $moved loads on tb_wr_ready"
   }
 }
 
