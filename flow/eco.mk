@@ -1,5 +1,5 @@
 # Timing and electrical ECO on a routed partition, as the last stage of its
-# flow: an edit step and a route step (flow/common/eco.tcl), then ORFS's
+# flow: an edit step, a route step and a reroute step (flow/common/eco.tcl), then ORFS's
 # own finish (extraction, reports) and GDS on its result. The ECO works in
 # a folder of its own, from copies of the routed database, its constraints
 # and its parasitics, so that the routed stages are never written. Each
@@ -36,13 +36,20 @@ define zsr_eco
 	  mv $(4)/results/asap7/$(1)/base/5_eco_edit.stamp.new $(4)/results/asap7/$(1)/base/5_eco_edit.stamp; fi
 	test -s $(4)/results/asap7/$(1)/base/5_eco_edit.stamp
 	if $(ZSR_STAMP) $(4)/results/asap7/$(1)/base/5_eco_route.stamp $(4)/results/asap7/$(1)/base/5_eco_edit.stamp $(ZSR_ECO_SCRIPT); then :; else \
-	  rm -f $(4)/results/asap7/$(1)/base/5_eco_route.stamp $(4)/results/asap7/$(1)/base/5_route.odb $(4)/results/asap7/$(1)/base/5_route.sdc && \
+	  rm -f $(4)/results/asap7/$(1)/base/5_eco_route.stamp $(4)/results/asap7/$(1)/base/5_eco_round1.odb $(4)/results/asap7/$(1)/base/5_eco_violations.txt && \
 	  $(ZSR_ECO_ORFS) DESIGN_CONFIG=$(ZSR_ROOT)/flow/$(1)/config.mk WORK_HOME=$(4) \
 	    run RUN_SCRIPT=$(ZSR_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_eco_route ZSR_ECO_STEP=route && \
-	  test -s $(4)/results/asap7/$(1)/base/5_route.odb -a -s $(4)/results/asap7/$(1)/base/5_route.sdc && \
+	  test -s $(4)/results/asap7/$(1)/base/5_eco_round1.odb -a -e $(4)/results/asap7/$(1)/base/5_eco_violations.txt && \
 	  mv $(4)/results/asap7/$(1)/base/5_eco_route.stamp.new $(4)/results/asap7/$(1)/base/5_eco_route.stamp; fi
 	test -s $(4)/results/asap7/$(1)/base/5_eco_route.stamp
-	$(call zsr_stage,$(ZSR_ECO_ORFS) DESIGN_CONFIG=$(ZSR_ROOT)/flow/$(1)/config.mk WORK_HOME=$(4),$(4)/results/asap7/$(1)/base,6_final,$(4)/results/asap7/$(1)/base/5_eco_route.stamp,$(ZSR_ROOT)/flow/$(1)/route.mk,do-finish do-gds)
+	if $(ZSR_STAMP) $(4)/results/asap7/$(1)/base/5_eco_reroute.stamp $(4)/results/asap7/$(1)/base/5_eco_route.stamp $(ZSR_ECO_SCRIPT); then :; else \
+	  rm -f $(4)/results/asap7/$(1)/base/5_eco_reroute.stamp $(4)/results/asap7/$(1)/base/5_route.odb $(4)/results/asap7/$(1)/base/5_route.sdc && \
+	  $(ZSR_ECO_ORFS) DESIGN_CONFIG=$(ZSR_ROOT)/flow/$(1)/config.mk WORK_HOME=$(4) \
+	    run RUN_SCRIPT=$(ZSR_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_eco_reroute ZSR_ECO_STEP=reroute && \
+	  test -s $(4)/results/asap7/$(1)/base/5_route.odb -a -s $(4)/results/asap7/$(1)/base/5_route.sdc && \
+	  mv $(4)/results/asap7/$(1)/base/5_eco_reroute.stamp.new $(4)/results/asap7/$(1)/base/5_eco_reroute.stamp; fi
+	test -s $(4)/results/asap7/$(1)/base/5_eco_reroute.stamp
+	$(call zsr_stage,$(ZSR_ECO_ORFS) DESIGN_CONFIG=$(ZSR_ROOT)/flow/$(1)/config.mk WORK_HOME=$(4),$(4)/results/asap7/$(1)/base,6_final,$(4)/results/asap7/$(1)/base/5_eco_reroute.stamp,$(ZSR_ROOT)/flow/$(1)/route.mk,do-finish do-gds)
 	$(ZSR_ECO_ORFS) DESIGN_CONFIG=$(ZSR_ROOT)/flow/$(1)/config.mk WORK_HOME=$(4) \
 	  run RUN_SCRIPT=$(ZSR_ROOT)/flow/common/snapshot.tcl RUN_LOG_NAME_STEM=6_snapshot ZSR_SNAPSHOT=6_final
 	test -s $(4)/results/asap7/$(1)/base/6_final.gds -a -s $(4)/results/asap7/$(1)/base/6_final.odb -a -s $(4)/results/asap7/$(1)/base/6_final.spef

@@ -5,14 +5,19 @@ proc log_step {text} {
   puts [format "eco: %5d s  %s" [expr {[clock seconds] - $::started}] $text]
 }
 
-# The ECO runs as two sessions of the flow, each within the time that one
+# The ECO runs as three sessions of the flow, each within the time that one
 # run may take: the edit step (ZSR_ECO_STEP edit) repairs, legalizes and
-# finds the pin access points, and the route step routes the changed nets.
+# finds the pin access points, the route step routes the changed nets, and
+# the reroute step routes again the nets of any violation that the route
+# step left. A second detailed_route in the session of the first stopped
+# with DRT-0053 (lane-eco-2), so each round has a session of its own.
 set step $::env(ZSR_ECO_STEP)
 if {$step eq "edit"} {
   load_design routed.odb routed.sdc
-} else {
+} elseif {$step eq "route"} {
   load_design 5_eco_edit.odb 5_eco_edit.sdc
+} else {
+  load_design 5_eco_round1.odb 5_eco_edit.sdc
 }
 set block [ord::get_db_block]
 
@@ -466,84 +471,104 @@ if {$step eq "edit"} {
     return [list $count $nets]
   }
 
-  # first round: the changed nets, all others held
-  set channel [open $::env(RESULTS_DIR)/5_eco_changed.txt]
-  set changed [dict create]
-  foreach name [split [string trim [read $channel]] "\n"] {
-    if {$name ne ""} { dict set changed $name 1 }
-  }
-  close $channel
-  set held [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $changed [$net getName]]} { continue }
-    if {[$net getWire] ne "NULL"} {
-      dict set held [$net getName] $net
+  if {$step eq "route"} {
+    # first round: the changed nets, all others held
+    set channel [open $::env(RESULTS_DIR)/5_eco_changed.txt]
+    set changed [dict create]
+    foreach name [split [string trim [read $channel]] "\n"] {
+      if {$name ne ""} { dict set changed $name 1 }
     }
-  }
-  set wires [hold_nets $held]
-  log_step "[dict size $changed] nets to route, [dict size $held] held"
-  # In lane-eco-1 the router was down to one violation after its fifth pass
-  # and spent 55 more on it, a short against a held net that it may not
-  # move; the first round therefore ends after 12 passes.
-  lassign [route_round 1 12] count nets
-  release_nets $wires
-  log_step "held nets released with their wires unchanged"
-
-  # second round: every net named in a violation that is left, held or
-  # changed, is routed again from its guides, and all others are held
-  if {$count > 0} {
-    set free [dict create]
-    foreach name $nets {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net isSpecial]} { continue }
-      if {![llength [$net getGuides]] && ![dict exists $::saved_guides $name]} {
-        log_step "$name has no guides and stays as it is"
-        continue
-      }
-      dict set free $name $net
-    }
+    close $channel
     set held [dict create]
     foreach net [$block getNets] {
-      if {[$net isSpecial] || [dict exists $free [$net getName]]} { continue }
+      if {[$net isSpecial] || [dict exists $changed [$net getName]]} { continue }
       if {[$net getWire] ne "NULL"} {
         dict set held [$net getName] $net
       }
     }
     set wires [hold_nets $held]
-    dict for {name net} $free {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      if {![llength [$net getGuides]]} {
+    log_step "[dict size $changed] nets to route, [dict size $held] held"
+    # In lane-eco-1 the router was down to one violation after its fifth
+    # pass and spent 55 more on it, a short against a held net that it may
+    # not move; the first round therefore ends after 12 passes.
+    lassign [route_round 1 12] count nets
+    release_nets $wires
+    # the held nets get their guides back for the second round
+    dict for {name net} $held {
+      if {[dict exists $::saved_guides $name]} {
         restore_guides $net
       }
-      puts "eco: second round reroutes $name"
     }
-    log_step "[dict size $free] nets named in violations to route again, [dict size $held] held"
-    lassign [route_round 2 64] count nets
-    release_nets $wires
-    log_step "held nets released with their wires unchanged"
-  }
-  # A violation left is not an error of the stage: sign-off's routing check
-  # reports it.
-  log_step "$count routing violations left"
+    log_step "held nets released with their wires and guides unchanged"
+    set output [open $::env(RESULTS_DIR)/5_eco_violations.txt w]
+    foreach name $nets {
+      puts $output $name
+    }
+    close $output
+    write_db $::env(RESULTS_DIR)/5_eco_round1.odb
+    log_step "$count routing violations on [llength $nets] nets left to the reroute step"
+  } else {
 
-  # The kit has no antenna rules, so a violation here is an error of the
-  # flow and stops it.
-  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log]
-  if {$antennas > 0} {
-    error "eco: $antennas nets break antenna rules"
-  }
-  if {![design_is_routed]} {
-    error "eco: the design has unrouted nets"
-  }
+    # second round: every net named in a violation that the first left, held
+    # or changed, is routed again from its guides, and all others are held
+    set channel [open $::env(RESULTS_DIR)/5_eco_violations.txt]
+    set nets [split [string trim [read $channel]] "\n"]
+    close $channel
+    set count 0
+    set free [dict create]
+    foreach name $nets {
+      if {$name eq ""} { continue }
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} { continue }
+      if {![llength [$net getGuides]]} {
+        log_step "$name has no guides and stays as it is"
+        continue
+      }
+      dict set free $name $net
+    }
+    if {[dict size $free]} {
+      set held [dict create]
+      foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $free [$net getName]]} { continue }
+        if {[$net getWire] ne "NULL"} {
+          dict set held [$net getName] $net
+        }
+      }
+      set wires [hold_nets $held]
+      dict for {name net} $free {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco: second round reroutes $name"
+      }
+      log_step "[dict size $free] nets named in violations to route again, [dict size $held] held"
+      lassign [route_round 2 64] count nets
+      release_nets $wires
+      log_step "held nets released with their wires unchanged"
+    } else {
+      log_step "no violation left by the first round"
+    }
+    # A violation left is not an error of the stage: sign-off's routing check
+    # reports it.
+    log_step "$count routing violations left"
 
-  # fill and supplies
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-  global_connect
-  log_step "done"
+    # The kit has no antenna rules, so a violation here is an error of the
+    # flow and stops it.
+    set antennas [check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log]
+    if {$antennas > 0} {
+      error "eco: $antennas nets break antenna rules"
+    }
+    if {![design_is_routed]} {
+      error "eco: the design has unrouted nets"
+    }
 
-  write_db $::env(RESULTS_DIR)/5_route.odb
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+    # fill and supplies
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+    log_step "done"
+
+    write_db $::env(RESULTS_DIR)/5_route.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+  }
 }
