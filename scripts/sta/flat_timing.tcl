@@ -31,17 +31,16 @@ proc slack {value} {
   return [format %.1f $value]
 }
 
-# The sign-off command's outputs first, then the flow's. The flow extracts
-# one corner, so its SPEF serves every corner. Earlier stages come with
-# netlists and placement estimates written by write_views.tcl.
+# The flow's final netlist and extraction of each level, through the link
+# build/flow/LEVEL/final that names its last stage. The flow extracts one
+# corner, so its SPEF serves every corner. The sign-off command's netlist
+# under build/signoff belongs to whichever database its last run read, and
+# it keeps no SPEF, so it is not used. Earlier stages come with netlists
+# and placement estimates written by write_views.tcl.
 proc sources {level} {
   if {$::stage ne "final"} {
     set views $::env(ZSR_VIEWS)
     return [list $views/$level.v $views/$level.spef "$::stage netlist, placement estimate"]
-  }
-  set signoff build/signoff/$level
-  if {[file exists $signoff/layout/final.v]} {
-    return [list $signoff/layout/final.v $signoff/parasitics/$::corner.spef "sign-off netlist and extraction"]
   }
   set flow build/flow/$level/final
   return [list $flow/6_final.v $flow/6_final.spef "flow netlist, one extraction for every corner"]
