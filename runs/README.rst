@@ -73,6 +73,15 @@ top-cts-13        0bb8ffd  zsr_top       global route       -109.1    -640.7    
 ci-7              332dae9  all           CI script          \         \         \       \         \      \               bench and coverage pass at every level; stopped before mutants
 ci-8              fa6f69b  all           CI flow part       \         \         \       \         \      \               vectors-check and ci-flow pass, 26.5 min beside sign-off runs
 mutants-7         62eb1b2  zsr_top       mutant check       \         \         \       \         \      \               28 of 30 on the final top RTL; survivors 17 and 27 as in mutants-6
+top-cts-14        0ffd49e  zsr_top       global route       -101.1    \         -26.1   0         \      1092.6 x 210.6  done registers on the lane reset-stage chains; not kept
+top-cts-15        0ffd49e  zsr_top       global route       -44.4     \         -26.0   0         \      1092.6 x 210.6  done registers on the lane clock pin nets; tb_wr_ready ports
+top-route-5       0ffd49e  zsr_top       GDS                \         \         \       0         0      1092.6 x 210.6  22 passes, 1 h 06 min on 12 threads; finished with 62f3c33
+signoff-top-1     64bd9d8  zsr_top       sign-off           -8.6      -38.4     -74.3   \         \      1092.6 x 210.6  stopped before DRC's end, not recorded; slack, slew, port skew
+signoff-top-1b    c778218  zsr_top       sign-off, 2 groups \         \         \       \         \      \               structure and crossings pass once their entries are listed
+lane-eco-2        397fc49  zsr_lane      ECO, route         \         \         \       \         58     264.9 x 95.0    second round in one session stopped with DRT-0053
+stream-eco-1      397fc49  zsr_stream    ECO, edit          \         \         -37.9   \         \      243.7 x 95.0    hold repair with 25 ps of setup margin inserted no buffer
+stream-eco-2      583fc35  zsr_stream    ECO, route         \         \         -28.4   \         39     243.7 x 95.0    stopped after 7 of 12 first-round passes, for memory
+lane-eco-3        583fc35  zsr_lane      ECO, edit          \         \         -5.4    \         \      264.9 x 95.0    edit step kept; stopped before routing, for memory
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,
@@ -109,7 +118,12 @@ stages' placement, ``lane-route-2.rst`` and ``stream-route-3.rst`` the
 partitions rebuilt, ``signoff-lane-3.rst`` and ``signoff-stream-3.rst``
 their sign-off runs, ``lane-eco-1.rst`` the lane's ECO stage, and
 ``top-cts-12.rst`` the top on the rebuilt partitions and the trial
-``top-cts-13``. The layout
+``top-cts-13``. ``top-route-5.rst`` holds ``top-cts-14`` and ``-15``, the
+top's detailed route ``top-route-5`` and its sign-off runs
+``signoff-top-1``, ``-1b`` and ``signoff-top-drc-1``; ``eco-2.rst`` holds
+the ECO runs ``lane-eco-2``, ``lane-eco-3``, ``stream-eco-1`` and
+``stream-eco-2``, none of which reached its end; ``checks-final-2.rst``
+holds the project's own checks on the final databases of every level. The layout
 pictures are in ``pictures/``.
 
 RTL freeze
