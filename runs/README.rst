@@ -77,11 +77,12 @@ top-cts-14        0ffd49e  zsr_top       global route       -101.1    \         
 top-cts-15        0ffd49e  zsr_top       global route       -44.4     \         -26.0   0         \      1092.6 x 210.6  done registers on the lane clock pin nets; tb_wr_ready ports
 top-route-5       0ffd49e  zsr_top       GDS                \         \         \       0         0      1092.6 x 210.6  22 passes, 1 h 06 min on 12 threads; finished with 62f3c33
 signoff-top-1     64bd9d8  zsr_top       sign-off           -8.6      -38.4     -74.3   \         \      1092.6 x 210.6  stopped before DRC's end, not recorded; slack, slew, port skew
-signoff-top-1b    c778218  zsr_top       sign-off, 2 groups \         \         \       \         \      \               structure and crossings pass once their entries are listed
+signoff-top-1b    c778218  zsr_top       sign-off, part     \         \         \       \         \      \               structure and crossings pass once their entries are listed
 lane-eco-2        397fc49  zsr_lane      ECO, route         \         \         \       \         58     264.9 x 95.0    second round in one session stopped with DRT-0053
 stream-eco-1      397fc49  zsr_stream    ECO, edit          \         \         -37.9   \         \      243.7 x 95.0    hold repair with 25 ps of setup margin inserted no buffer
 stream-eco-2      583fc35  zsr_stream    ECO, route         \         \         -28.4   \         39     243.7 x 95.0    stopped after 7 of 12 first-round passes, for memory
-lane-eco-3        583fc35  zsr_lane      ECO, edit          \         \         -5.4    \         \      264.9 x 95.0    edit step kept; stopped before routing, for memory
+lane-eco-3        583fc35  zsr_lane      ECO, round 1       \         \         -5.4    \         58     264.9 x 95.0    first round 509 to 58 violations; stopped before the reroute step
+checks-final-2    e69f4bc  all           own checks         -189.3    -2236.9   -93.3   \         \      \               flat timing, utilization, cell estimates fail; the rest pass
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,

@@ -78,6 +78,16 @@ could not mend, which are not yet traced.
 
 The lane's edit step ran again with the same result as ``lane-eco-2``
 (584 cells added, 1,167 nets; hold at the fast corner -5.40 ps on one
-endpoint after repair) and was stopped before routing, for memory. Both
-edit steps' databases and stamps are kept, so the next ``make lane-eco``
-and ``make stream-eco`` start at their route steps.
+endpoint after repair). Its route step then ran later, beside the top's
+DRC: the first round routed 1,177 nets with 61,537 held, from 509
+violations to 58 in 51 minutes at up to 18.7 GB, gave the held nets
+their guides back and wrote the 76 nets named in the violations for the
+reroute step::
+
+    eco:  3171 s  routing round 1 done: 58 violations on 76 nets
+    eco:  3183 s  58 routing violations on 76 nets left to the reroute step
+
+The stage was stopped there, before the reroute step, to leave the
+cores to the top's DRC. The stream unit's edit step and the lane's route
+step are kept with their stamps, so the next ``make stream-eco`` starts
+at its route step and the next ``make lane-eco`` at its reroute step.

@@ -137,7 +137,8 @@ are now replaced by rows for what this run found.
 group          result  what the run found
 =============  ======  ============================================================
 lock, size,    pass
-design, bench,
+design,
+bench,
 coverage
 antenna,       pass    nothing failing but a stale row; the kit has no antenna rules
 grid, equiv,
