@@ -195,3 +195,12 @@ constant outputs), and the tie cell drives the top's wire across some
 400 um to the register read multiplexer. A buffer behind the tie cell
 in the stream unit, or the top's own constant in place of those inputs,
 would end them; neither is done.
+
+signoff-top-drc-1: the top's DRC on its own
+-------------------------------------------
+
+``signoff run signoff/zsr_top.toml -j 8 --only drc`` ran on the same
+database and GDS from commit ``e69f4bc``, beside the project's checks and
+the lane's ECO route. The command spent about 40 minutes preparing the
+layout, then checked the top's GDS, partitions included, in 484 windows
+at four to seven windows a minute. It was stopped at 443 of the 484 windows so that this revision could land; a stopped run gives no verdict, and its windows' reports were not read. The DRC needs a run of about two and a half hours on its own.

@@ -17,19 +17,22 @@ the west and the reload path to the east.
 
 ## Status
 
-**Not signed off.** Both partitions were rebuilt from their sources and
-routed clean to GDS in this revision, and each has had a whole sign-off
-run recorded in `runs/signoff.csv`: the codec lane before its ECO stage
-(`signoff-lane-3`) and the stream unit (`signoff-stream-3`). The lane now
-meets setup, hold and clock slew with its new op and done budgets; it
-fails on slew (22 pins) and on the testbench's 64-cycle reload check,
-which gate simulation misses from two of its random start states. The
-stream unit fails on the same reload check, and stays open on slack, slew,
-clock slew and its locked cell count. The ECO stage cleared the lane's
-slew but left setup 5.5 ps short on 11 endpoints and one short that its
-router could not clear (`lane-eco-1`). The top is globally routed on views
-of the final partitions (`top-cts-12`) but not detail-routed, and has had
-no sign-off run after placement. The figures come from the runs named
+**Not signed off.** Every level now has a routed database and a GDS, and
+the sign-off command has run on every level, at the top in parts. The
+top was detail-routed to GDS on views of the final partitions
+(`top-route-5`), and its first sign-off run on it (`signoff-top-1`)
+printed every group but DRC and the mutants before it had to be
+stopped; its DRC then ran on its own (`signoff-top-drc-1`) and was
+stopped at 443 of its 484 windows to land this revision, so the top's
+DRC has no verdict yet. Flat timing has run on the final
+netlists of every level (`checks-final-2`): it misses setup by 189.3 ps
+on the save and reload links between the lanes and the stream unit at
+SS, and hold by 93.3 ps on the top's ports into the lanes. The partitions'
+sign-off runs are those of the last revision: the codec lane before its
+ECO stage (`signoff-lane-3`) and the stream unit (`signoff-stream-3`),
+recorded in `runs/signoff.csv`; the lane's final database is that of its
+ECO stage (`lane-eco-1`). The ECO runs of this revision did not reach
+their end (`runs/eco-2.rst`). The figures come from the runs named
 (records in `runs/`), at the commits that `runs/README.rst` gives for
 each. Runs that name commits which are not in the history
 (`runs/README.rst` lists them) ran the same content before it was
@@ -42,22 +45,25 @@ committed again.
 | save and reload together | 64 cycles a tile each | 64.00 and 67.50 (open) | bench-7 |
 | release latency, tiles up to 4:1 | 24 cycles | 17 | bench-7 |
 | release latency, cleared tiles | 24 cycles | 41 (open, tile-buffer port bound) | bench-7 |
-| setup WNS, routed, SS with OCV | 0 | lane +5.5 ps (-5.5 ps after its ECO stage), stream -13.9 ps (open) | signoff-lane-3, lane-eco-1, signoff-stream-3 |
-| hold WNS, routed, SS and FF | 0 | lane +7.5 ps, stream -1.8 ps (open) | signoff-lane-3, signoff-stream-3 |
-| top global route, after repair | 0 | setup -137.1 ps (lane 3 done stage, clock skew), hold -33.9 ps (port nets) (open) | top-cts-12 |
-| gate-level simulation | every run passes | 16 of 18 at both partitions: the workload's reload check fails from two random starts (open) | signoff-lane-3, signoff-stream-3 |
-| DRC, LVS, antennas, router | the specification's limits | pass at both partitions | signoff-lane-3, signoff-stream-3 |
-| IR drop per rail | 3% | lane 0.28%, stream unit 0.95% | signoff-lane-3, signoff-stream-3 |
-| slew at SS | 0.32 ns | 22 pins over in the lane (none after its ECO stage), 92 in the stream unit (open) | signoff-lane-3, lane-eco-1, signoff-stream-3 |
+| setup WNS, routed, SS with OCV | 0 | lane +5.5 ps (-5.5 ps after its ECO stage), stream -13.9 ps, top -8.6 ps on views (open) | signoff-lane-3, lane-eco-1, signoff-stream-3, signoff-top-1 |
+| hold WNS, routed, SS and FF | 0 | lane +7.5 ps, stream -1.8 ps, top -74.3 ps on ports into the lanes (open) | signoff-lane-3, signoff-stream-3, signoff-top-1 |
+| flat timing, final netlists, every mode and corner | 0 | func/SS setup -189.3 ps on the lane-to-stream links, hold -93.3 ps at SS and -79.7 ps at FF on ports into the lanes; TT and FF setup +29.9 and +109.7 ps (open) | checks-final-2 |
+| gate-level simulation | every run passes | 16 of 18 at every level: the workload's reload check fails from two random starts (open) | signoff-lane-3, signoff-stream-3, signoff-top-1 |
+| DRC | the deck's rules | pass at both partitions; the top's stopped at 443 of 484 windows (open) | signoff-lane-3, signoff-stream-3, signoff-top-drc-1 |
+| LVS, antennas, router | the specification's limits | pass at every level | signoff-lane-3, signoff-stream-3, signoff-top-1 |
+| parasitics of every loaded net | every net extracted | top: 2,144 port nets drawn on partition pins have none (open) | signoff-top-1 |
+| IR drop per rail | 3% | lane 0.28%, stream unit 0.95%, top 0.40% (VDD) and 1.78% (VSS) | signoff-lane-3, signoff-stream-3, signoff-top-1 |
+| slew at SS | 0.32 ns | 22 pins over in the lane (none after its ECO stage), 92 in the stream unit, 24 at the top (open) | signoff-lane-3, lane-eco-1, signoff-stream-3, signoff-top-1 |
 | capacitance | 23.04 fF | stream unit 1 pin at 24.3 fF (open) | signoff-stream-3 |
-| clock slew at TT | 60 ps | lane 49.8 ps, stream unit 91.6 ps on 17 pins (open) | signoff-lane-3, signoff-stream-3 |
-| placed setup WNS, top, functional mode | within about 5% | +21.4 ps | top-cts-12 |
-| SLVT share of cells | 28% at most | lane 9.0%, stream 4.0%, top 25.0% (placed) | lane-route-2, stream-route-3, top-cts-12 |
+| clock slew at TT | 60 ps | lane 49.8 ps, stream unit 91.6 ps on 17 pins (open), top within | signoff-lane-3, signoff-stream-3, signoff-top-1 |
+| port registers from the mean clock arrival | 46.85 ps | lane 13.3 ps, stream unit 37.6 ps; top 61.7 ps on 12 of 84 (open) | checks-final-2, signoff-top-1 |
+| SLVT share of cells | 28% at most | lane 8.4%, stream 4.3%, top 22.6% by cells (final) | checks-final-2 |
 | starting utilization | lane 46%, stream 50% | 45.9%, 50.2% | lane-place-3, stream-place-6 |
-| channels between partitions | 12 um at most | 8.154 um between lanes, 10.8 um to the stream unit | own check, placed |
-| total placed cells | about 126,000 | about 342,000 with `SLOTS` = 32: lane 62,481 four times, stream unit 79,319, top 12,366 placed (open) | signoff-lane-3, signoff-stream-3, top-cts-12 |
+| channels between partitions | 12 um at most | 8.154 um between lanes, 10.8 um to the stream unit | checks-final-2 |
+| reorder-buffer macro gaps in the stream unit | 0, 16 and 0 um | 0, 30 and 0 um (open) | checks-final-2 |
+| total placed cells | about 126,000 | 344,129 with `SLOTS` = 32: lane 62,705 four times, stream unit 79,319, top 13,990 (open) | checks-final-2 |
 | line and branch coverage | 90% each | 100% and 100% at the partitions, 99.7% and 99.6% at the top | signoff-lane-3, signoff-stream-3, ci-4 |
-| mutants caught | 85% of 30, 70% of 20 in control | lane 28 of 30, stream 29, top 28; control 18, 18 and 20 of 20 | signoff-lane-3, signoff-stream-3, mutants-6 |
+| mutants caught | 85% of 30, 70% of 20 in control | lane 28 of 30, stream 29, top 28; control 18, 18 and 20 of 20 | signoff-lane-3, signoff-stream-3, mutants-6, mutants-7 |
 
 The RTL was frozen at commit `92165b9` (see `runs/README.rst`). Three
 changes since, all at the top, were asked for by the top's own reports:
@@ -82,7 +88,7 @@ Closed:
 - placed slow-corner timing within 5% of the period at every level,
 - both partitions from clock tree to GDS with no router, DRC, LVS or
   antenna violation, their netlists equal to the RTL, and whole sign-off
-  runs recorded; the lane meets setup, hold and clock slew,
+  runs recorded (`signoff-lane-3`, `signoff-stream-3`),
 - the top's clock tree balanced against the partitions: a buffer beside
   each partition clock pin, early partitions padded, the register tree's
   delay chain trimmed, and the partition reset stages clocked with the
@@ -94,44 +100,72 @@ Closed:
 - the lane stages at the top: one op register and two done registers
   between the sequencer and each lane, reset by the lane's own reset and
   held at the lane pins in placement, with the lane's op and done budgets
-  at 430 and 440 ps (`runs/bench-7.rst`, `runs/top-place-4.rst`),
+  at 430 and 440 ps (`runs/bench-7.rst`, `runs/top-place-4.rst`); the
+  first done registers of lanes 1 to 3 are clocked from their lane's clock
+  pin net, and the done paths meet timing (`runs/top-route-5.rst`),
+- the top detail-routed to GDS with no router violation (`top-route-5`),
+  and its sign-off run: LVS, routing, antennas, IR drop, power, grid,
+  placement, macros, equivalence, corners, sdc, constraints, exceptions,
+  bench and coverage pass, and structure and crossings pass with their
+  entries listed (`signoff-top-1`, `signoff-top-1b`),
 - the project's own checks (scan shift through every chain, four-state
   reset simulation, flat timing, SLVT share, utilization and channels,
-  cells against estimates, port-register skew), each with a bad input
-  that must fail, run on the placed design.
+  cells against estimates, port-register skew, and port buffers, which
+  stands in for the sign-off command's buffer check at the top's ports),
+  each with a bad input that must fail, run on the final databases of
+  every level (`checks-final-2`).
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's detailed route, GDS and sign-off run: on views of the final
-  partitions it is globally routed with setup 137.1 ps short on lane 3's
-  done stage, whose register held at the lane is clocked 337 ps after the
-  one beside the sequencer (`top-cts-12`),
-- hold at the fast corner on the 2,784 port nets that run straight to
-  partition pins (-33.9 ps at global route in `top-cts-12`): the top's
-  long clock wires to the partition pins shrink less at the fast corner
-  than its register tree, from which the port budgets count,
+- the top's DRC: its run on its own was stopped at 443 of 484 windows,
+  after some 40 minutes of preparation and four to seven windows a
+  minute on 8 cores; it needs about two and a half hours on its own,
+- the top's setup (-8.6 ps on `rs_retire_slot[6]`) and its hold on the
+  ports that run straight to partition pins (-74.3 ps at SS, -67.5 ps at
+  FF, 820 endpoints): the top's long clock wires to the partition pins
+  shrink less at the fast corner than its register tree, from which the
+  port budgets count. The partitions now take 60 ps of early arrival at
+  those inputs into their own hold repair (`ad68907`); that repair is in
+  their ECO stages' edit steps, which have not been routed, and the
+  top's views must be written again from the repaired partitions,
+- flat timing on the final netlists: setup -189.3 ps at func/SS on the
+  save and reload links between the lanes and the stream unit, which the
+  top's sign-off on the partitions' views does not see. Each link output
+  leaves its partition through a BUFx2 port buffer, which drives some
+  400 um of the top's wire with no repeater (577.9 ps of slew at the
+  stream unit's pin); the links need a stronger drive at the partitions'
+  outputs or repeaters that the top's repair sees the need for
+  (`runs/checks-final-2.rst`),
+- the 2,144 port nets drawn on the partition pins carry no wire, so they
+  have no parasitics; extraction stops on a segment inside the shared
+  pin shape, and the top's ports need pin shapes of their own,
+- slew at the top on 16 inputs fed by the stream unit's tie-driven
+  constant outputs `st_reg_rd_data[31:16]` (3.09 ns), and on 8 placement
+  buffers; port-register skew at the top, 61.7 ps against 46.85 ps,
+- the ECO stage: each routing round now runs in a session of its own, and
+  no ECO run of this revision reached its end (`runs/eco-2.rst`). The
+  lane's final database is still that of `lane-eco-1` (setup 5.5 ps
+  short behind `tb_wr_ready`, one short left by its router), and the
+  stream unit's is the routed one (setup -13.9 ps, hold -1.8 ps, slew on
+  92 pins, capacitance on 1 pin, clock slew on 17). The lane's first
+  routing round ran (509 to 58 violations) and the stream unit's edit
+  step, so the next `make lane-eco` starts at its reroute step and
+  `make stream-eco` at its route step, whose first round takes about
+  12 minutes and 28 GB a pass,
 - reload throughput: 63.71 cycles a tile at the bench's own seed, but
   63.71 to 66.79 (mean 65.30) over eight seeds of the bench memory's read
   order (bench-8), so gate simulation fails the bench's 64-cycle check
-  from two of its random starts at both partitions; 67.50 while saves run
+  from two of its random starts at every level; 67.50 while saves run
   too, and cleared tiles take 41 cycles from the last R beat to release,
-- the lane's ECO stage: it clears slew, but setup is 5.5 ps short on 11
-  endpoints behind `tb_wr_ready` after it, and its router left one short
-  between a rerouted net and a held one (`lane-eco-1`); the stream unit's
-  ECO stage has not run (setup -13.9 ps, hold -1.8 ps, slew on 92 pins,
-  capacitance on 1 pin and clock slew on 17),
-- flat timing, SLVT share, utilization and cell estimates on the final
-  netlists, which wait for the top; scan shift, four-state and port skew
-  passed on the routed partitions of the previous revision
-  (`runs/checks-final-1.rst`) and have not run on this one,
 - mutants that survive as equivalent, performance-only or unreachable at
-  the pins (`mutants-6`): 2 of 30 in the lane, 1 in the stream unit and
-  2 at the top,
-- the whole design is about 2.7 times the 126,000 cells of the requirement,
-  mostly flops that the protocol's buffers need,
-- CI took 42.7 minutes at low priority on a loaded machine (run ci-6),
-  against the aim of 20; in this revision its parts ran separately beside
-  the routes (ci-7, ci-8), and no whole CI run has been timed,
+  the pins (`mutants-6`, `mutants-7`): 2 of 30 in the lane, 1 in the
+  stream unit and 2 at the top,
+- the stream unit's reorder-buffer macros stand 30 um apart in the
+  middle, against the 16 um of the floorplan chapter (`checks-final-2`),
+  not yet looked into,
+- the whole design is about 2.7 times the 126,000 cells of the
+  requirement, mostly flops that the protocol's buffers need,
+- CI: `.ci/run` on a clean clone of `8cfc164` (the previous landing) passed in 22 minutes, against the aim of 20; it has not been timed on later commits,
 - the two ECOs.
 
 ## Using it
