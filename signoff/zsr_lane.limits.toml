@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 110000
 
 [timing]
 
@@ -25,3 +25,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x128 = 6.0 }
+
+[[goal]]
+figure = "die_area_um2"
+max = 26700

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 38000
+cells = 146000
 
 [timing]
 
@@ -25,3 +25,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeregfile_128x64 = 3.0 }
+
+[[goal]]
+figure = "die_area_um2"
+max = 24600

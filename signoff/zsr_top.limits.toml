@@ -86,3 +86,15 @@ max = 64
 [[goal]]
 figure = "bench_release_latency_cycles"
 max = 24
+
+[[goal]]
+figure = "bench_save_cycles_per_tile_concurrent"
+max = 64
+
+[[goal]]
+figure = "bench_reload_cycles_per_tile_concurrent"
+max = 64
+
+[[goal]]
+figure = "die_area_um2"
+max = 185000
