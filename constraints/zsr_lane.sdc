@@ -66,7 +66,7 @@ if {$mode eq "shift"} {
 }
 
 # tile buffer
-# The lane's south edge lies one band period (5.4 um) above the die edge,
+# The lane's south edge lies two band periods (10.8 um) above the die edge,
 # below the top's core, so the top's ports reach these pins over that much
 # wire and no cell; the top's 330 ps budget grows only by the top's port
 # buffer (20 ps).

@@ -25,7 +25,7 @@ set targets {
   }
   zsr_stream {
     utilization 50 macro fakeregfile_128x64 macros 4
-    sides {axi_* north st_* north clk north rst_n north scan_* north l0_* west l1_* south l2_* south l3_* east}
+    sides {axi_* north st_* north clk north rst_n north scan_* north l0_* south l1_* south l2_* south l3_* south}
   }
 }
 set target [dict get $targets $level]
@@ -137,6 +137,15 @@ for {set y [expr {$period_dbu - $band}]} {$y < [$die yMax]} {incr y $period_dbu}
 }
 expect {[lsort -integer -index 0 $bands] eq $expected} "M6 bands: [llength $bands] of [expr {$band / double($dbu)}] um every $period um across the die"
 expect {[$die dy] % $period_dbu == 0} "die height a whole number of band periods"
+
+# die area against the level's goal in its limits
+set goal ""
+set file [open signoff/$level.limits.toml]
+set limits [read $file]
+close $file
+regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} $limits -> goal
+set die_area [expr {double([$die dx]) * [$die dy] / ($dbu * $dbu)}]
+expect {$goal ne "" && $die_area <= $goal} [format "die %.1f um2 within the goal of %s um2" $die_area $goal]
 set in_band 0
 set straps 0
 foreach net [$block getNets] {

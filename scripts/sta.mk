@@ -15,12 +15,12 @@ STA_OPENROAD = openroad -no_init -no_splash -exit
 STA_PARTITIONS = zsr_lane zsr_stream
 
 .PHONY: sta-checks sta-checks-bad
-.PHONY: flat-timing flat-timing-views flat-timing-bad slvt-share slvt-share-bad utilization utilization-bad
+.PHONY: flat-timing flat-timing-views flat-timing-bad slvt-share slvt-share-bad utilization utilization-bad utilization-outline-bad
 .PHONY: cell-estimates cell-estimates-bad port-skew port-skew-bad port-buffers port-buffers-bad
 
 sta-checks: flat-timing slvt-share utilization cell-estimates port-skew port-buffers
 
-sta-checks-bad: flat-timing-bad slvt-share-bad utilization-bad cell-estimates-bad port-skew-bad port-buffers-bad
+sta-checks-bad: flat-timing-bad slvt-share-bad utilization-bad utilization-outline-bad cell-estimates-bad port-skew-bad port-buffers-bad
 
 # sta_check takes the check and its script. A run that leaves no summary
 # line has failed.
@@ -60,7 +60,10 @@ utilization:
 	$(call sta_check,utilization,utilization.tcl)
 
 utilization-bad:
-	$(call sta_bad,utilization,moved,zsr_top,channel u_lane0 to u_lane1 14.154 um; channel u_lane1 to u_lane2 2.154 um)
+	$(call sta_bad,utilization,moved,zsr_top,channel u_lane0 to u_lane1 1[0-9][.][0-9]* um; channel u_lane1 to u_lane2 [0-9][.][0-9]* um)
+
+utilization-outline-bad:
+	$(call sta_bad,utilization,outline,zsr_top,zsr_top aspect ratio .*zsr_top die .* over its goal)
 
 # placed cells against the estimates
 cell-estimates:

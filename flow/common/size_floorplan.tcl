@@ -29,6 +29,10 @@ set die_height $::env(ZSR_DIE_HEIGHT)
 set core_height [expr {$die_height - 2 * $margin}]
 set core_area [expr {($cell_area + $macro_area) / ($::env(ZSR_UTILIZATION) / 100.0)}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+# a level may set a least width, which then lowers its utilization
+if {[info exists ::env(ZSR_MIN_CORE_WIDTH)] && $core_width < $::env(ZSR_MIN_CORE_WIDTH)} {
+  set core_width [expr {ceil($::env(ZSR_MIN_CORE_WIDTH) / $site_width) * $site_width}]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 
 set output [open $::env(WORK_HOME)/floorplan.mk w]

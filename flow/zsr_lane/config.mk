@@ -24,9 +24,11 @@ export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan
-# The die is 18 periods of the M6 band grid high: the staging SRAM's 84 um
-# plus rows above and below it. The width follows from the synthesized area.
-export ZSR_DIE_HEIGHT = 97.2
+# The die is 24 periods of the M6 band grid high, which at the starting
+# utilization gives the plan's lane of about 200 x 130 um and, with the
+# wide stream unit above the row of lanes, a top of about 4:1. The width
+# follows from the synthesized area.
+export ZSR_DIE_HEIGHT = 129.6
 export ZSR_UTILIZATION = 46
 export ZSR_BAND_PERIOD = 5.4
 -include $(WORK_HOME)/floorplan.mk

@@ -24,10 +24,18 @@ export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan
-# The die is 18 periods of the M6 band grid high, as tall as a lane, which
-# keeps the lane links on the west and east edges within about 110 um of
-# the reorder buffer. The width follows from the synthesized area.
-export ZSR_DIE_HEIGHT = 97.2
+# The die is 9 periods of the M6 band grid high, so the unit is wide and
+# flat: at the starting utilization it is about 500 um wide and spans the
+# middle three fifths of the row of lanes, reaching over lanes 0 and 3 by
+# enough for their links' pins on its south edge. Growth goes into the
+# width no lower than 480 um (floorplan chapter).
+export ZSR_DIE_HEIGHT = 48.6
+export ZSR_MIN_CORE_WIDTH = 478
+# the row of lanes below, for the links' pin rows: lane q spans
+# q x ZSR_LANE_PITCH to q x ZSR_LANE_PITCH + ZSR_LANE_WIDTH in the top, and
+# the unit is centred over the row
+export ZSR_LANE_WIDTH = 199.7
+export ZSR_LANE_PITCH = 207.8
 export ZSR_UTILIZATION = 50
 export ZSR_BAND_PERIOD = 5.4
 -include $(WORK_HOME)/floorplan.mk
@@ -61,6 +69,12 @@ export PRE_DETAIL_PLACE_TCL = $(ZSR_FLOW)/common/eco_space.tcl
 # the register block, which ECO 2 extends with a counter and a register
 export ZSR_ECO_CELLS = u_regs.*
 export SKIP_REPORT_METRICS = 1
+# Repair aims below the slew and capacitance limits, because the extracted
+# wires of sign-off read longer than the flow's estimates: 44 pins were up
+# to 13% over the slew limit and one 1% over the capacitance limit in
+# signoff-stream-4.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # clock tree
 # The SRAMs' clock pins leave the clock net before the tree and join the

@@ -29,17 +29,29 @@ place_pin_row $read north $buffer_west $buffer_east
 set write [ports_named axi_wvalid axi_wready axi_wlast axi_wdata]
 place_pin_row $write north [expr {$buffer_east + 1.0}] [expr {$width - $corner}]
 
-# Lane links follow their lane's north edge from west to east. Lane 0's
-# bus turns east into the west edge and lane 3's west into the east edge,
-# so those two run from north to south and from south to north.
+# Each lane's link enters the south edge above its lane, in the order of
+# the lane's own north pins. The unit is centred over the row of lanes, so
+# lanes 0 and 3 reach only its west and east ends. No link pin lies under
+# the reorder buffer, whose macros leave no room for the wires below them.
+set row_width [expr {3 * $::env(ZSR_LANE_PITCH) + $::env(ZSR_LANE_WIDTH)}]
+set offset [expr {($row_width - $width) / 2}]
 proc lane_link {lane} {
   return [ports_named \
     l${lane}_sv_valid l${lane}_sv_hdr_valid l${lane}_sv_hdr l${lane}_sv_data l${lane}_sv_credit \
     l${lane}_rl_credit l${lane}_rl_valid l${lane}_rl_hdr_valid l${lane}_rl_hdr l${lane}_rl_data]
 }
-place_pin_row [lreverse [lane_link 0]] west $corner [expr {$height - $corner}]
-place_pin_row [lane_link 1] south $corner [expr {$width / 2 - 1.0}]
-place_pin_row [lane_link 2] south [expr {$width / 2 + 1.0}] [expr {$width - $corner}]
-place_pin_row [lane_link 3] east $corner [expr {$height - $corner}]
+foreach lane {0 1 2 3} {
+  set from [expr {max($corner, $lane * $::env(ZSR_LANE_PITCH) - $offset + 1.0)}]
+  set to [expr {min($width - $corner, $lane * $::env(ZSR_LANE_PITCH) + $::env(ZSR_LANE_WIDTH) - $offset - 1.0)}]
+  if {$from < $buffer_east + 2.0 && $to > $buffer_west - 2.0} {
+    if {$buffer_west - 2.0 - $from > $to - $buffer_east - 2.0} {
+      set to [expr {$buffer_west - 2.0}]
+    } else {
+      set from [expr {$buffer_east + 2.0}]
+    }
+  }
+  puts [format "lane %d link on the south edge from %.2f to %.2f um" $lane $from $to]
+  place_pin_row [lane_link $lane] south $from $to
+}
 
 check_pins_placed

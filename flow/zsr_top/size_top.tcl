@@ -55,6 +55,13 @@ foreach {name value} [list "lane origin" $lane_y "stream unit origin" $stream_y]
   }
 }
 
+# the floorplan chapter's outline: about 4:1 and within the die-area goal
+set ratio [expr {$die_width / $die_height}]
+if {$ratio < 3.8 || $ratio > 4.2 || $die_width * $die_height > 185000} {
+  utl::error FLW 982 [format "die %.3f x %.3f um (%.2f:1, %.0f um2) is outside 3.8 to 4.2:1 or 185,000 um2" \
+    $die_width $die_height $ratio [expr {$die_width * $die_height}]]
+}
+
 set output [open $::env(WORK_HOME)/floorplan.mk w]
 puts $output [format "export DIE_AREA = 0 0 %.3f %.3f" $die_width $die_height]
 set margin $::env(ZSR_CORE_MARGIN)

@@ -2,7 +2,7 @@
 # copy of a level's database with one fault (ZSR_BAD).
 source [file join [file dirname [info script]] common.tcl]
 set fault $::env(ZSR_BAD)
-set level [dict get {slvt zsr_lane clock zsr_lane moved zsr_top cells zsr_top buffer zsr_lane} $fault]
+set level [dict get {slvt zsr_lane clock zsr_lane moved zsr_top outline zsr_top cells zsr_top buffer zsr_lane} $fault]
 set target $::env(ZSR_BAD_DB)
 read_db [level_database $level]
 set block [ord::get_db_block]
@@ -34,6 +34,12 @@ switch $fault {
     $lane setPlacementStatus PLACED
     $lane setLocation [expr {$x + 6 * $dbu}] $y
     puts "u_lane1 moved to [expr {($x + 6 * $dbu) / double($dbu)}] um"
+  }
+  outline {
+    # the die 200 um wider: past 4.2:1 and over the die-area goal
+    set die [$block getDieArea]
+    $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 200 * $dbu}] [$die yMax]]
+    puts "die widened to [expr {[$block getDieArea] dx] / double($dbu)} um"
   }
   cells {
     # 6,000 buffers that serve nothing

@@ -14,6 +14,18 @@ set band_period 5.4
 # unit's first placement, which the flow had already widened.
 set reorder_channel 30.0
 set tolerance 0.5
+# the top's outline (requirements, floorplan: about 4:1)
+set ratio_min 3.8
+set ratio_max 4.2
+
+proc die_area_goal {level} {
+  set file [open signoff/$level.limits.toml]
+  set limits [read $file]
+  close $file
+  set goal ""
+  regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} $limits -> goal
+  return $goal
+}
 
 proc macro_boxes {block master} {
   set boxes {}
@@ -113,8 +125,53 @@ run_check $check {
   }
   lappend figures "lane channels [join [lsort -unique $widths] /] um, lanes to stream unit [format %.3f $height] um"
 
-  # reorder buffer: two back-to-back pairs with a channel between them
+  # outline: the top's aspect ratio, and every level's die against the
+  # die-area goal of its limits
+  set die [$top getDieArea]
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  note [format "zsr_top die %.3f x %.3f um, %.2f:1 (%.1f to %.1f)" [expr {[$die dx] / double($dbu)}] \
+    [expr {[$die dy] / double($dbu)}] $ratio $ratio_min $ratio_max]
+  if {$ratio < $ratio_min || $ratio > $ratio_max} {
+    lappend failures [format "zsr_top aspect ratio %.2f:1" $ratio]
+  }
+  foreach level $levels {
+    set block [dict get $blocks $level]
+    set box [$block getDieArea]
+    set level_dbu [$block getDbUnitsPerMicron]
+    set area [expr {double([$box dx]) * [$box dy] / ($level_dbu * $level_dbu)}]
+    set goal [die_area_goal $level]
+    note [format "%s die %.1f um2 (goal %s um2)" $level $area $goal]
+    if {$goal eq "" || $area > $goal} {
+      lappend failures [format "%s die %.1f um2 over its goal of %s um2" $level $area $goal]
+    }
+  }
+  lappend figures [format "top %.2f:1" $ratio]
+
+  # Each lane's link pins on the stream unit lie over that lane, so lanes 0
+  # and 3 reach under the unit's west and east ends.
   set stream_block [dict get $blocks zsr_stream]
+  set stream_dbu [$stream_block getDbUnitsPerMicron]
+  set stream_inst [$top findInst $name]
+  lassign [$stream_inst getLocation] stream_x stream_y
+  foreach lane {0 1 2 3} box $lanes {
+    set outside 0
+    set count 0
+    foreach bterm [$stream_block getBTerms] {
+      if {![string match l${lane}_* [$bterm getName]]} continue
+      set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      set x [expr {$stream_x + ([$pin xMin] + [$pin xMax]) / 2.0 * $dbu / $stream_dbu}]
+      incr count
+      if {$x < [lindex $box 1] || $x > [lindex $box 3]} {
+        incr outside
+      }
+    }
+    note [format "zsr_stream link of lane %d: %d pins, %d of them beyond %s" $lane $count $outside [lindex $box 0]]
+    if {$count == 0 || $outside > 0} {
+      lappend failures [format "zsr_stream link of lane %d: %d of %d pins beyond its lane" $lane $outside $count]
+    }
+  }
+
+  # reorder buffer: two back-to-back pairs with a channel between them
   set gaps [x_gaps [macro_boxes $stream_block fakeregfile_128x64] [$stream_block getDbUnitsPerMicron]]
   if {[llength $gaps] != 3} {
     error "the stream unit holds [expr {[llength $gaps] + 1}] reorder-buffer macros, not 4"
