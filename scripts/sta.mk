@@ -65,12 +65,12 @@ utilization-bad:
 utilization-outline-bad:
 	$(call sta_bad,utilization,outline,zsr_top,zsr_top aspect ratio .*zsr_top die .* over its goal)
 
-# placed cells against the estimates
+# final cells against the planned sizes
 cell-estimates:
 	$(call sta_check,cell-estimates,cell_estimates.tcl)
 
 cell-estimates-bad:
-	$(call sta_bad,cell-estimates,cells,zsr_top,zsr_top [0-9.]* times its estimate)
+	$(call sta_bad,cell-estimates,cells,zsr_top,zsr_top [0-9.]* times its planned 11700)
 
 # Flat timing, one sta session for each mode and corner. Before routing,
 # netlists and placement-estimated parasitics are written from the

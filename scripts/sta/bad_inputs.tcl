@@ -42,12 +42,13 @@ switch $fault {
     puts "die widened to [expr {[$block getDieArea] dx] / double($dbu)} um"
   }
   cells {
-    # 6,000 buffers that serve nothing
+    # 16,000 buffers that serve nothing, enough to take the top past twice
+    # its planned size from any count above 7,400
     set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-    for {set index 0} {$index < 6000} {incr index} {
+    for {set index 0} {$index < 16000} {incr index} {
       odb::dbInst_create $block $master unused_buffer_$index
     }
-    puts "6000 buffers added"
+    puts "16000 buffers added"
   }
   clock {
     # six buffers in front of the clock pin of the register behind done_valid
