@@ -18,23 +18,266 @@ command sequencer and the APB3 registers.
 Hierarchy
 ---------
 
-=============  ============  =====================  ==============================  ================  ===================
-level          module        instances              SRAMs per instance              estimated cells   starting utilization
-=============  ============  =====================  ==============================  ================  ===================
-codec lane     ``zsr_lane``  ``u_lane0`` to ``3``   2 x ``fakeram_256x128``         24,000            46%
-stream unit    ``zsr_stream`` ``u_stream``          4 x ``fakeregfile_128x64``      19,000            50%
-top            ``zsr_top``                          none                            11,000 (own)      not fixed
-=============  ============  =====================  ==============================  ================  ===================
+=============  ==============  =====================  ==============================  =============  ===================
+level          module          instances              SRAMs per instance              planned cells  starting utilization
+=============  ==============  =====================  ==============================  =============  ===================
+codec lane     ``zsr_lane``    ``u_lane0`` to ``3``   2 x ``fakeram_256x128``         55,000         46%
+stream unit    ``zsr_stream``  ``u_stream``           4 x ``fakeregfile_128x64``      73,000         50%
+top            ``zsr_top``                            none                            11,700 (own)   not fixed
+=============  ==============  =====================  ==============================  =============  ===================
 
 Lane ``q`` serves tile-buffer quadrant ``q``. The size parameter is ``SLOTS``
 of ``zsr_top``, the number of interlock slots (32 to 96). Slot ports are 7 bits
 wide whatever ``SLOTS`` is.
 
-The first synthesis gave 54,600 cells for a lane, 71,300 for the stream unit
-and 15,600 for the top's own logic at 64 slots, about 105 cells a slot. The
-whole design is then about 305,000 cells, so ``SLOTS`` is set to 32, the value
-that comes nearest the 126,000 cells of the requirement. Every size of the
-floorplan is derived from these counts (see the floorplan chapter).
+The requirements estimate 24,000 cells for a lane, 19,000 for the stream unit
+and 11,000 for the top's own logic, about 126,000 cells in all. The first
+synthesis gave 54,600 cells for a lane, 71,300 for the stream unit and 15,600
+for the top's own logic at 64 slots, about 105 cells a slot, so ``SLOTS`` is
+set to 32, the accepted value that comes nearest the requirements' total. At
+32 slots the flow's synthesis gives 54,600 cells for a lane, 72,681 for the
+stream unit and 11,579 for the top's own logic. The planned cells above are
+these counts rounded up. The locked cell limits are twice the planned cells of
+the partitions (110,000 and 146,000) and 22,000 for the top, and the
+project's cell check holds every level to twice its planned cells. The whole
+design is then about 302,700 cells, 2.4 times the requirements' estimate. The
+difference is flops that the format and the links need, listed by unit below.
+Every size of the floorplan is derived from the planned counts (see the
+floorplan chapter).
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The counts come from a hierarchical synthesis of each level with Yosys 0.69
+on the RTL of commit ``73caaa0``, which is unchanged at ``f3d23d6``. The run
+repeats the flow's synthesis (coarse synthesis with the flow's adder map,
+``dfflibmap`` and ``abc`` with the flow's speed script at 937 ps on the LVT,
+RVT and SLVT libraries at SS and the flow's list of excluded cells) but keeps
+every module, and reports each module with ``stat``. A row counts all
+instances of the module in its level, without the modules that it
+instantiates, which have rows of their own. Macros and partitions are not
+counted.
+
+A module boundary costs cells, so the flow's flat synthesis differs from the
+sum of the rows:
+
+===========  ============  ============  ===============  ==================
+level        flops, flat   flops, rows   cells, flat      cells, rows
+===========  ============  ============  ===============  ==================
+lane         12,430        12,470        54,600           66,882 (+22.5%)
+stream unit  13,867        13,887        72,681           76,377 (+5.1%)
+top (own)    1,989         1,989         11,614           12,928 (+11.3%)
+===========  ============  ============  ===============  ==================
+
+The flat counts of the lane and the stream unit are the flow's own, and the
+top's comes from the same run with ``-flatten`` (which gives 54,023 and
+72,762 cells for the partitions, within 1.1% of the flow). Most of the excess
+is inverters at module ports. The library's only flop that has a scan twin,
+``DFFHQNx1``, has an inverted output, and a port keeps the inverter that a
+flat netlist folds into the logic on the other side. The rows therefore show
+where the cells are, and the flat counts remain the sizes of the levels.
+
+================================  =========  ======  ======  =============================================
+``zsr_lane``                      instances  flops   cells   function
+================================  =========  ======  ======  =============================================
+``zsr_lane``                      1          9       31      op register, done events
+``zsr_lane_save``                 1          141     618     staging write register, SRAM selects
+``zsr_tb_reader``                 1          299     738     tile-buffer read requests, read data register
+``zsr_save_row_buffer``           1          4,096   11,226  rows of the two blocks in compression
+``zsr_compressor``                1          1,569   9,099   plane, predictions, residuals, headers
+``zsr_compress_width``            1          57      520     width class of each block
+``zsr_packer``                    1          793     5,224   pack items, residuals from the buffered rows
+``zsr_pack_row``                  1          271     2,963   depth fields of a row at their width
+``zsr_pack_shifter``              1          387     2,871   row aligned behind the partial word
+``zsr_pack_merge``                1          392     2,243   staging words
+``zsr_save_sender``               1          899     5,306   quadrant descriptors, send order, save link
+``zsr_staging_ram``               2          0       0       wrapper of one ``fakeram_256x128``
+``zsr_lane_reload``               1          0       0       reload path wiring
+``zsr_reload_fifo``               1          1,554   7,796   reload word FIFO, decoder window, credits
+``zsr_reload_headers``            1          266     1,613   block headers, block sequence
+``zsr_unpack``                    1          599     5,736   funnel shift, depth and stencil fields
+``zsr_rebuild``                   1          603     2,089   plane, predictions, samples
+``zsr_rebuild_adder``             26         0       6,734   24-bit adders of the rebuild
+``zsr_tb_writer``                 1          535     2,045   tile-buffer write register and skid
+``zsr_clock_gate``                30         0       30      clock gate wrapper
+total                                        12,470  66,882
+================================  =========  ======  ======  =============================================
+
+================================  =========  ======  ======  =============================================
+``zsr_stream``                    instances  flops   cells   function
+================================  =========  ======  ======  =============================================
+``zsr_stream``                    1          41      103     command register, done events
+``zsr_merge_buffer``              4          6,392   30,256  save link input, header places, word FIFO
+``zsr_stream_save``               1          1,271   6,399   tile setup, header beat queue, W selects, B
+``zsr_stream_slice`` (257 bits)   1          516     2,810   W output register and skid
+``zsr_stream_slice`` (48 bits)    1          98      537     AW output register and skid
+``zsr_stream_reload``             1          2,167   9,320   AR, R input, header beats, reorder control
+``zsr_stream_slice`` (50 bits)    1          102     557     AR output register and skid
+``zsr_distrib_lane``              4          2,744   20,000  reload words, block headers, reload link
+``zsr_interleave``                2          518     5,052   even interleave, one for each direction
+``zsr_tile_words``                2          0       1,178   lane word counts from a header beat
+``zsr_rob_ram``                   1          0       1       four ``fakeregfile_128x64``
+``zsr_stream_regs``               1          38      158     register read port
+``zsr_clock_gate``                6          0       6       clock gate wrapper
+total                                        13,887  76,377
+================================  =========  ======  ======  =============================================
+
+================================  =========  ======  ======  =============================================
+``zsr_top`` (own logic)           instances  flops   cells   function
+================================  =========  ======  ======  =============================================
+``zsr_top``                       1          3       11      stream done register
+``zsr_interlock``                 1          20      170     event registers, error bits
+``zsr_slot_counter``              32         384     3,552   fragment counter of one slot
+``zsr_cmd_queue``                 1          500     2,406   command queue
+``zsr_sequencer``                 1          791     4,578   hazard rules, saves and reloads in flight
+``zsr_lane_stage``                4          40      120     op and done stages of one lane
+``zsr_apb_slave``                 1          65      363     APB3 slave on ``pclk``
+``zsr_apb_core``                  1          96      1,305   registers on ``clk``, crossing handshake
+``zsr_event_counter``             2          70      370     save and reload done counters
+``zsr_sync2``                     3          6       18      two-flop synchronizers
+``zsr_reset_sync``                7          14      35      reset synchronizers and partition stages
+total                                        1,989   12,928
+================================  =========  ======  ======  =============================================
+
+Buffers
+~~~~~~~
+
+Every register array that holds data for longer than one pipeline stage is
+listed below, with the reason for its depth. Counts are for one level, so a
+lane's figures repeat four times in the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 22 44
+
+   * - register (module)
+     - bits
+     - holds
+     - depth and reason
+   * - ``g_row[*].row_data`` (``zsr_save_row_buffer``)
+     - 16 x 256
+     - sample rows of two blocks, as read
+     - Two blocks. A block's width class is known about seven cycles after
+       its last row enters the compressor, and only then can the block be
+       packed, so one block waits for the packer while the reader fills the
+       other. With one block the packer would wait that long in every block,
+       and a raw quadrant, whose 64 words need the staging port on every
+       cycle of a tile, would miss the save rate.
+   * - ``plane_store0/1``, ``first_row_store0/1``, ``header_store0/1``
+       (``zsr_compressor``)
+     - 2 x 216
+     - plane, low 16 bits of the row-0 predictions and header of a buffered
+       block
+     - One set for each block of the row buffer.
+   * - ``window`` (``zsr_pack_merge``)
+     - 376
+     - the partial staging word and the next row
+     - A row of up to 256 bits behind up to 15 bytes of partial word.
+   * - ``header``, ``words``, ``start``, ``order_*``, ``total``
+       (``zsr_save_sender``)
+     - 668
+     - block headers, word counts and word addresses of each staging place
+     - Four staging places, two in each SRAM half, so that the packer can
+       start a quadrant in a half while the sender reads the last words of
+       the one before. The headers leave on ``sv_hdr`` and the words follow
+       in send order.
+   * - ``u_half0``, ``u_half1`` (``fakeram_256x128``)
+     - 2 x 128 words used of 256
+     - compressed words of two places in each half
+     - 64 words a place, the length of a raw quadrant. Words 128 to 255 of
+       each half are never addressed.
+   * - ``g_entry[*].entry_word`` (``zsr_reload_fifo``)
+     - 8 x 128
+     - reload words ahead of the decoder
+     - Eight, the credits that the stream unit starts with for the link. They
+       cover its credit loop, so a raw quadrant arrives at one word a cycle.
+       Reload words never enter the staging halves, which a save can need on
+       every cycle.
+   * - ``window_word0`` to ``2`` (``zsr_reload_fifo``)
+     - 3 x 128
+     - the decoder window
+     - A row of up to 32 bytes that starts at any byte of a word spans three
+       words.
+   * - ``code_store``, ``stencil_store`` (``zsr_reload_headers``)
+     - 12 x 14
+     - block headers of three quadrants
+     - The quadrant being rebuilt and up to two more, whose headers the
+       stream unit sends ahead of their words.
+   * - ``out_data``, ``skid_data`` (``zsr_tb_writer``)
+     - 2 x 256
+     - the tile-buffer write register and one row that arrives after
+       ``tb_wr_ready`` falls
+     - One row, because the decoder stops on the registered skid state rather
+       than on ``tb_wr_ready``.
+   * - ``bank_even``, ``bank_odd`` (``zsr_merge_buffer``)
+     - 4 x 10 x 128
+     - save words of one lane
+     - Ten: the six-cycle credit loop and four more words, which a raw
+       quadrant needs to keep its share of W busy.
+   * - ``places`` (``zsr_merge_buffer``)
+     - 4 x 8 x 16
+     - block headers of one lane
+     - Two quadrants, the most a lane sends ahead of its words.
+   * - ``stage_header`` (``zsr_stream_save``)
+     - 256
+     - the header beat in the second setup stage
+     - One. The merge buffers free their header places when the setup starts,
+       and the beat waits here while both places of the beat queue are full.
+   * - ``g_beat_queue[*].beat`` (``zsr_stream_save``)
+     - 2 x 256
+     - header beats waiting for W
+     - Two tiles, as the descriptor queue, so that the next tile's header
+       beat follows the last payload beat without a gap.
+   * - ``main_data``, ``skid_data`` (W slice of ``zsr_stream_save``)
+     - 2 x 257
+     - the W beat and one beat behind it
+     - One beat, so that ``wvalid`` and ``wdata`` are registers.
+   * - ``r_data`` (``zsr_stream_reload``)
+     - 2 x 256
+     - R beats
+     - Two places, so that ``rready`` is a register.
+   * - ``g_header[*].beat`` (``zsr_stream_reload``)
+     - 4 x 256
+     - the header beat of each reload tile
+     - Four, one for each read ID and reload place. Each lane's block headers
+       are sent from here, up to a tile ahead of its words.
+   * - ``u_rob_ram`` (4 x ``fakeregfile_128x64``)
+     - 128 x 256
+     - payload beats of later tiles
+     - 128 beats, the payload of the longest tile, so that any tile can
+       reserve its entries.
+   * - ``fifo`` (``zsr_distrib_lane``)
+     - 4 x 4 x 128
+     - reload words of one lane
+     - Two beats, so that the next beat is taken while the previous beat's
+       second word leaves on the link.
+   * - ``entry_*`` (``zsr_cmd_queue``)
+     - 8 x 49
+     - accepted commands
+     - Eight (see Commands). A save waits at the head until its slot drains,
+       and the queue takes the commands behind it. The depth is not derived
+       from a rate.
+   * - ``save_*`` (``zsr_sequencer``)
+     - 8 x 54
+     - saves from their start until their ``cmd_done``
+     - A save stays until its ``cmd_done`` and every lane's ``done``, for
+       rules H1 to H5. The stream unit holds four saves, and how many of the
+       other four entries are ever used has not been measured.
+   * - ``reload_*`` (``zsr_sequencer``)
+     - 4 x 53
+     - reloads from their start until their release
+     - Four, the stream unit's reload places.
+   * - ``count`` (``zsr_slot_counter``)
+     - 32 x 12
+     - fragment counts
+     - One counter for each of the ``SLOTS`` slots.
+
+No buffer holds a block on the reload side. Block headers arrive before their
+words, and the decoder rebuilds one row a cycle from its window, so the
+reload path of a lane holds at most the eight-word FIFO, the window and one
+row in each pipeline stage. The other 4,810 flops of a lane, 3,389 of the
+stream unit and 569 of the top are pipeline registers that hold one row, word
+or beat for one stage, port registers, counters and control state.
 
 Samples, tiles and blocks
 -------------------------
