@@ -5,8 +5,11 @@ The plan was reviewed before design work against the requirements alone.
 Each finding below is a failing case worked through the plan. The fixes are
 part of the specification, and each finding is covered by a testbench run
 (``tb/README.rst`` lists the runs), a model or a flow check. Findings R1 to
-R10 come from the first review, S1 to S6 from a second one, and T1 to T3
-from a review of the lane stages' second done register.
+R10 come from the first review, S1 to S6 from a second one, T1 to T3 from a
+review of the lane stages' second done register, and U1 to U10 from a
+reading of the first full pass. U1 to U6 come from the built design read
+against the requirements, and U7 to U10 from a review of the revised plan
+for budget faults. A row marked open names the run that will cover it.
 
 =====  ========  ===========================================================  ===========================================================  ====================================================
 id     severity  failing case                                                 fix                                                          covered by
@@ -77,4 +80,42 @@ T3     low       The done budget halves 830 ps around a 50 ps clock-to-       44
                  output, but an output budget holds none, since the           needed.
                  launching register is inside the lane. Halving around the
                  capture register's setup gives about 430 ps.
+U1     high      The top of the first full pass is 1092.6 x 221.4 um, 4.9:1   Lanes of about 200 x 130 um, a flat stream unit at least     open: the utilization check of the top's aspect
+                 against about 4:1, and about 46% of its area holds no cell.  480 um wide, the top at 3.8 to 4.2:1, and a die-area goal    ratio, every die-area goal and the links' spans, and
+                 The lanes' 267 x 97 um outline sets the row's width, while   for every level in the locked limits.                        the ``die_area_um2`` goals in each level's sign-off,
+                 the stream unit is 246 um wide.                                                                                           on the first top built on the new partitions
+U2     high      Reload takes 63.71 cycles a tile at the bench's own R order  Find each idle R cycle at a failing order and remove its     open: the sustained workload over eight R orders,
+                 but 63.71 to 66.79 (mean 65.30) over eight orders, and       cause in the RTL. The bench reports the worst of at least    alone and together, and the top's goals on the
+                 67.50 while saves run. Gate-level simulation fails from two  eight orders, alone and with saves.                          concurrent figures (``bench-8`` gives the spread,
+                 random starts.                                                                                                            and no fix has run yet)
+U3     high      Hold misses by 25.5 ps in the stream unit at FF, 16.8 ps at  The top's route to each partition clock pin is built to      open: flat timing at every corner against each
+                 the top and 27.1 ps in flat timing, all on the AXI inputs.   track the register tree across corners, and what remains is  level's own sign-off run (``checks-final-3`` gives
+                 The top's long clock wire to the stream unit scales across   repaired on branches that only a port's path uses.           the misses)
+                 corners unlike its register tree, and the 60 ps early-
+                 arrival budget meets thin setup slack on the same D pins.
+U4     medium    Tie-driven partition outputs (``st_reg_rd_data[31:16]``,     The top ties those ports and their loads itself and leaves   open: the top's sign-off electrical group
+                 ``sv_hdr[7:6]``) cross the top with no timing arc, with up   the partition pins unloaded, listed in the interface         (``signoff-top-2`` gives the miss)
+                 to 2.077 ns of slew on 19 pins.                              (Constant outputs).
+U5     high      The top's M6 to M9 via stacks, 4 x 17 cuts at a pitch of     Stacks of 3 x 3 cuts at 0.114 um, routed and judged, with    open: the top's sign-off DRC and IR drop on its next
+                 0.078 um, break M7.W.2 (820 markers) and V8.S.1-2 (133,044   the IR drop checked again for the fewer vias.                routed database
+                 markers).
+U6     medium    Five mutants survive as equivalent, performance-only or      Better tests for the survivors that can be caught, and a     open: mutant runs at every level (``mutants-6`` and
+                 unreachable. A performance-only survivor shows that the      written argument in the mutant record for each equivalent    ``mutants-7``: 2 of 30 in the lane, 1 in the stream
+                 throughput checks miss a slowdown.                           one.                                                         unit, 2 at the top)
+U7     high      The plan still wrote reload words into the staging halves.   None in the design, which already keeps reload words in an   ``workload``, saves and reloads together with a raw
+                 With a raw save quadrant, a save and a reload together need  eight-word FIFO ahead of the decoder and the halves for      quadrant: the save holds 64.00 cycles a tile, and
+                 192 half accesses in 64 cycles against 128.                  saves alone (S2). The plan's text is corrected.              the reload's 67.50 stays open under U2 (``bench-7``)
+U8     high      A payload read waits for its tile's header. If the fabric    The specification states the fabric's read-latency bound     open: a bench memory that returns a header last
+                 returns tile N+1's header after tile N's last payload beat,  and sizes the header read-ahead from it, or the reload       among the outstanding reads within the stated bound;
+                 R idles for a whole read latency, so no rate of 64 cycles a  command carries each tile's lane lengths. The stream unit    neither the bound nor that run exists yet
+                 tile holds for every return order.                           already issues the header read of every tile it holds (up
+                                                                              to four) before any payload read.
+U9     medium    A stream unit 60 um high at 24,000 um2 is 400 um wide, so    The stream unit keeps a core at least 478 um wide            open: the utilization check of the links' spans over
+                 lane 0 lies 19 um outside its span and its 294 link pins     (floorplan chapter), so that lanes 0 and 3 reach under its   lanes 0 and 3, on the first top built on the new
+                 cannot enter above the lane.                                 ends.                                                        partitions
+U10    medium    The corrected counts are 2.4 times the requirements'         The plan names the save-side block pair alone. The           hierarchical synthesis of every level at ``f3d23d6``
+                 126,000 cells, and the plan claimed block buffers in both    specification gives the flops and cells of every module and  (specification, Cells by unit); the cell check holds
+                 directions, which have no function on reload, where headers  the function and depth of every buffer. No reload-side       each level to twice its planned cells, so far on the
+                 arrive first and rows are rebuilt one at a time.             block buffer exists. The README keeps the requirements'      current databases only
+                                                                              estimate beside the measured total.
 =====  ========  ===========================================================  ===========================================================  ====================================================
