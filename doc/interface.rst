@@ -178,29 +178,75 @@ outside the stream unit. ``ID`` is in the ``pclk`` domain and is always readable
 in the ``clk`` domain, and an access to them ends with PSLVERR while the core
 is in reset. A write to a read-only register has no effect and no error.
 
-========  ===================  ======  ==============================================================
-address   name                 access  bits
-========  ===================  ======  ==============================================================
-0x000     ``ID``               RO      31:0 = 0x5A535201
-0x004     ``STATUS``           RO      3:0 commands queued, 7:4 saves in flight, 11:8 reloads in
-                                       flight
-0x008     ``ERROR``            W1C     0 ``retire_zero``, 1 ``issue_max``, 2 ``issue_held``,
-                                       3 ``axi_write``, 4 ``axi_read``, 5 ``slot_range``
-0x010     ``SLOT_SELECT``      RW      6:0 slot shown in ``SLOT_STATUS``
-0x014     ``SLOT_STATUS``      RO      11:0 fragment count, 16 save pending, 17 reload held;
-                                       0 for a slot of ``SLOTS`` or above
-0x018     ``SAVES_DONE``       RO      31:0 saves ended since core reset, wrapping
-0x01C     ``RELOADS_DONE``     RO      31:0 reloads ended since core reset, wrapping
-0x020     ``CONFIG``           RO      7:0 ``SLOTS``, 11:8 counter width (12)
-0x100     ``STREAM_STATUS``    RO      3:0 saves in the stream unit, 7:4 reloads in the stream
-                                       unit, 15:8 reorder-buffer entries reserved or in use
-0x104     ``LAST_SAVE_BEATS``  RO      7:0 ``N+1`` of the last save to end
+========  =====================  ======  ==============================================================
+address   name                   access  bits
+========  =====================  ======  ==============================================================
+0x000     ``ID``                 RO      31:0 = 0x5A535201
+0x004     ``STATUS``             RO      3:0 commands queued, 7:4 saves in flight, 11:8 reloads in
+                                         flight
+0x008     ``ERROR``              W1C     0 ``retire_zero``, 1 ``issue_max``, 2 ``issue_held``,
+                                         3 ``axi_write``, 4 ``axi_read``, 5 ``slot_range``
+0x010     ``SLOT_SELECT``        RW      6:0 slot shown in ``SLOT_STATUS``
+0x014     ``SLOT_STATUS``        RO      11:0 fragment count, 16 save pending, 17 reload held;
+                                         0 for a slot of ``SLOTS`` or above
+0x018     ``SAVES_DONE``         RO      31:0 saves ended since core reset, wrapping
+0x01C     ``RELOADS_DONE``       RO      31:0 reloads ended since core reset, wrapping
+0x020     ``CONFIG``             RO      7:0 ``SLOTS``, 11:8 counter width (12)
+0x100     ``STREAM_STATUS``      RO      3:0 saves in the stream unit, 7:4 reloads in the stream
+                                         unit, 15:8 reorder-buffer entries reserved or in use
+0x104     ``LAST_SAVE_BEATS``    RO      7:0 ``N+1`` of the last save to end
 0x108     ``LAST_RELOAD_BEATS``  RO      7:0 ``N+1`` of the last reload to end
-========  ===================  ======  ==============================================================
+0x10C     ``RAW_BLOCKS``         RO      15:0 raw-escape blocks of the current save run, second
+                                         revision only (see below)
+========  =====================  ======  ==============================================================
 
 A write of ``ERROR`` clears the bits written as 1. When an event sets a bit in
 the cycle that a write clears it, the bit stays set. Registers from 0x100 up
 are in the stream unit and are read through its register port.
+
+Raw-escape block count
+~~~~~~~~~~~~~~~~~~~~~~
+
+``RAW_BLOCKS`` belongs to the second revision, which adds it to the stream
+unit as ECO 2 for the next stepping's profiling. In the base revision 0x10C
+is a free word of the stream window and reads 0.
+
+The register counts the blocks that take the depth raw escape in the saves
+of one save run. A block counts when its header's ``depth_code`` is 17 to 31,
+which the format reads as the raw escape (the lanes write only 24), whether its
+stencil is constant or raw. A block whose stencil alone is raw, with its
+depth coded against a plane, does not count, because stencil has no escape
+to profile. Each tile adds the count of its sixteen headers in one step, in
+the cycle after the stream unit takes the headers for its header beat, which
+is before the tile's payload is written.
+
+A save run begins when the stream unit takes a save while it holds no other
+save, that is, once every earlier save has received its last B response.
+The count is cleared to 0 in that cycle and then counts the tiles of the
+run. A save that the stream unit takes while an earlier save is still in it
+continues the run, so saves queued back to back form one run as long as
+each reaches the stream unit before the one ahead of it ends. At the pins, a
+save command accepted after the ``cmd_done`` of every earlier save always
+begins a new run, and one accepted before the last earlier ``cmd_done``
+begins one only if the earlier saves end before the stream unit takes it.
+Reloads neither count nor clear.
+
+==========================  ==============================================================
+case                        value read
+==========================  ==============================================================
+after a core reset          0
+after a ``presetn`` reset   unchanged, since the register is in the ``clk`` domain
+between runs                the total of the last run, until the next run begins
+during a run                the blocks of the run's tiles whose headers are taken so far
+a tile passing 65,535       65,535, which then holds until the next run or a core reset
+a write                     no effect and no error, like any read-only register
+==========================  ==============================================================
+
+A read returns the count before or after a tile's update, never a mix of the
+two, because the stream unit registers all 16 bits together and the APB block
+moves the value as one word. At the stream unit's register port, the value
+given two cycles after the address is the count held in the cycle after the
+address, so an update made at the end of that cycle is seen by the next read.
 
 Partition ports
 ---------------

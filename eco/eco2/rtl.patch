@@ -1,0 +1,152 @@
+--- /dev/null
++++ b/rtl/stream/zsr_raw_blocks.v
+@@ -0,0 +1,50 @@
++module zsr_raw_blocks (
++  input  wire         clk,
++  input  wire         rst_n,
++  input  wire         save_push,
++  input  wire [2:0]   saves_in_unit,
++  input  wire [2:0]   setup_count,
++  // verilator lint_off UNUSEDSIGNAL
++  // only the depth codes of the headers are read
++  input  wire [255:0] setup_headers,
++  // verilator lint_on UNUSEDSIGNAL
++  output wire [15:0]  count
++);
++
++  // a save that finds no other save in the unit starts a new run
++  wire run_start = save_push & (saves_in_unit == 3'd0);
++
++  // depth raw escapes among the tile's sixteen block headers, read from
++  // depth_code as the tile's length is (17 to 31)
++  reg [4:0] raw_in_tile;
++  integer k;
++
++  always @(*) begin
++    raw_in_tile = 5'd0;
++    for (k = 0; k < 16; k = k + 1)
++      raw_in_tile = raw_in_tile + {4'd0, setup_headers[16*k +: 5] > 5'd16};
++  end
++
++  // A tile is counted in the cycle after its headers load into setup, which
++  // is the cycle in which setup_count differs from its copy.
++  reg [2:0]  counted;
++  reg [15:0] total;
++
++  wire        new_tile = setup_count != counted;
++  wire [15:0] start = run_start ? 16'd0 : total;
++  wire [4:0]  added = new_tile ? raw_in_tile : 5'd0;
++  wire [16:0] sum = {1'b0, start} + {12'd0, added};
++
++  assign count = total;
++
++  always @(posedge clk) begin
++    if (!rst_n) begin
++      counted <= 3'd0;
++      total <= 16'd0;
++    end else begin
++      counted <= setup_count;
++      total <= sum[16] ? 16'hffff : sum[15:0];
++    end
++  end
++
++endmodule
+--- a/rtl/stream/zsr_stream.v
++++ b/rtl/stream/zsr_stream.v
+@@ -176,6 +176,8 @@
+   wire       save_done;
+   wire       save_error;
+   wire [7:0] save_beats;
++  wire [2:0] setup_count;
++  wire [255:0] setup_headers;
+ 
+   zsr_stream_save u_save (
+     .clk            (clk),
+@@ -205,7 +207,9 @@
+     .axi_bresp      (axi_bresp),
+     .done_fire      (save_done),
+     .done_error     (save_error),
+-    .done_beats     (save_beats)
++    .done_beats     (save_beats),
++    .setup_count    (setup_count),
++    .setup_headers  (setup_headers)
+   );
+ 
+   // reload engine
+@@ -284,7 +288,10 @@
+     .save_done       (save_done),
+     .save_beats      (save_beats),
+     .reload_done     (reload_done),
+-    .reload_beats    (reload_beats)
++    .reload_beats    (reload_beats),
++    .save_push       (save_push),
++    .setup_count     (setup_count),
++    .setup_headers   (setup_headers)
+   );
+ 
+ endmodule
+--- a/rtl/stream/zsr_stream_regs.v
++++ b/rtl/stream/zsr_stream_regs.v
+@@ -9,7 +9,10 @@
+   input  wire        save_done,
+   input  wire [7:0]  save_beats,
+   input  wire        reload_done,
+-  input  wire [7:0]  reload_beats
++  input  wire [7:0]  reload_beats,
++  input  wire        save_push,
++  input  wire [2:0]  setup_count,
++  input  wire [255:0] setup_headers
+ );
+ 
+   reg [5:0]  addr;
+@@ -31,6 +34,19 @@
+     end
+   end
+ 
++  // raw-escape blocks of the current save run
++  wire [15:0] raw_blocks;
++
++  zsr_raw_blocks u_raw_blocks (
++    .clk           (clk),
++    .rst_n         (rst_n),
++    .save_push     (save_push),
++    .saves_in_unit (saves_in_unit),
++    .setup_count   (setup_count),
++    .setup_headers (setup_headers),
++    .count         (raw_blocks)
++  );
++
+   // read mux, word address from 0x100
+   always @(posedge clk) begin
+     if (!rst_n) begin
+@@ -42,6 +58,7 @@
+         6'd0: read_data <= {16'd0, rob_entries, 1'b0, reloads_in_unit, 1'b0, saves_in_unit};
+         6'd1: read_data <= {24'd0, last_save_beats};
+         6'd2: read_data <= {24'd0, last_reload_beats};
++        6'd3: read_data <= {16'd0, raw_blocks};
+         default: read_data <= 32'd0;
+       endcase
+     end
+--- a/rtl/stream/zsr_stream_save.v
++++ b/rtl/stream/zsr_stream_save.v
+@@ -26,7 +26,9 @@
+   input  wire [1:0]    axi_bresp,
+   output wire          done_fire,
+   output wire          done_error,
+-  output wire [7:0]    done_beats
++  output wire [7:0]    done_beats,
++  output wire [2:0]    setup_count,
++  output wire [255:0]  setup_headers
+ );
+ 
+   // save places
+@@ -85,6 +87,9 @@
+     end
+   end
+ 
++  assign setup_count = setup_pointer;
++  assign setup_headers = stage_header;
++
+   // setup, second stage: beats per lane, tile length and burst count
+   wire [23:0] stage_lane_beats;
+   wire [3:0]  stage_odd;
