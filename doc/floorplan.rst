@@ -14,85 +14,104 @@ this chapter are those of the current build.
 Partition sizes
 ---------------
 
-A partition's die is 97.2 um high, which is 18 periods of the M6 band grid
-(see below) and leaves rows above and below the 84 um staging SRAM. Its
-core keeps 1.08 um (four rows) to the die on every side. The core width
-follows from the synthesized cell area, with every flop counted at the area
-of the scan flop that replaces it, plus the macro area, at the starting
-utilization (``flow/common/size_floorplan.tcl``).
+The outline starts from the top's shape. The requirements ask for a
+rectangle of about 4:1 (3.8 to 4.2 is accepted) with the lanes in one row
+along the south edge and the stream unit above them, and the limits give a
+die-area goal to every level: 26,700 um2 for a lane, 24,600 um2 for the
+stream unit and 185,000 um2 for the top.
 
-==============  ========  =======  ===========================  ============  ===========  ===================  ================
-level           cells     flops    macros                       cell area     utilization  core (um)            die (um)
-                                                                (um2)
-==============  ========  =======  ===========================  ============  ===========  ===================  ================
-``zsr_lane``    53,076    12,430   2 x ``fakeram_256x128``      8,731         45.8%        264.87 x 95.04       267.03 x 97.2
-``zsr_stream``  72,512    13,709   4 x ``fakeregfile_128x64``   10,510        50.2%        243.70 x 95.04       245.862 x 97.2
-``zsr_top``     13,295    1,989    the five partitions          1,887         56.3%        1092.582 x 210.6     1092.582 x 221.4
-==============  ========  =======  ===========================  ============  ===========  ===================  ================
+The width is four lanes and three channels of about 8.2 um, and the height
+is a south strip and a lane-to-stream channel of two band periods each
+(10.8 um), a lane, the stream unit, and a north strip of one band period.
+With a lane of area A and height h and a stream unit of height s, all in
+um, a 4:1 die satisfies
 
-The figures are those of runs ``lane-route-3``, ``stream-route-4`` and
-``top-route-6`` at placement (``SLOTS`` = 32); the top's die is that of
-the current flow, 5.4 um higher than in ``top-route-6`` (1092.582 x 216.0
-um), for the south strip described below. The partition figures are those
-of the placed databases, and utilization counts cells and macros over the
-core. The top's figures are its own placed cells, and its utilization
-counts the five partitions as macros. The whole design has about 298,000
-placed cells, about 2.4 times the 126,000 of the original estimate, so every size here is taken from synthesis and not
-from the estimate.
+   4 (27 + h + s) = 4 A / h + 24.5.
+
+A lane of about 26,000 um2 and a stream unit about 50 um high give
+h of about 130 um, lanes of about 200 x 130 um, and a die of about
+830 x 207 um (170,000 um2). Every height must be a whole number of band
+periods, so the lane is 24 periods (129.6 um) and the stream unit 9
+(48.6 um). The first full pass had lanes 97.2 um high, as high as the
+stream unit, which made the top 1092.6 x 221.4 um (4.9:1) with about 46%
+of its area empty.
+
+The stream unit must stay wide. Lanes 0 and 3 link to its west and east
+ends, and each link (294 pins) needs about 28 um of the unit's south edge
+above its own lane at the least pin spacing of 0.096 um. A unit of
+24,000 um2 that was 60 um high would be 400 um wide and would leave lane 0
+outside its span, so the flow keeps a core at least 478 um wide
+(``ZSR_MIN_CORE_WIDTH``) and the height at 9 band periods, where the
+starting utilization gives about 500 um. The die-area goal then leaves
+about 1% of growth in cells. The next height, 54 um at the least width,
+would be 25,900 um2, over the goal, so a larger unit must be made smaller
+in logic, not in shape.
+
+A partition's core keeps 1.08 um (four rows) to the die on every side. The
+core width follows from the synthesized cell area, with every flop counted
+at the area of the scan flop that replaces it, plus the macro area, at the
+starting utilization (``flow/common/size_floorplan.tcl``).
+
+==============  ========  ===========================  ============  ===========  ===================  ======================
+level           cells     macros                       cell area     utilization  core (um)            die (um, um2)
+                placed                                 (um2)
+==============  ========  ===========================  ============  ===========  ===================  ======================
+``zsr_lane``    53,119    2 x ``fakeram_256x128``      8,720         45.8%        197.53 x 127.44      199.69 x 129.6, 25,880
+``zsr_stream``  74,703    4 x ``fakeregfile_128x64``   10,826        51.6%        498.69 x 46.44       500.85 x 48.6, 24,341
+``zsr_top``     \         the five partitions          \             \            823.066 x 194.4      823.066 x 205.2,
+                                                                                                        168,893
+==============  ========  ===========================  ============  ===========  ===================  ======================
+
+The lane's figures are those of run ``lane-route-4`` at placement, the
+stream unit's those of its trial placement ``stream-place-6`` on the RTL
+before the reload change, and the top's die is computed from those two as
+below (4.01:1). Utilization counts cells and macros over the core.
 
 Top die and channels
 --------------------
 
 The top's die is computed from the partitions' dies
-(``flow/zsr_top/size_top.tcl``):
+(``flow/zsr_top/size_top.tcl``), which stops with an error where the die
+falls outside 3.8 to 4.2:1 or above 185,000 um2:
 
 * Lane ``q`` has its origin at x = q times the lane pitch, y = 10.8 um, two
-  band periods above the south edge (see the strip below). The pitch
-  is the lane width plus a channel of at least 8 um, rounded up to 0.432 um,
-  the common multiple of the site width (0.054 um) and the M4 and M5 track
-  pitch (0.048 um). Every partition pin then lies on a top track. With a
-  lane of 267.03 um the pitch is 275.184 um and the channel 8.154 um.
-* The die width is three lane pitches plus one lane, 1092.582 um.
+  band periods above the south edge. The pitch is the lane width plus a
+  channel of at least 8 um, rounded up to 0.432 um, the common multiple of
+  the site width (0.054 um) and the M4 and M5 track pitch (0.048 um).
+  Every partition pin then lies on a top track. With a lane of 199.69 um
+  the pitch is 207.792 um and the channel 8.102 um.
+* The die width is three lane pitches plus one lane, 823.066 um.
 * The channel between the lanes and the stream unit is the widest whole
   number of band periods within 12 um, 10.8 um, because the stream unit's
   origin must lie on the band grid.
-* One band period is left free above the stream unit. The stream unit's
-  sequencer and register pins lie on its north edge, and the top's logic
-  reaches them only along this strip; with the stream unit on the die edge
-  global routing overflowed there (run ``top-route-2``).
-* Two band periods are left free below the lanes, outside the core. With the
-  lanes on the die edge, each tile-buffer port stood on its lane pin, same
-  layer and same box; such a net had no wire, extraction gave it no
-  parasitics (2,144 nets in run ``signoff-top-1``), and a segment drawn
-  inside the shared shape stopped the extraction (run ``top-route-5``).
-  Across the strip each port now has 10.8 um of M5 of its own. One band
-  period would do for the wires, but the stream unit's origin must lie on
-  the M4 track grid (0.048 um) as well as on the band grid, since its M4
-  pins on the west and east edges must meet top tracks, and the two grids
-  meet only every 10.8 um: with a strip of 5.4 um the macro placement put
-  the stream unit at y = 113.424 um, 24 nm off the band grid (run
-  ``top-route-6``). ``size_top.tcl`` stops with an error where either
+* One band period is left free above the stream unit. Its sequencer and
+  register pins lie on its north edge, and the top's logic reaches them
+  only along this strip; with the stream unit on the die edge global
+  routing overflowed there (run ``top-route-2``).
+* Two band periods are left free below the lanes, outside the core, so
+  that each tile-buffer port has 10.8 um of M5 of its own to its lane pin
+  (with the lanes on the die edge such a net had no wire and no
+  parasitics, run ``signoff-top-1``). One period would do for the wires,
+  but the stream unit's origin must lie on the M4 track grid (0.048 um) as
+  well as on the band grid, and the two grids meet only every 10.8 um
+  (run ``top-route-6``). ``size_top.tcl`` stops with an error where either
   origin is off either grid.
-* The die height is the south strip, a lane, the channel, the stream unit
-  and the north strip, 10.8 + 97.2 + 10.8 + 97.2 + 5.4 = 221.4 um, which is
-  41 band periods.
+* The die height is 10.8 + 129.6 + 10.8 + 48.6 + 5.4 = 205.2 um, 38 band
+  periods.
 * The stream unit is centred in x on the same 0.432 um grid, at
-  (423.36, 118.8) um.
-
-The die is 5.2 to 1 rather than about 4 to 1, because the lanes are as high
-as the stream unit and stand in one row. A 4 to 1 die at this width would
-need the north row to be about 70 um higher, which the stream unit does not
-fill.
+  (161.136, 151.2) um for a unit 500.85 um wide. It then reaches 38.6 um
+  over lane 0 and lane 3, and each lane's link pins lie on its south edge
+  within the span of that lane.
 
 The top core is the die less the south strip, from y = 10.8 um to the
 north edge. The tile-buffer ports stand on the south die edge straight
 below the lanes' pins, and the AXI ports on the north die edge straight
-over the stream unit's pins, 10.8 and 5.4 um away. The top keeps no rows in the channels
-between lanes (``MACRO_ROWS_HALO_X`` is half the channel or more), since no
-top logic belongs there and the lowest rail of such a row would lie on the
-die edge. The top's cells are placed in the 10.8 um channel and in the
-north-west and north-east areas beside the stream unit, about 42,000 um2
-each.
+over the stream unit's pins, 10.8 and 5.4 um away. The top keeps no rows in
+the channels between lanes (``MACRO_ROWS_HALO_X`` is half the channel or
+more), since no top logic belongs there and the lowest rail of such a row
+would lie on the die edge. The top's cells are placed in the 10.8 um
+channel and in the north-west and north-east areas beside the stream unit,
+each about 160 x 54 um.
 
 Pins
 ----
@@ -103,19 +122,29 @@ ports                                       edge       position
 ``tb<q>_*``                                 south      straight below pin ``tb_*`` of lane ``q``, 10.8 um away, same
                                                        layer (M5) and size, between the lane's two SRAMs
 ``axi_*``                                   north      straight above pin ``axi_*`` of the stream unit, M5; read
-                                                       data over the reorder buffer, write data to the east,
+                                                       data over the reorder buffer, write data just west of it,
                                                        address channels to the west
-``apb_*``, ``presetn``, ``pclk``            west       M4, from y = 120.8 um northwards
+``apb_*``, ``presetn``, ``pclk``            west       M4, from y = 153.2 um northwards
 ``scan_*``, ``rst_n``, ``clk``              west       M4, above the APB port
 ``cmd_*``, ``rs_*``                         west       M4, the northern end, raster events furthest north, next
                                                        to the interlock
 ==========================================  =========  ============================================================
 
-The west-edge ports are spread evenly between y = 120.8 um and 219.4 um in
+The west-edge ports are spread evenly between y = 153.2 um and 203.2 um in
 the order of the table. The tile-buffer and AXI ports are not buffered at
 the top (``DONT_BUFFER_PORTS``), and the top's repair leaves their nets
 alone: each is joined to its partition pin by M5 across its strip, and the
 partitions buffer those ports themselves.
+
+Each lane has its tile-buffer pins on its south edge between the two
+SRAMs, and its save link (west), sequencer, clock, reset and scan pins, and
+reload link (east) on its north edge in that order. The stream unit has
+every lane link on its south edge, each within the span of its own lane
+and in the order of the lane's north pins, and none under the reorder
+buffer. Its north edge carries, from west to east, the clock, reset, scan,
+sequencer and register pins with the AXI address and response channels,
+then the write data and the read data, which stand together near the
+middle (``flow/zsr_stream/floorplan.tcl``).
 
 Macros
 ------
@@ -123,12 +152,13 @@ Macros
 ================================  ===================================  ===========  =====================================================
 macro                             position                             orientation  placement rule
 ================================  ===================================  ===========  =====================================================
-``u_lane0`` to ``u_lane3``        (q x 275.184, 10.8)                  R0           south edge 10.8 um above the die edge
-``u_stream``                      (423.36, 118.8)                      R0           north edge 5.4 um below the die edge
+``u_lane0`` to ``u_lane3``        (q x 207.792, 10.8)                  R0           south edge 10.8 um above the die edge
+``u_stream``                      (161.136, 151.2)                     R0           north edge 5.4 um below the die edge
 lane SRAM, west half              lane core west edge, centred in y    MY           pins face the lane's logic
 lane SRAM, east half              lane core east edge, centred in y    R0           pins face the lane's logic
-reorder buffer, four macros       north core edge, centred under the   R0, MY,      two back-to-back pairs, pins facing the open core
-                                  read data pins                       R0, MY       or the 30 um channel between the pairs
+reorder buffer, four macros       10.8 um below the north core edge,   R0, MY,      two back-to-back pairs, pins facing the open core
+                                  28 um east of the centre, under the  R0, MY       or the 30 um channel between the pairs
+                                  read data pins
 ================================  ===================================  ===========  =====================================================
 
 Every macro stays in R0 or MY. The partitions keep an 8 um soft keep-out
@@ -142,7 +172,7 @@ A third of the M6 tracks over the whole block is kept for the GPU's buses
 that cross it. The bands are horizontal, 1.8 um high, one in every 5.4 um
 period, from y = 3.6 um in the first period, on a grid that starts at the
 die origin of each level. Because every partition origin lies on a whole
-number of periods (y = 10.8 um for the lanes, 118.8 um for the stream unit), a
+number of periods (y = 10.8 um for the lanes, 151.2 um for the stream unit), a
 band of a partition continues the same band of the top.
 
 Each level writes the bands as M6 routing blockages across its whole die
@@ -166,7 +196,7 @@ partition         M1 and M2 rails, 0.018 um; M5 pairs, 0.12 um every 5.4 um;    
 top, own rows     the partitions' M1, M2, M5 and M6 grid                          M6 joins M9 where they cross
 top mesh          M8, 1.6 um, centred on the bands, VSS and VDD alternating       supply pins on M9; M9 drops through M7 and
                   every 5.4 um; M9, 1.6 um VDD and VSS pairs 0.8 um apart,        M8 to the partitions' M6 pins where it
-                  twelve pairs a lane pitch (22.824 um)                           crosses them
+                  twelve pairs a lane pitch (17.316 um)                           crosses them
 ================  ==============================================================  ==========================================
 
 One M9 pair stands in the middle of each channel between two lanes, where

@@ -52,6 +52,9 @@ export MACRO_PLACE_HALO = 1 1
 # in a 16 um channel between the pairs and around the macros.
 export ZSR_MACRO_GAP = 30
 export ZSR_MACRO_STRIP = 10.8
+# The write data pins take 56 um just west of the read data pins, at about
+# 0.2 um a pin, and the reorder buffer moves east by half of that.
+export ZSR_WRITE_ROW = 56
 # rows stop 2 um short of each macro, which keeps its pin edge clear
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

@@ -8,14 +8,18 @@ set width [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
 set corner 2.0
 
-# The read data pins lie straight above the reorder buffer, whose four
-# macros stand in the middle of the north edge.
+# The read data pins lie straight above the reorder buffer, and the write
+# data pins just west of it, so that the two data channels stand together
+# in the middle of the north edge, as near lane 0's save buffer at the west
+# end as lane 3's at the east end. The reorder buffer is therefore set east
+# of the centre by half the write row (macros.tcl).
 set regfile [[ord::get_db] findMaster fakeregfile_128x64]
 set buffer_width [expr {4 * [$regfile getWidth] / double($dbu) + $::env(ZSR_MACRO_GAP)}]
-set buffer_west [expr {($width - $buffer_width) / 2}]
+set buffer_west [expr {($width - $buffer_width + $::env(ZSR_WRITE_ROW)) / 2}]
 set buffer_east [expr {$buffer_west + $buffer_width}]
+set write_west [expr {$buffer_west - $::env(ZSR_WRITE_ROW)}]
 
-# north: sequencer and address channels, read data, write data
+# north: sequencer and address channels, write data, read data
 set sequencer [ports_named \
   clk rst_n scan_en scan_in scan_out \
   st_cmd_valid st_cmd_ready st_cmd_op st_cmd_addr st_done_valid st_done_op st_done_error \
@@ -23,11 +27,11 @@ set sequencer [ports_named \
   axi_awvalid axi_awready axi_awid axi_awaddr axi_awlen \
   axi_bvalid axi_bready axi_bid axi_bresp \
   axi_arvalid axi_arready axi_arid axi_araddr axi_arlen]
-place_pin_row $sequencer north $corner [expr {$buffer_west - 1.0}]
+place_pin_row $sequencer north $corner [expr {$write_west - 1.0}]
+set write [ports_named axi_wvalid axi_wready axi_wlast axi_wdata]
+place_pin_row $write north $write_west [expr {$buffer_west - 1.0}]
 set read [ports_named axi_rvalid axi_rready axi_rid axi_rresp axi_rlast axi_rdata]
 place_pin_row $read north $buffer_west $buffer_east
-set write [ports_named axi_wvalid axi_wready axi_wlast axi_wdata]
-place_pin_row $write north [expr {$buffer_east + 1.0}] [expr {$width - $corner}]
 
 # Each lane's link enters the south edge above its lane, in the order of
 # the lane's own north pins. The unit is centred over the row of lanes, so

@@ -1,5 +1,5 @@
-# The reorder buffer's four macros stand in two back-to-back pairs, centred
-# under the read data pins with a strip of rows above them for the read
+# The reorder buffer's four macros stand in two back-to-back pairs, under
+# the read data pins with a strip of rows above them for the read
 # data registers. R0 puts a macro's pins on its west edge, MY on its east
 # edge, so every pin edge faces open rows.
 set block [ord::get_db_block]
@@ -27,7 +27,9 @@ set pitch [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
 set pitch [expr {[lindex $pitch 1] - [lindex $pitch 0]}]
 set strip [expr {round($::env(ZSR_MACRO_STRIP) * $dbu)}]
 set y [expr {(([$core yMax] - $strip - $height) / $pitch) * $pitch / double($dbu)}]
-set west [expr {([$die xMin] + [$die xMax] - 4 * $width - $gap) / 2}]
+# east of the centre by half the write data row (floorplan.tcl)
+set write_row [expr {round($::env(ZSR_WRITE_ROW) * $dbu)}]
+set west [expr {([$die xMin] + [$die xMax] - 4 * $width - $gap + $write_row) / 2}]
 set offsets [list 0 $width [expr {2 * $width + $gap}] [expr {3 * $width + $gap}]]
 
 foreach inst $regfiles offset $offsets orient {R0 MY R0 MY} {
