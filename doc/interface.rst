@@ -5,9 +5,7 @@ All ports of the ``clk`` domain are sampled and driven on the rising edge of
 ``clk``. Every output of every level, partitions included, comes straight from
 a flop or is a constant, and every input feeds flops through at most one
 gate, so no port has a combinational path to another port. The constant
-outputs are ``axi_awid``, ``axi_arid[3:2]``, ``axi_awaddr[4:0]`` and
-``axi_araddr[4:0]`` (all 0), the stream unit's ``st_reg_rd_data[31:16]`` and
-a lane's ``sv_hdr[7:6]``. A valid/ready transfer takes place in a
+outputs are listed under `Constant outputs`_. A valid/ready transfer takes place in a
 cycle in which both are high. A sender never lowers valid or changes the
 payload of a transfer that has not taken place.
 
@@ -322,6 +320,30 @@ The stream unit handles saves in ``st_cmd`` order and reloads in ``st_cmd``
 order, and its ``st_done`` events come in those orders. A save and a reload
 may end in the same cycle, and then the reload's ``st_done`` waits a cycle. An
 address of ``st_reg_addr`` with no register reads 0.
+
+Constant outputs
+~~~~~~~~~~~~~~~~
+
+The partition outputs below are tied to 0 inside their partition. Their
+views give these pins no timing arc, so the top leaves them unconnected and
+ties its own 0 beside each load instead. The same bits are constant at the
+top ports.
+
+===========  =========================  ==========================================================
+partition    pin                        tied at the top on
+===========  =========================  ==========================================================
+lane ``q``   ``sv_hdr[7:6]``            the stream unit's ``l<q>_sv_hdr[7:6]`` (reserved header bits)
+stream unit  ``axi_awid``               top port ``axi_awid`` (every write uses ID 0)
+stream unit  ``axi_arid[3:2]``          top port ``axi_arid[3:2]`` (reads use IDs 0 to 3)
+stream unit  ``axi_awaddr[4:0]``        top port ``axi_awaddr[4:0]`` (32-byte aligned bursts)
+stream unit  ``axi_araddr[4:0]``        top port ``axi_araddr[4:0]``
+stream unit  ``st_reg_rd_data[31:16]``  read data bits 31:16 of the APB block
+===========  =========================  ==========================================================
+
+A read of the stream window (0x100 to 0x1FC) takes bits 15:0 from
+``st_reg_rd_data[15:0]``, and its bits 31:16 are the top's constant 0. A
+stream register therefore holds at most 16 bits, and a wider one needs a
+change at the top.
 
 Lane links
 ~~~~~~~~~~

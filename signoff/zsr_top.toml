@@ -49,6 +49,14 @@ what = "unread_input"
 names = ["apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no writable register field lies above bit 6: ERROR takes bits 5 to 0 and SLOT_SELECT bits 6 to 0 (interface, register map)"
 
+# AXI bits tied beside the ports rather than carried from the stream unit's tied pins
+[[allow]]
+what = "constant_output"
+names = ["axi_awid[*]", "axi_arid[2]", "axi_arid[3]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]",
+  "axi_awaddr[3]", "axi_awaddr[4]", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]",
+  "axi_araddr[4]"]
+reason = "write ID 0, read IDs 0 to 3 and 32-byte aligned bursts, tied at the top because the stream unit's view gives its tied pins no timing arc (interface, constant outputs)"
+
 # crossings between clk and pclk, and the asynchronous resets
 [[crossing]]
 scheme = "synchroniser"
