@@ -1,7 +1,10 @@
-# Two chains, stitched by location once the cells have their global
-# places. Each chain takes one half of the flops (west and east) and runs
-# south along the half's inner column and back north along its outer one,
-# so that it starts and ends near the scan ports on the north edge.
+# Chains are stitched by location once the cells have their global places.
+# A partition has one clock domain and two chains. Each chain takes one half
+# of the flops (west and east) and runs south along the half's inner column
+# and back north along its outer one, so that it starts and ends near the
+# scan ports on the north edge. A level that sets ZSR_SCAN_CHAINS gets one
+# chain for each clock named there instead, in a serpentine by rows from
+# the north, which suits the top's ports on the west edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {round(2.7 * $dbu)}]
@@ -43,33 +46,52 @@ foreach inst [$block getInsts] {
   }
   dict lappend domains [get_name $clocks] $inst
 }
-if {[dict size $domains] != 1} {
-  utl::error FLW 941 "scan flops in [dict size $domains] clock domains, but the chains are planned for one"
-}
-set flops [dict get $domains [lindex [dict keys $domains] 0]]
 
-# halves by the flops' median x, then columns within each half
-set by_x [lsort -integer -index 0 [lmap flop $flops {list [lindex [$flop getLocation] 0] $flop}]]
-set half [expr {[llength $by_x] / 2}]
-set west [lmap entry [lrange $by_x 0 [expr {$half - 1}]] {lindex $entry 1}]
-set east [lmap entry [lrange $by_x $half end] {lindex $entry 1}]
+# flop order of each chain
+set chains [dict create]
+if {[info exists ::env(ZSR_SCAN_CHAINS)]} {
+  foreach entry $::env(ZSR_SCAN_CHAINS) {
+    lassign [split $entry :] chain clock
+    if {![dict exists $domains $clock]} {
+      utl::error FLW 944 "no scan flop on $clock for chain $chain"
+    }
+    dict set chains $chain [serpentine [dict get $domains $clock] $band 1]
+    dict unset domains $clock
+  }
+  if {[dict size $domains]} {
+    utl::error FLW 945 "no chain for the scan flops on [join [dict keys $domains] {, }]"
+  }
+} else {
+  if {[dict size $domains] != 1} {
+    utl::error FLW 941 "scan flops in [dict size $domains] clock domains, but the chains are planned for one"
+  }
+  set flops [dict get $domains [lindex [dict keys $domains] 0]]
+
+  # halves by the flops' median x, then columns within each half
+  set by_x [lsort -integer -index 0 [lmap flop $flops {list [lindex [$flop getLocation] 0] $flop}]]
+  set half [expr {[llength $by_x] / 2}]
+  set west [lmap entry [lrange $by_x 0 [expr {$half - 1}]] {lindex $entry 1}]
+  set east [lmap entry [lrange $by_x $half end] {lindex $entry 1}]
+
+  foreach chain {0 1} half [list $west $east] {
+    set xs [lsort -integer [lmap flop $half {lindex [$flop getLocation] 0}]]
+    set split [lindex $xs [expr {[llength $xs] / 2}]]
+    set inner {}
+    set outer {}
+    foreach flop $half {
+      set x [lindex [$flop getLocation] 0]
+      if {($chain == 0) == ($x >= $split)} {
+        lappend inner $flop
+      } else {
+        lappend outer $flop
+      }
+    }
+    dict set chains $chain [concat [serpentine $inner $band 1] [serpentine $outer $band 0]]
+  }
+}
 
 set summary {}
-foreach chain {0 1} half [list $west $east] {
-  set xs [lsort -integer [lmap flop $half {lindex [$flop getLocation] 0}]]
-  set split [lindex $xs [expr {[llength $xs] / 2}]]
-  set inner {}
-  set outer {}
-  foreach flop $half {
-    set x [lindex [$flop getLocation] 0]
-    if {($chain == 0) == ($x >= $split)} {
-      lappend inner $flop
-    } else {
-      lappend outer $flop
-    }
-  }
-  set order [concat [serpentine $inner $band 1] [serpentine $outer $band 0]]
-
+dict for {chain order} $chains {
   # scan_in feeds the first SI, each QN the next SI, the last QN scan_out
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   if {[$scan_in getNet] eq "NULL"} {

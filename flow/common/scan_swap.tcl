@@ -1,6 +1,8 @@
 # Every flop but those of the synchronizers becomes a scan flop. SDFH has
 # only QN, like the DFFHQN that synthesis maps to, so the function holds
-# while scan_en is low and each chain inverts from stage to stage.
+# while scan_en is low and each chain inverts from stage to stage. The
+# synchronizers are kept by name whatever their cell, because the top's
+# reset synchronizers are DFFASRHQN, which has no scan twin.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -17,18 +19,16 @@ set scan_en [[$block findBTerm scan_en] getNet]
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} $master -> size flavour]} {
-    if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![string match ICG* $master]} {
-      utl::error FLW 930 "[$inst getName] is a $master, which has no scan twin"
-    }
-    continue
-  }
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
   # the database escapes the brackets of generate names, the list does not
   set register [string map {\\ {}} [lindex [split [$inst getName] \$] 0]]
   if {[dict exists $synchronizers $register]} {
     incr kept
     continue
+  }
+  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} [$master getName] -> size flavour]} {
+    utl::error FLW 930 "[$inst getName] is a [$master getName], which has no scan twin"
   }
   # swapMaster refuses masters with more pins, so the flop is rebuilt
   # under its own name.

@@ -34,7 +34,7 @@ export ZSR_LANE_DB = $(ZSR_ROOT)/build/flow/zsr_top/views/zsr_lane.odb
 export ZSR_STREAM_DB = $(ZSR_ROOT)/build/flow/zsr_top/views/zsr_stream.odb
 -include $(WORK_HOME)/floorplan.mk
 export FOOTPRINT_TCL = $(ZSR_FLOW)/flat/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(ZSR_FLOW)/zsr_top/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(ZSR_FLOW)/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ZSR_FLOW)/flat/macros.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 2

@@ -34,7 +34,7 @@ export ZSR_LANE_DB = $(ZSR_VIEWS)/zsr_lane.odb
 export ZSR_STREAM_DB = $(ZSR_VIEWS)/zsr_stream.odb
 -include $(WORK_HOME)/floorplan.mk
 export FOOTPRINT_TCL = $(ZSR_FLOW)/zsr_top/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(ZSR_FLOW)/zsr_top/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(ZSR_FLOW)/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ZSR_FLOW)/zsr_top/macros.tcl
 export MACRO_PLACE_HALO = 1 1
 # The 8.1 um channels between the lanes keep no rows. Their lowest rail
@@ -66,6 +66,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(ZSR_FLOW)/zsr_top/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(ZSR_FLOW)/zsr_top/post_global_place.tcl
+# the top's own flops, one chain for each clock
+export ZSR_SCAN_CHAINS = 10:clk 11:pclk
 export SKIP_REPORT_METRICS = 1
 
 # clock tree

@@ -1,5 +1,5 @@
 source $::env(ZSR_FLOW)/common/release_port_registers.tcl
-source $::env(ZSR_FLOW)/zsr_top/scan_stitch.tcl
+source $::env(ZSR_FLOW)/common/scan_stitch.tcl
 
 # buffers added by timing-driven placement have no supply yet
 global_connect
