@@ -477,16 +477,24 @@ one tile follows the last payload beat of the previous one without a gap.
 Reload path
 ~~~~~~~~~~~
 
-The stream unit reads the header beat, sends each lane its four block headers
-on ``rl_hdr`` in block order, and reads the payload. A beat that arrives in
-tile order goes to its lane at once. A beat of a later tile waits in the
-reorder buffer (128 entries of 256 bits in four ``fakeregfile_128x64``). The
-payload reads of a tile that is not the oldest in the stream unit are issued
-only once reorder-buffer entries for all its beats are reserved. The oldest
-tile needs none, because its beats always arrive in order and pass straight
-through. Header beats are kept in registers of their own. The reorder buffer
-therefore never fills with beats that wait for an older tile, and the read
-channel never waits on an entry that only a later beat could free.
+The stream unit reads a tile's header beat as soon as the reload arrives,
+sends each lane its four block headers on ``rl_hdr`` in block order, and reads
+the payload. Payload reads are addressed one tile at a time, oldest first, and
+only while the read beats outstanding leave room for a burst below the limit
+given in Latency and throughput. Header reads are never held back. A beat that
+arrives in tile order goes to its lane at once. A beat of a later tile waits in
+the reorder buffer (128 entries of 256 bits in four ``fakeregfile_128x64``).
+The payload reads of a tile that is not the oldest in the stream unit are
+issued only once reorder-buffer entries for all its beats are reserved. The
+oldest tile needs none, because its beats always arrive in order and pass
+straight through. Header beats are kept in registers of their own. The reorder
+buffer therefore never fills with beats that wait for an older tile, and the
+read channel never waits on an entry that only a later beat could free.
+
+The first beat of the next tile is read from the reorder buffer in the cycle in
+which the last beat of a tile leaves it, so the lanes see no gap between tiles.
+A lane that holds a raw quadrant needs its link on all 64 cycles of a tile, and
+a gap of one cycle at each tile boundary would cost it one cycle a tile.
 
 Each beat goes to its lane as two words, under credit. The lane keeps reload
 words in a flop FIFO ahead of its decoder and never writes them into the
@@ -613,9 +621,79 @@ other side samples them.
 Latency and throughput
 ----------------------
 
-Save and reload each sustain one tile every 64 cycles at 2:1 compression, with
-uneven quadrants and with one raw quadrant among the four. The AXI W or R
-channel is then busy on every cycle, and no unit holds it idle between tiles.
+Save and reload each sustain one tile every 64 cycles at 2:1 compression. The
+rate holds for any 2:1 tile, including tiles with uneven quadrants and tiles
+with one raw quadrant, and it holds while saves and reloads run together. It
+is a sustained rate: the interval between the completions of consecutive tiles
+once the pipeline is full, averaged over a run long enough that one idle cycle
+a tile would show. A save completes with its ``cmd_done`` and a reload with its
+release. At this rate the W or R channel carries a beat on every cycle, and no
+unit holds it idle between tiles.
+
+Fabric
+~~~~~~
+
+The reload rate assumes a fabric that
+
+* returns one R beat in every cycle in which the data of some read is due,
+* makes the data of every read due at most L = 24 cycles after its address
+  handshake, and
+* returns due reads of different IDs in any order and interleaves their beats,
+  but never completes a read later than an in-order fabric of the same latency
+  would.
+
+A read that is addressed while Q beats are outstanding therefore returns its
+first beat within max(L, Q + 1) cycles. A fabric that returns a tile's header
+read after every read addressed before it is within these terms. The save rate
+assumes only that W takes one beat a cycle.
+
+Read pacing and read-ahead
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stream unit keeps at most T = 48 read beats outstanding. It addresses a
+payload burst of up to 16 beats only while 32 or fewer are outstanding. Two
+conditions bound T.
+
+R must never wait for a read that is still in flight. The outstanding count
+falls one cycle after a beat is taken, the burst that replaces the beat can be
+addressed in the next cycle and reaches the AR pins one cycle later, and its
+data is due L cycles after its handshake, so T - 16 >= L + 3 must hold. At
+L = 24 this is 32 >= 27.
+
+A reload's header must also return early enough for its payload. Rule H6
+allows three reloads a lane, so reload k + 3 starts only when reload k is
+released, and the header read-ahead is two tiles: the payload of reloads k + 1
+and k + 2, 126 beats at 2:1. From the last R beat of reload k, the first
+payload beat of reload k + 3 is at most this far away:
+
+===============================================  =========================
+stage                                            cycles
+===============================================  =========================
+last R beat to release (2:1 tiles)               17
+release to the header address                    5
+header read, behind at most T beats              max(L, T) = 48
+header beat to the first payload address         5
+first payload beat, behind at most T beats       max(L, T) = 48
+total                                            123
+===============================================  =========================
+
+R carries the 126 beats of reloads k + 1 and k + 2 in that time, so it does not
+idle while 27 + 2 max(L, T) <= 126, which holds for T up to 49. With T = 48 the
+two conditions allow L up to 29. A bound of 32 cycles needs T >= 51 and then a
+chain of 129 cycles. It needs a fourth reload a lane in flight, which adds 63
+beats to the read-ahead, or each tile's lane lengths carried with the reload
+command, which takes the header read out of the chain.
+
+The fabric may return reloads k + 1 and k + 2 ahead of the oldest reload, so
+each reserves reorder-buffer entries for all its beats before its payload
+reads: 2 x 63 = 126 of the 128 entries at 2:1. Reload k + 3 can reserve once
+reload k + 1 has sent all but two of its beats to the lanes, about 64 cycles
+after reload k's last R beat at this rate. That is before the 75 cycles at
+which the first four rows of the table above address its payload at the
+latest, so the reservation does not lengthen the chain.
+
+Release latency
+~~~~~~~~~~~~~~~
 
 Release latency is measured from the tile's last R beat at the top pins to
 ``rs_release_valid``, without contention. The allocation is:
