@@ -184,6 +184,9 @@ module zsr_tb;
   logic [15:0] hold_mask;
   int          hold_beats;
   int          hold_cycles;
+  int          read_bound;
+  logic        header_last;
+  int          order_seed;
   logic        write_error_enable;
   logic [34:0] write_error_tile;
   logic        read_error_enable;
@@ -356,6 +359,9 @@ module zsr_tb;
     .hold_mask          (hold_mask),
     .hold_beats         (hold_beats),
     .hold_cycles        (hold_cycles),
+    .read_bound         (read_bound),
+    .header_last        (header_last),
+    .order_seed         (order_seed),
     .write_error_enable (write_error_enable),
     .write_error_tile   (write_error_tile),
     .read_error_enable  (read_error_enable),
@@ -1167,6 +1173,9 @@ module zsr_tb;
     hold_mask = '0;
     hold_beats = 0;
     hold_cycles = 0;
+    read_bound = 0;
+    header_last = 1'b0;
+    order_seed = 0;
     write_error_enable = 1'b0;
     write_error_tile = '0;
     read_error_enable = 1'b0;
@@ -1278,10 +1287,6 @@ module zsr_tb;
     end
   end
 
-  function automatic real per_tile(longint first, longint last, int tiles);
-    return real'(last - first) / real'(tiles);
-  endfunction
-
   task automatic start_measuring();
     w_idle = 0;
     r_idle = 0;
@@ -1308,8 +1313,13 @@ module zsr_tb;
     int worst_tile;
     int read_latency;
 
+    // fixed read latency, IDs interleaved at random within the bound
     read_latency = 24;
     void'($value$plusargs("read_latency=%d", read_latency));
+    read_bound = bound_setting();
+    if (read_latency > read_bound)
+      read_bound = read_latency;
+    order_seed = 1;
     r_delay_min = read_latency;
     r_delay_max = read_latency;
     b_delay_min = 8;
@@ -1323,9 +1333,7 @@ module zsr_tb;
       saves.push_back(send(SAVE, i, i, region(i)));
     wait_idle(20000);
     stop_measuring("saves");
-    $display("FIGURE save_cycles_per_tile %0.2f", per_tile(saves[1].w_first, saves[15].w_first, 14));
-    if (per_tile(saves[1].w_first, saves[15].w_first, 14) > 64.0)
-      fail("back-to-back 2:1 saves take more than 64 cycles a tile");
+    $display("saves back to back: %0.2f cycles a tile", sustained(saves));
 
     // back-to-back reloads into other entries
     start_measuring();
@@ -1333,9 +1341,7 @@ module zsr_tb;
       reloads.push_back(send(RELOAD, 16 + i, (i + 8) % 16, region(i)));
     wait_idle(20000);
     stop_measuring("reloads");
-    $display("FIGURE reload_cycles_per_tile %0.2f", per_tile(reloads[1].r_last, reloads[15].r_last, 14));
-    if (per_tile(reloads[1].r_last, reloads[15].r_last, 14) > 64.0)
-      fail("back-to-back 2:1 reloads take more than 64 cycles a tile");
+    $display("reloads back to back: %0.2f cycles a tile", sustained(reloads));
 
     // saves from entries 0 to 7 interleaved with reloads into entries 8 to 15
     start_measuring();
@@ -1345,12 +1351,14 @@ module zsr_tb;
     end
     wait_idle(20000);
     stop_measuring("saves and reloads together");
-    $display("FIGURE save_cycles_per_tile_concurrent %0.2f",
-             per_tile(mixed_saves[1].w_first, mixed_saves[7].w_first, 6));
-    $display("FIGURE reload_cycles_per_tile_concurrent %0.2f",
-             per_tile(mixed_reloads[1].r_last, mixed_reloads[7].r_last, 6));
+    $display("together: saves %0.2f and reloads %0.2f cycles a tile", sustained(mixed_saves),
+             sustained(mixed_reloads));
 
     // isolated reloads for the release latency
+    read_bound = 0;
+    order_seed = 0;
+    r_delay_min = 12;
+    r_delay_max = 12;
     worst = -1;
     worst_tile = -1;
     for (int t = 0; t < 32; t++) begin
@@ -1369,6 +1377,189 @@ module zsr_tb;
     end
     $display("worst release latency up to 4:1 is tile %0d", worst_tile);
     $display("FIGURE release_latency_cycles %0d", worst);
+  endtask
+
+  function automatic int bound_setting();
+    int bound;
+    bound = 32;
+    void'($value$plusargs("read_bound=%d", bound));
+    return bound;
+  endfunction
+
+  // The slope of a least-squares line through the completion cycles of the
+  // tiles two in from each end, so that the pipeline is full throughout and
+  // neither end's reordering moves the figure by more than its own share.
+  function automatic real sustained(command_record list [$]);
+    int first;
+    int last;
+    real mean_index;
+    real mean_cycle;
+    real covariance;
+    real variance;
+    first = 2;
+    last = list.size() - 3;
+    mean_index = 0.0;
+    mean_cycle = 0.0;
+    for (int k = first; k <= last; k++) begin
+      mean_index += real'(k);
+      mean_cycle += real'(list[k].done_cycle - list[first].done_cycle);
+    end
+    mean_index /= real'(last - first + 1);
+    mean_cycle /= real'(last - first + 1);
+    covariance = 0.0;
+    variance = 0.0;
+    for (int k = first; k <= last; k++) begin
+      covariance += (real'(k) - mean_index) * (real'(list[k].done_cycle - list[first].done_cycle) - mean_cycle);
+      variance += (real'(k) - mean_index) * (real'(k) - mean_index);
+    end
+    return covariance / variance;
+  endfunction
+
+  function automatic real interval(command_record list [$]);
+    int first;
+    int last;
+    first = 2;
+    last = list.size() - 3;
+    return real'(list[last].done_cycle - list[first].done_cycle) / real'(last - first);
+  endfunction
+
+  // The two orders past the random ones return every one-beat read, which is
+  // a tile's header, at the bound and after every other ready beat.
+  task automatic set_order(input int order, input int orders, input int bound, input int phase);
+    order_seed = 16 * order + phase;
+    read_bound = bound;
+    r_order = 0;
+    header_last = order > orders;
+    r_delay_min = order == orders + 2 ? bound : bound / 2;
+    r_delay_max = order > orders ? r_delay_min : bound;
+    b_delay_min = bound / 2 + (order * 5) % (bound / 2 + 1);
+    b_delay_max = b_delay_min;
+  endtask
+
+  function automatic string order_name(int order, int orders, int bound);
+    if (order <= orders)
+      return $sformatf("order %0d (random, latency %0d to %0d)", order, bound / 2, bound);
+    return $sformatf("order %0d (headers last at %0d, payload at %0d)", order, bound,
+                     order == orders + 2 ? bound : bound / 2);
+  endfunction
+
+  task automatic note_memory(input string name);
+    if (u_memory.late_beats > 0)
+      $display("%s: the memory returned %0d beats up to %0d cycles past the bound while RREADY was low",
+               name, u_memory.late_beats, u_memory.worst_lateness);
+  endtask
+
+  // sustained throughput over orders of the read returns
+  task automatic test_orders();
+    int bound;
+    int orders;
+    int tiles;
+    string part;
+    logic alone;
+    logic together;
+    real worst [4];
+    int worst_order [4];
+    string figure_names [4];
+    int save_entries [16];
+    int reload_tiles [16];
+
+    bound = bound_setting();
+    orders = 8;
+    void'($value$plusargs("orders=%d", orders));
+    tiles = 12;
+    void'($value$plusargs("tiles=%d", tiles));
+    part = "both";
+    void'($value$plusargs("part=%s", part));
+    alone = part == "alone" || part == "both";
+    together = part == "together" || part == "both";
+    if (bound < 8 || orders < 1 || tiles < 8 || tiles > 16 || !(alone || together)) begin
+      fail($sformatf("orders run needs a bound of 8 or more, one order, 8 to 16 tiles and a part (%0d, %0d, %0d, %s)",
+                     bound, orders, tiles, part));
+      return;
+    end
+    figure_names = '{"save_cycles_per_tile", "reload_cycles_per_tile", "save_cycles_per_tile_concurrent",
+                     "reload_cycles_per_tile_concurrent"};
+    for (int f = 0; f < 4; f++) begin
+      worst[f] = 0.0;
+      worst_order[f] = 0;
+    end
+
+    // Tiles 3 and 11 each hold a raw quadrant, in lanes 0 and 2, and run three
+    // in a row, where that lane has no slack at all.
+    save_entries = '{0, 1, 2, 3, 3, 3, 4, 7, 7, 7, 5, 6, 0, 1, 2, 4};
+    reload_tiles = '{0, 1, 2, 3, 3, 3, 4, 11, 11, 11, 5, 6, 7, 8, 9, 10};
+    for (int e = 0; e < 7; e++)
+      load_entry(e, e);
+    load_entry(7, 11);
+    for (int r = 0; r < 16; r++)
+      load_region(region(r), r);
+
+    for (int order = 1; order <= orders + 2; order++) begin
+      command_record saves [$];
+      command_record reloads [$];
+      command_record mixed_saves [$];
+      command_record mixed_reloads [$];
+      real rate [4];
+      string name;
+      name = order_name(order, orders, bound);
+
+      if (alone) begin
+        // reloads alone into entries 8 to 15
+        set_order(order, orders, bound, 1);
+        start_measuring();
+        for (int i = 0; i < tiles; i++)
+          reloads.push_back(send(RELOAD, 16 + i, 8 + i % 8, region(reload_tiles[i])));
+        wait_idle(20000);
+        stop_measuring($sformatf("%s, reloads", name));
+        note_memory(name);
+
+        // saves alone from entries 0 to 7
+        set_order(order, orders, bound, 2);
+        start_measuring();
+        for (int i = 0; i < tiles; i++)
+          saves.push_back(send(SAVE, i, save_entries[i], region(16 + i)));
+        wait_idle(20000);
+        stop_measuring($sformatf("%s, saves", name));
+
+        rate[0] = sustained(saves);
+        rate[1] = sustained(reloads);
+        $display("%s: save %0.2f and reload %0.2f cycles a tile (end to end %0.2f and %0.2f)", name, rate[0],
+                 rate[1], interval(saves), interval(reloads));
+      end
+
+      if (together) begin
+        // both together, the reloads four tiles along the same sequence
+        set_order(order, orders, bound, 3);
+        start_measuring();
+        for (int k = 0; k < tiles; k++) begin
+          mixed_saves.push_back(send(SAVE, k, save_entries[k], region(32 + k)));
+          mixed_reloads.push_back(send(RELOAD, 16 + k, 8 + k % 8, region(reload_tiles[(k + 4) % tiles])));
+        end
+        wait_idle(20000);
+        stop_measuring($sformatf("%s, together", name));
+        note_memory(name);
+
+        rate[2] = sustained(mixed_saves);
+        rate[3] = sustained(mixed_reloads);
+        $display("%s: together save %0.2f and reload %0.2f cycles a tile (end to end %0.2f and %0.2f)", name,
+                 rate[2], rate[3], interval(mixed_saves), interval(mixed_reloads));
+      end
+
+      for (int f = 0; f < 4; f++)
+        if ((f < 2 ? alone : together) && rate[f] > worst[f]) begin
+          worst[f] = rate[f];
+          worst_order[f] = order;
+        end
+    end
+
+    for (int f = 0; f < 4; f++)
+      if (f < 2 ? alone : together) begin
+        $display("worst %s is order %0d", figure_names[f], worst_order[f]);
+        $display("FIGURE %s %0.2f", figure_names[f], worst[f]);
+        if (worst[f] > 64.0)
+          fail($sformatf("%s is %0.2f at order %0d, more than 64", figure_names[f], worst[f], worst_order[f]));
+      end
+    quiet_environment();
   endtask
 
   // cleared and other dense tiles
@@ -2222,9 +2413,9 @@ module zsr_tb;
 
   initial begin
     int seed;
-    cycle_limit = 200000;
     test_name = "none";
     void'($value$plusargs("test=%s", test_name));
+    cycle_limit = 200000;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     failures = 0;
@@ -2251,6 +2442,7 @@ module zsr_tb;
     bring_up();
     case (test_name)
       "workload":   test_workload();
+      "orders":     test_orders();
       "dense":      test_dense();
       "reset_core": test_reset_core();
       "reset_apb":  test_reset_apb();

@@ -45,6 +45,13 @@ module zsr_tb_axi_memory (
   input  logic [15:0]  hold_mask,
   input  int           hold_beats,
   input  int           hold_cycles,
+  // With a bound, a beat returns at most read_bound cycles after its place in an in-order queue of
+  // one beat a cycle. header_last returns one-beat reads at the bound and after every other ready
+  // beat. A nonzero order_seed draws from the memory's own generator, so an order does not depend
+  // on the simulator's seed.
+  input  int           read_bound,
+  input  logic         header_last,
+  input  int           order_seed,
   input  logic         write_error_enable,
   input  logic [34:0]  write_error_tile,
   input  logic         read_error_enable,
@@ -61,6 +68,7 @@ module zsr_tb_axi_memory (
     int           length;
     int           next;
     longint       due;
+    longint       place;
   } read_burst_t;
 
   typedef struct {
@@ -85,6 +93,11 @@ module zsr_tb_axi_memory (
   logic [34:0]  r_beat;
 
   longint cycle;
+  longint queue_next;
+  int     seed_previous;
+  logic [31:0] order_state;
+  int     late_beats;
+  int     worst_lateness;
   logic [15:0] hold_previous;
   longint hold_start;
   int     hold_other_beats;
@@ -111,10 +124,20 @@ module zsr_tb_axi_memory (
     return ($urandom % 100) < percent;
   endfunction
 
+  // xorshift32
+  function automatic int unsigned draw();
+    if (order_seed == 0)
+      return $urandom;
+    order_state ^= order_state << 13;
+    order_state ^= order_state >> 17;
+    order_state ^= order_state << 5;
+    return order_state;
+  endfunction
+
   function automatic int pick(int low, int high);
     if (high <= low)
       return low;
-    return low + ($urandom % (high - low + 1));
+    return low + (draw() % (high - low + 1));
   endfunction
 
   function automatic bit in_tile(logic [34:0] beat, logic [34:0] tile);
@@ -142,12 +165,26 @@ module zsr_tb_axi_memory (
   initial begin
     failures = 0;
     cycle = 0;
+    queue_next = 0;
+    seed_previous = 0;
+    order_state = 32'h1;
+    late_beats = 0;
+    worst_lateness = 0;
     hold_previous = '0;
     hold_active = 1'b0;
   end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+
+    if (order_seed != seed_previous) begin
+      order_state = 32'(order_seed) * 32'h9e37_79b9 ^ 32'h2545_f491;
+      if (order_state == 0)
+        order_state = 32'h1;
+      late_beats = 0;
+      worst_lateness = 0;
+    end
+    seed_previous <= order_seed;
 
     if (!rst_n) begin
       aw_queue.delete();
@@ -158,6 +195,7 @@ module zsr_tb_axi_memory (
         r_queue[i].delete();
       write_pending.delete();
       read_pending.delete();
+      queue_next = 0;
       assembled = 0;
       awready <= 1'b0;
       wready <= 1'b0;
@@ -248,8 +286,13 @@ module zsr_tb_axi_memory (
 
       // read address
       if (arvalid && arready) begin
+        int latency;
         check_burst("AR", araddr, arlen);
-        r_queue[arid].push_back('{araddr[39:5], int'(arlen) + 1, 0, cycle + pick(r_delay_min, r_delay_max)});
+        latency = (header_last && arlen == 0) ? read_bound : pick(r_delay_min, r_delay_max);
+        if (queue_next < cycle)
+          queue_next = cycle;
+        r_queue[arid].push_back('{araddr[39:5], int'(arlen) + 1, 0, cycle + latency, queue_next});
+        queue_next += int'(arlen) + 1;
         for (int i = 0; i <= int'(arlen); i++) begin
           logic [34:0] beat;
           beat = araddr[39:5] + i;
@@ -289,18 +332,53 @@ module zsr_tb_axi_memory (
       if (!r_valid_next && chance(r_valid_percent)) begin
         int chosen;
         int candidates;
+        logic chosen_header;
+        int forced;
+        longint earliest;
         chosen = -1;
+        chosen_header = 1'b0;
         candidates = 0;
+        forced = -1;
+        earliest = 0;
         for (int i = 0; i < 16; i++) begin
           if (r_queue[i].size() > 0 && r_queue[i][0].due <= cycle + 1
               && !(hold_active && hold_mask[i] && r_queue[i][0].length > 1)) begin
+            longint deadline;
+            logic header;
+            deadline = r_queue[i][0].place + r_queue[i][0].next + read_bound;
+            header = header_last && r_queue[i][0].length == 1;
+            if (read_bound > 0 && deadline <= cycle + 1 && (forced < 0 || deadline < earliest)) begin
+              forced = i;
+              earliest = deadline;
+            end
+
+            // a header only when no other beat is ready
+            if (chosen >= 0 && header && !chosen_header)
+              continue;
+            if (chosen >= 0 && !header && chosen_header) begin
+              chosen = -1;
+              candidates = 0;
+            end
+
             candidates++;
-            if (chosen < 0)
+            if (chosen < 0) begin
               chosen = i;
+              chosen_header = header;
+            end
             else if (r_order == 1 && id_rank[2*i +: 2] < id_rank[2*chosen +: 2])
               chosen = i;
-            else if (r_order == 0 && ($urandom % candidates) == 0)
+            else if (r_order == 0 && (draw() % candidates) == 0)
               chosen = i;
+          end
+        end
+
+        // a beat at its bound goes first
+        if (forced >= 0) begin
+          chosen = forced;
+          if (earliest < cycle + 1) begin
+            late_beats++;
+            if (cycle + 1 - earliest > worst_lateness)
+              worst_lateness = int'(cycle + 1 - earliest);
           end
         end
         if (chosen >= 0) begin
