@@ -1381,7 +1381,7 @@ module zsr_tb;
 
   function automatic int bound_setting();
     int bound;
-    bound = 32;
+    bound = 24;
     void'($value$plusargs("read_bound=%d", bound));
     return bound;
   endfunction
@@ -1444,9 +1444,9 @@ module zsr_tb;
   endfunction
 
   task automatic note_memory(input string name);
-    if (u_memory.late_beats > 0)
-      $display("%s: the memory returned %0d beats up to %0d cycles past the bound while RREADY was low",
-               name, u_memory.late_beats, u_memory.worst_lateness);
+    if (u_memory.late_reads > 0)
+      $display("%s: RREADY low held %0d reads up to %0d cycles past their in-order end", name,
+               u_memory.late_reads, u_memory.worst_lateness);
   endtask
 
   // sustained throughput over orders of the read returns

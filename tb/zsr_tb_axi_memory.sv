@@ -45,10 +45,10 @@ module zsr_tb_axi_memory (
   input  logic [15:0]  hold_mask,
   input  int           hold_beats,
   input  int           hold_cycles,
-  // With a bound, a beat returns at most read_bound cycles after its place in an in-order queue of
-  // one beat a cycle. header_last returns one-beat reads at the bound and after every other ready
-  // beat. A nonzero order_seed draws from the memory's own generator, so an order does not depend
-  // on the simulator's seed.
+  // With a bound, no read completes later than an in-order memory of the same latencies would
+  // complete it. header_last makes one-beat reads due at the bound and returns them after every
+  // other due beat. A nonzero order_seed draws from the memory's own generator, so an order does
+  // not depend on the simulator's seed.
   input  int           read_bound,
   input  logic         header_last,
   input  int           order_seed,
@@ -68,7 +68,7 @@ module zsr_tb_axi_memory (
     int           length;
     int           next;
     longint       due;
-    longint       place;
+    longint       finish;
   } read_burst_t;
 
   typedef struct {
@@ -96,7 +96,7 @@ module zsr_tb_axi_memory (
   longint queue_next;
   int     seed_previous;
   logic [31:0] order_state;
-  int     late_beats;
+  int     late_reads;
   int     worst_lateness;
   logic [15:0] hold_previous;
   longint hold_start;
@@ -168,7 +168,7 @@ module zsr_tb_axi_memory (
     queue_next = 0;
     seed_previous = 0;
     order_state = 32'h1;
-    late_beats = 0;
+    late_reads = 0;
     worst_lateness = 0;
     hold_previous = '0;
     hold_active = 1'b0;
@@ -181,7 +181,7 @@ module zsr_tb_axi_memory (
       order_state = 32'(order_seed) * 32'h9e37_79b9 ^ 32'h2545_f491;
       if (order_state == 0)
         order_state = 32'h1;
-      late_beats = 0;
+      late_reads = 0;
       worst_lateness = 0;
     end
     seed_previous <= order_seed;
@@ -286,13 +286,15 @@ module zsr_tb_axi_memory (
 
       // read address
       if (arvalid && arready) begin
-        int latency;
+        longint due;
+        longint finish;
         check_burst("AR", araddr, arlen);
-        latency = (header_last && arlen == 0) ? read_bound : pick(r_delay_min, r_delay_max);
-        if (queue_next < cycle)
-          queue_next = cycle;
-        r_queue[arid].push_back('{araddr[39:5], int'(arlen) + 1, 0, cycle + latency, queue_next});
-        queue_next += int'(arlen) + 1;
+        due = cycle + ((header_last && arlen == 0) ? read_bound : pick(r_delay_min, r_delay_max));
+
+        // where an in-order memory would end this read
+        finish = (due > queue_next ? due : queue_next) + int'(arlen);
+        queue_next = finish + 1;
+        r_queue[arid].push_back('{araddr[39:5], int'(arlen) + 1, 0, due, finish});
         for (int i = 0; i <= int'(arlen); i++) begin
           logic [34:0] beat;
           beat = araddr[39:5] + i;
@@ -343,13 +345,15 @@ module zsr_tb_axi_memory (
         for (int i = 0; i < 16; i++) begin
           if (r_queue[i].size() > 0 && r_queue[i][0].due <= cycle + 1
               && !(hold_active && hold_mask[i] && r_queue[i][0].length > 1)) begin
-            longint deadline;
+            longint finish;
+            int remaining;
             logic header;
-            deadline = r_queue[i][0].place + r_queue[i][0].next + read_bound;
+            finish = r_queue[i][0].finish;
+            remaining = r_queue[i][0].length - r_queue[i][0].next;
             header = header_last && r_queue[i][0].length == 1;
-            if (read_bound > 0 && deadline <= cycle + 1 && (forced < 0 || deadline < earliest)) begin
+            if (read_bound > 0 && cycle + remaining >= finish && (forced < 0 || finish < earliest)) begin
               forced = i;
-              earliest = deadline;
+              earliest = finish;
             end
 
             // a header only when no other beat is ready
@@ -372,13 +376,15 @@ module zsr_tb_axi_memory (
           end
         end
 
-        // a beat at its bound goes first
+        // a read with no spare cycle left goes first
         if (forced >= 0) begin
+          int late;
           chosen = forced;
-          if (earliest < cycle + 1) begin
-            late_beats++;
-            if (cycle + 1 - earliest > worst_lateness)
-              worst_lateness = int'(cycle + 1 - earliest);
+          late = int'(cycle + (r_queue[forced][0].length - r_queue[forced][0].next) - earliest);
+          if (late > 0 && r_queue[forced][0].next == r_queue[forced][0].length - 1) begin
+            late_reads++;
+            if (late > worst_lateness)
+              worst_lateness = late;
           end
         end
         if (chosen >= 0) begin
