@@ -214,8 +214,8 @@ of one save run. A block counts when its header's ``depth_code`` is 17 to 31,
 which the format reads as the raw escape (the lanes write only 24), whether its
 stencil is constant or raw. A block whose stencil alone is raw, with its
 depth coded against a plane, does not count, because stencil has no escape
-to profile. Each tile adds the count of its sixteen headers in one step, in
-the cycle after the stream unit takes the headers for its header beat, which
+to profile. Each tile adds the count of its sixteen headers in one step, two
+cycles after the stream unit takes the headers for its header beat, which
 is before the tile's payload is written.
 
 A save run begins when the stream unit takes a save while it holds no other
