@@ -1,19 +1,19 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -113,6 +113,10 @@
-                             addresses, ``SLOT_SELECT`` and ``SLOT_STATUS`` against the counts, ``STATUS``
-                             and ``STREAM_STATUS`` with commands queued and in flight, five reloads each
-                             alone in the stream unit, and the beat counts
+ ``+test=random +seed=1``         120 random saves and reloads of random tiles, entries, slots and regions with
+                                  random issue and retire traffic and random back-pressure on every port
+ ``+test=random +seed=2``         the same with another seed
 +``+test=raw_blocks``        ``RAW_BLOCKS`` over APB: save runs of tiles with 16, 0 (raw stencil alone), 4,
 +                            4 and 8 raw-escape blocks and of two more tiles, polled while they run, a
 +                            write, a reload, ``presetn`` alone and ``rst_n`` in mid-run, each with a read
 +                            in the first cycle after it
- ==========================  ==============================================================================
- 
- The hazard run contains, in order: a save of entry 7 followed by a dense reload
-@@ -136,6 +140,29 @@
- ``+trace_idle`` lists every idle W or R cycle inside the measured stretches.
- Neither is part of the sign-off runs.
+ ``+test=apb``                    every register read and written, read-only writes, unmapped and unaligned
+                                  addresses, ``SLOT_SELECT`` and ``SLOT_STATUS`` against the counts, ``STATUS``
+                                  and ``STREAM_STATUS`` with commands queued and in flight, five reloads each
+@@ -190,6 +194,29 @@
+ between the first and last completion of the fit. Each ``FIGURE`` is the worst
+ order, and a figure above 64 fails the run.
  
 +Raw-escape block count
 +----------------------
@@ -616,7 +616,7 @@
  
    localparam logic [31:0] ID_VALUE = 32'h5A53_5201;
  
-@@ -2104,7 +2105,7 @@
+@@ -2295,7 +2296,7 @@
      expect_register(REG_SLOT_SELECT, 32'h5, "SLOT_SELECT");
  
      // stream window words with no register read 0 and take no write
@@ -625,7 +625,7 @@
      foreach (stream_free[i]) begin
        apb_access(1'b1, stream_free[i], 32'hffff_ffff, data, error);
        if (error)
-@@ -2220,6 +2221,8 @@
+@@ -2411,6 +2412,8 @@
      read_all_registers();
    endtask
  
@@ -633,8 +633,8 @@
 +
    initial begin
      int seed;
-     cycle_limit = 200000;
-@@ -2258,6 +2261,7 @@
+     test_name = "none";
+@@ -2450,6 +2453,7 @@
        "hazards":    test_hazards();
        "random":     test_random(seed);
        "apb":        test_apb();
