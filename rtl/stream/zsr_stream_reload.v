@@ -219,11 +219,12 @@ module zsr_stream_reload (
   wire       payload_start = !payload_active & (issue_ready != 4'd0);
 
   wire       ar_free;
+  reg        read_room;
   wire       header_request = header_pointer != alloc_pointer;
   wire [4:0] payload_room = 5'd16 - {1'b0, payload_cursor[3:0]};
   wire [7:0] payload_burst = (payload_remaining < {3'd0, payload_room}) ? payload_remaining : {3'd0, payload_room};
   wire       header_push = header_request & ar_free;
-  wire       payload_push = !header_request & payload_active & ar_free;
+  wire       payload_push = !header_request & payload_active & ar_free & read_room;
   wire       payload_end = payload_push & (payload_remaining == payload_burst);
 
   wire [34:0] ar_beat_addr = header_request ? entry_addr[header_pointer[1:0]] : payload_cursor;
@@ -245,6 +246,28 @@ module zsr_stream_reload (
     .out_data  ({ar_out_id, axi_arlen, axi_araddr}),
     .out_ready (axi_arready)
   );
+
+  // Payload reads stop while more than READ_AHEAD - 16 beats are outstanding. A
+  // header read then waits behind at most READ_AHEAD beats in an in-order fabric,
+  // while the unissued payload of the younger tiles keeps R busy.
+  localparam [7:0] READ_AHEAD = 8'd48;
+
+  reg        read_returned;
+  reg  [7:0] reads_outstanding;
+  wire [7:0] reads_issued = header_push ? 8'd1 : payload_push ? payload_burst : 8'd0;
+  wire [7:0] reads_next = reads_outstanding + reads_issued - {7'd0, read_returned};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      read_returned <= 1'b0;
+      reads_outstanding <= 8'd0;
+      read_room <= 1'b0;
+    end else begin
+      read_returned <= axi_rvalid & r_ready;
+      reads_outstanding <= reads_next;
+      read_room <= reads_next <= READ_AHEAD - 8'd16;
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -360,8 +383,18 @@ module zsr_stream_reload (
 
   // reads stop below the received count, so an entry is never read in the cycle it is written
   wire [7:0] read_index = rob_out_valid ? sent + 8'd1 : sent;
-  wire       rob_read = dist_valid & (!rob_out_valid | rob_consume) & (read_index < dist_received);
-  wire [6:0] read_address = entry_rob_base[dist_entry] + read_index[6:0];
+  wire       this_read = dist_valid & (!rob_out_valid | rob_consume) & (read_index < dist_received);
+
+  // The next tile's first beat is read with this tile's last one, so that a lane
+  // that holds half the payload gets its words without a gap between tiles. The
+  // address turns to the next tile once this tile has nothing left to read, so
+  // that the late lane space reaches only the read enable.
+  wire [1:0] next_entry = dist_entry + 2'd1;
+  wire       next_waiting = (dist_pointer + 3'd1 != alloc_pointer) & entry_reserved[next_entry] & (entry_received[next_entry] != 8'd0);
+  wire       next_turn = pick_last & (rob_out_valid | (dist_received == sent));
+  wire       next_read = dist_fire & next_turn & next_waiting;
+  wire       rob_read = this_read | next_read;
+  wire [6:0] read_address = next_turn ? entry_rob_base[next_entry] : entry_rob_base[dist_entry] + read_index[6:0];
   wire [6:0] write_address = entry_rob_base[head_entry] + head_index[6:0];
   wire [255:0] rob_data;
 
