@@ -322,6 +322,32 @@ because both sides wrap.
 Stencil is constant when all 64 stencil values of the block are equal, and raw
 otherwise.
 
+Range escape of the second revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules above are those of the base revision, which ships without the range
+escape. The second revision (ECO 1) adds one rule: a block also takes the raw
+escape when its plane predicts a depth outside 0 to 2^24-1 at any sample of
+the block.
+
+For this test ``sx`` and ``sy`` are read as signed 24-bit numbers (-2^23 to
+2^23-1) and the prediction ``A + x*sx + y*sy`` is computed without the
+modulo. The prediction is linear in x and y, so it is extreme at the corners
+of the block, and the block takes the raw escape when any of ``A + 7*sx``,
+``A + 7*sy`` and ``A + 7*sx + 7*sy`` lies below 0 or above 2^24-1. The
+corner (0,0) is ``A`` itself and always lies in range. The test is made on
+the whole plane once row 1 has fixed ``sy``, and the lane takes it when
+row 7 of the block enters the compressor.
+
+Such a block is written exactly as one that no width class holds:
+depth_code 24 in header bits 4:0, no plane, and 24-bit depth fields. Its
+stencil fields and the header's other bits are the same in both revisions,
+and a block whose plane stays in range is coded alike in both. The decoder
+is unchanged, because it rebuilds both a wrapping plane and a raw block
+exactly, so memory images of either revision reload correctly. Only the
+compressed size differs: a block that takes the escape grows to 12 or 16
+words.
+
 Block header
 ~~~~~~~~~~~~
 
