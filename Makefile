@@ -6,6 +6,7 @@ export TMPDIR := /tmp
 include flow/flow.mk
 include flow/top.mk
 include flow/eco.mk
+include flow/eco1.mk
 include flow/eco2.mk
 include scripts/coverage.mk
 include scripts/sta.mk
