@@ -34,6 +34,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=orders +part=alone",
+      "+test=orders +part=together",
       "+test=dense",
       "+test=reset_core",
       "+test=reset_apb",
