@@ -11,7 +11,7 @@
  ``+test=apb``                    every register read and written, read-only writes, unmapped and unaligned
                                   addresses, ``SLOT_SELECT`` and ``SLOT_STATUS`` against the counts, ``STATUS``
                                   and ``STREAM_STATUS`` with commands queued and in flight, five reloads each
-@@ -190,6 +194,29 @@
+@@ -190,6 +194,32 @@
  between the first and last completion of the fit. Each ``FIGURE`` is the worst
  order, and a figure above 64 fails the run.
  
@@ -28,9 +28,12 @@
 +=======================  ===================================================================
 +plusargs                 covers
 +=======================  ===================================================================
-+``+test=runs``           a run of four tiles with depth codes 24, 17 and 31, raw stencil alone
-+                         and width 16, the count held while idle, a new run, ``rst_n`` in
-+                         mid-run with a read addressed in the first cycle after it
++``+test=runs``           a run of six tiles with depth codes 24, 17 and 31, raw stencil alone
++                         and width 16, all 17 and all 16 (every header place of the count),
++                         the count held while idle, a new run, ``rst_n`` in mid-run with a
++                         read addressed in the first cycle after it, and a run with every
++                         write response held, in which the unit takes its fourth save after
++                         a pause with three in it and no fifth
 +``+test=saturation``     a run of 4,098 tiles, which reaches 65,530 and then saves a tile of
 +                         16 raw-escape blocks and one more tile, then a new run
 +=======================  ===================================================================
@@ -43,7 +46,7 @@
  
 --- /dev/null
 +++ b/tb/zsr_raw_blocks_tb.sv
-@@ -0,0 +1,562 @@
+@@ -0,0 +1,590 @@
 +`timescale 1ns/1ps
 +
 +module zsr_raw_blocks_tb;
@@ -292,7 +295,8 @@
 +    end
 +  end
 +
-+  // axi slave: every ready high, one write response per burst
++  // axi slave: every ready high, one write response per burst unless held
++  logic b_hold;
 +  int aw_count;
 +  int wlast_count;
 +  int b_count;
@@ -313,7 +317,7 @@
 +        wlast_count++;
 +      if (axi_bvalid && axi_bready)
 +        b_count++;
-+      axi_bvalid <= (aw_count < wlast_count ? aw_count : wlast_count) > b_count;
++      axi_bvalid <= !b_hold && (aw_count < wlast_count ? aw_count : wlast_count) > b_count;
 +    end
 +  end
 +
@@ -335,9 +339,9 @@
 +        if (st_done_op || st_done_error)
 +          fail($sformatf("st_done with op %0d error %0d", st_done_op, st_done_error));
 +      end
-+      if (command_queue.size() > (st_cmd_valid && st_cmd_ready ? 1 : 0)) begin
++      if (command_queue.size() > 0) begin
 +        st_cmd_valid <= 1'b1;
-+        st_cmd_addr <= command_queue[(st_cmd_valid && st_cmd_ready) ? 1 : 0];
++        st_cmd_addr <= command_queue[0];
 +      end else
 +        st_cmd_valid <= 1'b0;
 +    end
@@ -464,8 +468,10 @@
 +  // runs of a few tiles, the codes that count, a reset in mid-run
 +  task automatic test_runs();
 +    logic [15:0] headers [16];
++    int taken;
 +
-+    // a run of four tiles: all raw, stencil raw alone, raw codes 17 to 31 among planes, one raw
++    // a run of six tiles: all raw, stencil raw alone, raw codes 17 to 31 among
++    // planes, one raw, all code 17, all width 16
 +    start_run();
 +    fill_headers(headers, RAW);
 +    save_tile(headers);
@@ -481,8 +487,12 @@
 +    fill_headers(headers, PLANE_EXACT);
 +    headers[12] = RAW;
 +    save_tile(headers);
-+    wait_saves(4000);
-+    check_settled("after a run of four tiles");
++    fill_headers(headers, RAW_17);
++    save_tile(headers);
++    fill_headers(headers, PLANE_16);
++    save_tile(headers);
++    wait_saves(6000);
++    check_settled("after a run of six tiles");
 +
 +    // held while the unit is idle
 +    repeat (200) @(posedge clk);
@@ -520,6 +530,26 @@
 +    save_tile(headers);
 +    wait_saves(4000);
 +    check_settled("after the first run after the reset");
++
++    // The stream unit holds four saves: with the write responses held, it
++    // takes a fourth after a pause with three in it, and not a fifth, and the
++    // run goes on when they are let go.
++    b_hold = 1'b1;
++    taken = saves_sent;
++    start_run();
++    for (int t = 0; t < 6; t++) begin
++      if (t == 3)
++        repeat (200) @(posedge clk);
++      fill_headers(headers, PLANE_EXACT);
++      headers[t] = RAW;
++      save_tile(headers);
++    end
++    repeat (400) @(posedge clk);
++    if (saves_sent - taken != 4)
++      fail($sformatf("the stream unit took %0d saves with every write response held, expected 4", saves_sent - taken));
++    b_hold = 1'b0;
++    wait_saves(4000);
++    check_settled("after a run held at four saves");
 +  endtask
 +
 +  // A run of 4,098 tiles that reaches 65,530 with its 4,096th and would pass
@@ -577,6 +607,7 @@
 +    saves_sent = 0;
 +    saves_done = 0;
 +    w_beats = 0;
++    b_hold = 1'b0;
 +    st_reg_addr = RAW_BLOCKS_WORD;
 +    sv_data = '0;
 +    sv_hdr = '0;
