@@ -22,6 +22,33 @@ foreach partition [$block getInsts] {
   insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins [get_pins $name/clk] -location [list $x $y] \
     -buffer_name clkbuf_pin_$name -net_name clknet_pin_$name
   puts [format "post_cts: %s clk pin buffered at %.2f %.2f" $name $x $y]
+
+  # At the fast corner a long wire to the pin buffer shrinks less than the
+  # buffers of the register tree, from which the port budgets count, so
+  # data from the top's ports reached the stream unit's AXI registers early
+  # and hold missed by 16.8 ps at FF (signoff-top-2). The route from the
+  # tree's leaf is cut into pieces of at most 60 um by buffers, so that
+  # its delay is mostly cell delay and scales with the tree across corners.
+  set load [[[[$partition findITerm clk] getNet] getFirstOutput] getInst]
+  set leaf [[[$load findITerm A] getNet] getFirstOutput]
+  if {$leaf eq "NULL"} {
+    puts "post_cts: $name clock buffer driven from the port, no route to cut"
+    continue
+  }
+  lassign [[$leaf getInst] getLocation] leaf_x leaf_y
+  set leaf_x [expr {$leaf_x / double($dbu)}]
+  set leaf_y [expr {$leaf_y / double($dbu)}]
+  set length [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+  set repeaters [expr {int($length / 60.0)}]
+  set load [$load getName]
+  for {set k $repeaters} {$k >= 1} {incr k -1} {
+    set fraction [expr {double($k) / ($repeaters + 1)}]
+    insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins [get_pins $load/A] \
+      -location [list [expr {$leaf_x + ($x - $leaf_x) * $fraction}] [expr {$leaf_y + ($y - $leaf_y) * $fraction}]] \
+      -buffer_name clkbuf_route_${name}_$k -net_name clknet_route_${name}_$k
+    set load [[[[[[$block findInst $load] findITerm A] getNet] getFirstOutput] getInst] getName]
+  }
+  puts [format "post_cts: %s clock route of %.1f um from its leaf cut by %d buffers" $name $length $repeaters]
 }
 
 # Each partition reset stage joins the clock net of the nearest partition's
