@@ -101,6 +101,7 @@ checks-final-3    3362667  all           own checks         -7.9      -11.6     
 ci-9              10a14a6  all           CI script          \         \         \       \         \      \               pass in 17.8 min on a clean clone with an empty HOME
 top-route-7       d154dfb  zsr_top       clock tree         \         \         \       \         \      1092.6 x 210.6  DPL-0036: ORFS kept the old die under the new macro places
 top-cts-20        0168963  zsr_top       global route       +0.4      \         -10.9   0         \      1092.6 x 210.6  floorplan redone on the new die; 10.8 um strip, new grid
+bench-9           fa87ae6  zsr_top       RTL testbench      \         \         \       \         \      \               reads paced to 48 beats; orders 64.31 alone, 65.12 with saves
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,
