@@ -710,6 +710,11 @@ chain of 129 cycles. It needs a fourth reload a lane in flight, which adds 63
 beats to the read-ahead, or each tile's lane lengths carried with the reload
 command, which takes the header read out of the chain.
 
+With saves running together, a reload can wait in the command queue behind a
+save that rule H6 holds, and the second row then grows by up to about 60
+cycles. The chain exceeds the read-ahead, so this derivation does not cover
+the reload rate with saves together, which stays an open item.
+
 The fabric may return reloads k + 1 and k + 2 ahead of the oldest reload, so
 each reserves reorder-buffer entries for all its beats before its payload
 reads: 2 x 63 = 126 of the 128 entries at 2:1. Reload k + 3 can reserve once
