@@ -25,7 +25,7 @@ ECO2_VERILOG = $(sort $(subst $(ZSR_ROOT)/,$(ECO2_SRC)/,$(wildcard $(ZSR_ROOT)/r
 ECO2_ORFS = $(ZSR_ECO_ORFS) DESIGN_CONFIG=$(ZSR_ROOT)/flow/zsr_stream/config.mk WORK_HOME=$(ECO2_WORK)
 
 .PHONY: eco2 eco2-src eco2-synth eco2-cells eco2-edit eco2-route eco2-views eco2-checks eco2-moved eco2-moved-bad eco2-scan
-.PHONY: eco2-signoff
+.PHONY: eco2-signoff eco2-gates eco2-gates-bad
 
 eco2: eco2-synth eco2-route eco2-views eco2-checks
 
@@ -98,7 +98,7 @@ eco2-views:
 ECO2_MOVED = openroad -no_init -no_splash -exit $(ZSR_ROOT)/flow/common/eco_moved.tcl
 ECO2_END_STAGE ?= 6_final
 
-eco2-checks: eco2-moved eco2-moved-bad eco2-scan
+eco2-checks: eco2-moved eco2-moved-bad eco2-scan eco2-gates eco2-gates-bad
 
 eco2-moved:
 	ZSR_MOVED_START=$(ECO2_START)/$(ECO2_START_STAGE).odb ZSR_MOVED_END=$(ECO2_RESULTS)/$(ECO2_END_STAGE).odb $(ECO2_MOVED)
@@ -117,3 +117,43 @@ eco2-moved-bad:
 eco2-scan:
 	$(MAKE) -f $(ZSR_ROOT)/Makefile scan-shift-zsr_stream SIM_OUT=$(ECO2_HOME)/sim SIM_STAGE=$(ECO2_END_STAGE) \
 	  'sim_stage_results=$(ECO2_RESULTS)' SIM_STREAM_LISTS=$(ECO2_RESULTS)/scan_chain
+
+# The stream-level bench of the count (saturation, the update cycle, the
+# reset) on the ECO's netlist, from two random starts. The sign-off command
+# runs only the top bench on netlists. The same bench on the base's netlist
+# must fail, since the base reads 0 at 0x10C.
+ECO2_SIM_ARGS = SIM_OUT=$(ECO2_HOME)/sim SIM_STAGE=$(ECO2_END_STAGE) 'sim_stage_results=$(ECO2_RESULTS)' \
+  SIM_STREAM_LISTS=$(ECO2_RESULTS)/scan_chain
+ECO2_GATES = verilator --binary --timing --timescale 1ns/1ps --build-jobs 2 --x-initial unique \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --top-module zsr_raw_blocks_tb
+
+# folder, netlist
+define eco2_gates
+	rm -rf $(1)
+	mkdir -p $(1)
+	timeout 1200 $(ECO2_GATES) --Mdir $(1)/obj -o bench $(2) $(ECO2_HOME)/sim/cells/two_state.v $(SIM_MACROS) \
+	  $(ECO2_SRC)/tb/zsr_raw_blocks_tb.sv > $(1)/build.log 2>&1 || { tail -n 5 $(1)/build.log; echo "FAIL eco2 gates: build of $(2)"; exit 1; }
+	for test in runs saturation; do for seed in 1 2; do \
+	  timeout 900 $(1)/obj/bench +verilator+seed+$$seed +verilator+rand+reset+2 +test=$$test > $(1)/$$test.$$seed.log 2>&1; \
+	  if grep -q "^BENCH PASS" $(1)/$$test.$$seed.log && ! grep -q "BENCH FAIL" $(1)/$$test.$$seed.log; then \
+	    echo "PASS eco2 gates $$test seed $$seed: $$(grep '^run ' $(1)/$$test.$$seed.log)"; \
+	  else echo "FAIL eco2 gates $$test seed $$seed on $(2) (log $(1)/$$test.$$seed.log)"; status=1; fi; \
+	done; done; exit $${status:-0}
+endef
+
+eco2-gates:
+	$(MAKE) -f $(ZSR_ROOT)/Makefile $(ECO2_SIM_ARGS) $(ECO2_HOME)/sim/netlists/zsr_stream.$(ECO2_END_STAGE).v $(ECO2_HOME)/sim/cells/two_state.v
+	$(call eco2_gates,$(ECO2_HOME)/gates,$(ECO2_HOME)/sim/netlists/zsr_stream.$(ECO2_END_STAGE).v)
+
+eco2-gates-bad:
+	$(MAKE) -f $(ZSR_ROOT)/Makefile $(ECO2_SIM_ARGS) $(ECO2_HOME)/sim/cells/two_state.v
+	$(MAKE) -f $(ZSR_ROOT)/Makefile SIM_OUT=$(ECO2_HOME)/sim/base SIM_STAGE=$(ECO2_START_STAGE) 'sim_stage_results=$(ECO2_START)' \
+	  $(ECO2_HOME)/sim/base/netlists/zsr_stream.$(ECO2_START_STAGE).v
+	if $(MAKE) -f $(ZSR_ROOT)/Makefile eco2-gates-base > $(ECO2_HOME)/gates-base.out 2>&1; then \
+	  echo "FAIL eco2-gates-bad: the base netlist passed the count's bench"; exit 1; fi
+	grep "^FAIL eco2 gates runs seed 1 " $(ECO2_HOME)/gates-base.out
+	@echo "PASS eco2-gates-bad: the count's bench rejects the base netlist"
+
+.PHONY: eco2-gates-base
+eco2-gates-base:
+	$(call eco2_gates,$(ECO2_HOME)/gates-base,$(ECO2_HOME)/sim/base/netlists/zsr_stream.$(ECO2_START_STAGE).v)

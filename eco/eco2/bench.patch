@@ -46,7 +46,7 @@
  
 --- /dev/null
 +++ b/tb/zsr_raw_blocks_tb.sv
-@@ -0,0 +1,590 @@
+@@ -0,0 +1,595 @@
 +`timescale 1ns/1ps
 +
 +module zsr_raw_blocks_tb;
@@ -67,6 +67,9 @@
 +  logic   rst_n;
 +  longint cycle;
 +  string  test_name;
++  // outputs are judged from the first reset on, since a netlist starts from
++  // random flop states
++  logic   reset_seen;
 +  int     failures;
 +  string  first_failure;
 +
@@ -256,7 +259,7 @@
 +
 +  always @(posedge clk) begin
 +    for (int q = 0; q < 4; q++) begin
-+      if (!rst_n) begin
++      if (!rst_n || !reset_seen) begin
 +        sv_hdr_valid[q] <= 1'b0;
 +        sv_valid[q] <= 1'b0;
 +      end else begin
@@ -303,7 +306,7 @@
 +  int w_beats;
 +
 +  always @(posedge clk) begin
-+    if (!rst_n) begin
++    if (!rst_n || !reset_seen) begin
 +      axi_bvalid <= 1'b0;
 +      aw_count = 0;
 +      wlast_count = 0;
@@ -328,8 +331,11 @@
 +
 +  always @(posedge clk) begin
 +    if (!rst_n) begin
++      reset_seen <= 1'b1;
 +      st_cmd_valid <= 1'b0;
-+    end else begin
++      saves_sent = 0;
++      saves_done = 0;
++    end else if (reset_seen) begin
 +      if (st_cmd_valid && st_cmd_ready) begin
 +        void'(command_queue.pop_front());
 +        saves_sent++;
@@ -445,8 +451,6 @@
 +    end
 +    command_queue.delete();
 +    repeat (cycles) @(posedge clk);
-+    saves_sent = 0;
-+    saves_done = 0;
 +    #(period_ns * 0.4);
 +    rst_n = 1'b1;
 +  endtask
@@ -608,6 +612,7 @@
 +    saves_done = 0;
 +    w_beats = 0;
 +    b_hold = 1'b0;
++    reset_seen = 1'b0;
 +    st_reg_addr = RAW_BLOCKS_WORD;
 +    sv_data = '0;
 +    sv_hdr = '0;
