@@ -45,6 +45,8 @@ module zsr_tb;
     logic        done = '0;
     logic        lost = '0;
     longint      done_cycle;
+    longint      w_total_done;
+    longint      r_total_done;
     int          aw_beats;
     int          w_beats;
     longint      w_first;
@@ -417,6 +419,8 @@ module zsr_tb;
   command_record pending [$];
   command_record offered [$];
 
+  longint w_total;
+  longint r_total;
   int lane_reads_req [4];
   int lane_reads_data [4];
   int lane_writes [4];
@@ -593,6 +597,8 @@ module zsr_tb;
   function automatic void retire_record(command_record rec);
     rec.done = 1'b1;
     rec.done_cycle = cycle;
+    rec.w_total_done = w_total;
+    rec.r_total_done = r_total;
     foreach (pending[i])
       if (pending[i] == rec) begin
         pending.delete(i);
@@ -812,6 +818,7 @@ module zsr_tb;
 
     if (axi_wvalid && axi_wready) begin
       last_progress = cycle;
+      w_total++;
       if (w_index >= save_list.size())
         fail("W beat with no save started");
       else begin
@@ -881,6 +888,7 @@ module zsr_tb;
 
     if (axi_rvalid && axi_rready) begin
       last_progress = cycle;
+      r_total++;
       if (r_owner[axi_rid].size() == 0)
         fail($sformatf("R beat on ID %0d with no read outstanding", axi_rid));
       else begin
@@ -919,6 +927,8 @@ module zsr_tb;
     last_progress = 0;
     images_checked = 0;
     entries_checked = 0;
+    w_total = 0;
+    r_total = 0;
     measuring = 1'b0;
     trace_idle = $test$plusargs("trace_idle");
     for (int e = 0; e < 16; e++)
@@ -1333,7 +1343,7 @@ module zsr_tb;
       saves.push_back(send(SAVE, i, i, region(i)));
     wait_idle(20000);
     stop_measuring("saves");
-    $display("saves back to back: %0.2f cycles a tile", sustained(saves));
+    $display("saves back to back: %0.2f cycles a tile", sustained(saves, 1'b0));
 
     // back-to-back reloads into other entries
     start_measuring();
@@ -1341,7 +1351,7 @@ module zsr_tb;
       reloads.push_back(send(RELOAD, 16 + i, (i + 8) % 16, region(i)));
     wait_idle(20000);
     stop_measuring("reloads");
-    $display("reloads back to back: %0.2f cycles a tile", sustained(reloads));
+    $display("reloads back to back: %0.2f cycles a tile", sustained(reloads, 1'b1));
 
     // saves from entries 0 to 7 interleaved with reloads into entries 8 to 15
     start_measuring();
@@ -1351,8 +1361,8 @@ module zsr_tb;
     end
     wait_idle(20000);
     stop_measuring("saves and reloads together");
-    $display("together: saves %0.2f and reloads %0.2f cycles a tile", sustained(mixed_saves),
-             sustained(mixed_reloads));
+    $display("together: saves %0.2f and reloads %0.2f cycles a tile", sustained(mixed_saves, 1'b0),
+             sustained(mixed_reloads, 1'b1));
 
     // isolated reloads for the release latency
     read_bound = 0;
@@ -1386,41 +1396,25 @@ module zsr_tb;
     return bound;
   endfunction
 
-  // The slope of a least-squares line through the completion cycles of the
-  // tiles two in from each end, so that the pipeline is full throughout and
-  // neither end's reordering moves the figure by more than its own share.
-  function automatic real sustained(command_record list [$]);
-    int first;
-    int last;
-    real mean_index;
-    real mean_cycle;
-    real covariance;
-    real variance;
-    first = 2;
-    last = list.size() - 3;
-    mean_index = 0.0;
-    mean_cycle = 0.0;
-    for (int k = first; k <= last; k++) begin
-      mean_index += real'(k);
-      mean_cycle += real'(list[k].done_cycle - list[first].done_cycle);
-    end
-    mean_index /= real'(last - first + 1);
-    mean_cycle /= real'(last - first + 1);
-    covariance = 0.0;
-    variance = 0.0;
-    for (int k = first; k <= last; k++) begin
-      covariance += (real'(k) - mean_index) * (real'(list[k].done_cycle - list[first].done_cycle) - mean_cycle);
-      variance += (real'(k) - mean_index) * (real'(k) - mean_index);
-    end
-    return covariance / variance;
+  // Cycles between the completions of the third and the third-last tile, over
+  // the tiles' worth of beats (64 each) that the save's W or the reload's R
+  // channel carried meanwhile. A channel busy on every cycle gives exactly 64
+  // whatever order the reads returned in, which would move single completions
+  // by a few cycles.
+  function automatic real sustained(command_record list [$], logic reads);
+    command_record first;
+    command_record last;
+    longint beats;
+    first = list[2];
+    last = list[list.size() - 3];
+    beats = reads ? last.r_total_done - first.r_total_done : last.w_total_done - first.w_total_done;
+    if (beats <= 0)
+      return 1.0e6;
+    return 64.0 * real'(last.done_cycle - first.done_cycle) / real'(beats);
   endfunction
 
   function automatic real interval(command_record list [$]);
-    int first;
-    int last;
-    first = 2;
-    last = list.size() - 3;
-    return real'(list[last].done_cycle - list[first].done_cycle) / real'(last - first);
+    return real'(list[list.size() - 3].done_cycle - list[2].done_cycle) / real'(list.size() - 5);
   endfunction
 
   // The two orders past the random ones return every one-beat read, which is
@@ -1466,7 +1460,7 @@ module zsr_tb;
     bound = bound_setting();
     orders = 8;
     void'($value$plusargs("orders=%d", orders));
-    tiles = 12;
+    tiles = 16;
     void'($value$plusargs("tiles=%d", tiles));
     part = "both";
     void'($value$plusargs("part=%s", part));
@@ -1486,8 +1480,8 @@ module zsr_tb;
 
     // Tiles 3 and 11 each hold a raw quadrant, in lanes 0 and 2, and run three
     // in a row, where that lane has no slack at all.
-    save_entries = '{0, 1, 2, 3, 3, 3, 4, 7, 7, 7, 5, 6, 0, 1, 2, 4};
-    reload_tiles = '{0, 1, 2, 3, 3, 3, 4, 11, 11, 11, 5, 6, 7, 8, 9, 10};
+    save_entries = '{0, 1, 2, 3, 3, 3, 4, 7, 7, 7, 5, 6, 3, 3, 3, 1};
+    reload_tiles = '{0, 1, 2, 3, 3, 3, 4, 11, 11, 11, 5, 6, 3, 3, 3, 7};
     for (int e = 0; e < 7; e++)
       load_entry(e, e);
     load_entry(7, 11);
@@ -1521,10 +1515,10 @@ module zsr_tb;
         wait_idle(20000);
         stop_measuring($sformatf("%s, saves", name));
 
-        rate[0] = sustained(saves);
-        rate[1] = sustained(reloads);
-        $display("%s: save %0.2f and reload %0.2f cycles a tile (end to end %0.2f and %0.2f)", name, rate[0],
-                 rate[1], interval(saves), interval(reloads));
+        rate[0] = sustained(saves, 1'b0);
+        rate[1] = sustained(reloads, 1'b1);
+        $display("%s: save %0.2f and reload %0.2f cycles a tile (%0.2f and %0.2f between completions)", name,
+                 rate[0], rate[1], interval(saves), interval(reloads));
       end
 
       if (together) begin
@@ -1539,10 +1533,10 @@ module zsr_tb;
         stop_measuring($sformatf("%s, together", name));
         note_memory(name);
 
-        rate[2] = sustained(mixed_saves);
-        rate[3] = sustained(mixed_reloads);
-        $display("%s: together save %0.2f and reload %0.2f cycles a tile (end to end %0.2f and %0.2f)", name,
-                 rate[2], rate[3], interval(mixed_saves), interval(mixed_reloads));
+        rate[2] = sustained(mixed_saves, 1'b0);
+        rate[3] = sustained(mixed_reloads, 1'b1);
+        $display("%s: together save %0.2f and reload %0.2f cycles a tile (%0.2f and %0.2f between completions)",
+                 name, rate[2], rate[3], interval(mixed_saves), interval(mixed_reloads));
       end
 
       for (int f = 0; f < 4; f++)

@@ -291,6 +291,10 @@ module zsr_tb_axi_memory (
         check_burst("AR", araddr, arlen);
         due = cycle + ((header_last && arlen == 0) ? read_bound : pick(r_delay_min, r_delay_max));
 
+        // one ID returns in order, so a read is due no earlier than the one ahead of it
+        if (r_queue[arid].size() > 0 && due < r_queue[arid][$].due)
+          due = r_queue[arid][$].due;
+
         // where an in-order memory would end this read
         finish = (due > queue_next ? due : queue_next) + int'(arlen);
         queue_next = finish + 1;
