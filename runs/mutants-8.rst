@@ -24,19 +24,19 @@ and replaced. The tool's own lines for the draw of 30 over all modules::
 Lane 0 and lane 92 only slow the save path, so they are test gaps. In the old
 workload each raw quadrant followed a 2:1 quadrant in the same lane, which left
 the lane spare cycles, and the few cycles that each mutant loses never reached
-W. The orders runs (``86c22e7``, ``50a6df8``) save
-tiles 3 and 11 three times in a row. Their raw quadrant needs the lane's save
-link on every cycle of the tile, so a lost cycle shows as a longer tile. Each
-mutant was applied to a copy of the RTL of ``50a6df8`` and run through both
-orders runs:
+W. The orders runs (``86c22e7`` to ``3d07c76``) save tiles 3 and 11 three
+times in a row. Their raw quadrant needs the lane's save link on every cycle of
+the tile, so a lost cycle shows as an idle W cycle. Each mutant was applied to
+a copy of the RTL of ``3d07c76``, which holds the stream unit's reload fix
+(``fa87ae6``), and run through both orders runs:
 
 =========  =======================================  ===========  ==============
 mutant     change                                   save alone   save together
 =========  =======================================  ===========  ==============
 none                                                64.00        64.00
-lane 0     ``headers_ahead`` leaves reset at 1      67.40        67.49
-lane 92    ``next_load`` reads ``announced[2|3]``   64.26        64.26
-lane 30    ``quad_left[4]`` at 1 in ``place_ok``    65.57        65.57
+lane 0     ``headers_ahead`` leaves reset at 1      67.39        67.39
+lane 92    ``next_load`` reads ``announced[2|3]``   64.18        64.18
+lane 30    ``quad_left[4]`` at 1 in ``place_ok``    65.56        65.56
 =========  =======================================  ===========  ==============
 
 Each fails on the 64-cycle check of both parts. With ``headers_ahead`` one too
@@ -87,25 +87,28 @@ The others change nothing that the pins can show:
   times as many as all eleven bench runs together, and was not kept. It stays
   a survivor of a long counter.
 
-The lane's check was run twice on ``50a6df8``. The lane's and the stream
-unit's own configurations (``designs/zsr_lane.json``, ``designs/zsr_stream.json``)
-still listed the nine old runs, so the first run went without the orders runs:
-28 of 30 and 18 of 20, with survivors 0 and 30 (all) and 92 and 101 (control),
-589 s. Both configurations now list the orders runs as the top's does. With
-them the check stops before any mutant, because it needs every run to pass
-with no mutant on, and both orders runs fail on this RTL (246 s)::
+The lane's check was run twice on ``50a6df8``, before the reload fix. The
+lane's and the stream unit's own configurations (``designs/zsr_lane.json``,
+``designs/zsr_stream.json``) still listed the nine old runs, so the first run
+went without the orders runs: 28 of 30 and 18 of 20, with survivors 0 and 30
+(all) and 92 and 101 (control), 589 s. Both configurations now list the orders
+runs as the top's does. With them the check stops before any mutant, because
+it needs every run to pass with no mutant on, and both orders runs failed on
+that RTL (246 s)::
 
     error run: with no mutant on, run test=orders,part=alone of zsr_tb does not pass on the RTL as Yosys reads it: BENCH FAIL reload_cycles_per_tile is 79.36 at order 10, more than 64
 
-The top's bench (``signoff run -j 2 signoff/zsr_top.toml --only design,bench``
-on a copy of ``50a6df8``) gives the same two failures::
+They still fail on ``3d07c76``, with the reload fix, though by less
+(``signoff run -j 2 signoff/zsr_top.toml --only lock,design,bench``)::
 
-    fail run/test=orders,part=alone: BENCH FAIL reload_cycles_per_tile is 79.36 at order 10, more than 64
-    fail run/test=orders,part=together: BENCH FAIL reload_cycles_per_tile_concurrent is 77.02 at order 10, more than 64
+    fail run/test=orders,part=alone: BENCH FAIL reload_cycles_per_tile is 64.73 at order 4, more than 64
+    fail run/test=orders,part=together: BENCH FAIL reload_cycles_per_tile_concurrent is 65.00 at order 1, more than 64
 
-Until the reload fix lands, the mutant check cannot run at any level, and
-lanes 0, 30 and 92 are shown caught only by the runs above. The mutants that
-the workload's old 64-cycle check caught (top 7 and stream 5 in ``mutants-6``)
-are now judged by the orders runs alone and were not run again. The stream
-unit's and the top's checks were not run on the new bench. The equivalence
-arguments above are written from the RTL and are not formal proofs.
+Both are idle R cycles before the first payload beat of a tile inside the
+measured stretch (3 and 5 cycles at order 4, over 11 tiles), so the mutant
+check still cannot run at any level, and lanes 0, 30 and 92 are shown caught
+only by the runs above. The mutants that the workload's old 64-cycle check
+caught (top 7 and stream 5 in ``mutants-6``) are now judged by the orders runs
+alone and were not run again. The stream unit's and the top's checks were not
+run on the new bench. The equivalence arguments above are written from the RTL
+and are not formal proofs.
