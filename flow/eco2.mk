@@ -13,6 +13,8 @@ ECO2_PATCHES = $(ZSR_ROOT)/eco/eco2/rtl.patch $(ZSR_ROOT)/eco/eco2/bench.patch
 # (ECO2_START_STAGE=5_1_grt ECO2_START=its results folder).
 ECO2_START ?= $(STREAM_WORK)/final
 ECO2_START_STAGE ?= 6_final
+# the ECO's stage that the views and checks read; 5_eco_edit before routing
+ECO2_END_STAGE ?= 6_final
 
 ECO2_SYNTH_WORK = $(ECO2_HOME)/synth
 ECO2_SYNTH_RESULTS = $(ECO2_SYNTH_WORK)/results/asap7/zsr_stream/base
@@ -88,15 +90,14 @@ eco2-views:
 	  $(ORFS) DESIGN_CONFIG=$(ZSR_ROOT)/flow/zsr_stream/config.mk WORK_HOME=$(ECO2_HOME)/abstract \
 	    run RUN_SCRIPT=$(ZSR_ROOT)/flow/zsr_top/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    ZSR_PARTITION=zsr_stream ZSR_CORNER=$$corner ZSR_VIEWS=$(ECO2_VIEWS) \
-	    ZSR_PARTITION_DB=$(ECO2_RESULTS)/6_final.odb ZSR_PARTITION_SDC=$(ZSR_ROOT)/constraints/zsr_stream.sdc \
-	    ZSR_PARTITION_SPEF=$(ECO2_RESULTS)/6_final.spef || exit 1; \
+	    ZSR_PARTITION_DB=$(ECO2_RESULTS)/$(ECO2_END_STAGE).odb ZSR_PARTITION_SDC=$(ZSR_ROOT)/constraints/zsr_stream.sdc \
+	    ZSR_PARTITION_SPEF=$(if $(filter 6_final,$(ECO2_END_STAGE)),$(ECO2_RESULTS)/6_final.spef) || exit 1; \
 	done
 	test -s $(ECO2_VIEWS)/zsr_stream.lef -a -s $(ECO2_VIEWS)/zsr_stream_slow.lib -a -s $(ECO2_VIEWS)/zsr_stream_fast.lib -a -s $(ECO2_VIEWS)/zsr_stream_typical.lib
 
 # own checks: cells moved against 2% and new flops on leaf nets (with a bad
 # input that must fail), the scan shift through the lengthened chains
 ECO2_MOVED = openroad -no_init -no_splash -exit $(ZSR_ROOT)/flow/common/eco_moved.tcl
-ECO2_END_STAGE ?= 6_final
 
 eco2-checks: eco2-moved eco2-moved-bad eco2-scan eco2-gates eco2-gates-bad
 
