@@ -102,6 +102,10 @@ ci-9              10a14a6  all           CI script          \         \         
 top-route-7       d154dfb  zsr_top       clock tree         \         \         \       \         \      1092.6 x 210.6  DPL-0036: ORFS kept the old die under the new macro places
 top-cts-20        0168963  zsr_top       global route       +0.4      \         -10.9   0         \      1092.6 x 210.6  floorplan redone on the new die; 10.8 um strip, new grid
 bench-9           fa87ae6  zsr_top       RTL testbench      \         \         \       \         \      \               reads paced to 48 beats; orders 64.31 alone, 65.12 with saves
+stream-place-7    f3d23d6  zsr_stream    placement          -391.6    -12777.2  \       \         \      498.7 x 46.4    51.6%; wide outline, W data at the east end
+stream-cts-7      ac4987d  zsr_stream    clock tree         -595.2    -110390   \       \         \      498.7 x 46.4    W data in the middle; stopped in repair at -364.9
+top-place-5       0ca4a07  zsr_top       placement          +68.2     0.0       -9.9    \         \      823.1 x 194.4   4.01:1, 168,893 um2; on placed views
+top-cts-21        0ca4a07  zsr_top       clock tree         \         \         \       \         \      823.1 x 194.4   clock routes cut; stopped: the placed stream view has no tree
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,

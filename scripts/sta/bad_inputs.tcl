@@ -39,7 +39,7 @@ switch $fault {
     # the die 200 um wider: past 4.2:1 and over the die-area goal
     set die [$block getDieArea]
     $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 200 * $dbu}] [$die yMax]]
-    puts "die widened to [expr {[$block getDieArea] dx] / double($dbu)} um"
+    puts "die widened to [expr {[[$block getDieArea] dx] / double($dbu)}] um"
   }
   cells {
     # 16,000 buffers that serve nothing, enough to take the top past twice
