@@ -38,6 +38,9 @@ tree (at most four a leaf) and ahead of the nearest scan flop in its chain,
 then reroutes the changed nets globally and writes the database for the
 route steps of the ECO stage (``flow/common/eco.tcl``).
 
+The reference model needs no change. The top bench takes each tile's count
+from the header beat of its image in ``tb/vectors``, which the model writes.
+
 Setup of the first trial
 ------------------------
 
