@@ -11,9 +11,9 @@
  ``+test=apb``                    every register read and written, read-only writes, unmapped and unaligned
                                   addresses, ``SLOT_SELECT`` and ``SLOT_STATUS`` against the counts, ``STATUS``
                                   and ``STREAM_STATUS`` with commands queued and in flight, five reloads each
-@@ -190,6 +194,32 @@
- between the first and last completion of the fit. Each ``FIGURE`` is the worst
- order, and a figure above 64 fails the run.
+@@ -196,6 +200,32 @@
+ gives the plain mean interval between the two completions. Each ``FIGURE`` is
+ the worst order, and a figure above 64 fails the run.
  
 +Raw-escape block count
 +----------------------
@@ -652,7 +652,7 @@
  
    localparam logic [31:0] ID_VALUE = 32'h5A53_5201;
  
-@@ -2295,7 +2296,7 @@
+@@ -2289,7 +2290,7 @@
      expect_register(REG_SLOT_SELECT, 32'h5, "SLOT_SELECT");
  
      // stream window words with no register read 0 and take no write
@@ -661,7 +661,7 @@
      foreach (stream_free[i]) begin
        apb_access(1'b1, stream_free[i], 32'hffff_ffff, data, error);
        if (error)
-@@ -2411,6 +2412,8 @@
+@@ -2405,6 +2406,8 @@
      read_all_registers();
    endtask
  
@@ -670,7 +670,7 @@
    initial begin
      int seed;
      test_name = "none";
-@@ -2450,6 +2453,7 @@
+@@ -2444,6 +2447,7 @@
        "hazards":    test_hazards();
        "random":     test_random(seed);
        "apb":        test_apb();
