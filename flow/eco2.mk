@@ -43,6 +43,19 @@ eco2-src:
 	for file in $(ECO2_PATCHES); do \
 	  patch -p1 -F0 --no-backup-if-mismatch -d $(ECO2_SRC) < $$file || exit 1; \
 	done
+	python3 -c "$$ECO2_DESIGN" $(ZSR_ROOT)/designs/zsr_stream.json build/eco2/src > $(ECO2_SRC)/zsr_stream.json
+
+# The patched copy's design file, for the sign-off configuration: the base's,
+# with its RTL and bench read from the copy and the count's run added.
+define ECO2_DESIGN
+import json, sys
+design = json.load(open(sys.argv[1]))
+design["files"] = [sys.argv[2] + "/" + name for name in design["files"]]
+design["bench"]["files"] = [sys.argv[2] + "/" + name for name in design["bench"]["files"]]
+design["bench"]["plusargs"].append("+test=raw_blocks")
+print(json.dumps(design, indent=2))
+endef
+export ECO2_DESIGN
 
 # the patched stream unit, synthesized as the base was (the sign-off netlist)
 eco2-synth: eco2-src

@@ -1,8 +1,9 @@
 include = "signoff/zsr_stream.limits.toml"
-design = "designs/zsr_stream_eco2.json"
+design = "build/eco2/src/zsr_stream.json"
 
-# ECO 2 on the routed stream unit (flow/eco2.mk); the netlist for equivalence
-# is the patched RTL synthesized as the base was
+# ECO 2 on the routed stream unit (flow/eco2.mk); make eco2-src writes the
+# patched copy and its design file, and the netlist for equivalence is the
+# patched RTL synthesized as the base was
 [files]
 synth = "build/eco2/synth/results/asap7/zsr_stream/base/1_2_yosys.v"
 odb = "build/eco2/flow/results/asap7/zsr_stream/base/6_final.odb"

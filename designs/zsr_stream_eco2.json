@@ -1,69 +1,0 @@
-{
-  "top": "zsr_stream",
-  "files": [
-    "build/eco2/src/rtl/common/*.v",
-    "build/eco2/src/rtl/stream/*.v"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.937,
-      "target_ns": 0.937
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": true
-  },
-  "bench": {
-    "top": "zsr_tb",
-    "instance": "dut.u_stream",
-    "files": [
-      "build/eco2/src/rtl/lane/*.v",
-      "build/eco2/src/rtl/top/*.v",
-      "build/eco2/src/tb/zsr_tb_*.sv",
-      "build/eco2/src/tb/zsr_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tb/vectors",
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=dense",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=errors",
-      "+test=hazards",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=apb",
-      "+test=raw_blocks"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "model/zsr_format.py",
-  "macros": [
-    "fakeregfile_128x64"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/zsr_stream/config.mk",
-    "sdc": [
-      "constraints/zsr_stream.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_save_cycles_per_tile",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
