@@ -9,10 +9,9 @@ module zsr_merge_buffer (
   output wire         group_valid,
   output wire [63:0]  group_headers,
   input  wire         group_pop,
-  output wire [3:0]   word_count,
-  output wire [127:0] even_word,
-  output wire [127:0] odd_word,
-  output wire         odd_first_next,
+  output wire         word_arrive,
+  output wire [127:0] head_word,
+  output wire [127:0] next_word,
   input  wire [1:0]   word_pop
 );
 
@@ -77,82 +76,126 @@ module zsr_merge_buffer (
     end
   endgenerate
 
-  // Word fifo of ten in two banks, so that any two neighbouring words read in
-  // parallel. Ten places cover the six-cycle credit loop with four words to
-  // spare, which a raw quadrant needs to keep its share of W busy.
-  reg [127:0] bank_even [0:4];
-  reg [127:0] bank_odd [0:4];
-  reg [2:0]   write_row;
-  reg         write_odd;
-  reg [2:0]   read_row;
-  reg         read_odd;
-  reg [3:0]   count;
+  // Word FIFO of ten: the head pair in registers of its own and eight bank
+  // places behind it. Ten places cover the six-cycle credit loop with four
+  // words to spare, which a raw quadrant needs to keep its share of W busy.
+  // Word n of the link always goes to bank place n mod 8 as well, so the
+  // write does not wait for the pop. The place it overwrites belongs to a
+  // word that is already in the head pair or gone. The pop of each cycle
+  // comes from a register of the save engine, decided a cycle ahead.
 
-  wire [2:0]   write_row_next = (write_row == 3'd4) ? 3'd0 : write_row + 3'd1;
-  wire [2:0]   read_row_next = (read_row == 3'd4) ? 3'd0 : read_row + 3'd1;
-
-  wire         read_advance = word_pop[1] | (word_pop[0] & read_odd);
-  wire [2:0]   read_row_new = read_advance ? read_row_next : read_row;
-  wire         read_odd_new = word_pop[0] ? !read_odd : read_odd;
-  wire [2:0]   read_row_new_next = (read_row_new == 3'd4) ? 3'd0 : read_row_new + 3'd1;
-  wire [2:0]   even_row_new = read_odd_new ? read_row_new_next : read_row_new;
-
-  // The head pair is {odd_word, even_word}, or {even_word, odd_word} when the
-  // head word is in the odd bank. The save engine makes that swap in its own
-  // selects, so it is told the bank of the next cycle's head word.
-  assign word_count = count;
-  assign odd_first_next = read_odd_new;
+  // bank place of the next link word
+  reg [7:0] link_place;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      write_row <= 3'd0;
-      write_odd <= 1'b0;
-      read_row <= 3'd0;
-      read_odd <= 1'b0;
-      count <= 4'd0;
-    end else begin
-      if (word_valid_in) begin
-        write_odd <= !write_odd;
-        if (write_odd)
-          write_row <= write_row_next;
-      end
-      read_row <= read_row_new;
-      read_odd <= read_odd_new;
-      count <= count + {3'd0, word_valid_in} - {2'd0, word_pop};
-    end
+    if (!rst_n)
+      link_place <= 8'd1;
+    else if (sv_valid)
+      link_place <= {link_place[6:0], link_place[7]};
   end
 
-  always @(posedge clk) begin
-    if (word_valid_in & !write_odd)
-      bank_even[write_row] <= word_in;
-    if (word_valid_in & write_odd)
-      bank_odd[write_row] <= word_in;
-  end
-
-  // Each 32-bit group reads the banks through its own copy of the read rows,
-  // so that no row register drives the whole width. The copies are kept,
-  // because synthesis would otherwise merge them back into one.
+  // Each 32-bit group keeps its own copy of the FIFO state, its bank write
+  // enables decoded straight from the link valid, and the selects of its
+  // part of the head pair, so that no control register drives the whole
+  // width. The copies are kept, because synthesis would otherwise merge them.
   genvar group;
   generate
-    for (group = 0; group < 4; group = group + 1) begin : g_read_group
-      reg [2:0] even_row;
-      reg [2:0] odd_row;
+    for (group = 0; group < 4; group = group + 1) begin : g_bank_group
+      reg [31:0] head_part;
+      reg [31:0] next_part;
+      reg [7:0]  write_enable;
+      reg        valid_in;
+      reg [3:0]  words;
+      reg [2:0]  read_place;
+      reg [31:0] bank_even [0:3];
+      reg [31:0] bank_odd [0:3];
 
       (* keep *)
       always @(posedge clk) begin
         if (!rst_n) begin
-          even_row <= 3'd0;
-          odd_row <= 3'd0;
+          valid_in <= 1'b0;
+          words <= 4'd0;
+          read_place <= 3'd0;
         end else begin
-          even_row <= even_row_new;
-          odd_row <= read_row_new;
+          valid_in <= sv_valid;
+          words <= words + {3'd0, valid_in} - {2'd0, word_pop};
+          read_place <= read_place + {1'b0, word_pop};
         end
       end
 
-      assign even_word[32*group +: 32] = bank_even[even_row][32*group +: 32];
-      assign odd_word[32*group +: 32] = bank_odd[odd_row][32*group +: 32];
+      // no reset, because a write to a place that holds no word is harmless
+      (* keep *)
+      always @(posedge clk) begin
+        write_enable <= {8{sv_valid}} & link_place;
+      end
+
+      integer row;
+
+      always @(posedge clk) begin
+        for (row = 0; row < 4; row = row + 1) begin
+          if (write_enable[2*row])
+            bank_even[row] <= word_in[32*group +: 32];
+          if (write_enable[2*row+1])
+            bank_odd[row] <= word_in[32*group +: 32];
+        end
+      end
+
+      // bank reads of the two words behind the head pair
+      wire [2:0]  behind = read_place + 3'd2;
+      wire [1:0]  even_row = behind[2:1] + {1'b0, behind[0]};
+      wire [31:0] even_read = bank_even[even_row];
+      wire [31:0] odd_read = bank_odd[behind[2:1]];
+
+      // Head pair after the pop, as one-hot selects of the pair itself, the
+      // two bank reads and the link register. The link word joins the pair
+      // when it lands in it, and the two bank words come in the order of
+      // read_place's parity.
+      wire [3:0] arrive_at;
+
+      assign arrive_at[0] = valid_in & (words == 4'd0);
+      assign arrive_at[1] = valid_in & (words == 4'd1);
+      assign arrive_at[2] = valid_in & (words == 4'd2);
+      assign arrive_at[3] = valid_in & (words == 4'd3);
+
+      wire pop_none = word_pop == 2'd0;
+      wire pop_one = word_pop == 2'd1;
+      wire pop_two = word_pop == 2'd2;
+      wire odd_first = read_place[0];
+
+      wire head_from_head = pop_none & !arrive_at[0];
+      wire head_from_next = pop_one & !arrive_at[1];
+      wire head_from_bank = pop_two & !arrive_at[2];
+      wire head_from_even = head_from_bank & !odd_first;
+      wire head_from_odd = head_from_bank & odd_first;
+      wire head_from_link = (pop_none & arrive_at[0]) | (pop_one & arrive_at[1]) | (pop_two & arrive_at[2]);
+
+      wire next_from_next = pop_none & !arrive_at[1];
+      wire next_from_first = pop_one & !arrive_at[2];
+      wire next_from_second = pop_two & !arrive_at[3];
+      wire next_from_even = (next_from_first & !odd_first) | (next_from_second & odd_first);
+      wire next_from_odd = (next_from_first & odd_first) | (next_from_second & !odd_first);
+      wire next_from_link = (pop_none & arrive_at[1]) | (pop_one & arrive_at[2]) | (pop_two & arrive_at[3]);
+
+      wire [31:0] link_part = word_in[32*group +: 32];
+
+      always @(posedge clk) begin
+        head_part <= ({32{head_from_head}} & head_part)
+                   | ({32{head_from_next}} & next_part)
+                   | ({32{head_from_even}} & even_read)
+                   | ({32{head_from_odd}} & odd_read)
+                   | ({32{head_from_link}} & link_part);
+        next_part <= ({32{next_from_next}} & next_part)
+                   | ({32{next_from_even}} & even_read)
+                   | ({32{next_from_odd}} & odd_read)
+                   | ({32{next_from_link}} & link_part);
+      end
+
+      assign head_word[32*group +: 32] = head_part;
+      assign next_word[32*group +: 32] = next_part;
     end
   endgenerate
+
+  assign word_arrive = word_valid_in;
 
   // one credit pulse per word taken
   reg [3:0] credits_owed;

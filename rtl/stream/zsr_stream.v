@@ -141,10 +141,9 @@ module zsr_stream (
   wire [3:0]    group_valid;
   wire [255:0]  group_headers;
   wire          group_pop;
-  wire [15:0]   word_count;
-  wire [511:0]  even_words;
-  wire [511:0]  odd_words;
-  wire [3:0]    odd_first_next;
+  wire [3:0]    word_arrive;
+  wire [511:0]  head_words;
+  wire [511:0]  next_words;
   wire [7:0]    word_pop;
 
   assign {l3_sv_credit, l2_sv_credit, l1_sv_credit, l0_sv_credit} = sv_credit;
@@ -163,10 +162,9 @@ module zsr_stream (
         .group_valid    (group_valid[q]),
         .group_headers  (group_headers[64*q +: 64]),
         .group_pop      (group_pop),
-        .word_count     (word_count[4*q +: 4]),
-        .even_word      (even_words[128*q +: 128]),
-        .odd_word       (odd_words[128*q +: 128]),
-        .odd_first_next (odd_first_next[q]),
+        .word_arrive    (word_arrive[q]),
+        .head_word      (head_words[128*q +: 128]),
+        .next_word      (next_words[128*q +: 128]),
         .word_pop       (word_pop[2*q +: 2])
       );
     end
@@ -187,10 +185,9 @@ module zsr_stream (
     .group_valid    (group_valid),
     .group_headers  (group_headers),
     .group_pop      (group_pop),
-    .word_count     (word_count),
-    .even_words     (even_words),
-    .odd_words      (odd_words),
-    .odd_first_next (odd_first_next),
+    .word_arrive    (word_arrive),
+    .head_words     (head_words),
+    .next_words     (next_words),
     .word_pop       (word_pop),
     .axi_awvalid    (axi_awvalid),
     .axi_awready    (axi_awready),

@@ -8,10 +8,9 @@ module zsr_stream_save (
   input  wire [3:0]    group_valid,
   input  wire [255:0]  group_headers,
   output wire          group_pop,
-  input  wire [15:0]   word_count,
-  input  wire [511:0]  even_words,
-  input  wire [511:0]  odd_words,
-  input  wire [3:0]    odd_first_next,
+  input  wire [3:0]    word_arrive,
+  input  wire [511:0]  head_words,
+  input  wire [511:0]  next_words,
   output wire [7:0]    word_pop,
   output wire          axi_awvalid,
   input  wire          axi_awready,
@@ -46,42 +45,72 @@ module zsr_stream_save (
       entry_addr[alloc_pointer[1:0]] <= cmd_addr;
   end
 
-  // setup, first stage: lane word counts from the header places
-  wire [27:0] group_words;
-
-  zsr_tile_words u_group_words (
-    .header_beat (group_headers),
-    .lane_words  (group_words)
-  );
-
+  // setup, first stage: header beat and lane word counts
+  // The stage holds a tile from its setup until its header beat is on W and
+  // is that beat's source, so the next setup starts two cycles after the
+  // beat, over 60 cycles before a 2:1 tile needs it. The header places are
+  // freed a cycle after the setup, which the held stage covers.
   reg         stage_valid;
+  reg         stage_loaded;
+  reg         stage_described;
   reg [255:0] stage_header;
   reg [27:0]  stage_words;
   reg [1:0]   stage_entry;
-  reg [1:0]   descriptor_count;
-  reg [1:0]   beat_queue_count;
+  reg         descriptor_valid;
+  reg         header_pop;
 
-  wire stage_move = stage_valid & !descriptor_count[1] & !beat_queue_count[1];
-  wire setup_fire = (setup_pointer != alloc_pointer) & (&group_valid) & (!stage_valid | stage_move);
+  wire header_sent;
+  wire stage_describe = stage_valid & !stage_loaded & !stage_described & !descriptor_valid;
+  wire setup_fire = (setup_pointer != alloc_pointer) & (&group_valid) & !stage_valid;
 
-  assign group_pop = setup_fire;
+  assign group_pop = header_pop;
+
+  always @(posedge clk) begin
+    if (setup_fire)
+      stage_entry <= setup_pointer[1:0];
+  end
+
+  // clock gated, because it loads once a tile
+  wire stage_clock;
+
+  zsr_clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (setup_fire),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clock)
+  );
+
+  always @(posedge stage_clock) begin
+    stage_header <= group_headers;
+  end
+
+  // word counts a cycle after the beat
+  wire [27:0] stage_header_words;
+
+  zsr_tile_words u_stage_words (
+    .header_beat (stage_header),
+    .lane_words  (stage_header_words)
+  );
+
+  always @(posedge clk) begin
+    if (stage_loaded)
+      stage_words <= stage_header_words;
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
+      stage_loaded <= 1'b0;
+      stage_described <= 1'b0;
+      header_pop <= 1'b0;
       setup_pointer <= 3'd0;
     end else begin
-      stage_valid <= setup_fire | (stage_valid & !stage_move);
+      stage_valid <= setup_fire | (stage_valid & !header_sent);
+      stage_loaded <= setup_fire;
+      stage_described <= stage_valid & !header_sent & (stage_described | stage_describe);
+      header_pop <= setup_fire;
       if (setup_fire)
         setup_pointer <= setup_pointer + 3'd1;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (setup_fire) begin
-      stage_header <= group_headers;
-      stage_words <= group_words;
-      stage_entry <= setup_pointer[1:0];
     end
   end
 
@@ -110,7 +139,7 @@ module zsr_stream_save (
     if (!rst_n) begin
       entry_sized <= 4'd0;
     end else begin
-      if (stage_move)
+      if (stage_describe)
         entry_sized[stage_entry] <= 1'b1;
       if (done_fire)
         entry_sized[done_pointer[1:0]] <= 1'b0;
@@ -118,56 +147,24 @@ module zsr_stream_save (
   end
 
   always @(posedge clk) begin
-    if (stage_move) begin
+    if (stage_describe) begin
       entry_beats[stage_entry] <= stage_total + 8'd1;
       entry_bursts[stage_entry] <= stage_bursts;
     end
   end
 
-  // descriptor queue for the interleave
-  reg [35:0] descriptor [0:1];
-  reg        descriptor_write;
-  reg        descriptor_read;
-
-  wire [35:0] descriptor_head = descriptor[descriptor_read];
-
-  // header beat queue, clock gated because it loads once a tile
-  wire [511:0] beat_queue;
-  reg [3:0]   beat_queue_offset [0:1];
-  reg         beat_queue_write;
-  reg         beat_queue_read;
-  wire        beat_queue_pop;
-
-  wire [1:0] beat_queue_clock;
-
-  genvar k;
-  generate
-    for (k = 0; k < 2; k = k + 1) begin : g_beat_queue
-      zsr_clock_gate u_gate (
-        .clk       (clk),
-        .enable    (stage_move & (beat_queue_write == k)),
-        .scan_en   (scan_en),
-        .gated_clk (beat_queue_clock[k])
-      );
-
-      reg [255:0] beat;
-
-      always @(posedge beat_queue_clock[k]) begin
-        beat <= stage_header;
-      end
-
-      assign beat_queue[256*k +: 256] = beat;
-    end
-  endgenerate
+  // descriptor for the interleave, of the tile in the stage
+  reg [35:0] descriptor;
 
   always @(posedge clk) begin
-    if (stage_move) begin
-      descriptor[descriptor_write] <= {stage_total, stage_odd, stage_lane_beats};
-      beat_queue_offset[beat_queue_write] <= stage_offset;
-    end
+    if (stage_describe)
+      descriptor <= {stage_total, stage_odd, stage_lane_beats};
   end
 
-  // interleave and pick queue, whose head is held in registers of its own
+  // interleave and pick queue with a head register
+  // The head loads from the queue alone, so the interleave stays off the
+  // paths to the merge buffers. This costs a cycle only after the queue ran
+  // empty, at the first tile after an idle W.
   reg [4:0] pick_fifo [0:3];
   reg [1:0] pick_write;
   reg [1:0] pick_read;
@@ -177,6 +174,7 @@ module zsr_stream_save (
   reg [1:0] head_lane;
   reg       head_single;
   reg       head_last;
+  reg       head_go;
 
   wire       generator_busy;
   wire [1:0] generator_pick;
@@ -184,7 +182,7 @@ module zsr_stream_save (
   wire       generator_last;
 
   wire pick_room = !pick_count[2];
-  wire generator_load = !generator_busy & (descriptor_count != 2'd0) & pick_room;
+  wire generator_load = !generator_busy & descriptor_valid & pick_room;
   wire generator_step = generator_busy & pick_room;
   wire pick_push = generator_load | generator_step;
 
@@ -192,9 +190,9 @@ module zsr_stream_save (
     .clk         (clk),
     .rst_n       (rst_n),
     .load        (generator_load),
-    .lane_beats  (descriptor_head[23:0]),
-    .lane_odd    (descriptor_head[27:24]),
-    .total_beats (descriptor_head[35:28]),
+    .lane_beats  (descriptor[23:0]),
+    .lane_odd    (descriptor[27:24]),
+    .total_beats (descriptor[35:28]),
     .step        (generator_step),
     .busy        (generator_busy),
     .pick        (generator_pick),
@@ -205,79 +203,105 @@ module zsr_stream_save (
   // entry fields: header, lane, single word, last of tile
   wire [4:0] pick_entry = generator_load ? 5'b10000 : {1'b0, generator_pick, generator_single, generator_last};
 
-  // the head loads straight from the interleave when the fifo is empty
   wire       beat_fire;
   wire       head_load = !head_valid | beat_fire;
   wire       pick_empty = pick_count == 3'd0;
-  wire [4:0] next_head = pick_empty ? pick_entry : pick_fifo[pick_read];
-  wire       fifo_push = pick_push & !(pick_empty & head_load);
+  wire [4:0] next_head = pick_fifo[pick_read];
   wire       fifo_pop = head_load & !pick_empty;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      descriptor_write <= 1'b0;
-      descriptor_read <= 1'b0;
-      descriptor_count <= 2'd0;
-      beat_queue_write <= 1'b0;
-      beat_queue_read <= 1'b0;
-      beat_queue_count <= 2'd0;
+      descriptor_valid <= 1'b0;
       pick_write <= 2'd0;
       pick_read <= 2'd0;
       pick_count <= 3'd0;
       head_valid <= 1'b0;
     end else begin
-      if (stage_move) begin
-        descriptor_write <= !descriptor_write;
-        beat_queue_write <= !beat_queue_write;
-      end
-      if (generator_load)
-        descriptor_read <= !descriptor_read;
-      descriptor_count <= descriptor_count + {1'b0, stage_move} - {1'b0, generator_load};
-      if (beat_queue_pop)
-        beat_queue_read <= !beat_queue_read;
-      beat_queue_count <= beat_queue_count + {1'b0, stage_move} - {1'b0, beat_queue_pop};
-      if (fifo_push)
+      descriptor_valid <= stage_describe | (descriptor_valid & !generator_load);
+      if (pick_push)
         pick_write <= pick_write + 2'd1;
       if (fifo_pop)
         pick_read <= pick_read + 2'd1;
-      pick_count <= pick_count + {2'd0, fifo_push} - {2'd0, fifo_pop};
+      pick_count <= pick_count + {2'd0, pick_push} - {2'd0, fifo_pop};
       if (head_load)
-        head_valid <= !pick_empty | pick_push;
+        head_valid <= !pick_empty;
     end
   end
 
   always @(posedge clk) begin
-    if (fifo_push)
+    if (pick_push)
       pick_fifo[pick_write] <= pick_entry;
     if (head_load)
       {head_is_header, head_lane, head_single, head_last} <= next_head;
   end
 
   // write control
-  wire [3:0] lane_count = word_count[4*head_lane +: 4];
-  wire       lane_ready = head_single ? (lane_count != 4'd0) : (lane_count[3:1] != 3'd0);
-
   reg  [3:0] write_offset;
-  wire [3:0] header_offset = beat_queue_offset[beat_queue_read];
 
-  wire         w_free;
-  wire         beat_ready = head_is_header | lane_ready;
-  wire [3:0]   beat_offset = head_is_header ? header_offset : write_offset;
+  wire         w_room;
+  wire [3:0]   beat_offset = head_is_header ? stage_offset : write_offset;
   wire         beat_last = (beat_offset == 4'd15) | (!head_is_header & head_last);
 
-  assign beat_fire = head_valid & beat_ready & w_free;
-  assign beat_queue_pop = beat_fire & head_is_header;
+  assign beat_fire = head_go;
+  assign header_sent = beat_fire & head_is_header;
 
-  // Decode each lane's pop field on its own. Yosys writes the part-select
-  // write at 2*head_lane as a select at a negative offset, which its netlist
-  // simulates as zero, so no word would ever be popped.
+  // Whether the head's beat goes is decided a cycle ahead, from the words
+  // each lane will hold and the room in the W slice, and each merge buffer
+  // gets its pop in a register. Each lane's word count is kept here as
+  // well, from the buffer's arrivals and the pops, so that only the arrival
+  // bit crosses the unit. The words a lane holds next cycle are its count
+  // and arrival less this cycle's pop, as in the buffer.
   wire       payload_fire = beat_fire & !head_is_header;
   wire [1:0] pop_words = head_single ? 2'd1 : 2'd2;
+  wire [3:0] has_one;
+  wire [3:0] has_two;
 
   genvar lane;
   generate
-    for (lane = 0; lane < 4; lane = lane + 1) begin : g_word_pop
-      assign word_pop[2*lane +: 2] = (payload_fire & (head_lane == lane)) ? pop_words : 2'd0;
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane_words
+      reg  [3:0] count;
+      wire [1:0] popped = (payload_fire & (head_lane == lane)) ? pop_words : 2'd0;
+      wire [3:0] count_next = count + {3'd0, word_arrive[lane]} - {2'd0, popped};
+
+      always @(posedge clk) begin
+        if (!rst_n)
+          count <= 4'd0;
+        else
+          count <= count_next;
+      end
+
+      assign has_one[lane] = count_next != 4'd0;
+      assign has_two[lane] = count_next[3:1] != 3'd0;
+    end
+  endgenerate
+
+  wire       upcoming_valid = head_load ? !pick_empty : head_valid;
+  wire [3:0] upcoming = head_load ? next_head[4:1] : {head_is_header, head_lane, head_single};
+  wire       upcoming_words = upcoming[0] ? has_one[upcoming[2:1]] : has_two[upcoming[2:1]];
+  wire       upcoming_go = upcoming_valid & (upcoming[3] | upcoming_words) & w_room;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      head_go <= 1'b0;
+    else
+      head_go <= upcoming_go;
+  end
+
+  // one pop register for each lane, decoded with constant selects
+  generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane_pop
+      reg [1:0] pop;
+
+      always @(posedge clk) begin
+        if (!rst_n)
+          pop <= 2'd0;
+        else if (upcoming_go & !upcoming[3] & (upcoming[2:1] == lane))
+          pop <= upcoming[0] ? 2'd1 : 2'd2;
+        else
+          pop <= 2'd0;
+      end
+
+      assign word_pop[2*lane +: 2] = pop;
     end
   endgenerate
 
@@ -289,28 +313,24 @@ module zsr_stream_save (
   end
 
   // W data selects, one-hot and loaded with the head
-  // bits 3:0 even bank of lanes 0 to 3, 7:4 odd bank, 9:8 header beat places
-  wire [9:0] low_select_next;
-  wire [9:0] high_select_next;
+  // bits 3:0 lanes 0 to 3, 4 the header beat
+  wire [4:0] low_select_next;
+  wire [4:0] high_select_next;
 
   generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_select
       wire on_lane = !next_head[4] & (next_head[3:2] == lane);
-      wire high_used = on_lane & !next_head[1];
 
-      assign low_select_next[lane] = on_lane & !odd_first_next[lane];
-      assign low_select_next[4+lane] = on_lane & odd_first_next[lane];
-      assign high_select_next[lane] = high_used & odd_first_next[lane];
-      assign high_select_next[4+lane] = high_used & !odd_first_next[lane];
+      assign low_select_next[lane] = on_lane;
+      assign high_select_next[lane] = on_lane & !next_head[1];
     end
   endgenerate
 
-  // a header never follows a header, so the read place cannot move while one loads
-  assign low_select_next[8] = next_head[4] & !beat_queue_read;
-  assign low_select_next[9] = next_head[4] & beat_queue_read;
-  assign high_select_next[9:8] = low_select_next[9:8];
+  assign low_select_next[4] = next_head[4];
+  assign high_select_next[4] = next_head[4];
 
-  // W data, and-or under one copy of the selects for each 32-bit group
+  // W data, and-or under one copy of the selects for each 32-bit group: the
+  // head word of a lane in the low half, the word after it in the high half
   wire [255:0] beat_data;
 
   genvar group;
@@ -318,7 +338,7 @@ module zsr_stream_save (
     for (group = 0; group < 8; group = group + 1) begin : g_w_group
       localparam WORD_BIT = 32 * (group % 4);
 
-      reg [9:0] select;
+      reg [4:0] select;
 
       // kept, because synthesis would otherwise merge the equal copies
       (* keep *)
@@ -327,23 +347,21 @@ module zsr_stream_save (
           select <= (group < 4) ? low_select_next : high_select_next;
       end
 
-      wire [319:0] sources = {beat_queue[256 + 32*group +: 32],
-                              beat_queue[32*group +: 32],
-                              odd_words[384 + WORD_BIT +: 32],
-                              odd_words[256 + WORD_BIT +: 32],
-                              odd_words[128 + WORD_BIT +: 32],
-                              odd_words[WORD_BIT +: 32],
-                              even_words[384 + WORD_BIT +: 32],
-                              even_words[256 + WORD_BIT +: 32],
-                              even_words[128 + WORD_BIT +: 32],
-                              even_words[WORD_BIT +: 32]};
+      wire [127:0] lane_words;
+
+      for (lane = 0; lane < 4; lane = lane + 1) begin : g_source
+        assign lane_words[32*lane +: 32] = (group < 4) ? head_words[128*lane + WORD_BIT +: 32]
+                                                       : next_words[128*lane + WORD_BIT +: 32];
+      end
+
+      wire [159:0] sources = {stage_header[32*group +: 32], lane_words};
 
       reg [31:0] picked;
       integer s;
 
       always @(*) begin
         picked = 32'd0;
-        for (s = 0; s < 10; s = s + 1)
+        for (s = 0; s < 5; s = s + 1)
           picked = picked | ({32{select[s]}} & sources[32*s +: 32]);
       end
 
@@ -351,14 +369,14 @@ module zsr_stream_save (
     end
   endgenerate
 
-  zsr_stream_slice #(
+  zsr_stream_w_slice #(
     .WIDTH (257)
   ) u_w_slice (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (beat_fire),
     .push_data ({beat_last, beat_data}),
-    .free      (w_free),
+    .room      (w_room),
     .out_valid (axi_wvalid),
     .out_data  ({axi_wlast, axi_wdata}),
     .out_ready (axi_wready)
