@@ -209,9 +209,10 @@ lane's figures repeat four times in the design.
        ``tb_wr_ready`` falls
      - One row, because the decoder stops on the registered skid state rather
        than on ``tb_wr_ready``.
-   * - ``bank_even``, ``bank_odd`` (``zsr_merge_buffer``)
+   * - ``head_part``, ``next_part``, ``bank_even``, ``bank_odd``
+       (``zsr_merge_buffer``)
      - 4 x 10 x 128
-     - save words of one lane
+     - save words of one lane, the two oldest in registers of their own
      - Ten: the six-cycle credit loop and four more words, which a raw
        quadrant needs to keep its share of W busy.
    * - ``places`` (``zsr_merge_buffer``)
@@ -220,18 +221,15 @@ lane's figures repeat four times in the design.
      - Two quadrants, the most a lane sends ahead of its words.
    * - ``stage_header`` (``zsr_stream_save``)
      - 256
-     - the header beat in the second setup stage
-     - One. The merge buffers free their header places when the setup starts,
-       and the beat waits here while both places of the beat queue are full.
-   * - ``g_beat_queue[*].beat`` (``zsr_stream_save``)
-     - 2 x 256
-     - header beats waiting for W
-     - Two tiles, as the descriptor queue, so that the next tile's header
-       beat follows the last payload beat without a gap.
-   * - ``main_data``, ``skid_data`` (W slice of ``zsr_stream_save``)
-     - 2 x 257
-     - the W beat and one beat behind it
-     - One beat, so that ``wvalid`` and ``wdata`` are registers.
+     - the header beat of the tile in setup, from its setup until the beat is
+       on W
+     - One. The next tile's setup starts two cycles after the beat, over 60
+       cycles before a 2:1 tile needs its own header beat.
+   * - ``main_data``, ``skid_data`` (``zsr_stream_w_slice``)
+     - 3 x 257
+     - the W beat and two beats behind it
+     - Two behind, so that the room for the next cycle's beat is known from
+       registers, and ``wvalid`` and ``wdata`` are registers.
    * - ``r_data`` (``zsr_stream_reload``)
      - 2 x 256
      - R beats
@@ -499,6 +497,16 @@ The stream unit takes the headers of all four lanes for the oldest save, writes
 the header beat, and then writes the payload beats in interleave order. The
 save ends when every B response is back. Saves overlap, so the header beat of
 one tile follows the last payload beat of the previous one without a gap.
+
+Each lane's merge buffer keeps its two oldest words in registers of their own.
+The save engine decides a cycle ahead whether the next W beat goes and which
+words it takes, from its own count of each lane's words and the room in the
+three-place W register, and gives each merge buffer its pop in a register. A
+W beat can therefore be formed from registers on every cycle, and no path with
+logic at both ends crosses more than about half the unit. The lane word counts
+are taken a cycle after the header beat and the W head loads from the pick
+queue alone, which adds two cycles before a save's first W beat and leaves the
+rate unchanged.
 
 Reload path
 ~~~~~~~~~~~
