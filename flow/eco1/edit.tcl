@@ -232,10 +232,18 @@ dict for {inst place} $places {
 }
 
 # legalization
-# Every cell of the start is locked, so that only the new cells move.
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# Every cell of the start is locked, so that only the new cells move. The
+# new cells keep two free sites on each side: packed as tightly as the
+# base, their 1,400 nets overflowed the routing that the routed lane leaves
+# beside the compressor (509 overflows in the incremental global route),
+# and the detours cost about 450 ps.
+proc pad_new_cells {} {
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set_placement_padding -instances [get_cells [lmap inst $::added {$inst getName}]] -left 2 -right 2
+}
+pad_new_cells
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -391,6 +399,7 @@ for {set round 1} {1} {incr round} {
       lappend added $inst
     }
   }
+  pad_new_cells
   foreach inst $locked {
     $inst setPlacementStatus LOCKED
   }
