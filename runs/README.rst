@@ -106,6 +106,11 @@ stream-place-7    f3d23d6  zsr_stream    placement          -391.6    -12777.2  
 stream-cts-7      ac4987d  zsr_stream    clock tree         -595.2    -110390   \       \         \      498.7 x 46.4    W data in the middle; stopped in repair at -364.9
 top-place-5       0ca4a07  zsr_top       placement          +68.2     0.0       -9.9    \         \      823.1 x 194.4   4.01:1, 168,893 um2; on placed views
 top-cts-21        0ca4a07  zsr_top       clock tree         \         \         \       \         \      823.1 x 194.4   clock routes cut; stopped: the placed stream view has no tree
+mutants-8         c7b7c83  all           mutant check       \         \         \       \         \      \               blocked: the orders runs fail unmutated; survivors caught or argued
+lane-route-4      719e83d  zsr_lane      GDS                -10.7     -31.4     +4.2    0         0      197.5 x 127.4   45.8%; 4:1 outline; DRT 2 h 7 min on a shared machine
+lane-eco-5        719e83d  zsr_lane      ECO stage          +16.2     0.0       +12.0   \         0      197.5 x 127.4   119 cells added, 5 resized
+signoff-lane-5    c48a019  zsr_lane      sign-off           +4.5      0.0       +10.8   \         0      197.5 x 127.4   FAIL on coverage (row added late); open on the orders runs
+eco2-1            d2bd416  zsr_stream    ECO 2, global rte  \         \         +9.9    0         \      \               scratch base of f3d23d6: 358 cells added, 0 moved; equiv passes
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,

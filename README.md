@@ -11,190 +11,149 @@ registers, and twelve SRAMs.
 
 ![Routed codec lane](runs/pictures/zsr_lane_routed.png)
 
-The routed `zsr_lane` of run `lane-route-1`: the two staging SRAMs stand
-upright against the west and east edges, pins inward, with the save path to
-the west and the reload path to the east.
+The routed `zsr_lane` of run `lane-route-4`, on the outline of the 4:1 top:
+the two staging SRAMs stand upright against the west and east edges, pins
+inward, with the save path to the west and the reload path to the east.
 
 ## Status
 
-**Not signed off.** The build folder of the last revision was lost with its
-machine, and every level was built again from the committed sources
-(`runs/rebuild-4.rst`): the codec lane to GDS with its ECO stage
-(`lane-route-3`, `lane-eco-4`), the stream unit to GDS without its ECO
-stage (`stream-route-4`), the partitions' views from those databases, and
-the top to GDS on them (`top-route-6`). Every level has a routed database
-and a GDS with no router violation, and the sign-off command has run whole
-on every level with its figures recorded in `runs/signoff.csv`:
+**Not signed off.** This revision reshapes the floorplan for the 4:1 top
+that the requirements ask for and changes the stream unit's reload logic
+after RTL freeze, because the bench and gate-level simulation showed idle
+R cycles (`runs/bench-9.rst`). Only the codec lane has been rebuilt to GDS
+on it so far; the build folder of the first full pass was lost with its
+machine, so the stream unit's and the top's routed figures below are
+those of the first full pass, on the old outline (`runs/rebuild-4.rst`),
+and are marked so.
 
-- `zsr_lane` (`signoff-lane-4`): SIGNOFF OPEN, on gate-level simulation
-  alone (the reload check from two random starts); setup +13.0 ps and
-  hold +12.0 ps, DRC, LVS, routing, slew and clocks pass,
-- `zsr_stream` (`signoff-stream-4`): SIGNOFF OPEN on slack, clocks,
-  electrical, gatesim and size; DRC and LVS pass,
-- `zsr_top` (`signoff-top-2`): SIGNOFF FAIL. Its DRC ran to its end for
-  the first time and fails on two rules of the top's power grid (M7
-  wider than 640 nm, 820 markers; V8 spacing, 133,044 markers, on 484 of
-  the 2,420 windows); these now stand in `signoff/pending`. It is open on
-  hold (-16.8 ps at FF into the stream unit's AXI pins), port-register
-  skew, slew on the constant nets and gate-level simulation; LVS,
-  routing, parasitics, IR drop, setup and the rest pass. Its run also
-  failed on two stale pending rows, which went, and on `levels`, read
-  while the lane's run was being repeated beside it; read again, `levels`
-  is open on the partitions' open runs.
+- `zsr_lane` on its new outline, 199.69 x 129.6 um (25,880 um2 against a
+  goal of 26,700): routed with no violation (`lane-route-4`), its ECO
+  stage run (`lane-eco-5`), and signed off whole in `signoff-lane-5`:
+  SIGNOFF FAIL only because its coverage row was added to
+  `signoff/pending` after the run had started; open on the bench's orders
+  runs, which fail on the RTL (bench, gate-level simulation, mutants).
+  Setup +4.5 ps, hold +10.8 ps, IR drop 0.30%, DRC, LVS, routing,
+  electrical, clocks and equivalence pass,
+- `zsr_stream` on its new outline, 500.85 x 48.6 um (24,341 um2 against
+  24,600): placed only (`stream-place-7`, `stream-cts-7`). Paths that
+  join each lane's part of the unit to the central AXI data path now
+  cross up to 250 um with logic at both ends, and miss by 391.6 ps (save)
+  and 595.2 ps (reload) at placement; register stages on those paths are
+  the next change, and the unit is not routed,
+- `zsr_top` on its new outline, 823.07 x 205.2 um (4.01:1, 168,893 um2
+  against 185,000): placed on the partitions' placed views
+  (`top-place-5`, setup +68.2 ps, an estimate); its clock tree waits for
+  routed views (`top-cts-21`).
 
-Flat timing on the final netlists of every level (`checks-final-3`) now
-has every loaded net extracted and misses by 7.9 ps of setup and 27.1 ps
-of hold, all inside the stream unit. The figures come from the runs named
-(records in `runs/`), at the commits that `runs/README.rst` gives for
-each; this README's figures come from commit `3362667` and the runs on it.
-Runs that name commits which are not in the history (`runs/README.rst`
-lists them) ran the same content before it was committed again.
+Reload throughput: reads are now paced to 48 outstanding beats within the
+fabric's stated bound of 24 cycles, and the next tile's first beat leaves
+the reorder buffer with the current tile's last. The bench now measures
+every rate over ten read orders, two of them with headers returned last
+(`mutants-8`, `bench-9`): save 64.00 alone and with reloads, reload 64.73
+alone at the worst order and 65.00 with saves, against 64. With saves a
+reload command waits in the in-order command queue behind a save that
+rule H6 holds; that cause is outside the stream unit and open. Because
+the orders runs fail on the RTL, the mutant check cannot start at any
+level (`signoff/pending`).
 
-The top's flow has moved on since `top-route-6` in three ways, run so far
-only to global routing (`top-cts-20`, commit `0168963`: no overflow,
-setup +0.4 ps, hold -10.9 ps on the stream unit's `axi_arready`): the
-south strip is two band periods (10.8 um), since with one the stream
-unit's origin fell off the M4 track grid and the macro placement moved it
-24 nm off the band grid (the utilization check's failure in
-`checks-final-3`), so the die is 1092.582 x 221.4 um; the grid's M6 to M9
-via stacks are built to pass the two DRC rules that `signoff-top-2`
-failed (`25b45ce`); and the floorplan is redone whenever the die changes,
-which ORFS's date checks had skipped in `top-route-7`. The top's detailed
-route, its sign-off with DRC and the own checks on it come next.
+The figures come from the runs named (records in `runs/`), at the commits
+that `runs/README.rst` gives for each; this README's figures come from
+commit `c48a019` and the runs on it. Runs that name commits which are not
+in the history (`runs/README.rst` lists them) ran the same content before
+it was committed again.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| save throughput, 2:1 tiles | 64 cycles a tile | 64.00 | bench-7, signoff-*-4, signoff-top-2 |
-| reload throughput, 2:1 tiles | 64 cycles a tile | 63.71 at the bench's seed, mean 65.30 over eight seeds (open) | bench-7, bench-8 |
-| save and reload together | 64 cycles a tile each | 64.00 and 67.50 (open) | bench-7 |
-| release latency, tiles up to 4:1 | 24 cycles | 17 | bench-7 |
-| release latency, cleared tiles | 24 cycles | 41 (open, tile-buffer port bound) | bench-7 |
-| setup WNS, routed, SS with OCV | 0 | lane +13.0 ps, stream unit -7.9 ps on 3 endpoints (open), top +16.5 ps on the views | signoff-lane-4, signoff-stream-4, signoff-top-2 |
-| hold WNS, routed, every corner | 0 | lane +12.0 ps; stream unit -25.5 ps at FF on 96 endpoints from the AXI inputs (open); top -16.8 ps at FF on 6 endpoints into the stream unit's AXI pins (open) | signoff-lane-4, signoff-stream-4, signoff-top-2 |
-| flat timing, final netlists, every mode and corner | 0 | func/SS setup -7.9 ps inside the stream unit, +11.3 ps between partitions; hold -8.8, -19.7 and -27.1 ps at SS, TT and FF on the stream unit's AXI inputs (open) | checks-final-3 |
-| gate-level simulation | every run passes | 16 of 18 at every level: the workload's reload check fails from two random starts (open) | signoff-lane-4, signoff-stream-4, signoff-top-2 |
-| DRC | the deck's rules | pass at both partitions; the top fails on M7.W.2 (820 markers) and V8.S.1-2 (133,044 markers) in its power grid's via stacks, 484 of 2,420 windows (open) | signoff-lane-4, signoff-stream-4, signoff-top-2 |
-| LVS, antennas, router | the specification's limits | pass at every level | signoff-lane-4, signoff-stream-4, signoff-top-2 |
-| parasitics of every loaded net | every net extracted | pass at every level | signoff-lane-4, signoff-stream-4, signoff-top-2 |
-| IR drop per rail | 3% | lane 0.28% (VDD) and 0.27% (VSS), stream unit 0.95% and 0.93%, top 0.40% and 1.78% | signoff-lane-4, signoff-stream-4, signoff-top-2 |
-| slew at SS | 0.32 ns | lane none; stream unit 44 pins, worst 0.361 ns (open); top 21 pins, 19 of them on constant nets, worst 2.077 ns (open) | signoff-lane-4, signoff-stream-4, signoff-top-2 |
-| capacitance | 23.04 fF | stream unit 1 pin at 23.16 fF (open) | signoff-stream-4 |
-| clock slew at TT | 60 ps | lane and top within; stream unit 91.3 ps on 16 pins (open) | signoff-lane-4, signoff-stream-4, signoff-top-2 |
-| port registers from the mean clock arrival | 46.85 ps | lane 10.9 ps, stream unit 35.0 ps; top 49.5 ps on 7 of 84 (open) | checks-final-3, signoff-top-2 |
-| SLVT share of cells | 28% at most | lane 8.3%, stream 4.3%, top 21.3% by cells (final) | checks-final-3 |
-| starting utilization | lane 46%, stream 50% | 45.8%, 50.2% | lane-route-3, stream-route-4 |
-| channels between partitions | 12 um at most, whole band periods | 8.154 um between lanes; 10.824 um to the stream unit, 24 nm off the band grid (open; the flow is changed, not yet run) | checks-final-3 |
-| reorder-buffer macro gaps in the stream unit | 0, 30 and 0 um (floorplan chapter) | 0, 30 and 0 um | checks-final-3 |
-| total placed cells | about 126,000 | 346,771 final with `SLOTS` = 32: lane 63,071 four times, stream unit 79,525, top 14,962 (open) | checks-final-3 |
-| line and branch coverage | 90% each | 100% and 100% at the partitions, 99.7% and 99.6% at the top; passes again in this revision's runs | signoff-lane-3, signoff-stream-3, ci-4, signoff-*-4, signoff-top-2 |
-| mutants caught | 85% of 30, 70% of 20 in control | lane 28 of 30, stream 29, top 28; control 18, 18 and 20 of 20; the same survivors again | signoff-lane-3, signoff-stream-3, mutants-6, mutants-7, signoff-*-4, signoff-top-2 |
+| top outline | about 4:1 (3.8 to 4.2), die at most 185,000 um2 | 823.07 x 205.2 um, 4.01:1, 168,893 um2 (placed on placed views) | top-place-5 |
+| partition dies | lane at most 26,700 um2, stream unit 24,600 um2 | lane 199.69 x 129.6 um, 25,880 um2; stream unit 500.85 x 48.6 um, 24,341 um2 (placed) | lane-route-4, stream-place-7 |
+| save throughput, alone and with reloads | 64 cycles a tile | 64.00 and 64.00 at the worst of ten read orders | bench-9, mutants-8 |
+| reload throughput, alone and with saves | 64 cycles a tile | 64.73 and 65.00 at the worst of ten read orders (open) | bench-9, mutants-8 |
+| release latency, tiles up to 4:1 | 24 cycles | 17 | bench-9 |
+| release latency, cleared tiles | 24 cycles | 41 (open, tile-buffer port bound) | bench-9 |
+| setup WNS, routed, SS with OCV | 0 | lane +4.5 ps; stream unit -391.6 ps at placement on its new outline (open); the old outline's stream unit -7.9 ps and top +16.5 ps | signoff-lane-5, stream-place-7, signoff-stream-4, signoff-top-2 |
+| hold WNS, routed, every corner | 0 | lane +10.8 ps; the old outline's stream unit -25.5 ps and top -16.8 ps at FF on the AXI inputs (open) | signoff-lane-5, signoff-stream-4, signoff-top-2 |
+| flat timing, final netlists | 0 | old outline: setup -7.9 ps inside the stream unit, hold -27.1 ps at FF on its AXI inputs (open) | checks-final-3 |
+| gate-level simulation | every run passes | lane 18 of 22: the orders runs fail on both netlists as on the RTL (open); the workload passes from every start | signoff-lane-5 |
+| DRC | the deck's rules | lane passes; the old outline's top fails on its grid's via stacks (open, the grid is changed but not yet judged) | signoff-lane-5, signoff-top-2 |
+| LVS, router | the specification's limits | lane passes; the old outline's stream unit and top passed | signoff-lane-5, signoff-stream-4, signoff-top-2 |
+| IR drop per rail | 1.0% in a partition, 2.0% at the top, 3% in all | lane 0.30% on VDD and VSS | signoff-lane-5 |
+| slew, capacitance, clock slew | 0.32 ns, 23.04 fF, 60 ps | lane within all three; the old outline's stream unit and top missed (open) | signoff-lane-5, signoff-stream-4, signoff-top-2 |
+| SLVT share of cells | 28% at most | lane 9.0% placed | lane-route-4 |
+| starting utilization | lane 46%, stream 50% | 45.8%, 51.6% | lane-route-4, stream-place-7 |
+| channels between partitions | 12 um at most, whole band periods | 8.100 um between lanes, 10.8 um (two periods) to the stream unit (placed) | top-place-5 |
+| cells | twice the planned 55,000, 73,000 and 11,700 (the locked ceilings) | lane 49,847 (buffers and ties aside) against 110,000; stream unit 74,703 placed; the requirement's estimate is about 126,000 in all against about 350,000 | signoff-lane-5, stream-place-7, checks-final-3 |
+| line and branch coverage | 90% each | cannot be measured while the orders runs fail (open) | signoff-lane-5 |
+| mutants caught | 85% of 30, 70% of 20 in control | the check cannot start while the orders runs fail (open); the last draw's survivors are caught or argued | mutants-8 |
 
-The RTL was frozen at commit `92165b9` (see `runs/README.rst`). Three
-changes since, all at the top, were asked for by the top's own reports:
-`7ab7be4` keeps the lane stages' registers apart in synthesis (79.7 ps
-short on lane 3 in `top-cts-7`), `0e3e16e` gives each lane's done path a
-second register (66 ps short in `top-cts-8`), after which the lane's op
-and done budgets are 430 and 440 ps (`runs/bench-7.rst`), and `73caaa0`
-resets each lane stage from its lane's own reset (76.8 ps short on the
-core reset's run to lane 3 in `top-place-4`).
+The RTL was frozen at commit `92165b9` (see `runs/README.rst`). Changes
+since, each asked for by a report: at the top, `7ab7be4`, `0e3e16e` and
+`73caaa0` (the lane stages, `runs/bench-7.rst`, `runs/top-place-4.rst`),
+and `0ca4a07`, which ties the partitions' constant outputs at the top
+beside their loads, because the views give those pins no timing arc and
+their nets broke the slew limit at up to 2.077 ns (`signoff-top-2`,
+`runs/top-ties-1.rst`); in the stream unit, `fa87ae6`, the reload change
+above (`runs/bench-9.rst`).
+
+The requirements estimate about 126,000 placed cells (24,000 a lane,
+19,000 for the stream unit and 11,000 for the top's own logic). The design
+has about 350,000 with `SLOTS` at 32, because each lane holds a pair of
+blocks until their width class is known and the stream unit buffers every
+lane's save and reload words between the 128-bit links and the 256-bit bus
+(`doc/specification.rst`, sizes). The project's cell check therefore holds
+each level to twice its planned size of 55,000, 73,000 and 11,700 cells,
+as the locked limits do.
 
 Closed:
 
 - the specification with the compressed format, tile protocol, reset
-  behaviour and latency allocation (`doc/specification.rst`), the interface
-  (`doc/interface.rst`), the floorplan and clocking chapter
-  (`doc/floorplan.rst`) and the review table (`doc/design_review.rst`),
+  behaviour, latency allocation, the fabric that the reload rate assumes
+  and the cells and buffers of every unit (`doc/specification.rst`), the
+  interface (`doc/interface.rst`), the floorplan and clocking chapter with
+  the derivation of the 4:1 outline (`doc/floorplan.rst`) and the review
+  table with the second reading's findings U1 to U10
+  (`doc/design_review.rst`),
 - the Python reference model with its tests, and two Murphi models run by
   `make model` outside CI (`doc/models.rst`),
-- the full RTL at every level at full size, with `SLOTS` set to 32, and the
-  top-level testbench passing all nine runs at every level from zeros, and
-  on both partitions' netlists from ones and three random starts,
-- placed slow-corner timing within 5% of the period at every level,
-- every level from its sources to GDS with no router, LVS or antenna
-  violation and its netlist equal to the RTL, rebuilt from a clean build
-  folder (`runs/rebuild-4.rst`), and whole sign-off runs recorded at every
-  level (`signoff-lane-4`, `signoff-stream-4`, `signoff-top-2`); DRC passes
-  at both partitions,
-- the codec lane: open only on gate-level simulation, which is the reload
-  throughput below (`signoff-lane-4`),
-- the top's clock tree balanced against the partitions: a buffer beside
-  each partition clock pin, early partitions padded, the register tree's
-  delay chain trimmed, and the partition reset stages clocked with the
-  registers around them (`runs/top-cts.rst`),
-- the flow from clock tree to GDS with content-based stage stamps and
-  route settings by level, detailed routing on twelve threads (about half
-  an hour a partition and for the top on the current machine), a scripted
-  ECO stage on each routed partition, `lane-grt`, `stream-grt` and
-  `top-grt` to judge a change at global routing, and `make signoff`,
-- the lane stages at the top: one op register and two done registers
-  between the sequencer and each lane, reset by the lane's own reset and
-  held at the lane pins in placement, with the lane's op and done budgets
-  at 430 and 440 ps (`runs/bench-7.rst`, `runs/top-place-4.rst`),
-- the save and reload links between the lanes and the stream unit: each
-  view's data inputs carry the specification's 320 ps slew limit, so the
-  top's repair buffers the long links (`038e2a3`), and the top's global
-  routing assigns layers by resistance for its worst nets, so that the
-  long links leave M2 (`3362667`, `top-cts-17` and `-18`); flat timing
-  between partitions went from -189.3 ps (`checks-final-2`) to +11.3 ps
-  (`checks-final-3`),
-- the top's ports with pin shapes of their own on the die edge, joined to
-  the partition pins by wire, so that every loaded net has parasitics
-  (`signoff-top-2`, `checks-final-3`),
-- CI: `.ci/run` on a clean clone of `10a14a6` with an empty HOME passed
-  in 17.8 minutes (`ci-9`), within the aim of 20; the commits after it
-  change the top's floorplan and grid and the docs, which CI does not
-  build,
-- the project's own checks (scan shift through every chain, four-state
-  reset simulation, flat timing, SLVT share, utilization and channels,
-  cells against estimates, port-register skew, and port buffers, which
-  stands in for the sign-off command's buffer check at the top's ports),
-  each with a bad input that must fail, run on the final databases of
-  every level (`checks-final-3`); the reorder-buffer check now holds the
-  floorplan chapter's 30 um channel, which the unit has.
+- the full RTL at every level at full size, with `SLOTS` set to 32,
+- the outline: lanes 24 band periods high, a wide and flat stream unit
+  with each lane's link on its south edge above that lane, a top of
+  4.01:1 and 168,893 um2, and the utilization check that holds the aspect
+  ratio, every die-area goal and the links' spans, with a bad outline
+  that it fails on (`runs/top-place-5.rst`),
+- the codec lane on that outline, from its sources to GDS with its ECO
+  stage (`lane-route-4`, `lane-eco-5`) and signed off whole in
+  `signoff-lane-5`: every physical and timing check passes, and it is open only on the
+  bench's orders runs,
+- the partitions' constant outputs tied at the top, and one scan swap and
+  one stitch script for every level (`5e82b3d`),
+- CI as before (`.ci/run`, last passed on `10a14a6` in 17.8 minutes,
+  `ci-9`); the bench, mutant and coverage steps now end open on the
+  orders runs, which stand in `signoff/pending`.
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's DRC: its power grid breaks the M7 width rule (820 markers)
-  and the V8 spacing rule (133,044 markers) in the via stacks from its M6
-  straps to its M9 straps, whose 4 x 17 cuts at a pitch of 0.078 um leave
-  38 nm between V8 cuts and a 1.536 um M7 landing. The flow now builds
-  them 3 x 3 at 0.114 um (74 nm, 0.516 um in a scratch floorplan,
-  `25b45ce`); the top has not been routed or judged with it, and its IR
-  drop with fewer vias is not yet known,
-- the stream unit's AXI inputs: their 60 ps of early arrival
-  (`port_hold_budget`) and their setup slack of 15.6 to 37.1 ps from the
-  same ports leave hold repair no room where a port's path shares a D pin
-  with a setup-critical one; hold misses by 25.5 ps at FF in the unit's
-  sign-off, 16.8 ps at the top and 27.1 ps in flat timing. A buffer on
-  the gate input that only the port's path uses would cost no setup; the
-  repair does not try that pin (`runs/rebuild-4.rst`),
-- the stream unit's ECO stage, which did not run in this build (about 12
-  minutes and 28 GB a routing pass on the last machine): setup -7.9 ps on
-  3 endpoints, slew on 44 pins, capacitance on 1 pin and clock slew on 16
-  pins in `signoff-stream-4`,
-- slew at the top on the nets of the partitions' tie-driven constant
-  outputs (19 pins, 2.077 ns worst): the buffers that the tree step puts
-  beside those partition pins (`fa0d58b`) drive the long wires, but the
-  views give those outputs no timing arc, so the top's repair never times
-  them; port-register skew at the top, 49.5 ps against 46.85 ps on 7 of
-  84,
-- the stream unit 24 nm off the band grid in `top-route-6`; the flow now
-  leaves 10.8 um below the lanes (`size_top.tcl`), run to global routing
-  (`top-cts-20`) but not yet routed in detail,
-- reload throughput: 63.71 cycles a tile at the bench's own seed, but
-  63.71 to 66.79 (mean 65.30) over eight seeds of the bench memory's read
-  order (bench-8), so gate simulation fails the bench's 64-cycle check
-  from two of its random starts at every level; 67.50 while saves run
-  too, and cleared tiles take 41 cycles from the last R beat to release,
-- mutants that survive as equivalent, performance-only or unreachable at
-  the pins (`mutants-6`, `mutants-7`): 2 of 30 in the lane, 1 in the
-  stream unit and 2 at the top,
-- the whole design is about 2.75 times the 126,000 cells of the
-  requirement, mostly flops that the protocol's buffers need,
-- the constraints of the lane still say, in a comment, that the lane
-  stands one band period above the die edge; changing it reruns the lane,
-  so it waits for the lane's next rebuild,
-- the two ECOs.
+- reload throughput: 64.73 cycles a tile alone and 65.00 with saves at
+  the worst of ten read orders (`mutants-8`); with saves, a reload waits
+  in the in-order command queue behind a save held by rule H6, which is
+  outside the stream unit; until the orders runs pass, coverage and the
+  mutant check cannot run,
+- the stream unit on its new outline: register stages on the save and
+  reload paths that cross it (391.6 and 595.2 ps short at placement,
+  `runs/stream-place-7.rst`), then its route, ECO stage and sign-off; its
+  die leaves about 1% of growth under the goal,
+- the top on routed views: its clock tree with the partition clock routes
+  cut every 60 um (the AXI-input hold of `signoff-top-2`), the grid's via
+  stacks judged by DRC with IR drop (`25b45ce`), port-register skew, and
+  the M6 bands across the routed top and its hand-off LEF,
+- the flat timing, scan shift, four-state and other own checks on the new
+  outline's final databases (`make -k checks`),
+- release latency of cleared tiles, 41 cycles against 24, bound by the
+  tile-buffer write port,
+- the two ECOs: their patches, benches and scripts are in `eco/` and
+  `flow/eco1`, `flow/eco2` (`runs/eco1-1.rst`, `runs/eco2-1.rst`), tried on
+  scratch databases of the old RTL; each waits for its routed base,
+- `make signoff` as one command from a clean build folder, and the
+  hand-off views and integration notes of both revisions.
 
 ## Using it
 
