@@ -69,10 +69,14 @@ check                             result
 ================================  ============================================================
 bench, patched copy (10 runs)     pass; saves 64.00, reloads 64.16 cycles a tile, release
                                   latency 17, dense 41
+bench after the orders runs       12 runs: the two orders runs fail at the base RTL's figures
+landed (``d2bd416``)              (reloads 64.73 alone and 65.00 with saves, against 64), the
+                                  other ten pass, ``range_escape`` among them
 patched bench on the base RTL     ``range_escape`` and ``random +seed=1`` fail as they must:
                                   tile 68 saved in 27 beats against 71, its header codes 24
                                   written as widths; random fails on tile 60
-mutants, patched RTL              pass: 28 of 30, control 18 of 20
+mutants, patched RTL              pass: 28 of 30, control 18 of 20, before the orders runs
+                                  landed; with them the check cannot start, as on the base
 equiv                             pass on both starts against the patched synthesis: 12,431
                                   registers, 426 outputs, 278 macro inputs (scan_en held at 0)
 frozen                            pass on both starts (placement, clock tree, ports, pins,
