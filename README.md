@@ -149,9 +149,14 @@ Open, each with its figure in `signoff/pending`:
   outline's final databases (`make -k checks`),
 - release latency of cleared tiles, 41 cycles against 24, bound by the
   tile-buffer write port,
-- the two ECOs: their patches, benches and scripts are in `eco/` and
-  `flow/eco1`, `flow/eco2` (`runs/eco1-1.rst`, `runs/eco2-1.rst`), tried on
-  scratch databases of the old RTL; each waits for its routed base,
+- the two ECOs: their patches, benches and scripts are in `eco/`,
+  `flow/eco1` and `flow/eco2`, with their sign-off configurations, and
+  each is proved equal to its patched RTL with no base cell moved, up to
+  global routing. ECO 1 on the routed lane misses setup by 102.6 ps,
+  because its range check is about 17 gate levels in one cycle; the check
+  must be split over the block's rows (`runs/eco1-1.rst`). ECO 2 was tried
+  on a scratch stream unit of the old RTL (`runs/eco2-1.rst`) and waits
+  for the routed base,
 - `make signoff` as one command from a clean build folder, and the
   hand-off views and integration notes of both revisions.
 
