@@ -26,7 +26,8 @@ it did not before the reload change), the mutant check, which cannot
 start, and coverage, which cannot be measured. The coverage row was added
 to ``signoff/pending`` after this run had started, which is why the
 command reports it as failed rather than open; ``--only coverage`` run
-again with the row gave the verdict in the run table.
+again with the row (``signoff-lane-5b``) ended ``SIGNOFF PARTIAL`` with
+coverage open.
 
 =================  ==============  ==============
 figure             signoff-lane-4  signoff-lane-5
