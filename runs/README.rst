@@ -110,7 +110,7 @@ mutants-8         c7b7c83  all           mutant check       \         \         
 lane-route-4      719e83d  zsr_lane      GDS                -10.7     -31.4     +4.2    0         0      197.5 x 127.4   45.8%; 4:1 outline; DRT 2 h 7 min on a shared machine
 lane-eco-5        719e83d  zsr_lane      ECO stage          +16.2     0.0       +12.0   \         0      197.5 x 127.4   119 cells added, 5 resized
 signoff-lane-5    c48a019  zsr_lane      sign-off           +4.5      0.0       +10.8   \         0      197.5 x 127.4   FAIL on coverage (row added late); open on the orders runs
-signoff-lane-5b   5be71c5  zsr_lane      coverage only      \         \         \       \         \      \               OPEN with its pending row: the orders runs fail unmutated
+signoff-lane-5b   5be71c5  zsr_lane      coverage only      \         \         \       \         \      \               OPEN with its pending row: the orders runs fail on the RTL
 eco2-1            d2bd416  zsr_stream    ECO 2, global rte  \         \         +9.9    0         \      \               scratch base of f3d23d6: 358 cells added, 0 moved; equiv passes
 eco1-1            b180a36  zsr_lane      ECO 1, global rte  -102.6    \         \       0         \      \               routed base: about 1,340 cells added, 0 moved; equiv passes
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
