@@ -29,14 +29,12 @@ module zsr_stream_reload (
 
   // reload places, indexed by read id
   reg [34:0] entry_addr [0:3];
-  reg [3:0]  entry_wrap;
   reg [3:0]  entry_header_in;
   reg [3:0]  entry_sized;
   reg [3:0]  entry_reserved;
   reg [3:0]  entry_error;
   reg [6:0]  entry_rob_base [0:3];
   reg [7:0]  entry_received [0:3];
-  reg [27:0] entry_words [0:3];
   reg [23:0] entry_lane_beats [0:3];
   reg [3:0]  entry_odd [0:3];
   reg [7:0]  entry_total [0:3];
@@ -48,8 +46,18 @@ module zsr_stream_reload (
   reg [2:0] dist_pointer;
   reg [2:0] done_pointer;
 
+  // Each compare of a pointer with the allocation pointer is kept in a
+  // register, set from both pointers' next values, so that the command
+  // push reaches no decision on its own cycle.
+  reg header_request;
+  reg reserve_open;
+  reg reserve_at_dist;
+  reg generator_open;
+  reg dist_valid;
+  reg next_open;
+  reg done_open;
+
   wire [1:0] dist_entry = dist_pointer[1:0];
-  wire       dist_valid = dist_pointer != alloc_pointer;
 
   assign reloads_in_unit = alloc_pointer - done_pointer;
 
@@ -107,31 +115,9 @@ module zsr_stream_reload (
   wire         head_is_header = !entry_header_in[head_entry];
   wire [7:0]   head_index = entry_received[head_entry];
 
-  // header beats go to registers of their own, clock gated per place
-  wire header_fire = head_valid & head_is_header;
-
-  wire [1023:0] header_beats;
-  wire [3:0]    header_clock;
-
-  genvar e;
-  generate
-    for (e = 0; e < 4; e = e + 1) begin : g_header
-      zsr_clock_gate u_gate (
-        .clk       (clk),
-        .enable    (header_fire & (head_entry == e)),
-        .scan_en   (scan_en),
-        .gated_clk (header_clock[e])
-      );
-
-      reg [255:0] beat;
-
-      always @(posedge header_clock[e]) begin
-        beat <= head_data;
-      end
-
-      assign header_beats[256*e +: 256] = beat;
-    end
-  endgenerate
+  // header beats go to each lane's own header places
+  wire       header_fire = head_valid & head_is_header;
+  wire [3:0] header_write = {4{header_fire}} & (4'd1 << head_entry);
 
   // tile size, two stages behind the header beat
   wire [27:0] head_words;
@@ -173,7 +159,6 @@ module zsr_stream_reload (
       size_words <= head_words;
     end
     if (size_valid) begin
-      entry_words[size_entry] <= size_words;
       entry_lane_beats[size_entry] <= size_lane_beats;
       entry_odd[size_entry] <= size_odd;
       entry_total[size_entry] <= size_total;
@@ -189,10 +174,10 @@ module zsr_stream_reload (
   // reserve in tile order, because space frees in that order.
   // the oldest tile is passed over, since its beats never wait
   wire [1:0] reserve_entry = reserve_pointer[1:0];
-  wire       reserve_waiting = (reserve_pointer != alloc_pointer) & (reserve_pointer != dist_pointer);
+  wire       reserve_waiting = reserve_open & !reserve_at_dist;
   wire [8:0] rob_after = {1'b0, rob_used} + {1'b0, entry_total[reserve_entry]};
   wire       reserve_fire = reserve_waiting & entry_sized[reserve_entry] & (rob_after <= 9'd128);
-  wire       reserve_skip = (reserve_pointer != alloc_pointer) & (reserve_pointer == dist_pointer);
+  wire       reserve_skip = reserve_open & reserve_at_dist;
 
   // payload reads of the oldest tile, or of any tile holding its reservation, oldest first
   reg [3:0]  entry_issued;
@@ -220,7 +205,6 @@ module zsr_stream_reload (
 
   wire       ar_free;
   reg        read_room;
-  wire       header_request = header_pointer != alloc_pointer;
   wire [4:0] payload_room = 5'd16 - {1'b0, payload_cursor[3:0]};
   wire [7:0] payload_burst = (payload_remaining < {3'd0, payload_room}) ? payload_remaining : {3'd0, payload_room};
   wire       header_push = header_request & ar_free;
@@ -310,7 +294,7 @@ module zsr_stream_reload (
   wire       generator_last;
 
   wire pick_room = !pick_count[2];
-  wire generator_load = !generator_busy & (generator_pointer != alloc_pointer) & entry_sized[generator_entry] & pick_room;
+  wire generator_load = !generator_busy & generator_open & entry_sized[generator_entry] & pick_room;
   wire generator_step = generator_busy & pick_room;
   wire pick_pop;
 
@@ -362,16 +346,23 @@ module zsr_stream_reload (
 
   reg  [7:0] sent;
   reg        rob_out_valid;
-  wire [3:0] lane_space;
+  wire [3:0] room_one;
+  wire [3:0] room_two;
+
+  // A lane's room is registered in the lane and does not yet count the beat
+  // pushed in the cycle before, which is taken off here.
+  reg  [3:0] pushed;
+  wire [3:0] lane_open = (room_one & ~pushed) | (room_two & pushed);
 
   wire head_is_dist = dist_valid & (head_entry == dist_entry);
   // Compare the oldest tile's received count, which is the head beat's index
   // whenever the head belongs to that tile, so that r_id stays off this path.
   wire bypass_ready = head_valid & !head_is_header & head_is_dist & !rob_out_valid & (dist_received == sent);
   wire dist_ready = rob_out_valid | bypass_ready;
-  wire dist_fire = dist_ready & pick_valid & lane_space[pick_lane];
+  wire dist_fire = dist_ready & pick_valid & lane_open[pick_lane];
   wire bypass_fire = dist_fire & !rob_out_valid;
   wire rob_consume = dist_fire & rob_out_valid;
+  wire [3:0] lane_push = {4{dist_fire}} & (4'd1 << pick_lane);
 
   assign pick_pop = dist_fire;
 
@@ -388,9 +379,9 @@ module zsr_stream_reload (
   // The next tile's first beat is read with this tile's last one, so that a lane
   // that holds half the payload gets its words without a gap between tiles. The
   // address turns to the next tile once this tile has nothing left to read, so
-  // that the late lane space reaches only the read enable.
+  // that the late lane room reaches only the read enable.
   wire [1:0] next_entry = dist_entry + 2'd1;
-  wire       next_waiting = (dist_pointer + 3'd1 != alloc_pointer) & entry_reserved[next_entry] & (entry_received[next_entry] != 8'd0);
+  wire       next_waiting = next_open & entry_reserved[next_entry] & (entry_received[next_entry] != 8'd0);
   wire       next_turn = pick_last & (rob_out_valid | (dist_received == sent));
   wire       next_read = dist_fire & next_turn & next_waiting;
   wire       rob_read = this_read | next_read;
@@ -408,8 +399,25 @@ module zsr_stream_reload (
     .read_data     (rob_data)
   );
 
+  // The beat for the lanes is registered beside the buffer, so that the wires
+  // to the far lanes start at a flop. It loads whenever a beat could be sent.
   wire [255:0] dist_data = rob_out_valid ? rob_data : head_data;
-  wire [7:0]   reserve_size = reserve_fire ? entry_total[reserve_entry] : 8'd0;
+  wire         stage_clock;
+  reg  [255:0] dist_beat;
+
+  zsr_clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (rob_out_valid | head_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clock)
+  );
+
+  always @(posedge stage_clock) begin
+    dist_beat <= dist_data;
+  end
+
+  wire [7:0] reserve_size = reserve_fire ? entry_total[reserve_entry] : 8'd0;
+  wire       dist_advance = dist_fire & pick_last;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -418,16 +426,17 @@ module zsr_stream_reload (
       dist_pointer <= 3'd0;
       rob_alloc <= 7'd0;
       rob_used <= 8'd0;
+      pushed <= 4'd0;
     end else begin
       rob_out_valid <= rob_read | (rob_out_valid & !rob_consume);
-      if (dist_fire) begin
+      if (dist_fire)
         sent <= pick_last ? 8'd0 : sent + 8'd1;
-        if (pick_last)
-          dist_pointer <= dist_pointer + 3'd1;
-      end
+      if (dist_advance)
+        dist_pointer <= dist_pointer + 3'd1;
       if (reserve_fire)
         rob_alloc <= rob_alloc + entry_total[reserve_entry][6:0];
       rob_used <= rob_used + reserve_size - {7'd0, dist_fire & dist_reserved};
+      pushed <= lane_push;
     end
   end
 
@@ -438,7 +447,6 @@ module zsr_stream_reload (
     if (!rst_n) begin
       alloc_pointer <= 3'd0;
       done_pointer <= 3'd0;
-      entry_wrap <= 4'd0;
       entry_header_in <= 4'd0;
       entry_sized <= 4'd0;
       entry_reserved <= 4'd0;
@@ -449,10 +457,8 @@ module zsr_stream_reload (
       entry_received[2] <= 8'd0;
       entry_received[3] <= 8'd0;
     end else begin
-      if (cmd_push) begin
+      if (cmd_push)
         alloc_pointer <= alloc_pointer + 3'd1;
-        entry_wrap[alloc_pointer[1:0]] <= alloc_pointer[2];
-      end
       if (header_fire)
         entry_header_in[head_entry] <= 1'b1;
       if (size_valid)
@@ -482,35 +488,59 @@ module zsr_stream_reload (
       entry_rob_base[reserve_entry] <= rob_alloc;
   end
 
+  // pointer compares for the next cycle
+  wire [2:0] alloc_next = alloc_pointer + {2'd0, cmd_push};
+  wire [2:0] header_next = header_pointer + {2'd0, header_push};
+  wire [2:0] reserve_next = reserve_pointer + {2'd0, reserve_fire | reserve_skip};
+  wire [2:0] generator_next = generator_pointer + {2'd0, generator_load};
+  wire [2:0] dist_next = dist_pointer + {2'd0, dist_advance};
+  wire [2:0] done_next = done_pointer + {2'd0, done_fire};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      header_request <= 1'b0;
+      reserve_open <= 1'b0;
+      reserve_at_dist <= 1'b1;
+      generator_open <= 1'b0;
+      dist_valid <= 1'b0;
+      next_open <= 1'b0;
+      done_open <= 1'b0;
+    end else begin
+      header_request <= header_next != alloc_next;
+      reserve_open <= reserve_next != alloc_next;
+      reserve_at_dist <= reserve_next == dist_next;
+      generator_open <= generator_next != alloc_next;
+      dist_valid <= dist_next != alloc_next;
+      next_open <= dist_next + 3'd1 != alloc_next;
+      done_open <= done_next != alloc_next;
+    end
+  end
+
   // lane links
-  wire [11:0]  lane_tile;
-  wire [1023:0] lane_header_view;
+  wire [11:0] lane_tile;
 
   generate
     for (q = 0; q < 4; q = q + 1) begin : g_distrib
-      assign lane_header_view[256*q +: 64] = header_beats[256*0+64*q +: 64];
-      assign lane_header_view[256*q+64 +: 64] = header_beats[256*1+64*q +: 64];
-      assign lane_header_view[256*q+128 +: 64] = header_beats[256*2+64*q +: 64];
-      assign lane_header_view[256*q+192 +: 64] = header_beats[256*3+64*q +: 64];
-
       zsr_distrib_lane u_lane (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .offered       (pick_lane == q),
-        .push          (dist_fire & (pick_lane == q)),
-        .push_single   (pick_single),
-        .push_words    (dist_data),
-        .space         (lane_space[q]),
-        .entry_sized   (entry_sized),
-        .entry_wrap    (entry_wrap),
-        .entry_headers (lane_header_view[256*q +: 256]),
-        .entry_words   ({entry_words[3][7*q +: 7], entry_words[2][7*q +: 7], entry_words[1][7*q +: 7], entry_words[0][7*q +: 7]}),
-        .tile_pointer  (lane_tile[3*q +: 3]),
-        .rl_valid      (rl_valid[q]),
-        .rl_data       (rl_data[128*q +: 128]),
-        .rl_hdr_valid  (rl_hdr_valid[q]),
-        .rl_hdr        (rl_hdr[16*q +: 16]),
-        .rl_credit     (rl_credit[q])
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .push         (lane_push[q]),
+        .push_single  (pick_single),
+        .push_words   (dist_beat),
+        .room_one     (room_one[q]),
+        .room_two     (room_two[q]),
+        .header_write (header_write),
+        .header_words (head_data[64*q +: 64]),
+        .size_valid   (size_valid),
+        .size_entry   (size_entry),
+        .size_words   (size_words[7*q +: 7]),
+        .tile_pointer (lane_tile[3*q +: 3]),
+        .rl_valid     (rl_valid[q]),
+        .rl_data      (rl_data[128*q +: 128]),
+        .rl_hdr_valid (rl_hdr_valid[q]),
+        .rl_hdr       (rl_hdr[16*q +: 16]),
+        .rl_credit    (rl_credit[q])
       );
     end
   endgenerate
@@ -518,7 +548,7 @@ module zsr_stream_reload (
   // a reload ends once every lane has sent all of its words
   wire [1:0] done_entry = done_pointer[1:0];
 
-  assign done_ready = (done_pointer != alloc_pointer)
+  assign done_ready = done_open
                     & (lane_tile[2:0] != done_pointer) & (lane_tile[5:3] != done_pointer)
                     & (lane_tile[8:6] != done_pointer) & (lane_tile[11:9] != done_pointer);
   assign done_fire = done_ready & !done_block;
