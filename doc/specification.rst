@@ -234,21 +234,23 @@ lane's figures repeat four times in the design.
      - 2 x 256
      - R beats
      - Two places, so that ``rready`` is a register.
-   * - ``g_header[*].beat`` (``zsr_stream_reload``)
-     - 4 x 256
-     - the header beat of each reload tile
-     - Four, one for each read ID and reload place. Each lane's block headers
-       are sent from here, up to a tile ahead of its words.
+   * - ``g_entry[*].headers`` (``zsr_distrib_lane``)
+     - 4 x 4 x 64
+     - the lane's four block headers of each reload tile
+     - Four, one for each read ID and reload place. Each distributor keeps its
+       own 64 bits of every header beat and sends its block headers from here,
+       up to a tile ahead of its words.
    * - ``u_rob_ram`` (4 x ``fakeregfile_128x64``)
      - 128 x 256
      - payload beats of later tiles
      - 128 beats, the payload of the longest tile, so that any tile can
        reserve its entries.
-   * - ``fifo`` (``zsr_distrib_lane``)
+   * - ``g_word[*].word`` (``zsr_distrib_lane``)
      - 4 x 4 x 128
      - reload words of one lane
      - Two beats, so that the next beat is taken while the previous beat's
-       second word leaves on the link.
+       second word leaves on the link. A beat that holds a single word for
+       the lane still takes a whole place.
    * - ``entry_*`` (``zsr_cmd_queue``)
      - 8 x 49
      - accepted commands
@@ -521,7 +523,7 @@ the reorder buffer (128 entries of 256 bits in four ``fakeregfile_128x64``).
 The payload reads of a tile that is not the oldest in the stream unit are
 issued only once reorder-buffer entries for all its beats are reserved. The
 oldest tile needs none, because its beats always arrive in order and pass
-straight through. Header beats are kept in registers of their own. The reorder
+straight through. Header beats never enter the reorder buffer. The reorder
 buffer therefore never fills with beats that wait for an older tile, and the
 read channel never waits on an entry that only a later beat could free.
 
@@ -529,6 +531,20 @@ The first beat of the next tile is read from the reorder buffer in the cycle in
 which the last beat of a tile leaves it, so the lanes see no gap between tiles.
 A lane that holds a raw quadrant needs its link on all 64 cycles of a tile, and
 a gap of one cycle at each tile boundary would cost it one cycle a tile.
+
+The four distributors stand above their lanes, up to 250 um from the reorder
+buffer, so every path between a distributor and the centre has its logic at
+one end, except for one gate in front of the distributor's push registers. A
+beat for a lane, from the reorder buffer or straight from R, is registered
+beside the buffer and written into the distributor's FIFO one cycle later,
+through clock gates whose enables the distributor registers when the beat is
+pushed. Each distributor keeps its part of every header beat and the lane's
+word count of every tile, and selects its block headers locally. It reports
+its FIFO room in registers, counting a place as free when its last word leaves
+in that cycle, and the centre takes off the beat that it pushed in the cycle
+before. Every compare of a tile pointer with the allocation pointer is
+registered from both pointers' next values. The stage adds one cycle to the
+release latency and to the header chain in Latency and throughput.
 
 Each beat goes to its lane as two words, under credit. The lane keeps reload
 words in a flop FIFO ahead of its decoder and never writes them into the
@@ -703,18 +719,18 @@ payload beat of reload k + 3 is at most this far away:
 ===============================================  =========================
 stage                                            cycles
 ===============================================  =========================
-last R beat to release (2:1 tiles)               17
+last R beat to release (2:1 tiles)               18
 release to the header address                    5
 header read, behind at most T beats              max(L, T) = 48
 header beat to the first payload address         5
 first payload beat, behind at most T beats       max(L, T) = 48
-total                                            123
+total                                            124
 ===============================================  =========================
 
 R carries the 126 beats of reloads k + 1 and k + 2 in that time, so it does not
-idle while 27 + 2 max(L, T) <= 126, which holds for T up to 49. With T = 48 the
+idle while 28 + 2 max(L, T) <= 126, which holds for T up to 49. With T = 48 the
 two conditions allow L up to 29. A bound of 32 cycles needs T >= 51 and then a
-chain of 129 cycles. It needs a fourth reload a lane in flight, which adds 63
+chain of 130 cycles. It needs a fourth reload a lane in flight, which adds 63
 beats to the read-ahead, or each tile's lane lengths carried with the reload
 command, which takes the header read out of the chain.
 
@@ -727,7 +743,7 @@ The fabric may return reloads k + 1 and k + 2 ahead of the oldest reload, so
 each reserves reorder-buffer entries for all its beats before its payload
 reads: 2 x 63 = 126 of the 128 entries at 2:1. Reload k + 3 can reserve once
 reload k + 1 has sent all but two of its beats to the lanes, about 64 cycles
-after reload k's last R beat at this rate. That is before the 75 cycles at
+after reload k's last R beat at this rate. That is before the 76 cycles at
 which the first four rows of the table above address its payload at the
 latest, so the reservation does not lengthen the chain.
 
@@ -741,13 +757,13 @@ Release latency is measured from the tile's last R beat at the top pins to
 stage                                             cycles
 ================================================  ======
 R input register, in-order bypass                 2
-beat to lane as two words, boundary registers     4
+beat stage, words to lane, boundary registers     5
 lane FIFO to decoder window                       1
 unpack and rebuild pipeline                       3
 rows still to emit after the last word, at most   8
 tile-buffer write register                        1
 landed, two done stages, release register         4
-total                                             23
+total                                             24
 ================================================  ======
 
 The row count holds because the longest blocks are sent last, so the rows of
