@@ -113,6 +113,7 @@ signoff-lane-5    c48a019  zsr_lane      sign-off           +4.5      0.0       
 signoff-lane-5b   5be71c5  zsr_lane      coverage only      \         \         \       \         \      \               OPEN with its pending row: the orders runs fail on the RTL
 eco2-1            d2bd416  zsr_stream    ECO 2, global rte  \         \         +9.9    0         \      \               scratch base of f3d23d6: 358 cells added, 0 moved; equiv passes
 eco1-1            b180a36  zsr_lane      ECO 1, global rte  -102.6    \         \       0         \      \               routed base: about 1,340 cells added, 0 moved; equiv passes
+ci-10             5be71c5  all           CI script          \         \         \       \         \      \               pass in 25.9 min, empty HOME, beside three other jobs; orders open
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,

@@ -126,9 +126,11 @@ Closed:
   bench's orders runs,
 - the partitions' constant outputs tied at the top, and one scan swap and
   one stitch script for every level (`5e82b3d`),
-- CI as before (`.ci/run`, last passed on `10a14a6` in 17.8 minutes,
-  `ci-9`); the bench, mutant and coverage steps now end open on the
-  orders runs, which stand in `signoff/pending`.
+- CI: `.ci/run` on a clean clone of `5be71c5` with an empty HOME passed
+  in 25.9 minutes (`ci-10`), over the aim of 20 because three other jobs
+  shared the machine (17.8 minutes alone in `ci-9`); its bench, mutant
+  and coverage steps end open on the orders runs, which stand in
+  `signoff/pending`.
 
 Open, each with its figure in `signoff/pending`:
 
