@@ -67,9 +67,9 @@ it was committed again.
 | top outline | about 4:1 (3.8 to 4.2), die at most 185,000 um2 | 823.07 x 205.2 um, 4.01:1, 168,893 um2 (placed on placed views) | top-place-5 |
 | partition dies | lane at most 26,700 um2, stream unit 24,600 um2 | lane 199.69 x 129.6 um, 25,880 um2; stream unit 500.85 x 48.6 um, 24,341 um2 (placed) | lane-route-4, stream-place-7 |
 | save throughput, alone and with reloads | 64 cycles a tile | 64.00 and 64.00 at the worst of ten read orders | bench-9, mutants-8 |
-| reload throughput, alone and with saves | 64 cycles a tile | 64.73 and 65.00 at the worst of ten read orders (open) | bench-9, mutants-8 |
-| release latency, tiles up to 4:1 | 24 cycles | 17 | bench-9 |
-| release latency, cleared tiles | 24 cycles | 41 (open, tile-buffer port bound) | bench-9 |
+| reload throughput, alone and with saves | 64 cycles a tile | 64.73 and 65.00 at the worst of ten read orders, 64.46 and 65.02 with the reload path pipelined (open) | bench-9, mutants-8, bench of `a39ac55` |
+| release latency, tiles up to 4:1 | 24 cycles | 17, 18 with the reload path pipelined | bench-9, bench of `a39ac55` |
+| release latency, cleared tiles | 24 cycles | 41, 42 with the reload path pipelined (open, tile-buffer port bound) | bench-9, bench of `a39ac55` |
 | setup WNS, routed, SS with OCV | 0 | lane +4.5 ps; stream unit -391.6 ps at placement on its new outline (open); the old outline's stream unit -7.9 ps and top +16.5 ps | signoff-lane-5, stream-place-7, signoff-stream-4, signoff-top-2 |
 | hold WNS, routed, every corner | 0 | lane +10.8 ps; the old outline's stream unit -25.5 ps and top -16.8 ps at FF on the AXI inputs (open) | signoff-lane-5, signoff-stream-4, signoff-top-2 |
 | flat timing, final netlists | 0 | old outline: setup -7.9 ps inside the stream unit, hold -27.1 ps at FF on its AXI inputs (open) | checks-final-3 |
@@ -139,10 +139,13 @@ Open, each with its figure in `signoff/pending`:
   in the in-order command queue behind a save held by rule H6, which is
   outside the stream unit; until the orders runs pass, coverage and the
   mutant check cannot run,
-- the stream unit on its new outline: register stages on the save and
-  reload paths that cross it (391.6 and 595.2 ps short at placement,
-  `runs/stream-place-7.rst`), then its route, ECO stage and sign-off; its
-  die leaves about 1% of growth under the goal,
+- the stream unit on its new outline: register stages on the paths that
+  cross it (391.6 ps short on the save side and 595.2 ps on the reload
+  side at placement, `runs/stream-place-7.rst`). The reload side is
+  pipelined (`a39ac55`: its groups clear at placement in a trial, rates as
+  before, release one cycle later); the save side is not yet. Then its
+  route, ECO stage and sign-off; its die leaves about 1% of growth under
+  the goal,
 - the top on routed views: its clock tree with the partition clock routes
   cut every 60 um (the AXI-input hold of `signoff-top-2`), the grid's via
   stacks judged by DRC with IR drop (`25b45ce`), port-register skew, and
