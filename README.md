@@ -141,9 +141,12 @@ Open, each with its figure in `signoff/pending`:
   mutant check cannot run,
 - the stream unit on its new outline: register stages on the paths that
   cross it (391.6 ps short on the save side and 595.2 ps on the reload
-  side at placement, `runs/stream-place-7.rst`). The reload side is
-  pipelined (`a39ac55`: its groups clear at placement in a trial, rates as
-  before, release one cycle later); the save side is not yet. Then its
+  side at placement, `runs/stream-place-7.rst`). Both sides are
+  now pipelined (`3ea8a5d` save, worst save-side group -7.3 ps at
+  placement, `runs/stream-place-8.rst`; `a39ac55` reload, its groups clear
+  at placement in a trial), with rates as before and release one cycle
+  later; the reset input from the unit's west end is the worst save-side
+  path. Then its
   route, ECO stage and sign-off; its die leaves about 1% of growth under
   the goal,
 - the top on routed views: its clock tree with the partition clock routes
