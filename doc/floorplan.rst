@@ -40,7 +40,8 @@ The stream unit must stay wide. Lanes 0 and 3 link to its west and east
 ends, and each link (294 pins) needs about 28 um of the unit's south edge
 above its own lane at the least pin spacing of 0.096 um. A unit of
 24,000 um2 that was 60 um high would be 400 um wide and would leave lane 0
-outside its span, so the flow keeps a core at least 478 um wide
+outside its span, so the flow keeps a core at least 486 um wide, the
+least at which lane 0's link fits,
 (``ZSR_MIN_CORE_WIDTH``) and the height at 9 band periods, where the
 starting utilization gives about 500 um. The die-area goal then leaves
 about 1% of growth in cells. The next height, 54 um at the least width,
