@@ -146,7 +146,9 @@ Open, each with its figure in `signoff/pending`:
   placement, `runs/stream-place-8.rst`; `a39ac55` reload, its groups clear
   at placement in a trial), with rates as before and release one cycle
   later; the reset input from the unit's west end is the worst save-side
-  path. Then its
+  path. The pipelined unit is smaller, and at its least core width of
+  486 um, where lane 0's link pins fit, its starting utilization is about
+  48% against 50%; not yet run through the flow at that width. Then its
   route, ECO stage and sign-off; its die leaves about 1% of growth under
   the goal,
 - the top on routed views: its clock tree with the partition clock routes
