@@ -8,6 +8,7 @@ include flow/top.mk
 include flow/eco.mk
 include flow/eco1.mk
 include flow/eco2.mk
+include flow/handoff.mk
 include scripts/coverage.mk
 include scripts/sta.mk
 include scripts/sim.mk
