@@ -191,7 +191,10 @@ back-end stage only when the content of its inputs has changed;
 routing; `make lane-eco` and `make stream-eco` run a routed partition's
 ECO stage, and the link `build/flow/LEVEL/final` names the last stage run;
 `make lane-abstract stream-abstract ZSR_PLACED=6_final.odb` writes the
-partitions' views for the top, one corner a session; `make -k checks` runs
+partitions' views for the top, one corner a session; `make handoff` and
+`make handoff-eco` write the hand-off views of the base and the second
+revision into `build/handoff/base` and `build/handoff/eco`
+(`doc/integration.rst`); `make -k checks` runs
 the project's own checks with their bad inputs (without `-k` a failing
 check stops the rest); `make model` runs the
 Murphi models; and `make signoff` rebuilds every level from the sources to
