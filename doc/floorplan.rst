@@ -37,16 +37,19 @@ stream unit, which made the top 1092.6 x 221.4 um (4.9:1) with about 46%
 of its area empty.
 
 The stream unit must stay wide. Lanes 0 and 3 link to its west and east
-ends, and each link (294 pins) needs about 28 um of the unit's south edge
-above its own lane at the least pin spacing of 0.096 um. A unit of
-24,000 um2 that was 60 um high would be 400 um wide and would leave lane 0
-outside its span, so the flow keeps a core at least 486 um wide, the
-least at which lane 0's link fits,
+ends, and each link (294 pins) must enter the unit's south edge above its
+own lane. Pins of one layer stand at least 0.096 um apart (two M5
+tracks), so a link on M5 alone needs about 28 um of edge, and lane 0's
+fitted only with a core at least 486 um wide, where the pipelined unit
+started at 48.4%. The links of lanes 0 and 3 therefore alternate M5 and
+M3 pins, which halves their span to about 14 um, and lane 0's link then
+fits down to a die 458 um wide. The flow keeps a floor of 462 um of core
 (``ZSR_MIN_CORE_WIDTH``) and the height at 9 band periods, where the
-starting utilization gives about 500 um. The die-area goal then leaves
-about 1% of growth in cells. The next height, 54 um at the least width,
-would be 25,900 um2, over the goal, so a larger unit must be made smaller
-in logic, not in shape.
+starting utilization gives about 470 um. A unit of 24,000 um2 that was
+60 um high would be 400 um wide and would leave lane 0 outside its span.
+The next height, 54 um, would leave too little width for the links of
+lanes 0 and 3 at the starting utilization, so a larger unit grows in
+width up to the die-area goal.
 
 A partition's core keeps 1.08 um (four rows) to the die on every side. The
 core width follows from the synthesized cell area, with every flop counted

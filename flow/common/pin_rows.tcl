@@ -1,7 +1,8 @@
 # Ports in the order given, spread evenly over one edge between two
 # coordinates, each on a routing track of its layer. South and north edges
-# take M5, west and east M4.
-proc place_pin_row {names side from to} {
+# take M5, west and east M4. A south or north row may alternate M5 with M3,
+# which halves its span: each layer's pins stay two of its tracks apart.
+proc place_pin_row {names side from to {layers {}}} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
@@ -11,20 +12,31 @@ proc place_pin_row {names side from to} {
   }
   # a pin runs along its layer's direction, into the die
   if {$side in {south north}} {
-    set layer M5
-    set grid [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
-    set size {0.024 0.192}
+    if {![llength $layers]} {
+      set layers M5
+    }
+    set grids {}
+    set sizes {}
+    foreach layer $layers {
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      lappend grids [[$block findTrackGrid $tech_layer] getGridX]
+      lappend sizes [list [expr {[$tech_layer getWidth] / double($dbu)}] 0.192]
+    }
   } else {
-    set layer M4
-    set grid [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
-    set size {0.192 0.024}
+    set layers M4
+    set grids [list [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]]
+    set sizes {{0.192 0.024}}
   }
   set step [expr {($to - $from) / double($count)}]
-  if {$step < 0.096} {
+  if {$step * [llength $layers] < 0.096} {
     utl::error FLW 911 "$count ports do not fit on the $side edge between $from and $to um"
   }
   set index 0
   foreach name $names {
+    set choice [expr {$index % [llength $layers]}]
+    set layer [lindex $layers $choice]
+    set grid [lindex $grids $choice]
+    set size [lindex $sizes $choice]
     set want [expr {round(($from + ($index + 0.5) * $step) * $dbu)}]
     set track [lindex $grid [lsearch -sorted -integer -bisect $grid $want]]
     set position [expr {$track / double($dbu)}]

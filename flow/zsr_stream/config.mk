@@ -28,10 +28,11 @@ export SYNTH_HIERARCHICAL = 0
 # flat: at the starting utilization it is about 500 um wide and spans the
 # middle three fifths of the row of lanes, reaching over lanes 0 and 3 by
 # enough for their links' pins on its south edge. Growth goes into the
-# width no lower than 486 um, the least at which lane 0's 294 link pins
-# fit over lane 0 (at 478 um the pin rows stopped with FLW-0911).
+# width. Lane 0's 294 link pins, alternating M5 and M3, fit over lane 0
+# down to a die 458 um wide; with M5 alone they needed 486 um of core,
+# which left the pipelined unit at 48.4% against 50%.
 export ZSR_DIE_HEIGHT = 48.6
-export ZSR_MIN_CORE_WIDTH = 486
+export ZSR_MIN_CORE_WIDTH = 462
 # the row of lanes below, for the links' pin rows: lane q spans
 # q x ZSR_LANE_PITCH to q x ZSR_LANE_PITCH + ZSR_LANE_WIDTH in the top, and
 # the unit is centred over the row

@@ -35,8 +35,9 @@ place_pin_row $read north $buffer_west $buffer_east
 
 # Each lane's link enters the south edge above its lane, in the order of
 # the lane's own north pins. The unit is centred over the row of lanes, so
-# lanes 0 and 3 reach only its west and east ends. No link pin lies under
-# the reorder buffer, whose macros leave no room for the wires below them.
+# lanes 0 and 3 reach only its west and east ends, and their links
+# alternate M5 and M3 pins to fit there. No link pin lies under the
+# reorder buffer, whose macros leave no room for the wires below them.
 set row_width [expr {3 * $::env(ZSR_LANE_PITCH) + $::env(ZSR_LANE_WIDTH)}]
 set offset [expr {($row_width - $width) / 2}]
 proc lane_link {lane} {
@@ -55,7 +56,11 @@ foreach lane {0 1 2 3} {
     }
   }
   puts [format "lane %d link on the south edge from %.2f to %.2f um" $lane $from $to]
-  place_pin_row [lane_link $lane] south $from $to
+  if {$lane in {0 3}} {
+    place_pin_row [lane_link $lane] south $from $to {M5 M3}
+  } else {
+    place_pin_row [lane_link $lane] south $from $to
+  }
 }
 
 check_pins_placed
