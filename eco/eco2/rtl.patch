@@ -159,106 +159,3 @@
    // setup, second stage: beats per lane, tile length and burst count
    wire [23:0] stage_lane_beats;
    wire [3:0]  stage_odd;
---- a/rtl/top/zsr_top.v
-+++ b/rtl/top/zsr_top.v
-@@ -220,33 +220,6 @@
-   wire [5:0]   st_reg_addr;
-   wire [31:0]  st_reg_rd_data;
- 
--  // constant partition outputs
--  // These pins are tied inside their partitions and have no timing arc in
--  // the views, so the top's repair never drives a wire from them. The top
--  // ties the same constants beside their loads and leaves the pins open.
--  // Stream register reads keep bits 15:0, the width of a stream register.
--  // verilator lint_off UNUSEDSIGNAL
--  wire [1:0]   l0_sv_hdr_open;
--  wire [1:0]   l1_sv_hdr_open;
--  wire [1:0]   l2_sv_hdr_open;
--  wire [1:0]   l3_sv_hdr_open;
--  wire [3:0]   stream_awid_open;
--  wire [4:0]   stream_awaddr_open;
--  wire [1:0]   stream_arid_open;
--  wire [4:0]   stream_araddr_open;
--  wire [15:0]  stream_reg_rd_data_open;
--  // verilator lint_on UNUSEDSIGNAL
--
--  assign l0_sv_hdr[7:6] = 2'b00;
--  assign l1_sv_hdr[7:6] = 2'b00;
--  assign l2_sv_hdr[7:6] = 2'b00;
--  assign l3_sv_hdr[7:6] = 2'b00;
--  assign axi_awid = 4'd0;
--  assign axi_awaddr[4:0] = 5'd0;
--  assign axi_arid[3:2] = 2'd0;
--  assign axi_araddr[4:0] = 5'd0;
--  assign st_reg_rd_data[31:16] = 16'd0;
--
-   // the top's own chains are stitched by the flow
-   assign scan_out[10] = 1'b0;
-   assign scan_out[11] = 1'b0;
-@@ -275,7 +248,7 @@
-     .sv_valid        (l0_sv_valid),
-     .sv_data         (l0_sv_data),
-     .sv_hdr_valid    (l0_sv_hdr_valid),
--    .sv_hdr          ({l0_sv_hdr[15:8], l0_sv_hdr_open, l0_sv_hdr[5:0]}),
-+    .sv_hdr          (l0_sv_hdr),
-     .sv_credit       (l0_sv_credit),
-     .rl_valid        (l0_rl_valid),
-     .rl_data         (l0_rl_data),
-@@ -308,7 +281,7 @@
-     .sv_valid        (l1_sv_valid),
-     .sv_data         (l1_sv_data),
-     .sv_hdr_valid    (l1_sv_hdr_valid),
--    .sv_hdr          ({l1_sv_hdr[15:8], l1_sv_hdr_open, l1_sv_hdr[5:0]}),
-+    .sv_hdr          (l1_sv_hdr),
-     .sv_credit       (l1_sv_credit),
-     .rl_valid        (l1_rl_valid),
-     .rl_data         (l1_rl_data),
-@@ -341,7 +314,7 @@
-     .sv_valid        (l2_sv_valid),
-     .sv_data         (l2_sv_data),
-     .sv_hdr_valid    (l2_sv_hdr_valid),
--    .sv_hdr          ({l2_sv_hdr[15:8], l2_sv_hdr_open, l2_sv_hdr[5:0]}),
-+    .sv_hdr          (l2_sv_hdr),
-     .sv_credit       (l2_sv_credit),
-     .rl_valid        (l2_rl_valid),
-     .rl_data         (l2_rl_data),
-@@ -374,7 +347,7 @@
-     .sv_valid        (l3_sv_valid),
-     .sv_data         (l3_sv_data),
-     .sv_hdr_valid    (l3_sv_hdr_valid),
--    .sv_hdr          ({l3_sv_hdr[15:8], l3_sv_hdr_open, l3_sv_hdr[5:0]}),
-+    .sv_hdr          (l3_sv_hdr),
-     .sv_credit       (l3_sv_credit),
-     .rl_valid        (l3_rl_valid),
-     .rl_data         (l3_rl_data),
-@@ -431,8 +404,8 @@
-     .l3_rl_credit    (l3_rl_credit),
-     .axi_awvalid     (axi_awvalid),
-     .axi_awready     (axi_awready),
--    .axi_awid        (stream_awid_open),
--    .axi_awaddr      ({axi_awaddr[39:5], stream_awaddr_open}),
-+    .axi_awid        (axi_awid),
-+    .axi_awaddr      (axi_awaddr),
-     .axi_awlen       (axi_awlen),
-     .axi_wvalid      (axi_wvalid),
-     .axi_wready      (axi_wready),
-@@ -444,8 +417,8 @@
-     .axi_bresp       (axi_bresp),
-     .axi_arvalid     (axi_arvalid),
-     .axi_arready     (axi_arready),
--    .axi_arid        ({stream_arid_open, axi_arid[1:0]}),
--    .axi_araddr      ({axi_araddr[39:5], stream_araddr_open}),
-+    .axi_arid        (axi_arid),
-+    .axi_araddr      (axi_araddr),
-     .axi_arlen       (axi_arlen),
-     .axi_rvalid      (axi_rvalid),
-     .axi_rready      (axi_rready),
-@@ -461,7 +434,7 @@
-     .st_done_op      (st_done_op),
-     .st_done_error   (st_done_error),
-     .st_reg_addr     (st_reg_addr),
--    .st_reg_rd_data  ({stream_reg_rd_data_open, st_reg_rd_data[15:0]})
-+    .st_reg_rd_data  (st_reg_rd_data)
-   );
- 
-   // interlock
