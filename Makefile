@@ -80,10 +80,13 @@ $(addprefix mutants-,$(LEVELS)): mutants-%:
 
 # Every level from its sources to GDS, each partition with its ECO stage,
 # the partitions' views from their final databases, then the sign-off
-# command and the project's own checks at every level. It runs for hours,
-# outside CI. A level's failure does not stop the others; the target fails
-# at the end if any failed. The partitions route one after the other,
-# because each detailed route takes about 25 GB.
+# command and the project's own checks at every level. The second revision
+# follows on the base's routed partitions: ECO 1 in the lane and ECO 2 in
+# the stream unit, their own checks and sign-off, then the hand-off views
+# of both revisions. It runs for hours, outside CI. A failure does not stop
+# the later steps that do not need its result; the target fails at the end
+# if any step failed. The partitions route one after the other, because
+# each detailed route takes about 25 GB.
 signoff:
 	$(MAKE) lane-route
 	$(MAKE) lane-eco
@@ -95,7 +98,11 @@ signoff:
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) signoff/$$level.toml --record --out build/signoff/$$level || status=1; \
 	done; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) -k checks || status=1; \
+	$(MAKE) eco1 && $(MAKE) eco1-signoff || status=1; \
+	$(MAKE) eco2 && $(MAKE) eco2-signoff || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff-eco || status=1; \
 	exit $$status
 
 clean:

@@ -326,10 +326,12 @@ foreach inst [$block getInsts] {
 expect {![llength $plain]} "no plain flop outside the synchronizers ([llength $plain] found: [lrange $plain 0 2])"
 
 # Loads of a net, looking through the buffers that repair may have added.
+# On the wide stream unit a chain's last flop can lie 400 um from its
+# scan_out pin, behind a dozen repeaters, so the search goes 32 deep.
 proc loads_through_buffers {net} {
   set found {}
   set nets [list $net]
-  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
     set next_nets {}
     foreach net $nets {
       foreach bterm [$net getBTerms] {
