@@ -1413,8 +1413,20 @@ module zsr_tb;
     return 64.0 * real'(last.done_cycle - first.done_cycle) / real'(beats);
   endfunction
 
-  function automatic real interval(command_record list [$]);
-    return real'(list[list.size() - 3].done_cycle - list[2].done_cycle) / real'(list.size() - 5);
+  // Mean interval between two completions. The orders runs repeat a sequence
+  // of 16 tiles and take both ends at the same place in it, so the window
+  // holds whole repeats and each tile's own release latency cancels.
+  function automatic real completion_interval(command_record list [$], int first, int last);
+    return real'(list[last].done_cycle - list[first].done_cycle) / real'(last - first);
+  endfunction
+
+  function automatic longint channel_idle(command_record list [$], int first, int last, logic reads);
+    longint beats;
+    if (reads)
+      beats = list[last].r_total_done - list[first].r_total_done;
+    else
+      beats = list[last].w_total_done - list[first].w_total_done;
+    return list[last].done_cycle - list[first].done_cycle - beats;
   endfunction
 
   // The two orders past the random ones return every one-beat read, which is
@@ -1448,6 +1460,8 @@ module zsr_tb;
     int bound;
     int orders;
     int tiles;
+    int first;
+    int last;
     string part;
     logic alone;
     logic together;
@@ -1460,17 +1474,23 @@ module zsr_tb;
     bound = bound_setting();
     orders = 8;
     void'($value$plusargs("orders=%d", orders));
-    tiles = 16;
+    tiles = 48;
     void'($value$plusargs("tiles=%d", tiles));
     part = "both";
     void'($value$plusargs("part=%s", part));
     alone = part == "alone" || part == "both";
     together = part == "together" || part == "both";
-    if (bound < 8 || orders < 1 || tiles < 8 || tiles > 16 || !(alone || together)) begin
-      fail($sformatf("orders run needs a bound of 8 or more, one order, 8 to 16 tiles and a part (%0d, %0d, %0d, %s)",
+    if (bound < 8 || orders < 1 || tiles < 32 || tiles % 16 != 0 || !(alone || together)) begin
+      fail($sformatf("orders run needs a bound of 8 or more, one order, 32, 48, 64 ... tiles and a part (%0d, %0d, %0d, %s)",
                      bound, orders, tiles, part));
       return;
     end
+
+    // The first eight tiles fill the pipeline and the last seven keep it full
+    // until the window ends.
+    first = 8;
+    last = tiles - 8;
+
     figure_names = '{"save_cycles_per_tile", "reload_cycles_per_tile", "save_cycles_per_tile_concurrent",
                      "reload_cycles_per_tile_concurrent"};
     for (int f = 0; f < 4; f++) begin
@@ -1502,7 +1522,7 @@ module zsr_tb;
         set_order(order, orders, bound, 1);
         start_measuring();
         for (int i = 0; i < tiles; i++)
-          reloads.push_back(send(RELOAD, 16 + i, 8 + i % 8, region(reload_tiles[i])));
+          reloads.push_back(send(RELOAD, 16 + i % 16, 8 + i % 8, region(reload_tiles[i % 16])));
         wait_idle(20000);
         stop_measuring($sformatf("%s, reloads", name));
         note_memory(name);
@@ -1511,14 +1531,15 @@ module zsr_tb;
         set_order(order, orders, bound, 2);
         start_measuring();
         for (int i = 0; i < tiles; i++)
-          saves.push_back(send(SAVE, i, save_entries[i], region(16 + i)));
+          saves.push_back(send(SAVE, i % 16, save_entries[i % 16], region(16 + i % 16)));
         wait_idle(20000);
         stop_measuring($sformatf("%s, saves", name));
 
-        rate[0] = sustained(saves, 1'b0);
-        rate[1] = sustained(reloads, 1'b1);
-        $display("%s: save %0.2f and reload %0.2f cycles a tile (%0.2f and %0.2f between completions)", name,
-                 rate[0], rate[1], interval(saves), interval(reloads));
+        rate[0] = completion_interval(saves, first, last);
+        rate[1] = completion_interval(reloads, first, last);
+        $display("%s: save %0.2f and reload %0.2f cycles a tile (W idle on %0d cycles and R on %0d)", name,
+                 rate[0], rate[1], channel_idle(saves, first, last, 1'b0),
+                 channel_idle(reloads, first, last, 1'b1));
       end
 
       if (together) begin
@@ -1526,17 +1547,18 @@ module zsr_tb;
         set_order(order, orders, bound, 3);
         start_measuring();
         for (int k = 0; k < tiles; k++) begin
-          mixed_saves.push_back(send(SAVE, k, save_entries[k], region(32 + k)));
-          mixed_reloads.push_back(send(RELOAD, 16 + k, 8 + k % 8, region(reload_tiles[(k + 4) % tiles])));
+          mixed_saves.push_back(send(SAVE, k % 16, save_entries[k % 16], region(32 + k % 16)));
+          mixed_reloads.push_back(send(RELOAD, 16 + k % 16, 8 + k % 8, region(reload_tiles[(k + 4) % 16])));
         end
         wait_idle(20000);
         stop_measuring($sformatf("%s, together", name));
         note_memory(name);
 
-        rate[2] = sustained(mixed_saves, 1'b0);
-        rate[3] = sustained(mixed_reloads, 1'b1);
-        $display("%s: together save %0.2f and reload %0.2f cycles a tile (%0.2f and %0.2f between completions)",
-                 name, rate[2], rate[3], interval(mixed_saves), interval(mixed_reloads));
+        rate[2] = completion_interval(mixed_saves, first, last);
+        rate[3] = completion_interval(mixed_reloads, first, last);
+        $display("%s: together save %0.2f and reload %0.2f cycles a tile (W idle on %0d cycles and R on %0d)",
+                 name, rate[2], rate[3], channel_idle(mixed_saves, first, last, 1'b0),
+                 channel_idle(mixed_reloads, first, last, 1'b1));
       end
 
       for (int f = 0; f < 4; f++)
