@@ -251,12 +251,13 @@ lane's figures repeat four times in the design.
      - Two beats, so that the next beat is taken while the previous beat's
        second word leaves on the link. A beat that holds a single word for
        the lane still takes a whole place.
-   * - ``entry_*`` (``zsr_cmd_queue``)
-     - 8 x 49
-     - accepted commands
-     - Eight (see Commands). A save waits at the head until its slot drains,
-       and the queue takes the commands behind it. The depth is not derived
-       from a rate.
+   * - ``save_*``, ``reload_*`` (``zsr_cmd_queue``)
+     - 2 x 8 x 53
+     - accepted saves and accepted reloads, a queue for each
+     - Eight in each, because the eight accepted commands may all be of one
+       op (see Commands). A save waits at the head until its slot drains, and
+       the queues take the commands behind it. The depth is not derived from
+       a rate.
    * - ``save_*`` (``zsr_sequencer``)
      - 8 x 54
      - saves from their start until their ``cmd_done``
@@ -455,28 +456,42 @@ Commands
 ~~~~~~~~
 
 A command is a save or a reload of one tile. It names a slot, a tile-buffer
-entry and a memory address. Commands are accepted into a queue of eight and
-are started in arrival order. Started commands run concurrently, and each ends
-with one ``cmd_done`` event that repeats its op and slot.
+entry and a memory address. Up to eight commands are accepted. Saves and
+reloads queue apart, and each queue starts its commands in arrival order.
+Started commands run concurrently, and each ends with one ``cmd_done`` event
+that repeats its op and slot.
+
+Between the two queues, arrival order holds with one exception. When rule H6
+alone holds the earlier of the two heads (its slot has drained and rules H1 to
+H5 allow it), the other head may start first, provided that no command it
+passes names its slot, its tile-buffer entry or its address. A command that
+meets an earlier queued command of the other op in this way never starts
+before it. A save at the head that waits for its slot to drain or for rules
+H1 to H5 holds every later reload. When both heads may start in the same
+cycle, the reload starts first. Commands that name one slot, entry or address therefore start in
+arrival order, which is the order that the hazard rules and the interlock
+assume.
 
 A save of slot ``s``:
 
-#. waits at the head of the queue until the fragment count of ``s`` is zero
-   and the hazard rules below allow it,
+#. waits at the head of the save queue until the fragment count of ``s`` is
+   zero, the hazard rules below allow it and it is in turn,
 #. is sent to the four lanes and the stream unit, after which the next command
    may start,
 #. ends when every B response of the tile is back.
 
 A reload of slot ``s``:
 
-#. waits at the head of the queue until the hazard rules allow it,
+#. waits at the head of the reload queue until the hazard rules allow it and
+   it is in turn,
 #. is sent to the four lanes and the stream unit,
 #. releases ``s`` to the rasterizer (``rs_release_valid``) when every lane has
    written its quadrant to the tile buffer and every read beat has returned.
    The same cycle gives its ``cmd_done``.
 
 A command that names a slot of ``SLOTS`` or above does nothing. It ends when
-it reaches the head of the queue, without waiting for any hazard rule, with
+it reaches the head of its queue and is in turn, without waiting for any
+hazard rule, with
 ``cmd_done_error`` set, and it sets error bit ``slot_range``.
 
 At most one ``cmd_done`` is given a cycle. A reload's ``cmd_done`` comes in the
@@ -581,7 +596,9 @@ Hazard rules
 ~~~~~~~~~~~~
 
 A started command is in flight until its ``cmd_done``. The command at the head
-of the queue starts only when none of these holds.
+of a queue starts only when none of these holds. The rules are checked against
+every command in flight, including a later one that started first, which can
+never meet the head on a slot, entry or address (see Commands).
 
 ====  =======  ===================================================================
 rule  head     waits while an earlier command in flight
@@ -599,7 +616,9 @@ H5    reload   is a save of the same tile-buffer entry that some lane has not
                saved)
 H6    any      would leave a lane with more than two saves or three reloads
                between start and lane ``done``, or the stream unit without a
-               free command place (``st_cmd_ready`` low)
+               free command place (``st_cmd_ready`` low). A save also waits
+               while three saves are between start and the stream unit's
+               ``st_done``
 ====  =======  ===================================================================
 
 A save additionally waits until its slot's count is zero. Addresses compare in
@@ -727,25 +746,53 @@ first payload beat, behind at most T beats       max(L, T) = 48
 total                                            124
 ===============================================  =========================
 
-R carries the 126 beats of reloads k + 1 and k + 2 in that time, so it does not
-idle while 28 + 2 max(L, T) <= 126, which holds for T up to 49. With T = 48 the
-two conditions allow L up to 29. A bound of 32 cycles needs T >= 51 and then a
+R carries 127 beats in that time: the 126 payload beats of reloads k + 1 and
+k + 2, and the header beat of reload k + 3, which is addressed after the
+release of reload k. R therefore does not idle while the first payload beat of
+reload k + 3 comes at most 128 cycles after the last beat of reload k, that is
+while 28 + 2 max(L, T) <= 128, which holds for T up to 50. With T = 48 the two
+conditions allow L up to 29. A bound of 32 cycles needs T >= 51 and then a
 chain of 130 cycles. It needs a fourth reload a lane in flight, which adds 63
 beats to the read-ahead, or each tile's lane lengths carried with the reload
 command, which takes the header read out of the chain.
 
-With saves running together, a reload can wait in the command queue behind a
-save that rule H6 holds, and the second row then grows by up to about 60
-cycles. The chain exceeds the read-ahead, so this derivation does not cover
-the reload rate with saves together, which stays an open item.
+Saves running together lengthen the second row by at most 3 cycles. A reload
+never waits for a save at the head of the save queue that rule H6 holds (see
+Commands), and the stream unit never refuses it for want of a save place,
+because at most three saves are in the stream unit and its fourth save place
+stays free. What remains is a save whose start was decided in the cycle before
+the release: the reload then waits for the cycle after its start, for its
+command to pass to the stream unit, and for the cycle in which
+``st_cmd_ready`` falls after taking it. The chain becomes
+31 + 2 max(L, T) = 127 cycles at T = 48, which is within the 128, so the
+derivation covers the reload rate with saves together for the same L up to
+29.
+
+The limit of three saves leaves the save rate intact. A save takes 149 cycles
+plus the write-response latency from its start to its last B response when it
+finds the lanes and W free (the first save of every orders run, ``bench-10``).
+At one tile every 64 cycles, three saves in the stream unit give each save 192
+cycles, so the limit holds W busy for write-response latencies up to 43
+cycles.
+
+The first row assumes that the lanes keep up with R. When reloads start on an
+idle channel, the stream unit reads up to two tiles ahead of the lanes, and a
+lane with a raw quadrant needs all 64 cycles of every tile, so the lanes can
+stay behind R for the rest of a run. In the orders runs a release then
+follows its tile's last R beat by up to 55 cycles. A late release leaves fewer
+read beats outstanding when the header of reload k + 3 is read, and the first
+payload beat of reload k + 3 came 78 to 113 cycles after the release of
+reload k, so R carried a beat on every cycle of the runs' measured windows
+(``bench-10``). This case rests on those runs, and the table does not bound
+it.
 
 The fabric may return reloads k + 1 and k + 2 ahead of the oldest reload, so
 each reserves reorder-buffer entries for all its beats before its payload
 reads: 2 x 63 = 126 of the 128 entries at 2:1. Reload k + 3 can reserve once
 reload k + 1 has sent all but two of its beats to the lanes, about 64 cycles
-after reload k's last R beat at this rate. That is before the 76 cycles at
-which the first four rows of the table above address its payload at the
-latest, so the reservation does not lengthen the chain.
+after reload k's last R beat at this rate. That is before the 76 cycles (79
+with saves together) at which the first four rows of the table above address
+its payload at the latest, so the reservation does not lengthen the chain.
 
 Release latency
 ~~~~~~~~~~~~~~~

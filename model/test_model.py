@@ -451,3 +451,57 @@ def test_reload_holds_slot_until_release():
     finish_save(protocol, save, error=True)
     assert protocol.done[-1] == (SAVE, 3, True)
     assert "axi_write" in protocol.errors
+
+
+def test_reload_passes_save_held_by_h6():
+    protocol = TileProtocol()
+    saves = []
+    for i in range(3):
+        protocol.accept(SAVE, i, i, 0x1000 * (i + 1))
+    saves.append(protocol.start())
+    saves.append(protocol.start())
+    reload = protocol.accept(RELOAD, 9, 9, 0x9000)
+    assert protocol.blockers(SAVE) == ["H6"]
+    assert protocol.blockers(RELOAD) == []
+    assert protocol.start() is reload
+    assert protocol.blockers(SAVE) == ["H6"]
+
+
+def test_reload_stays_behind_save_waiting_for_drain():
+    protocol = TileProtocol()
+    protocol.events(issue=5)
+    protocol.accept(SAVE, 5, 0, 0x100)
+    protocol.accept(RELOAD, 30, 2, 0x300)
+    assert protocol.blockers(RELOAD) == ["order"]
+    assert protocol.start() is None
+    protocol.events(retire=5)
+    assert protocol.start().op == SAVE
+    assert protocol.start().op == RELOAD
+
+
+def test_reload_stays_behind_held_save_it_meets():
+    for slot, entry, address in ((1, 9, 0x9000), (9, 1, 0x9000), (9, 9, 0x2000)):
+        protocol = TileProtocol()
+        for i in range(2):
+            protocol.accept(SAVE, i + 4, i + 4, 0x100 * (i + 4))
+        protocol.start()
+        protocol.start()
+        protocol.accept(SAVE, 1, 1, 0x2000)
+        protocol.accept(RELOAD, slot, entry, address)
+        assert protocol.blockers(SAVE) == ["H6"]
+        assert protocol.blockers(RELOAD) == ["order"]
+        assert protocol.start() is None
+
+
+def test_save_waits_for_three_saves_in_stream():
+    protocol = TileProtocol()
+    saves = []
+    for i in range(4):
+        protocol.accept(SAVE, i, i, 0x1000 * (i + 1))
+    for i in range(3):
+        saves.append(protocol.start())
+        for lane in range(4):
+            protocol.lane_done(saves[-1], lane)
+    assert protocol.blockers() == ["H6"]
+    protocol.writes_done(saves[0])
+    assert protocol.blockers() == []

@@ -2,7 +2,8 @@
 
 The model has no clock. The caller reports events in the order the design sees
 them (accept, start, lane done, reads returned, B responses) and asks which
-rule holds the head of the queue.
+rule holds the head of a queue. Saves and reloads queue apart, each in arrival
+order.
 """
 
 from collections import deque
@@ -11,6 +12,7 @@ SAVE = 0
 RELOAD = 1
 LANES = 4
 COUNT_MAX = 4095
+STREAM_SAVES = 3
 
 ERROR_BITS = {
     "retire_zero": 0,
@@ -34,6 +36,8 @@ class Command:
         self.reads_returned = False
         self.ended = False
         self.error = False
+        self.ahead = []
+        self.ordered = False
 
     def lane_pending(self, lane):
         return self.started and not self.ended and lane not in self.lanes_done
@@ -54,18 +58,24 @@ class TileProtocol:
         self.lane_limit = lane_limit
         self.counts = [0] * slots
         self.errors = set()
-        self.queue = deque()
+        self.queues = {SAVE: deque(), RELOAD: deque()}
         self.in_flight = []
         self.done = []
         self.stream_ready = True
+        self.arrivals = 0
+
+    @property
+    def queue(self):
+        """Queued commands in arrival order."""
+        return sorted(self.queues[SAVE] + self.queues[RELOAD], key=lambda c: c.arrival)
 
     # slot state
 
     def save_pending(self, slot):
-        return any(c.op == SAVE and c.slot == slot for c in list(self.queue) + self.in_flight)
+        return any(c.op == SAVE and c.slot == slot for c in self.queue + self.in_flight)
 
     def reload_held(self, slot):
-        return any(c.op == RELOAD and c.slot == slot for c in list(self.queue) + self.in_flight)
+        return any(c.op == RELOAD and c.slot == slot for c in self.queue + self.in_flight)
 
     def error_word(self):
         return sum(1 << ERROR_BITS[name] for name in self.errors)
@@ -100,14 +110,38 @@ class TileProtocol:
         if len(self.queue) == self.queue_depth:
             return None
         command = Command(op, slot, entry, address)
-        self.queue.append(command)
+        command.arrival = self.arrivals
+        self.arrivals += 1
+        command.ahead = list(self.queues[1 - op])
+        command.ordered = any(c.slot == slot or c.entry == entry or c.address == address for c in command.ahead)
+        self.queues[op].append(command)
         return command
 
-    def blockers(self):
-        """Rules that hold the head of the queue now, empty when it may start."""
-        if not self.queue:
+    def _first(self, command):
+        return not any(c in self.queues[1 - command.op] for c in command.ahead)
+
+    def blockers(self, op=None):
+        """Rules that hold the head of a queue now, empty when it may start.
+
+        Without an op, the head that arrived first. A head that is not first
+        may start ahead of the other queue's head when rule H6 alone holds
+        that one and the commands it passes name none of its slot, entry and
+        address ("order" otherwise).
+        """
+        if op is None:
+            if not self.queue:
+                return ["empty"]
+            op = self.queue[0].op
+        if not self.queues[op]:
             return ["empty"]
-        head = self.queue[0]
+        head = self.queues[op][0]
+        rules = []
+        if not self._first(head):
+            if head.ordered or self._rules(self.queues[1 - op][0]) != ["H6"]:
+                rules.append("order")
+        return rules + self._rules(head)
+
+    def _rules(self, head):
         if head.slot >= self.slots:
             return []
         rules = []
@@ -127,15 +161,19 @@ class TileProtocol:
             if any(c.op == SAVE and c.entry == head.entry and not c.all_lanes_done() for c in earlier):
                 rules.append("H5")
         busy = max(sum(1 for c in earlier if c.op == head.op and c.lane_pending(lane)) for lane in range(LANES))
-        if busy >= self.lane_limit or not self.stream_ready:
+        stream_saves = sum(1 for c in earlier if c.op == SAVE)
+        if busy >= self.lane_limit or not self.stream_ready or (head.op == SAVE and stream_saves >= STREAM_SAVES):
             rules.append("H6")
         return rules
 
     def start(self):
-        """Starts the head when no rule holds it. Returns the command or None."""
-        if self.blockers():
+        """Starts a head that no rule holds, the reload first. Returns the command or None."""
+        for op in (RELOAD, SAVE):
+            if not self.blockers(op):
+                break
+        else:
             return None
-        command = self.queue.popleft()
+        command = self.queues[op].popleft()
         if command.slot >= self.slots:
             self.errors.add("slot_range")
             command.error = True

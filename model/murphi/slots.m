@@ -73,17 +73,42 @@ begin
   return total;
 end;
 
+-- saves and reloads queue apart, each in arrival order
 function head(i : index_t) : boolean;
 begin
   if command[i].stage != Queued then
     return false;
   end;
   for j : index_t do
-    if j < i & command[j].stage = Queued then
+    if j < i & command[j].stage = Queued & command[j].op = command[i].op then
       return false;
     end;
   end;
   return true;
+end;
+
+-- no earlier command of the other op is queued
+function first(i : index_t) : boolean;
+begin
+  for j : index_t do
+    if j < i & command[j].stage = Queued & command[j].op != command[i].op then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- an earlier queued command of the other op names the same slot, entry or address
+function meets(i : index_t) : boolean;
+begin
+  for j : index_t do
+    if j < i & command[j].stage = Queued & command[j].op != command[i].op then
+      if command[j].slot = command[i].slot | command[j].entry = command[i].entry | command[j].address = command[i].address then
+        return true;
+      end;
+    end;
+  end;
+  return false;
 end;
 
 function slot_busy(s : slot_t) : boolean;
@@ -123,20 +148,13 @@ begin
   return false;
 end;
 
--- hazard rules against earlier commands in flight
+-- hazard rules H1 to H5 against the commands in flight, which are earlier
+-- ones and later ones that started ahead without meeting this one
 
 function hazard(i : index_t) : boolean;
-var lane_saves : total_t;
-var lane_reloads : total_t;
-var stream_saves : total_t;
-var stream_reloads : total_t;
 begin
-  lane_saves := 0;
-  lane_reloads := 0;
-  stream_saves := 0;
-  stream_reloads := 0;
   for j : index_t do
-    if j < i & in_flight(j) then
+    if j != i & in_flight(j) then
       alias c : command[j]; h : command[i] do
         if h.op = Save then
           if OMIT != 1 & c.op = Reload & c.entry = h.entry then
@@ -156,6 +174,26 @@ begin
             return true;
           end;
         end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- rule H6, the lane and stream-unit limits
+function full(i : index_t) : boolean;
+var lane_saves : total_t;
+var lane_reloads : total_t;
+var stream_saves : total_t;
+var stream_reloads : total_t;
+begin
+  lane_saves := 0;
+  lane_reloads := 0;
+  stream_saves := 0;
+  stream_reloads := 0;
+  for j : index_t do
+    if j != i & in_flight(j) then
+      alias c : command[j] do
         if c.op = Save & c.stage = Reading then
           lane_saves := lane_saves + 1;
         end;
@@ -175,6 +213,30 @@ begin
     return lane_saves >= LANE_LIMIT | stream_saves >= STREAM_LIMIT;
   end;
   return lane_reloads >= LANE_LIMIT | stream_reloads >= STREAM_LIMIT;
+end;
+
+function allowed(i : index_t) : boolean;
+begin
+  if command[i].op = Save & count[command[i].slot] != 0 then
+    return false;
+  end;
+  return !hazard(i);
+end;
+
+-- the other queue's head is earlier and held by rule H6 alone
+function other_waits(i : index_t) : boolean;
+begin
+  for j : index_t do
+    if j < i & head(j) & command[j].op != command[i].op then
+      return first(j) & allowed(j) & full(j);
+    end;
+  end;
+  return false;
+end;
+
+function in_turn(i : index_t) : boolean;
+begin
+  return first(i) | (!meets(i) & other_waits(i));
 end;
 
 procedure finish(i : index_t);
@@ -264,7 +326,7 @@ ruleset i : index_t do
   -- save
 
   rule "save starts"
-    head(i) & command[i].op = Save & count[command[i].slot] = 0 & !hazard(i)
+    head(i) & command[i].op = Save & in_turn(i) & allowed(i) & !full(i)
   ==>
   begin
     command[i].stage := Reading;
@@ -302,7 +364,7 @@ ruleset i : index_t do
   -- reload
 
   rule "reload starts"
-    head(i) & command[i].op = Reload & !hazard(i)
+    head(i) & command[i].op = Reload & in_turn(i) & allowed(i) & !full(i)
   ==>
   begin
     command[i].stage := Started;
@@ -389,6 +451,14 @@ invariant "no save over a reload still reading its address"
       (j < i & in_flight(i) & in_flight(j)) ->
       ((command[i].op = Save & command[j].op = Reload & (command[j].stage = Started | command[j].stage = Header))
        -> command[i].address != command[j].address)
+    end
+  end;
+
+invariant "no command in flight ahead of an earlier one of the other op that it meets"
+  forall i : index_t do
+    forall j : index_t do
+      (j < i & command[j].stage = Queued & in_flight(i) & command[i].op != command[j].op) ->
+      (command[i].slot != command[j].slot & command[i].entry != command[j].entry & command[i].address != command[j].address)
     end
   end;
 

@@ -4,16 +4,25 @@ module zsr_sequencer #(
   input  wire             clk,
   input  wire             rst_n,
 
-  input  wire             head_valid,
-  input  wire             head_op,
-  input  wire [6:0]       head_slot,
-  input  wire [3:0]       head_tb_index,
-  input  wire [34:0]      head_addr,
-  input  wire             head_in_range,
-  output wire             pop,
-  input  wire [8:0]       queue_held_valid,
-  input  wire [8:0]       queue_held_op,
-  input  wire [62:0]      queue_held_slot,
+  input  wire             save_head_valid,
+  input  wire [6:0]       save_head_slot,
+  input  wire [3:0]       save_head_tb_index,
+  input  wire [34:0]      save_head_addr,
+  input  wire             save_head_in_range,
+  input  wire             save_head_first,
+  input  wire             save_head_ordered,
+  output wire             save_pop,
+  input  wire             reload_head_valid,
+  input  wire [6:0]       reload_head_slot,
+  input  wire [3:0]       reload_head_tb_index,
+  input  wire [34:0]      reload_head_addr,
+  input  wire             reload_head_in_range,
+  input  wire             reload_head_first,
+  input  wire             reload_head_ordered,
+  output wire             reload_pop,
+  input  wire [16:0]      queue_held_valid,
+  input  wire [16:0]      queue_held_op,
+  input  wire [118:0]     queue_held_slot,
 
   input  wire [SLOTS-1:0] zeros,
   input  wire             check_valid,
@@ -86,7 +95,7 @@ module zsr_sequencer #(
   reg        range_op;
   reg [6:0]  range_slot;
 
-  // hazard check on the head of the queue
+  // hazard check on the head of each queue
   reg        save_hazard;
   reg        reload_hazard;
   reg        lane_save_full;
@@ -97,19 +106,21 @@ module zsr_sequencer #(
     save_hazard = 1'b0;
     reload_hazard = 1'b0;
     for (k = 0; k < 4; k = k + 1) begin
-      if (reload_valid[k] && reload_tb_index[k] == head_tb_index && reload_landed[k] != 4'hf) begin
+      if (reload_valid[k] && reload_tb_index[k] == save_head_tb_index && reload_landed[k] != 4'hf) begin
         save_hazard = 1'b1;
       end
-      if (reload_valid[k] && reload_addr[k] == head_addr && !reload_stream_done[k]) begin
+      if (reload_valid[k] && reload_addr[k] == save_head_addr && !reload_stream_done[k]) begin
         save_hazard = 1'b1;
       end
     end
     for (k = 0; k < 8; k = k + 1) begin
-      if (save_valid[k] && !save_reported[k] && save_addr[k] == head_addr) begin
+      if (save_valid[k] && !save_reported[k] && save_addr[k] == save_head_addr) begin
         save_hazard = 1'b1;
+      end
+      if (save_valid[k] && !save_reported[k] && save_addr[k] == reload_head_addr) begin
         reload_hazard = 1'b1;
       end
-      if (save_valid[k] && save_tb_index[k] == head_tb_index && save_read[k] != 4'hf) begin
+      if (save_valid[k] && save_tb_index[k] == reload_head_tb_index && save_read[k] != 4'hf) begin
         reload_hazard = 1'b1;
       end
     end
@@ -130,30 +141,52 @@ module zsr_sequencer #(
   end
 
   wire [127:0] zero_table = {{(128 - SLOTS){1'b1}}, zeros};
-  wire head_drained = zero_table[head_slot];
+  wire head_drained = zero_table[save_head_slot];
   wire stream_free = st_cmd_ready & ~st_cmd_valid;
-  wire save_clear = ~save_hazard & head_drained & ~lane_save_full & ~save_valid[save_tail];
-  wire reload_clear = ~reload_hazard & ~lane_reload_full & ~reload_valid[reload_tail];
-  wire head_clear = head_in_range ? (stream_free & (head_op ? reload_clear : save_clear)) : ~range_valid;
+
+  // A save waits while three saves are in the stream unit. Its fourth save
+  // place would take its only command ready low, and a reload released by its
+  // lanes would then wait for a save's last B response.
+  wire [2:0] saves_in_stream = save_tail - save_end_ptr;
+  wire save_room = ~lane_save_full & ~save_valid[save_tail] & (saves_in_stream < 3'd3) & stream_free;
+  wire reload_room = ~lane_reload_full & ~reload_valid[reload_tail] & stream_free;
+  wire save_allowed = save_head_in_range ? (~save_hazard & head_drained) : ~range_valid;
+  wire reload_allowed = reload_head_in_range ? ~reload_hazard : ~range_valid;
+
+  // A head that only rule H6 holds lets the other queue's head start ahead of
+  // it, unless the two queues' commands meet on a slot, entry or address.
+  wire save_waits_for_room = save_head_valid & save_head_in_range & save_head_first & save_allowed & ~save_room;
+  wire reload_waits_for_room = reload_head_valid & reload_head_in_range & reload_head_first & reload_allowed & ~reload_room;
+  wire save_in_turn = save_head_first | (~save_head_ordered & reload_waits_for_room);
+  wire reload_in_turn = reload_head_first | (~reload_head_ordered & save_waits_for_room);
+
+  wire save_ready = save_head_valid & save_in_turn & save_allowed & (save_room | ~save_head_in_range);
+  wire reload_ready = reload_head_valid & reload_in_turn & reload_allowed & (reload_room | ~reload_head_in_range);
 
   // the check is registered and skipped for one cycle after each start, because
-  // it was made against the queue and tables from before that start.
-  reg go;
+  // it was made against the queues and tables from before that start. A reload
+  // goes first when both heads may start.
+  reg go_save;
+  reg go_reload;
+  wire go = go_save | go_reload;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      go <= 1'b0;
+      go_save <= 1'b0;
+      go_reload <= 1'b0;
     end else begin
-      go <= ~go & head_valid & head_clear;
+      go_reload <= ~go & reload_ready;
+      go_save <= ~go & save_ready & ~reload_ready;
     end
   end
 
-  assign pop = go;
+  assign save_pop = go_save;
+  assign reload_pop = go_reload;
 
-  wire start = go & head_in_range;
-  wire start_save = start & ~head_op;
-  wire start_reload = start & head_op;
-  wire drop = go & ~head_in_range;
+  wire start_save = go_save & save_head_in_range;
+  wire start_reload = go_reload & reload_head_in_range;
+  wire start = start_save | start_reload;
+  wire drop = (go_save & ~save_head_in_range) | (go_reload & ~reload_head_in_range);
 
   // lane and stream completions
   reg [3:0] lane_save_done;
@@ -244,9 +277,9 @@ module zsr_sequencer #(
 
   always @(posedge clk) begin
     if (start_save) begin
-      save_addr[save_tail] <= head_addr;
-      save_tb_index[save_tail] <= head_tb_index;
-      save_slot[save_tail] <= head_slot;
+      save_addr[save_tail] <= save_head_addr;
+      save_tb_index[save_tail] <= save_head_tb_index;
+      save_slot[save_tail] <= save_head_slot;
     end
   end
 
@@ -304,9 +337,9 @@ module zsr_sequencer #(
 
   always @(posedge clk) begin
     if (start_reload) begin
-      reload_addr[reload_tail] <= head_addr;
-      reload_tb_index[reload_tail] <= head_tb_index;
-      reload_slot[reload_tail] <= head_slot;
+      reload_addr[reload_tail] <= reload_head_addr;
+      reload_tb_index[reload_tail] <= reload_head_tb_index;
+      reload_slot[reload_tail] <= reload_head_slot;
     end
   end
 
@@ -320,8 +353,8 @@ module zsr_sequencer #(
     end else begin
       op_valid <= start;
       if (start) begin
-        op_code <= head_op;
-        op_tb_index <= head_tb_index;
+        op_code <= start_reload;
+        op_tb_index <= start_reload ? reload_head_tb_index : save_head_tb_index;
       end
       if (start) begin
         st_cmd_valid <= 1'b1;
@@ -333,8 +366,8 @@ module zsr_sequencer #(
 
   always @(posedge clk) begin
     if (start) begin
-      st_cmd_op <= head_op;
-      st_cmd_addr <= head_addr;
+      st_cmd_op <= start_reload;
+      st_cmd_addr <= start_reload ? reload_head_addr : save_head_addr;
     end
   end
 
@@ -353,8 +386,8 @@ module zsr_sequencer #(
     end else begin
       if (drop) begin
         range_valid <= 1'b1;
-        range_op <= head_op;
-        range_slot <= head_slot;
+        range_op <= go_reload;
+        range_slot <= go_reload ? reload_head_slot : save_head_slot;
       end else if (report_range) begin
         range_valid <= 1'b0;
       end
@@ -419,7 +452,7 @@ module zsr_sequencer #(
     issue_reload = 1'b0;
     select_save = 1'b0;
     select_reload = 1'b0;
-    for (k = 0; k < 9; k = k + 1) begin
+    for (k = 0; k < 17; k = k + 1) begin
       if (queue_held_valid[k] && queue_held_slot[k*7 +: 7] == check_slot) begin
         issue_save = issue_save | ~queue_held_op[k];
         issue_reload = issue_reload | queue_held_op[k];

@@ -490,39 +490,57 @@ module zsr_top #(
     .error_slot_range  (error_event_range)
   );
 
-  // command queue
-  wire        pop;
-  wire        head_valid;
-  wire        head_op;
-  wire [6:0]  head_slot;
-  wire [3:0]  head_tb_index;
-  wire [34:0] head_addr;
-  wire        head_in_range;
+  // command queues
+  wire        save_pop;
+  wire        save_head_valid;
+  wire [6:0]  save_head_slot;
+  wire [3:0]  save_head_tb_index;
+  wire [34:0] save_head_addr;
+  wire        save_head_in_range;
+  wire        save_head_first;
+  wire        save_head_ordered;
+  wire        reload_pop;
+  wire        reload_head_valid;
+  wire [6:0]  reload_head_slot;
+  wire [3:0]  reload_head_tb_index;
+  wire [34:0] reload_head_addr;
+  wire        reload_head_in_range;
+  wire        reload_head_first;
+  wire        reload_head_ordered;
   wire [3:0]  queued;
-  wire [8:0]  queue_held_valid;
-  wire [8:0]  queue_held_op;
-  wire [62:0] queue_held_slot;
+  wire [16:0] queue_held_valid;
+  wire [16:0] queue_held_op;
+  wire [118:0] queue_held_slot;
 
   zsr_cmd_queue #(.SLOTS(SLOTS)) u_cmd_queue (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .cmd_valid     (cmd_valid),
-    .cmd_ready     (cmd_ready),
-    .cmd_op        (cmd_op),
-    .cmd_slot      (cmd_slot),
-    .cmd_tb_index  (cmd_tb_index),
-    .cmd_addr      (cmd_addr),
-    .pop           (pop),
-    .head_valid    (head_valid),
-    .head_op       (head_op),
-    .head_slot     (head_slot),
-    .head_tb_index (head_tb_index),
-    .head_addr     (head_addr),
-    .head_in_range (head_in_range),
-    .queued        (queued),
-    .held_valid    (queue_held_valid),
-    .held_op       (queue_held_op),
-    .held_slot     (queue_held_slot)
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .cmd_valid            (cmd_valid),
+    .cmd_ready            (cmd_ready),
+    .cmd_op               (cmd_op),
+    .cmd_slot             (cmd_slot),
+    .cmd_tb_index         (cmd_tb_index),
+    .cmd_addr             (cmd_addr),
+    .save_pop             (save_pop),
+    .save_head_valid      (save_head_valid),
+    .save_head_slot       (save_head_slot),
+    .save_head_tb_index   (save_head_tb_index),
+    .save_head_addr       (save_head_addr),
+    .save_head_in_range   (save_head_in_range),
+    .save_head_first      (save_head_first),
+    .save_head_ordered    (save_head_ordered),
+    .reload_pop           (reload_pop),
+    .reload_head_valid    (reload_head_valid),
+    .reload_head_slot     (reload_head_slot),
+    .reload_head_tb_index (reload_head_tb_index),
+    .reload_head_addr     (reload_head_addr),
+    .reload_head_in_range (reload_head_in_range),
+    .reload_head_first    (reload_head_first),
+    .reload_head_ordered  (reload_head_ordered),
+    .queued               (queued),
+    .held_valid           (queue_held_valid),
+    .held_op              (queue_held_op),
+    .held_slot            (queue_held_slot)
   );
 
   // sequencer
@@ -552,48 +570,57 @@ module zsr_top #(
   reg         stream_done_error;
 
   zsr_sequencer #(.SLOTS(SLOTS)) u_sequencer (
-    .clk                 (clk),
-    .rst_n               (core_rst_n),
-    .head_valid          (head_valid),
-    .head_op             (head_op),
-    .head_slot           (head_slot),
-    .head_tb_index       (head_tb_index),
-    .head_addr           (head_addr),
-    .head_in_range       (head_in_range),
-    .pop                 (pop),
-    .queue_held_valid    (queue_held_valid),
-    .queue_held_op       (queue_held_op),
-    .queue_held_slot     (queue_held_slot),
-    .zeros               (zeros),
-    .check_valid         (check_valid),
-    .check_slot          (check_slot),
-    .select_slot         (lookup_slot),
-    .select_save_pending (select_save_pending),
-    .select_reload_held  (select_reload_held),
-    .op_valid            (op_valid),
-    .op_code             (op_code),
-    .op_tb_index         (op_tb_index),
-    .lane_done_valid     ({lane3_done_valid, lane2_done_valid, lane1_done_valid, lane0_done_valid}),
-    .lane_done_code      ({lane3_done_code, lane2_done_code, lane1_done_code, lane0_done_code}),
-    .st_cmd_valid        (st_cmd_valid),
-    .st_cmd_ready        (st_cmd_ready),
-    .st_cmd_op           (st_cmd_op),
-    .st_cmd_addr         (st_cmd_addr),
-    .st_done_valid       (stream_done_valid),
-    .st_done_op          (stream_done_op),
-    .st_done_error       (stream_done_error),
-    .rs_release_valid    (rs_release_valid),
-    .rs_release_slot     (rs_release_slot),
-    .cmd_done_valid      (cmd_done_valid),
-    .cmd_done_op         (cmd_done_op),
-    .cmd_done_slot       (cmd_done_slot),
-    .cmd_done_error      (cmd_done_error),
-    .saves_in_flight     (saves_in_flight),
-    .reloads_in_flight   (reloads_in_flight),
-    .error_issue_held    (error_issue_held),
-    .error_axi_write     (error_axi_write),
-    .error_axi_read      (error_axi_read),
-    .error_slot_range    (error_command_range)
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .save_head_valid      (save_head_valid),
+    .save_head_slot       (save_head_slot),
+    .save_head_tb_index   (save_head_tb_index),
+    .save_head_addr       (save_head_addr),
+    .save_head_in_range   (save_head_in_range),
+    .save_head_first      (save_head_first),
+    .save_head_ordered    (save_head_ordered),
+    .save_pop             (save_pop),
+    .reload_head_valid    (reload_head_valid),
+    .reload_head_slot     (reload_head_slot),
+    .reload_head_tb_index (reload_head_tb_index),
+    .reload_head_addr     (reload_head_addr),
+    .reload_head_in_range (reload_head_in_range),
+    .reload_head_first    (reload_head_first),
+    .reload_head_ordered  (reload_head_ordered),
+    .reload_pop           (reload_pop),
+    .queue_held_valid     (queue_held_valid),
+    .queue_held_op        (queue_held_op),
+    .queue_held_slot      (queue_held_slot),
+    .zeros                (zeros),
+    .check_valid          (check_valid),
+    .check_slot           (check_slot),
+    .select_slot          (lookup_slot),
+    .select_save_pending  (select_save_pending),
+    .select_reload_held   (select_reload_held),
+    .op_valid             (op_valid),
+    .op_code              (op_code),
+    .op_tb_index          (op_tb_index),
+    .lane_done_valid      ({lane3_done_valid, lane2_done_valid, lane1_done_valid, lane0_done_valid}),
+    .lane_done_code       ({lane3_done_code, lane2_done_code, lane1_done_code, lane0_done_code}),
+    .st_cmd_valid         (st_cmd_valid),
+    .st_cmd_ready         (st_cmd_ready),
+    .st_cmd_op            (st_cmd_op),
+    .st_cmd_addr          (st_cmd_addr),
+    .st_done_valid        (stream_done_valid),
+    .st_done_op           (stream_done_op),
+    .st_done_error        (stream_done_error),
+    .rs_release_valid     (rs_release_valid),
+    .rs_release_slot      (rs_release_slot),
+    .cmd_done_valid       (cmd_done_valid),
+    .cmd_done_op          (cmd_done_op),
+    .cmd_done_slot        (cmd_done_slot),
+    .cmd_done_error       (cmd_done_error),
+    .saves_in_flight      (saves_in_flight),
+    .reloads_in_flight    (reloads_in_flight),
+    .error_issue_held     (error_issue_held),
+    .error_axi_write      (error_axi_write),
+    .error_axi_read       (error_axi_read),
+    .error_slot_range     (error_command_range)
   );
 
   // register stages between the sequencer and every lane: one for the
