@@ -114,24 +114,25 @@ eco1-views:
 	test -s $(ECO1_VIEWS)/zsr_lane.lef -a -s $(ECO1_VIEWS)/zsr_lane_slow.lib -a -s $(ECO1_VIEWS)/zsr_lane_fast.lib -a -s $(ECO1_VIEWS)/zsr_lane_typical.lib
 
 # own checks: cells moved against 2% and new flops on leaf nets (with a
-# bad input that must fail), the scan shift through the lengthened chain
-ECO1_CHECK = openroad -no_init -no_splash -exit $(ZSR_ROOT)/flow/eco1/check.tcl
+# bad input that must fail), the scan shift through the lengthened chains
+ECO1_MOVED = openroad -no_init -no_splash -exit $(ZSR_ROOT)/flow/common/eco_moved.tcl
 ECO1_END_STAGE ?= 6_final
 
 eco1-checks: eco1-check eco1-check-bad eco1-scan
 
 eco1-check:
-	ECO1_START=$(ECO1_START)/$(ECO1_START_STAGE).odb ECO1_END=$(ECO1_RESULTS)/$(ECO1_END_STAGE).odb $(ECO1_CHECK)
+	ZSR_MOVED_START=$(ECO1_START)/$(ECO1_START_STAGE).odb ZSR_MOVED_END=$(ECO1_RESULTS)/$(ECO1_END_STAGE).odb $(ECO1_MOVED)
 
 eco1-check-bad:
 	mkdir -p $(ECO1_HOME)/bad
 	ECO1_END=$(ECO1_RESULTS)/$(ECO1_END_STAGE).odb ECO1_BAD=$(ECO1_HOME)/bad/broken.odb \
 	  openroad -no_init -no_splash -exit $(ZSR_ROOT)/flow/eco1/bad_start.tcl
-	if ECO1_START=$(ECO1_START)/$(ECO1_START_STAGE).odb ECO1_END=$(ECO1_HOME)/bad/broken.odb \
-	  $(ECO1_CHECK) > $(ECO1_HOME)/bad/check.out; then \
+	if ZSR_MOVED_START=$(ECO1_START)/$(ECO1_START_STAGE).odb ZSR_MOVED_END=$(ECO1_HOME)/bad/broken.odb \
+	  $(ECO1_MOVED) > $(ECO1_HOME)/bad/check.out; then \
 	  echo "FAIL eco1-check-bad: the broken database passed"; exit 1; fi
-	grep "^FAIL  [0-9]* of [0-9]* cells of the start moved" $(ECO1_HOME)/bad/check.out
-	grep "^FAIL  .*range_escape.* is clocked by clk, a leaf net" $(ECO1_HOME)/bad/check.out
+	grep "^FAIL eco_moved: [0-9]* of the cells moved or removed, over" $(ECO1_HOME)/bad/check.out
+	grep "^off leaf .*range_escape\$$_DFFE_PP_ on clk$$" $(ECO1_HOME)/bad/check.out
+	grep "^FAIL eco_moved: 1 added flops not on a leaf net" $(ECO1_HOME)/bad/check.out
 	@echo "PASS eco1-check-bad: the check rejects one cell in 30 moved and a flop on the clock port's net"
 
 eco1-scan:

@@ -124,7 +124,7 @@ eco2-moved-bad:
 	if ZSR_MOVED_START=$(ECO2_START)/$(ECO2_START_STAGE).odb ZSR_MOVED_END=$(ECO2_HOME)/bad/shifted.odb \
 	  $(ECO2_MOVED) > $(ECO2_HOME)/bad/moved.out; then \
 	  echo "FAIL eco2-moved-bad: a database with one cell in 30 moved passed"; exit 1; fi
-	grep "^FAIL eco_moved: .* of the cells moved, over" $(ECO2_HOME)/bad/moved.out
+	grep "^FAIL eco_moved: [0-9]* of the cells moved or removed, over" $(ECO2_HOME)/bad/moved.out
 	grep "^FAIL eco_moved: 1 added flops not on a leaf net" $(ECO2_HOME)/bad/moved.out
 	@echo "PASS eco2-moved-bad: the check rejects one cell in 30 moved and a new flop on the clk port's net"
 

@@ -1,6 +1,6 @@
 --- a/designs/zsr_lane.json
 +++ b/designs/zsr_lane.json
-@@ -41,7 +41,8 @@
+@@ -43,7 +43,8 @@
        "+test=hazards",
        "+test=random +seed=1",
        "+test=random +seed=2",
@@ -38,7 +38,7 @@
  The hazard run contains, in order: a save of entry 7 followed by a dense reload
 --- a/tb/zsr_tb.sv
 +++ b/tb/zsr_tb.sv
-@@ -400,7 +400,7 @@
+@@ -402,7 +402,7 @@
    );
  
    // reference vectors
@@ -47,7 +47,7 @@
  
    logic [255:0] tile_vectors [0:128*TILES-1];
    logic [255:0] image_vectors [0:129*TILES-1];
-@@ -1583,7 +1583,7 @@
+@@ -1577,7 +1577,7 @@
      $display("FIGURE release_latency_dense_cycles %0d", worst);
  
      // saves of the send-order tiles, one at a time
@@ -56,7 +56,7 @@
        load_entry(t - 64, t);
        void'(send(SAVE, t - 64, t - 64, region(t - 40)));
        wait_idle(3000);
-@@ -2411,6 +2411,8 @@
+@@ -2405,6 +2405,8 @@
      read_all_registers();
    endtask
  
@@ -65,7 +65,7 @@
    initial begin
      int seed;
      test_name = "none";
-@@ -2420,14 +2422,20 @@
+@@ -2414,14 +2416,20 @@
      void'($value$plusargs("seed=%d", seed));
      failures = 0;
  
@@ -94,7 +94,7 @@
      for (int t = 0; t < TILES; t++) begin
        int sum;
        sum = 0;
-@@ -2450,6 +2458,7 @@
+@@ -2444,6 +2452,7 @@
        "hazards":    test_hazards();
        "random":     test_random(seed);
        "apb":        test_apb();

@@ -24,7 +24,7 @@
    output wire         width_valid,
    output wire [4:0]   depth_code
  );
-@@ -61,6 +65,27 @@
+@@ -61,6 +65,45 @@
      end
    end
  
@@ -32,14 +32,32 @@
 +  // The corners bound every prediction of the block, since the plane is
 +  // linear. With signed slopes they reach -7 x 2^24 to 8 x 2^24 - 15, which
 +  // 28 bits hold, and a corner lies in the depth range when bits 27:24 are
-+  // zero. The plane is complete from row 1 on and is taken at row 7, when
-+  // the next block cannot have changed it yet.
-+  wire [27:0] reach_x   = {{4{slope_x[23]}}, slope_x} * 28'd7;
-+  wire [27:0] reach_y   = {{4{slope_y[23]}}, slope_y} * 28'd7;
-+  wire [27:0] corner_x  = {4'd0, anchor} + reach_x;
-+  wire [27:0] corner_y  = {4'd0, anchor} + reach_y;
-+  wire [27:0] corner_xy = corner_x + reach_y;
-+  wire        out_of_range = (corner_x[27:24] != 4'd0) | (corner_y[27:24] != 4'd0) | (corner_xy[27:24] != 4'd0);
++  // zero. The check is split over three stages of registers. The first two
++  // load every cycle and follow the plane two cycles late. The plane is
++  // complete from row 1 on and stays until the next block's row 0, so they
++  // hold the block's corners from row 4 on, and the result is taken at row 7.
++  reg [26:0] range_escape_reach_x;
++  reg [26:0] range_escape_reach_y;
++
++  always @(posedge clk) begin
++    range_escape_reach_x <= {slope_x[23], slope_x, 3'd0} - {{4{slope_x[23]}}, slope_x};
++    range_escape_reach_y <= {slope_y[23], slope_y, 3'd0} - {{4{slope_y[23]}}, slope_y};
++  end
++
++  wire [27:0] reach_x  = {range_escape_reach_x[26], range_escape_reach_x};
++  wire [27:0] reach_y  = {range_escape_reach_y[26], range_escape_reach_y};
++  wire [27:0] corner_y = {4'd0, anchor} + reach_y;
++
++  reg [27:0] range_escape_corner_x;
++  reg        range_escape_outside_y;
++
++  always @(posedge clk) begin
++    range_escape_corner_x  <= {4'd0, anchor} + reach_x;
++    range_escape_outside_y <= corner_y[27:24] != 4'd0;
++  end
++
++  wire [27:0] corner_xy    = range_escape_corner_x + reach_y;
++  wire        out_of_range = (range_escape_corner_x[27:24] != 4'd0) | range_escape_outside_y | (corner_xy[27:24] != 4'd0);
 +
 +  reg range_escape;
 +
@@ -52,7 +70,7 @@
    // width class is one above the highest sign change
    reg [4:0] class_code;
    integer   bit_index;
-@@ -91,7 +116,7 @@
+@@ -91,7 +134,7 @@
      end else begin
        result_valid <= stage_last;
        if (stage_last) begin

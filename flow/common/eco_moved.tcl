@@ -1,11 +1,5 @@
-# usage: ZSR_MOVED_START=start.odb ZSR_MOVED_END=eco.odb [ZSR_MOVED_LIMIT=2] openroad -no_init -exit flow/common/eco_moved.tcl
-#
-# Cells of the start that an ECO moved, turned or removed, against the
-# limit in percent of the start's cells, and the clock net of every flop
-# that the ECO added, which must be a leaf net of the start's tree (a net
-# that a clock buffer drives and that clocks flops there). Fill cells are
-# left out on both sides, because every routing round removes and places
-# them again.
+# Fill cells are left out on both sides, because every routing round
+# removes them and fills again.
 set limit [expr {[info exists ::env(ZSR_MOVED_LIMIT)] ? $::env(ZSR_MOVED_LIMIT) : 2.0}]
 
 proc load_block {file} {
@@ -32,6 +26,7 @@ set end_block [load_block $::env(ZSR_MOVED_END)]
 set start [placed_cells $start_block]
 set end [placed_cells $end_block]
 
+# cells of the start moved, turned or removed
 set moved {}
 set removed {}
 set resized 0
@@ -53,17 +48,19 @@ set added [expr {[dict size $end] - [dict size $start] + [llength $removed]}]
 
 set total [dict size $start]
 set count [expr {[llength $moved] + [llength $removed]}]
-set percent [expr {100.0 * $count / $total}]
+set allowed [expr {int(floor($total * $limit / 100.0))}]
 foreach name [lrange $moved 0 9] {
   puts "moved    $name"
 }
 foreach name [lrange $removed 0 9] {
   puts "removed  $name"
 }
-puts [format "eco_moved: %d of %d cells moved or removed (%.3f%%, limit %.1f%%): %d moved, %d removed; %d added, %d resized" \
-  $count $total $percent $limit [llength $moved] [llength $removed] $added $resized]
+puts [format "eco_moved: %d of %d cells moved or removed (%.3f%%), %d allowed (%.1f%%): %d moved, %d removed; %d added, %d resized" \
+  $count $total [expr {100.0 * $count / $total}] $allowed $limit [llength $moved] [llength $removed] $added $resized]
 
-# clock nets of the added flops
+# leaf nets of the start's tree
+# A leaf net is a clock net that a buffer of the tree drives and that
+# clocks flops. The ECO may add sinks to it but must leave its driver.
 set leaves [dict create]
 foreach net [$start_block getNets] {
   set driver [$net getFirstOutput]
@@ -72,11 +69,13 @@ foreach net [$start_block getNets] {
   }
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isSequential]} {
-      dict set leaves [$net getName] 1
+      dict set leaves [$net getName] [[$driver getInst] getName]
       break
     }
   }
 }
+
+# clock nets of the added flops
 set off_leaf {}
 set added_flops 0
 foreach inst [$end_block getInsts] {
@@ -88,18 +87,25 @@ foreach inst [$end_block getInsts] {
       set clock [[$iterm getNet] getName]
     }
   }
-  if {![dict exists $leaves $clock]} {
+  set driver ""
+  if {$clock ne ""} {
+    set output [[$end_block findNet $clock] getFirstOutput]
+    if {$output ne "NULL"} {
+      set driver [[$output getInst] getName]
+    }
+  }
+  if {![dict exists $leaves $clock] || [dict get $leaves $clock] ne $driver} {
     lappend off_leaf "[$inst getName] on [expr {$clock eq "" ? "no net" : $clock}]"
   }
 }
-foreach entry $off_leaf {
+foreach entry [lrange $off_leaf 0 9] {
   puts "off leaf $entry"
 }
 puts "eco_moved: [expr {$added_flops - [llength $off_leaf]}] of $added_flops added flops on leaf nets of the start's tree"
 
 set failed 0
-if {$percent > $limit} {
-  puts "FAIL eco_moved: [format %.3f $percent]% of the cells moved, over $limit%"
+if {$count > $allowed} {
+  puts "FAIL eco_moved: $count of the cells moved or removed, over $allowed ($limit%)"
   set failed 1
 }
 if {[llength $off_leaf]} {

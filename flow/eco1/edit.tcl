@@ -116,14 +116,13 @@ utl::info FLW 970 "reset taken from [$best getName], one of [llength $tree] nets
 
 # new cells
 # The cells of the synthesized logic go in under their own names with an
-# eco1_ prefix, and the flop under the name that synthesis of the revised
-# RTL gives it.
-set flop_name "$compressor.u_width.range_escape\$_DFFE_PP_"
+# eco1_ prefix, and the flops under the names that synthesis of the revised
+# RTL gives them.
 set input [open $::env(ECO1_CELLS)]
 set text [read $input]
 close $input
 set added {}
-set flop ""
+set flops {}
 set nets [dict create]
 # Each input of the new logic is buffered apart from the old loads of its
 # net, so that the new loads add one pin to the old driver.
@@ -132,7 +131,7 @@ set input_buffer [$db findMaster BUFx2_ASAP7_75t_L]
 foreach {match master name pins} [regexp -all -inline {\n\s+(\w+_ASAP7_75t_\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
   if {[string match DFFHQN* $master]} {
     regsub {^DFFHQN} $master SDFH master
-    set name $flop_name
+    set name "$compressor.u_width.[string map {\[ \\\[ \] \\\]} [string trimleft $name \\]]"
   } else {
     set name "eco1_[string trim $name {\\_}]"
   }
@@ -143,7 +142,7 @@ foreach {match master name pins} [regexp -all -inline {\n\s+(\w+_ASAP7_75t_\w+)\
   set inst [odb::dbInst_create $block $cell $name]
   lappend added $inst
   if {[string match SDFH* $master]} {
-    set flop $inst
+    lappend flops $inst
   }
   foreach {match pin net} [regexp -all -inline {\.(\w+)\(([^)]*)\)} $pins] {
     set net [string trim $net]
@@ -165,6 +164,9 @@ foreach {match master name pins} [regexp -all -inline {\n\s+(\w+_ASAP7_75t_\w+)\
     } elseif {[regexp {^_(\d+)_$} $net -> number]} {
       set db_net [odb::dbNet_create $block "eco1_net_$number"]
       dict set nets $net $db_net
+    } elseif {[regexp {^\\(\w+)\[(\d+)\]$} $net -> wire number]} {
+      set db_net [odb::dbNet_create $block "eco1_${wire}_$number"]
+      dict set nets $net $db_net
     } else {
       error "eco1: net $net of $name is neither a port nor a wire of the new logic"
     }
@@ -175,14 +177,15 @@ foreach {match master name pins} [regexp -all -inline {\n\s+(\w+_ASAP7_75t_\w+)\
     odb::dbITerm_connect $iterm $db_net
   }
 }
-if {$flop eq ""} {
-  error "eco1: the new logic has no flop"
+set flop [$block findInst "$compressor.u_width.range_escape\$_DFFE_PP_"]
+if {$flop eq "NULL"} {
+  error "eco1: the new logic has no range_escape flop"
 }
 foreach {pin net} $cut {
   $pin disconnect
   odb::dbITerm_connect $pin $net
 }
-utl::info FLW 971 "[llength $added] cells added, result_code D pins moved to the new logic"
+utl::info FLW 971 "[llength $added] cells added, [llength $flops] of them flops, result_code D pins moved to the new logic"
 
 # initial places
 # Each new cell starts at the mean place of what it connects to: the old
@@ -258,55 +261,95 @@ foreach inst $locked {
 check_placement
 
 # clock and scan
-# The flop takes the leaf net of the nearest register, which a buffer of
-# the tree drives, and joins the chain in front of the nearest chained
-# flop, whose SI it takes over.
-lassign [$flop getLocation] flop_x flop_y
-set nearest ""
-set nearest_distance 1e18
+# Each flop takes the leaf net of the nearest register on the ungated
+# tree, whose buffers lead straight back to the clk port, at most four new
+# flops a leaf. A gated leaf nearer by would clock the flop only while its
+# gate is open. The flop joins the chain in front of that register, taking
+# over its SI, and two flops at one register go in one after the other.
+# The chain lists keep the database's names, brackets escaped.
+proc from_clock_port {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [expr {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "clk"}]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+set ungated [dict create]
+set candidates {}
 dict for {name inst} $registers {
   if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
-  lassign [$inst getLocation] x y
-  set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
-  if {$distance < $nearest_distance} {
-    set nearest_distance $distance
-    set nearest $inst
+  set net [[$inst findITerm CLK] getNet]
+  if {![dict exists $ungated $net]} {
+    dict set ungated $net [from_clock_port $net]
+  }
+  if {[dict get $ungated $net]} {
+    lappend candidates $inst
   }
 }
-set leaf [[$nearest findITerm CLK] getNet]
-set driver [[$leaf getFirstOutput] getInst]
-if {[$leaf getSigType] ne "CLOCK" || ![string match BUF* [[$driver getMaster] getName]]} {
-  error "eco1: [$leaf getName] of [$nearest getName] is no leaf net of the tree"
-}
-odb::dbITerm_connect [$flop findITerm CLK] $leaf
-odb::dbITerm_connect [$flop findITerm SE] [[$nearest findITerm SE] getNet]
-utl::info FLW 972 "[$flop getName] on [$leaf getName] from [$driver getName]"
-
-# The chain lists keep the database's names, brackets escaped.
-set successor [$nearest getName]
-set chain ""
+set chains {}
 foreach index {0 1} {
   set input [open $::env(ECO1_CHAINS)/scan_chain_$index.txt]
-  set names [split [string trim [read $input]] "\n"]
+  lappend chains [split [string trim [read $input]] "\n"]
   close $input
-  set position [lsearch -exact $names $successor]
-  if {$position >= 0} {
-    set chain $index
-    set names [linsert $names $position [$flop getName]]
+}
+set successors {}
+set leaf_flops [dict create]
+foreach new_flop $flops {
+  lassign [$new_flop getLocation] flop_x flop_y
+  set nearest ""
+  set nearest_distance 1e18
+  foreach inst $candidates {
+    set net [[$inst findITerm CLK] getNet]
+    if {[dict exists $leaf_flops $net] && [dict get $leaf_flops $net] >= 4} { continue }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest_distance $distance
+      set nearest $inst
+    }
   }
+  set leaf [[$nearest findITerm CLK] getNet]
+  set driver [[$leaf getFirstOutput] getInst]
+  if {[$leaf getSigType] ne "CLOCK" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "eco1: [$leaf getName] of [$nearest getName] is no leaf net of the tree"
+  }
+  odb::dbITerm_connect [$new_flop findITerm CLK] $leaf
+  dict incr leaf_flops $leaf
+  odb::dbITerm_connect [$new_flop findITerm SE] [[$nearest findITerm SE] getNet]
+
+  set successor [$nearest getName]
+  set chain ""
+  foreach index {0 1} {
+    set names [lindex $chains $index]
+    set position [lsearch -exact $names $successor]
+    if {$position >= 0} {
+      set chain $index
+      lset chains $index [linsert $names $position [$new_flop getName]]
+    }
+  }
+  if {$chain eq ""} {
+    error "eco1: $successor is in no chain list"
+  }
+  set scan_in [$nearest findITerm SI]
+  set shift_net [$scan_in getNet]
+  $scan_in disconnect
+  odb::dbITerm_connect [$new_flop findITerm SI] $shift_net
+  odb::dbITerm_connect $scan_in [output_net $new_flop]
+  dict set successors $nearest 1
+  utl::info FLW 972 "[$new_flop getName] on [$leaf getName] from [$driver getName], chain $chain ahead of $successor"
+}
+foreach index {0 1} {
   set output [open $::env(RESULTS_DIR)/scan_chain_$index.txt w]
-  puts $output [join $names "\n"]
+  puts $output [join [lindex $chains $index] "\n"]
   close $output
 }
-if {$chain eq ""} {
-  error "eco1: $successor is in no chain list"
-}
-set scan_in [$nearest findITerm SI]
-set shift_net [$scan_in getNet]
-$scan_in disconnect
-odb::dbITerm_connect [$flop findITerm SI] $shift_net
-odb::dbITerm_connect $scan_in [output_net $flop]
-utl::info FLW 973 "[$flop getName] joins chain $chain ahead of $successor"
+utl::info FLW 973 "[llength $flops] flops on [dict size $leaf_flops] leaf nets and in the chains, ahead of [dict size $successors] registers"
 
 # changed nets
 proc note_changed {nets} {
@@ -331,8 +374,14 @@ global_route -end_incremental -allow_congestion
 # runs. Like the flow's own repair after global routing, it reads the
 # global routes. Legalization and routing of the repaired cells cost up to
 # 36 ps, so the repair keeps a margin of 40 ps and runs again, up to three
-# rounds, while the new endpoints miss.
-set endpoints [list [$flop getName]/D [$nearest getName]/SI]
+# rounds, while the new endpoints have less.
+set endpoints {}
+foreach new_flop $flops {
+  lappend endpoints "[$new_flop getName]/D"
+}
+foreach successor [dict keys $successors] {
+  lappend endpoints "[$successor getName]/SI"
+}
 for {set i 0} {$i < 5} {incr i} {
   lappend endpoints "[[register "$compressor.u_width.result_code\[$i\]\$_SDFFE_PN0P_"] getName]/D"
 }
@@ -351,7 +400,7 @@ for {set round 1} {1} {incr round} {
   estimate_parasitics -global_routing
   set slack [worst_slack max]
   utl::info FLW 976 [format "round %d: worst setup slack of the new endpoints %.1f ps" $round $slack]
-  if {$slack >= 0 || $round > 3} {
+  if {$slack >= 40 || $round > 3} {
     break
   }
 
@@ -446,7 +495,16 @@ utl::info FLW 974 "[llength $added] cells added, $moved cells of the start moved
 
 # timing of the new paths
 utl::info FLW 975 [format "worst slack of the new endpoints: setup %.1f ps, hold %.1f ps" [worst_slack max] [worst_slack min]]
-report_checks -path_delay max -through [get_pins [$flop getName]/D] -format full_clock_expanded
+set worst ""
+set worst_slack 1e9
+foreach endpoint $endpoints {
+  set path [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint]] 0]
+  if {$path ne "" && [get_property $path slack] < $worst_slack} {
+    set worst_slack [get_property $path slack]
+    set worst $endpoint
+  }
+}
+report_checks -path_delay max -to [get_pins $worst] -format full_clock_expanded
 
 # pin access, as the route step of the ECO stage expects
 set access_args {}

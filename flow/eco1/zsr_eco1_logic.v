@@ -21,12 +21,28 @@ module zsr_eco1_logic (
   wire        stage_last = ~stage_last_n;
 
   // plane range, as in the revised zsr_compress_width
-  wire [27:0] reach_x   = {{4{slope_x[23]}}, slope_x} * 28'd7;
-  wire [27:0] reach_y   = {{4{slope_y[23]}}, slope_y} * 28'd7;
-  wire [27:0] corner_x  = {4'd0, anchor} + reach_x;
-  wire [27:0] corner_y  = {4'd0, anchor} + reach_y;
-  wire [27:0] corner_xy = corner_x + reach_y;
-  wire        out_of_range = (corner_x[27:24] != 4'd0) | (corner_y[27:24] != 4'd0) | (corner_xy[27:24] != 4'd0);
+  reg [26:0] range_escape_reach_x;
+  reg [26:0] range_escape_reach_y;
+
+  always @(posedge clk) begin
+    range_escape_reach_x <= {slope_x[23], slope_x, 3'd0} - {{4{slope_x[23]}}, slope_x};
+    range_escape_reach_y <= {slope_y[23], slope_y, 3'd0} - {{4{slope_y[23]}}, slope_y};
+  end
+
+  wire [27:0] reach_x  = {range_escape_reach_x[26], range_escape_reach_x};
+  wire [27:0] reach_y  = {range_escape_reach_y[26], range_escape_reach_y};
+  wire [27:0] corner_y = {4'd0, anchor} + reach_y;
+
+  reg [27:0] range_escape_corner_x;
+  reg        range_escape_outside_y;
+
+  always @(posedge clk) begin
+    range_escape_corner_x  <= {4'd0, anchor} + reach_x;
+    range_escape_outside_y <= corner_y[27:24] != 4'd0;
+  end
+
+  wire [27:0] corner_xy    = range_escape_corner_x + reach_y;
+  wire        out_of_range = (range_escape_corner_x[27:24] != 4'd0) | range_escape_outside_y | (corner_xy[27:24] != 4'd0);
 
   reg range_escape;
 
