@@ -90,31 +90,46 @@ on 0 cycles of the window alone::
 Figures
 -------
 
-``signoff run -j 2 signoff/zsr_top.toml --only lock,design,bench``, on the RTL
-of ``a39ac55``. Before is the bench of ``5a00024``, after is ``d2997e1``.
+``signoff run -j 2 signoff/zsr_top.toml --only lock,design,bench``. The first
+two columns are on the RTL of ``a39ac55``, with the bench of ``5a00024`` and
+then ``d2997e1``. The third is the same bench on ``dcabc31``, whose top lets a
+reload pass a save that rule H6 holds.
 
-===================================  ===============  ===============
-FIGURE                               before           after
-===================================  ===============  ===============
-save_cycles_per_tile                 64.00            64.00
-reload_cycles_per_tile               64.46 (order 4)  64.00
-save_cycles_per_tile_concurrent      64.00            64.00
-reload_cycles_per_tile_concurrent    65.02 (order 2)  64.25 (order 1)
-release_latency_cycles               18               18
-release_latency_dense_cycles         42               42
-bench items passed                   13 of 15         14 of 15
-===================================  ===============  ===============
+===================================  ===============  ===============  ===============
+FIGURE                               5a00024 bench    d2997e1 bench    on dcabc31
+===================================  ===============  ===============  ===============
+save_cycles_per_tile                 64.00            64.00            64.00
+reload_cycles_per_tile               64.46 (order 4)  64.00            64.00
+save_cycles_per_tile_concurrent      64.00            64.00            64.00
+reload_cycles_per_tile_concurrent    65.02 (order 2)  64.25 (order 1)  64.00
+release_latency_cycles               18               18               18
+release_latency_dense_cycles         42               42               42
+runs passed                          9 of 11          10 of 11         11 of 11
+===================================  ===============  ===============  ===============
 
-Reloads with saves still fail. At orders 1 and 5 the completions need 12 and
-23 tiles to settle into the repeat, and the window takes in the rest of that
-(R idle on 7 and 5 of its cycles, 64.25 and 64.16). The other eight orders
-give 64.00. This is the open item of ``bench-9``, a reload waiting in the
-command queue behind a save that rule H6 holds.
+On ``a39ac55`` reloads with saves still failed. At orders 1 and 5 the
+completions needed 12 and 23 tiles to settle into the repeat, and the window
+took in the rest of that (R idle on 7 and 5 of its cycles, 64.25 and 64.16).
+The other eight orders gave 64.00. This was the open item of ``bench-9``, a
+reload waiting in the command queue behind a save that rule H6 holds. On
+``dcabc31`` every order of both parts gives 64.00 with W and R idle on no
+cycle of the window. The bench check then fails only on its pending row,
+which no longer covers a failure::
+
+   fail pending/run/test=orders*: nothing fails under the pending row zsr_top:bench:run/test=orders*: remove the row
+
+The old bench on ``dcabc31`` still fails both runs, at 64.46 alone (order 4)
+and 64.46 with saves (order 2), since it counts idle R cycles from the third
+completion on. Put into
+copies of ``dcabc31``, the R gap gives reloads 65.00 alone and with saves,
+and the W gap gives saves 65.00 alone and 65.03 with saves, so both runs
+still fail on a design that idles one cycle a tile.
 
 Run time on one core, each run alone: the orders runs took 0.96 s (alone) and
 0.62 s (together) before and 3.61 s and 2.38 s after, and all eleven runs
 about 5 s before and 9.5 s after, within the bench's 40 s. The bench check,
-Verilator build included, took 206 s before and 212 s after.
+Verilator build included, took 206 s before, 212 s after and 231 s on
+``dcabc31``.
 
 Not checked
 -----------
