@@ -262,8 +262,9 @@ lane's figures repeat four times in the design.
      - 8 x 54
      - saves from their start until their ``cmd_done``
      - A save stays until its ``cmd_done`` and every lane's ``done``, for
-       rules H1 to H5. The stream unit holds four saves, and how many of the
-       other four entries are ever used has not been measured.
+       rules H1 to H5. At most three saves are in the stream unit (rule
+       H6), and how many of the other five entries are ever used has not
+       been measured.
    * - ``reload_*`` (``zsr_sequencer``)
      - 4 x 53
      - reloads from their start until their release
