@@ -26,7 +26,7 @@
  A run starts with ``rst_n`` high for two ``clk`` edges, while the tile buffer,
  the AXI memory and the raster model are held in reset and nothing is checked.
  The synchronized core reset has then risen, so the fall of ``rst_n`` clears the
-@@ -117,6 +124,9 @@
+@@ -118,6 +125,9 @@
                                   addresses, ``SLOT_SELECT`` and ``SLOT_STATUS`` against the counts, ``STATUS``
                                   and ``STREAM_STATUS`` with commands queued and in flight, five reloads each
                                   alone in the stream unit, and the beat counts
@@ -47,7 +47,7 @@
  
    logic [255:0] tile_vectors [0:128*TILES-1];
    logic [255:0] image_vectors [0:129*TILES-1];
-@@ -1577,7 +1577,7 @@
+@@ -1599,7 +1599,7 @@
      $display("FIGURE release_latency_dense_cycles %0d", worst);
  
      // saves of the send-order tiles, one at a time
@@ -56,7 +56,7 @@
        load_entry(t - 64, t);
        void'(send(SAVE, t - 64, t - 64, region(t - 40)));
        wait_idle(3000);
-@@ -2405,6 +2405,8 @@
+@@ -2427,6 +2427,8 @@
      read_all_registers();
    endtask
  
@@ -65,7 +65,7 @@
    initial begin
      int seed;
      test_name = "none";
-@@ -2414,14 +2416,20 @@
+@@ -2436,14 +2438,20 @@
      void'($value$plusargs("seed=%d", seed));
      failures = 0;
  
@@ -94,7 +94,7 @@
      for (int t = 0; t < TILES; t++) begin
        int sum;
        sum = 0;
-@@ -2444,6 +2452,7 @@
+@@ -2466,6 +2474,7 @@
        "hazards":    test_hazards();
        "random":     test_random(seed);
        "apb":        test_apb();

@@ -240,25 +240,27 @@ dict for {inst place} $places {
 # base, their 1,400 nets overflowed the routing that the routed lane leaves
 # beside the compressor (509 overflows in the incremental global route),
 # and the detours cost about 450 ps.
-proc pad_new_cells {} {
+proc place_new_cells {} {
   set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   set_placement_padding -instances [get_cells [lmap inst $::added {$inst getName}]] -left 2 -right 2
+  foreach inst $::locked {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $::locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
 }
-pad_new_cells
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+place_new_cells
 
 # clock and scan
 # Each flop takes the leaf net of the nearest register on the ungated
@@ -266,6 +268,9 @@ check_placement
 # flops a leaf. A gated leaf nearer by would clock the flop only while its
 # gate is open. The flop joins the chain in front of that register, taking
 # over its SI, and two flops at one register go in one after the other.
+# The link to the register's SI goes through a buffer of its own, so that
+# the flop's output net has only new loads and stays free for the repair,
+# which stopped with ODB-0373 on a dont_touch net shared with an old SI.
 # The chain lists keep the database's names, brackets escaped.
 proc from_clock_port {net} {
   while {1} {
@@ -299,6 +304,7 @@ foreach index {0 1} {
   close $input
 }
 set successors {}
+set links {}
 set leaf_flops [dict create]
 foreach new_flop $flops {
   lassign [$new_flop getLocation] flop_x flop_y
@@ -340,7 +346,15 @@ foreach new_flop $flops {
   set shift_net [$scan_in getNet]
   $scan_in disconnect
   odb::dbITerm_connect [$new_flop findITerm SI] $shift_net
-  odb::dbITerm_connect $scan_in [output_net $new_flop]
+  set link [odb::dbInst_create $block $input_buffer "eco1_scan_[llength $links]"]
+  set link_net [odb::dbNet_create $block "eco1_scan_net_[llength $links]"]
+  odb::dbITerm_connect [$link findITerm A] [output_net $new_flop]
+  odb::dbITerm_connect [$link findITerm Y] $link_net
+  odb::dbITerm_connect $scan_in $link_net
+  lassign [$nearest getLocation] x y
+  $link setLocation [expr {($x + $flop_x) / 2}] [expr {($y + $flop_y) / 2}]
+  $link setPlacementStatus PLACED
+  lappend links $link
   dict set successors $nearest 1
   utl::info FLW 972 "[$new_flop getName] on [$leaf getName] from [$driver getName], chain $chain ahead of $successor"
 }
@@ -350,6 +364,8 @@ foreach index {0 1} {
   close $output
 }
 utl::info FLW 973 "[llength $flops] flops on [dict size $leaf_flops] leaf nets and in the chains, ahead of [dict size $successors] registers"
+lappend added {*}$links
+place_new_cells
 
 # changed nets
 proc note_changed {nets} {
@@ -448,15 +464,7 @@ for {set round 1} {1} {incr round} {
       lappend added $inst
     }
   }
-  pad_new_cells
-  foreach inst $locked {
-    $inst setPlacementStatus LOCKED
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
+  place_new_cells
   foreach inst $added {
     note_changed [lmap iterm [$inst getITerms] {$iterm getNet}]
   }
