@@ -119,6 +119,7 @@ stream-place-9    a39ac55  zsr_stream    placement          -186.8    -1559.2   
 stream-place-10   abd2f56  zsr_stream    placement          -64.4     -264.1    \       \         \      470.6 x 46.4    50.1%; lanes 0 and 3 links on M5 and M3; reload control left
 bench-11          d2997e1  zsr_top       RTL testbench      \         \         \       \         \      \               completion intervals, 48 tiles; 64.25 with saves, 64.00 on dcabc31
 bench-10          dcabc31  zsr_top       RTL testbench      \         \         \       \         \      \               queues apart, three saves in the unit; 64.00 alone and with saves
+eco1-2            731e9c3  zsr_lane      ECO 1, global rte  +57.2     \         +32.5   \         \      \               routed base: check in three stages, 912 cells added, 0 moved; equiv passes
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,
