@@ -715,7 +715,9 @@ The reload rate assumes a fabric that
 A read that is addressed while Q beats are outstanding therefore returns its
 first beat within max(L, Q + 1) cycles. A fabric that returns a tile's header
 read after every read addressed before it is within these terms. The save rate
-assumes only that W takes one beat a cycle.
+assumes that W takes one beat a cycle and that a tile's last B response
+comes at most 43 cycles after its last W beat (see Read pacing and
+read-ahead for the limit of three saves in the stream unit).
 
 Read pacing and read-ahead
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

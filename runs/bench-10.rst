@@ -54,7 +54,10 @@ commit ``dcabc31``).
   ``st_done`` (rule H6). The stream unit's fourth save place stays free, so
   its command ready never falls for want of a save place. A save takes 149
   cycles plus the write-response latency from its start to its last B
-  response on free lanes, and three saves give each 192 cycles at the rate.
+  response on free lanes, and three saves give each 192 cycles at the rate,
+  so the save rate now needs write responses within 43 cycles of a tile's
+  last W beat, where the four places alone allowed 107 (specification,
+  Fabric).
 * Saves and reloads queue apart, each in arrival order. When rule H6 alone
   holds the earlier of the two heads, the other head starts first, unless a
   command it passes names its slot, tile-buffer entry or address. Each queued
@@ -144,7 +147,17 @@ unit's reload term of ``places_free`` (``reloads_after < 4`` with bit 2 stuck
 at 0), the reset of a byte flag in the saves-done counter, and one select bit
 of a reload distributor's single-word place. The first is not reached in the
 runs, where the reload limit of rule H6 kept a fourth reload out of the
-stream unit. The other two need better tests in the testbench. The workload run gives 64.00 for reloads back to back and together at
+stream unit. The other two need better tests in the testbench.
+
+The same check passes on the lane (416 s, 29 of 30 and 19 of 20, one more
+proved equivalent) and on the stream unit (614 s, 28 of 30 and 17 of 20, one
+more proved equivalent), and the three mutant rows are removed. The stream
+unit's survivors include two in the reorder-buffer reservation
+(``rob_after <= 128`` stuck at 1, and the reservation opening on
+``reserve_next != alloc_next``), which the runs never bring to a full buffer,
+besides a merge buffer's header write enable and a clock gate's scan enable.
+The lane's are the reset value of ``headers_ahead`` and the width unit's
+reset of ``block_written_reg``. The workload run gives 64.00 for reloads back to back and together at
 simulator seeds 1 to 8, which no longer move the memory's R order, so the
 seed spread of ``bench-8`` is now covered by the orders runs.
 
@@ -191,6 +204,6 @@ of the other queue, and ``zsr_sequencer`` 5,914 cells against 4,497, for the
 second set of hazard compares. The top's rows in the specification's Cells by
 unit are therefore out of date. The passing rule adds a few gates between the
 hazard compares and the registered start.
-Gate-level simulation and mutants were not run, and neither was the bench of
-the ECO 1 configuration. The partitions are unchanged. ``doc/models.rst`` still
+Gate-level simulation was not run, and neither was the bench of the ECO 1
+configuration. The partitions are unchanged. ``doc/models.rst`` still
 describes the slot model with one queue and without ``slots-narrow``.
