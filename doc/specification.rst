@@ -463,15 +463,16 @@ Started commands run concurrently, and each ends with one ``cmd_done`` event
 that repeats its op and slot.
 
 Between the two queues, arrival order holds with one exception. When rule H6
-alone holds the earlier of the two heads (its slot has drained and rules H1 to
-H5 allow it), the other head may start first, provided that no command it
-passes names its slot, its tile-buffer entry or its address. A command that
-meets an earlier queued command of the other op in this way never starts
-before it. A save at the head that waits for its slot to drain or for rules
-H1 to H5 holds every later reload. When both heads may start in the same
-cycle, the reload starts first. Commands that name one slot, entry or address therefore start in
-arrival order, which is the order that the hazard rules and the interlock
-assume.
+alone holds the earlier of the two heads, which rules H1 to H5 allow and, for
+a save, whose slot has drained, the later head may start first, provided that
+no command that it passes names its slot, its tile-buffer entry or its
+address. A command that meets an earlier queued command of the other op in
+this way never starts before it. A head is in turn when it is the earlier of
+the two or may pass the earlier one. A save at the head that waits for its
+slot to drain or for rules H1 to H5 therefore holds every later reload. When
+both heads may start in the same cycle, the reload starts first. Commands
+that name one slot, entry or address start in arrival order, which is the
+order that the hazard rules and the interlock assume.
 
 A save of slot ``s``:
 
@@ -492,8 +493,8 @@ A reload of slot ``s``:
 
 A command that names a slot of ``SLOTS`` or above does nothing. It ends when
 it reaches the head of its queue and is in turn, without waiting for any
-hazard rule, with
-``cmd_done_error`` set, and it sets error bit ``slot_range``.
+hazard rule, with ``cmd_done_error`` set, and it sets error bit
+``slot_range``.
 
 At most one ``cmd_done`` is given a cycle. A reload's ``cmd_done`` comes in the
 cycle of its release, so when a save ends in the same cycle, the save's
