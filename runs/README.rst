@@ -117,6 +117,9 @@ ci-10             5be71c5  all           CI script          \         \         
 stream-place-8    3ea8a5d  zsr_stream    placement          -186.8    -1384.0   \       \         \      498.3 x 46.4    51.0%; save path pipelined, worst save group -7.3
 stream-place-9    a39ac55  zsr_stream    placement          -186.8    -1559.2   \       \         \      498.7 x 46.4    48.2% at 498.69 um; reload groups clear (+21.2)
 stream-place-10   abd2f56  zsr_stream    placement          -64.4     -264.1    \       \         \      470.6 x 46.4    50.1%; lanes 0 and 3 links on M5 and M3; reload control left
+stream-grt-10     abd2f56  zsr_stream    global route       -27.6     \         \       34,068    \      470.6 x 46.4    stopped; overflow over the reorder buffer, distributors pulled to it
+stream-grt-13     \        zsr_stream    global route       \         \         \       19,263    \      470.6 x 46.4    stopped; distributors' storage held over their lanes
+stream-grt-14     \        zsr_stream    global route       \         \         \       9,280     \      470.6 x 46.4    stopped; reorder buffer at the east end, lane 3 still crosses
 bench-11          d2997e1  zsr_top       RTL testbench      \         \         \       \         \      \               completion intervals, 48 tiles; 64.25 with saves, 64.00 on dcabc31
 bench-10          dcabc31  zsr_top       RTL testbench      \         \         \       \         \      \               queues apart, three saves in the unit; 64.00 alone and with saves
 eco1-2            731e9c3  zsr_lane      ECO 1, global rte  +57.2     \         +32.5   \         \      \               routed base: check in three stages, 912 cells added, 0 moved; equiv passes

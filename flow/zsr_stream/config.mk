@@ -55,8 +55,11 @@ export MACRO_PLACE_HALO = 1 1
 export ZSR_MACRO_GAP = 30
 export ZSR_MACRO_STRIP = 10.8
 # The write data pins take 56 um just west of the read data pins, at about
-# 0.2 um a pin, and the reorder buffer moves east by half of that.
+# 0.2 um a pin.
 export ZSR_WRITE_ROW = 56
+# The reorder buffer ends this far west of lane 3's part of the unit, which
+# leaves room east of it for lane 3's distributor and save buffer.
+export ZSR_BUFFER_MARGIN = 30
 # rows stop 2 um short of each macro, which keeps its pin edge clear
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -68,7 +71,12 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL = $(ZSR_FLOW)/common/port_registers.tcl
+export PRE_GLOBAL_PLACE_TCL = $(ZSR_FLOW)/zsr_stream/pre_global_place.tcl
+export ZSR_DISTRIB_STRIP = 16
+export ZSR_DISTRIB_HELD = \.(g_word|g_entry)\[
+# With the distributors' storage held, the density overflow settles at about
+# 0.102 against the default target of 0.10, and placement then diverges.
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.11
 export POST_GLOBAL_PLACE_TCL = $(ZSR_FLOW)/common/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(ZSR_FLOW)/common/eco_space.tcl
 # the register block, which ECO 2 extends with a counter and a register

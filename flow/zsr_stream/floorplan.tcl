@@ -8,15 +8,18 @@ set width [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
 set corner 2.0
 
-# The read data pins lie straight above the reorder buffer, and the write
-# data pins just west of it, so that the two data channels stand together
-# in the middle of the north edge, as near lane 0's save buffer at the west
-# end as lane 3's at the east end. The reorder buffer is therefore set east
-# of the centre by half the write row (macros.tcl).
+# The reorder buffer stands at the east end of lane 2's part of the unit,
+# just short of lane 3's, with the read data pins straight above it and the
+# write data pins just west of it. Its macros block M2 to M4 over three
+# quarters of the core's height, and in the middle of the unit they stood
+# across the traffic of every lane, which overflowed the routing over them
+# (stream-grt-10). Here only lane 3's beats and words cross them.
 set regfile [[ord::get_db] findMaster fakeregfile_128x64]
 set buffer_width [expr {4 * [$regfile getWidth] / double($dbu) + $::env(ZSR_MACRO_GAP)}]
-set buffer_west [expr {($width - $buffer_width + $::env(ZSR_WRITE_ROW)) / 2}]
-set buffer_east [expr {$buffer_west + $buffer_width}]
+set row_width [expr {3 * $::env(ZSR_LANE_PITCH) + $::env(ZSR_LANE_WIDTH)}]
+set offset [expr {($row_width - $width) / 2}]
+set buffer_east [expr {3 * $::env(ZSR_LANE_PITCH) - $offset - $::env(ZSR_BUFFER_MARGIN)}]
+set buffer_west [expr {$buffer_east - $buffer_width}]
 set write_west [expr {$buffer_west - $::env(ZSR_WRITE_ROW)}]
 
 # north: sequencer and address channels, write data, read data
@@ -38,8 +41,6 @@ place_pin_row $read north $buffer_west $buffer_east
 # lanes 0 and 3 reach only its west and east ends, and their links
 # alternate M5 and M3 pins to fit there. No link pin lies under the
 # reorder buffer, whose macros leave no room for the wires below them.
-set row_width [expr {3 * $::env(ZSR_LANE_PITCH) + $::env(ZSR_LANE_WIDTH)}]
-set offset [expr {($row_width - $width) / 2}]
 proc lane_link {lane} {
   return [ports_named \
     l${lane}_sv_valid l${lane}_sv_hdr_valid l${lane}_sv_hdr l${lane}_sv_data l${lane}_sv_credit \
