@@ -26,7 +26,8 @@
       "+test=hazards",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=apb"
+      "+test=apb",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,16 +12,18 @@ Reference model
 
 ``model/zsr_format.py`` codes and decodes blocks, quadrants and tiles exactly
 as the specification defines them, computes the interleave and splits a tile
-into write and read bursts. ``model/zsr_protocol.py`` holds the command queue,
-the hazard rules H1 to H6 and the slot counters with their error bits. It has
-no clock. The caller reports each event (accept, start, lane done, reads
-returned, B responses) and asks which rule holds the head of the queue.
-``st_cmd_ready`` is an input of the model (``stream_ready``).
+into write and read bursts. ``model/zsr_protocol.py`` holds the save and the
+reload queue with the rule by which one head passes the other, the hazard
+rules H1 to H6 (with the three-save limit of the stream unit) and the slot
+counters with their error bits. It has no clock. The caller reports each event
+(accept, start, lane done, reads returned, B responses) and asks which rules
+hold the head of either queue. ``st_cmd_ready`` is an input of the model
+(``stream_ready``).
 
 Where the specification leaves a choice open, the model takes these rules:
 
 * A command that names a slot of ``SLOTS`` or above ends when it reaches the
-  head of the queue, without waiting for any hazard rule.
+  head of its queue and is in turn, without waiting for any hazard rule.
 * An issue and a retire of one slot in the same cycle leave the count
   unchanged and set neither ``retire_zero`` nor ``issue_max``. They still set
   ``issue_held`` when the slot has a save pending or a reload held.
@@ -48,12 +50,22 @@ hazard and counter rule on small command sequences.
 Slot protocol
 -------------
 
-``model/murphi/slots.m`` models the command queue and the commands in flight
-between the sequencer, one lane, the stream unit and memory. A run accepts
-three commands, each a save or a reload naming one of two slots, one of two
-tile-buffer entries and one of two addresses, into a queue of two. The
-rasterizer issues and retires fragments (at most two issues a run), and one
-idle entry may be rendered with new contents.
+``model/murphi/slots.m`` models the two command queues and the commands in
+flight between the sequencer, one lane, the stream unit and memory. A run
+accepts three commands, each a save or a reload naming one of two slots, one
+of two tile-buffer entries and one of two addresses, and at most two are
+queued at once. The rasterizer issues and retires fragments (at most two
+issues a run), and one idle entry may be rendered with new contents.
+
+Saves and reloads queue apart, each in arrival order. The head of a queue
+starts when rules H1 to H5 allow it, its slot has drained (for a save), rule
+H6 does not hold it, and it is in turn. A head is in turn when no earlier
+command of the other op is queued, or when the earlier head of the other
+queue is held by rule H6 alone and no earlier queued command of the other op
+names the head's slot, entry or address. Rules H1 to H5 are checked against
+every command in flight, so a command that started ahead of an earlier one
+also holds it. Rule H6 is the limits below, counted over the commands in
+flight.
 
 A save passes through ``Reading`` (lanes read the entry), ``Packed`` (lane
 done), ``Writing`` (first W beat sent) and ends when its B responses are back.
@@ -82,6 +94,8 @@ Checked properties:
   at its address,
 * no save runs while an earlier reload from its address still has reads
   outstanding,
+* no command is in flight while an earlier queued command of the other op
+  names its slot, entry or address,
 * every reachable state can reach a state with every command ended (Rumur
   liveness), and no state other than the final one is stuck.
 
@@ -93,8 +107,15 @@ Decisions of the model:
 * One lane stands for four, because every rule waits for all four lanes.
 * A lane holds at most two saves and two reloads between start and done. The
   stream unit holds at most two saves until their B responses and two reloads
-  until their reads return. The design allows three reloads a lane and four in
-  the stream unit, but two already fill the model with its three commands.
+  until their reads return. The design allows three reloads a lane, three
+  saves and four reloads in the stream unit, but two already fill the model
+  with its three commands.
+* At these limits rule H6 holds a head only while two commands of its op are
+  in flight, so the third command is that head and nothing can pass it. The
+  target ``slots-narrow`` sets every limit to one, so that rule H6 holds a
+  head while a command of the other op waits behind it, and the passing rule
+  is reached. A probe invariant that no command ever passes another fails
+  there after 19,574 states (``bench-10``).
 * Lane writes of a reload are taken to begin when its header returns, which is
   the earliest that any payload can reach the lane.
 * The rasterizer never issues to a slot with a save pending or a reload held,
@@ -139,34 +160,42 @@ Left out
   Python model and its tests cover.
 * Lane link credits, burst splitting and resets.
 * Full sizes. The slot model has three commands a run and the reorder buffer
-  four entries, against eight queue places and 128 entries.
+  four entries, against eight places in each queue and 128 entries.
+* The three-save limit of the stream unit in rule H6 and its fourth save
+  place, which the model's limit of two saves stands in for.
 
 Runs
 ----
 
-``make -C model`` builds both verifiers with ``cc -O2 -mcx16 -pthread`` and
+``make -C model`` builds the verifiers with ``cc -O2 -mcx16 -pthread`` and
 runs them with two threads. Outputs go to ``build/model``. The figures below
-were measured on the project machine with Rumur 2025.02.02.
+come from ``mutants-9``, on the models of ``dcabc31`` with Rumur 2025.02.02,
+run with one thread (``RUMURFLAGS="--threads 1 --deadlock-detection stuck"``)
+beside other jobs on the project machine.
 
-====================================  ============================  ===========  ==========  ==================
-run                                   make target                   states       run time    result
-====================================  ============================  ===========  ==========  ==================
-slot protocol                         ``slots``                     1,195,128    41 to 56 s  no error
-reorder buffer                        ``rob``                       446,964      8 s         no error
-slot protocol without H3              ``slots-without-h3``          1,322,760    32 s        no error
-slot protocol without H1              ``slots-without-h1``          51,236       1 s         save data error
-slot protocol without H2              ``slots-without-h2``          68,720       1 s         reload data error
-slot protocol without H4              ``slots-without-h4``          218,157      1 s         reload data error
-slot protocol without H5              ``slots-without-h5``          51,222       1 s         save data error
-reorder buffer without reservation    ``rob-without-reservation``   21,569       below 1 s   deadlock
-====================================  ============================  ===========  ==========  ==================
+====================================  ============================  ===========  ========  ==================
+run                                   make target                   states       run time  result
+====================================  ============================  ===========  ========  ==================
+slot protocol                         ``slots``                     1,195,128    63 s      no error
+slot protocol, one command a limit    ``slots-narrow``              744,488      34 s      no error
+reorder buffer                        ``rob``                       446,964      9 s       no error
+slot protocol without H3              ``slots-without-h3``          1,322,760    43 s      no error
+slot protocol without H1              ``slots-without-h1``          179,503      2 s       save data error
+slot protocol without H2              ``slots-without-h2``          466,166      6 s       reload data error
+slot protocol without H4              ``slots-without-h4``          176,388      2 s       reload data error
+slot protocol without H5              ``slots-without-h5``          301,150      4 s       save data error
+reorder buffer without reservation    ``rob-without-reservation``   62,641       1 s       deadlock
+====================================  ============================  ===========  ========  ==================
 
-A failing run stops at its first error, so its state count varies with the
-order in which the two threads explore. Compiling a verifier adds about 4 s.
+A failing run stops at its first error, so with two threads its state count
+varies with the order in which the threads explore. Compiling a verifier adds
+about 4 s. ``make -C model`` runs ``slots``, ``slots-narrow`` and ``rob``.
 
 The broken configurations are expected to fail, except the one without H3. A
 first slot model with four commands a run reached 16,691,232 states in 18
-minutes and was cut to three commands.
+minutes and was cut to three commands. The model with the queues apart was
+also tried with four commands and stopped after 113 s at 4.9 million states
+with a million still queued (``bench-10``).
 
 Rule H3 is never needed in the model, because a stream unit writes saves in
 order on ID 0 and no reload can start between two saves to one address while

@@ -53,6 +53,7 @@ module zsr_tb;
     int          b_count;
     logic        header_read = '0;
     int          ar_beats;
+    longint      ar_payload_first;
     int          id;
     int          r_beats;
     longint      r_first;
@@ -861,6 +862,8 @@ module zsr_tb;
           if (int'(axi_arlen) + 1 != expected_length)
             fail($sformatf("AR at %h length %0d, expected length %0d (tile %0d)", axi_araddr,
                            int'(axi_arlen) + 1, expected_length, rec.tile));
+          if (rec.ar_beats == 0)
+            rec.ar_payload_first = cycle;
           rec.ar_beats += int'(axi_arlen) + 1;
           if (rec.ar_beats >= rec.beats - 1)
             void'(ar_payload[axi_arid].pop_front());
@@ -2074,6 +2077,7 @@ module zsr_tb;
     int raw_tile;
     int base;
     logic [34:0] crossing [3];
+    int link_tiles [8];
 
     for (int i = 0; i < 16; i++)
       load_entry(i, i);
@@ -2148,12 +2152,18 @@ module zsr_tb;
     wait_idle(8000);
     r_valid_percent = 100;
 
-    // reloads A, B, C with B all raw, and A's payload held until all of B has returned
+    // Reloads A, B and C, with A dense and B all raw. A's payload fits in one burst, so
+    // B's payload is addressed behind it and B reserves all 128 reorder-buffer entries
+    // while the memory holds A's payload back until B has returned. C is later than B
+    // and finds no free entry, so its payload may be addressed only after A has
+    // returned and B has begun to leave the buffer.
     raw_tile = find_tile(32, 63, 129, 129, 0);
     if (raw_tile < 0)
       fail("the vectors hold no all-raw tile");
     else begin
-      load_region(region(26), 9);
+      int reserved_most;
+      logic [31:0] status;
+      load_region(region(26), 16);
       load_region(region(27), raw_tile);
       load_region(region(28), 10);
       base = header_index;
@@ -2164,20 +2174,32 @@ module zsr_tb;
       r_order = 1;
       r_delay_min = 30;
       r_delay_max = 30;
-      // A's payload is held back until all of B has returned, while C's header and payload
-      // are already outstanding, so B and C compete for the reorder buffer.
       hold_mask = 16'(1 << (base % 4));
       hold_beats = tile_beats(raw_tile);
       hold_cycles = 1500;
       a = send(RELOAD, 15, 12, region(26));
       b = send(RELOAD, 16, 13, region(27));
       c = send(RELOAD, 17, 14, region(28));
+
+      // entries reserved or in use, read back until C ends
+      reserved_most = 0;
+      while (!c.done) begin
+        apb_read(REG_STREAM_STATUS, status);
+        if (int'(status[15:8]) > reserved_most)
+          reserved_most = int'(status[15:8]);
+      end
       wait_idle(8000);
       hold_mask = '0;
-      $display("reorder case: B's %0d beats from cycle %0d to %0d, C's header at %0d, A's header at %0d and payload from %0d",
-               b.beats, b.r_first, b.r_last, c.r_first, a.r_first, a.r_payload_first);
+      $display("reorder case: B's %0d beats from cycle %0d to %0d, A's payload from %0d, C's payload addressed at %0d, at most %0d entries reserved",
+               b.beats, b.r_first, b.r_last, a.r_payload_first, c.ar_payload_first, reserved_most);
       if (b.r_last > a.r_payload_first)
-        $display("note: the memory could not return all of B before A's payload");
+        fail("reorder case: the memory returned A's payload before all of B, so the buffer never filled");
+      if (reserved_most > 128)
+        fail($sformatf("STREAM_STATUS shows %0d reorder-buffer entries reserved or in use, more than 128",
+                       reserved_most));
+      if (c.ar_payload_first < a.r_last)
+        fail($sformatf("C's payload is addressed in cycle %0d, before A's last beat in cycle %0d, while B holds every reorder-buffer entry",
+                       c.ar_payload_first, a.r_last));
       r_order = 0;
       r_delay_min = 12;
       r_delay_max = 12;
@@ -2193,7 +2215,48 @@ module zsr_tb;
     settle(300);
     tb_rd_req_hold = 4'b0000;
     wait_idle(8000);
+
+    // Reloads back to back while the tile buffer takes about one write in five, so
+    // that the lanes run out of link credits and the stream unit keeps both beat
+    // places of each lane full. Each of these tiles has quadrants with an odd number
+    // of words, whose last beat carries a single word, and their beat counts put
+    // that beat after an even number of the lane's beats in some tiles and after an
+    // odd number in others.
+    link_tiles = '{4, 7, 15, 11, 26, 50, 7, 4};
+    foreach (link_tiles[k])
+      load_region(region(32 + k), link_tiles[k]);
+    tb_wr_ready_percent = 20;
+    foreach (link_tiles[k])
+      void'(send(RELOAD, 24 + k, k, region(32 + k)));
+    wait_idle(20000);
+    tb_wr_ready_percent = 100;
     expect_errors(6'b0);
+  endtask
+
+  // SAVES_DONE through the carries out of its low two bytes. A save that names a
+  // slot out of range ends at the head of its queue without touching the lanes,
+  // which is the fastest way to end 65,536 of them, about three cycles each.
+  task automatic test_counters();
+    int checks [$];
+    int next_check;
+    checks = '{255, 256, 65535, 65536, 65537};
+    next_check = 0;
+    for (int n = 1; n <= checks[checks.size() - 1]; n++) begin
+      while (offered.size() > 2)
+        @(posedge clk);
+      void'(send(SAVE, 127, 0, region(0)));
+      if (n == checks[next_check]) begin
+        wait_idle(2000);
+        if (saves_ended != n)
+          fail($sformatf("bench counted %0d saves, expected %0d", saves_ended, n));
+        expect_register(REG_SAVES_DONE, n, $sformatf("SAVES_DONE after %0d saves", n));
+        expect_register(REG_RELOADS_DONE, 0, "RELOADS_DONE with no reload");
+        next_check++;
+      end
+    end
+    $display("counters: %0d saves ended by cycle %0d", saves_ended, cycle);
+    expect_errors(6'b100000);
+    clear_errors();
   endtask
 
   // random commands under random back-pressure
@@ -2432,6 +2495,8 @@ module zsr_tb;
     test_name = "none";
     void'($value$plusargs("test=%s", test_name));
     cycle_limit = 200000;
+    if (test_name == "counters")
+      cycle_limit = 300000;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     failures = 0;
@@ -2466,6 +2531,7 @@ module zsr_tb;
       "hazards":    test_hazards();
       "random":     test_random(seed);
       "apb":        test_apb();
+      "counters":   test_counters();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle(20000);
