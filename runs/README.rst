@@ -120,6 +120,11 @@ stream-place-10   abd2f56  zsr_stream    placement          -64.4     -264.1    
 stream-grt-10     abd2f56  zsr_stream    global route       -27.6     \         \       34,068    \      470.6 x 46.4    stopped; overflow over the reorder buffer, distributors pulled to it
 stream-grt-13     \        zsr_stream    global route       \         \         \       19,263    \      470.6 x 46.4    stopped; distributors' storage held over their lanes
 stream-grt-14     \        zsr_stream    global route       \         \         \       9,280     \      470.6 x 46.4    stopped; reorder buffer at the east end, lane 3 still crosses
+stream-grt-15     d11990f  zsr_stream    global route       -12.7     \         \       4,949     \      470.6 x 46.4    stopped; buffer 30 um short of lane 3; 3,300 over the macros
+stream-grt-B5     \        zsr_stream    global route       -22.4     \         \       2,068     \      462.0 x 51.8    stopped; one band period higher, 1.9% over the die goal
+lane-route-5      abd2f56  zsr_lane      GDS, ECO stage     \         \         \       0         0      197.5 x 127.4   rebuilt on a new machine; DRT 31 min 45 s on 12 threads
+signoff-lane-6    d11990f  zsr_lane      sign-off           +4.5      \         +10.8   0         0      197.5 x 127.4   recorded; FAIL on two stale pending rows only
+signoff-lane-7    d11990f  zsr_lane      sign-off           +4.5      \         +10.8   0         0      197.5 x 127.4   recorded; FAIL: mutant bench read while being changed
 bench-11          d2997e1  zsr_top       RTL testbench      \         \         \       \         \      \               completion intervals, 48 tiles; 64.25 with saves, 64.00 on dcabc31
 bench-10          dcabc31  zsr_top       RTL testbench      \         \         \       \         \      \               queues apart, three saves in the unit; 64.00 alone and with saves
 eco1-2            731e9c3  zsr_lane      ECO 1, global rte  +57.2     \         +32.5   \         \      \               routed base: check in three stages, 912 cells added, 0 moved; equiv passes

@@ -85,5 +85,55 @@ M6 over it, less the M6 bands (a third) and the M6 supply straps (12%),
 which is about 930 tracks before the router's 25% derating. The read data
 registers in the strip use part of it.
 
-Not checked: detailed routing, and the timing and hold of these trials
-beyond placement and the clock tree step.
+Room for lane 3, and one more band period
+------------------------------------------
+
+Two trials followed from ``d11990f`` side by side, each stopped in global
+routing once its overflow had stopped falling:
+
+* ``stream-grt-15``: the reorder buffer 30 um short of lane 3 instead of
+  10, so that lane 3's save buffer and distributor fit east of it.
+  Placement gave -130.0 ps (the four ``u_reload.entry_error`` registers,
+  fed from the read response at the east end), the clock tree step
+  -12.7 ps, and global routing 4,656 overflowed crossings after five
+  iterations and 4,949 after twenty, 3,300 of them over the macros (x 340
+  to 380 um).
+* ``stream-grt-B5``: the same with the die one band period higher,
+  464.18 x 54.0 um (25,066 um2, 1.9% over the goal of 24,600 um2, at a
+  starting utilization of 45.6% against 50%), since the links of lanes 0
+  and 3 keep the width at its floor. Placement gave -116.0 ps and the
+  clock tree step -22.4 ps. Global routing fell to 2,068 overflowed
+  crossings after fifteen iterations, and the macros were no longer the
+  worst place (about 250 over them); 915 lay at x 0 to 20 um and 744 at
+  440 to 460 um, where the links of lanes 0 and 3 enter on 17 um of edge
+  each and their distributors' storage is held.
+
+========================  ===========  ===========  ============  ============
+run                       die (um)     placement    clock tree    overflow,
+                                       WNS (ps)     WNS (ps)      5 iterations
+========================  ===========  ===========  ============  ============
+stream-grt-10             472.8 x 48.6 -64.4        -27.6         (34,068 at 25)
+stream-grt-13             472.8 x 48.6 -81.0        \             19,263
+stream-grt-14             472.8 x 48.6 -49.3        \             9,646
+stream-grt-15             472.8 x 48.6 -130.0       -12.7         4,656
+stream-grt-B5             464.2 x 54.0 -116.0       -22.4         2,471
+========================  ===========  ===========  ============  ============
+
+What this leaves open
+---------------------
+
+On 9 band periods the unit does not route: with the reorder buffer at the
+east end about 3,300 crossings still overflow over its macros. One more
+period removes that but misses the unit's die-area goal by 1.9% and its
+starting utilization by 4.4 points, and moves the top's outline (its
+height grows by 5.4 um). Lanes 0 and 3 then need more edge than the 17 um
+that a die at the width floor leaves them. A unit whose links of lanes 0
+and 3 enter its west and east edges, on M4, would free the width floor
+and let the die be narrower and higher within the goal; it changes the
+top's floorplan and has not been tried.
+
+Not checked: detailed routing of any of these trials, and their timing
+and hold beyond placement and the clock tree step.
+
+The placed unit of ``stream-grt-15``, with the reorder buffer at the east
+end, is ``runs/pictures/zsr_stream_placed_15.png``.
