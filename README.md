@@ -17,82 +17,71 @@ inward, with the save path to the west and the reload path to the east.
 
 ## Status
 
-**Not signed off.** This revision reshapes the floorplan for the 4:1 top
-that the requirements ask for and changes the stream unit's reload logic
-after RTL freeze, because the bench and gate-level simulation showed idle
-R cycles (`runs/bench-9.rst`). Only the codec lane has been rebuilt to GDS
-on it so far; the build folder of the first full pass was lost with its
-machine, so the stream unit's and the top's routed figures below are
-those of the first full pass, on the old outline (`runs/rebuild-4.rst`),
-and are marked so.
+**Not signed off.** The codec lane is rebuilt and passes every sign-off
+check but the mutant check, whose last run read the bench while it was
+being changed. The stream unit does not route on its flat outline: its
+reorder-buffer macros block M2 to M4 over three quarters of its height,
+and global routing overflows over them (`runs/stream-grt-10.rst`). The top
+has not been built on the new outline. The README's figures come from
+commit `36ec591` and the runs that it names; the routed figures of the
+first full pass, on the old outline, are in `runs/` and are not repeated.
 
-- `zsr_lane` on its new outline, 199.69 x 129.6 um (25,880 um2 against a
-  goal of 26,700): routed with no violation (`lane-route-4`), its ECO
-  stage run (`lane-eco-5`), and signed off whole in `signoff-lane-5`:
-  SIGNOFF FAIL only because its coverage row was added to
-  `signoff/pending` after the run had started; open on the bench's orders
-  runs, which fail on the RTL (bench, gate-level simulation, mutants).
-  Setup +4.5 ps, hold +10.8 ps, IR drop 0.30%, DRC, LVS, routing,
-  electrical, clocks and equivalence pass,
-- `zsr_stream` on its new outline, 500.85 x 48.6 um (24,341 um2 against
-  24,600): placed only (`stream-place-7`, `stream-cts-7`). Paths that
-  join each lane's part of the unit to the central AXI data path now
-  cross up to 250 um with logic at both ends, and miss by 391.6 ps (save)
-  and 595.2 ps (reload) at placement; register stages on those paths are
-  the next change, and the unit is not routed,
-- `zsr_top` on its new outline, 823.07 x 205.2 um (4.01:1, 168,893 um2
-  against 185,000): placed on the partitions' placed views
-  (`top-place-5`, setup +68.2 ps, an estimate); its clock tree waits for
-  routed views (`top-cts-21`).
+- `zsr_lane`, 199.69 x 129.6 um (25,880 um2 against a goal of 26,700):
+  rebuilt from its sources on a new machine and routed with no violation,
+  its ECO stage included (`lane-route-5`). `signoff-lane-7` passed 27
+  checks: setup +4.5 ps, hold +10.8 ps, IR drop 0.30%, clock slew 41.8 ps,
+  gate-level simulation 22 of 22, coverage 100%, DRC, LVS and routing.
+  Its mutant check failed because the bench did not pass on the
+  unmutated RTL during the run, while the bench was being changed
+  (`4979580`); the check is to be run again on the committed bench.
+- `zsr_stream`, 472.77 x 48.6 um (22,977 um2 against 24,600): placed at
+  50.1% (`stream-place-10`, setup -64.4 ps), but global routing does not
+  converge. Holding each reload distributor's storage over its lane and
+  moving the reorder buffer to the east end took the overflow from 34,068
+  to about 4,900 crossings, 3,300 of them still over the macros
+  (`stream-grt-15`). One more band period of height (464.18 x 54 um) took
+  it to about 2,070, away from the macros, but misses the unit's die-area
+  goal by 1.9% (`stream-grt-B5`). Not routed.
+- `zsr_top`: its command path changed after freeze (`dcabc31`, below);
+  not yet built on the new views.
 
-Reload throughput: reads are now paced to 48 outstanding beats within the
-fabric's stated bound of 24 cycles, and the next tile's first beat leaves
-the reorder buffer with the current tile's last. The bench now measures
-every rate over ten read orders, two of them with headers returned last
-(`mutants-8`, `bench-9`): save 64.00 alone and with reloads, reload 64.73
-alone at the worst order and 65.00 with saves, against 64. With saves a
-reload command waits in the in-order command queue behind a save that
-rule H6 holds; that cause is outside the stream unit and open. Because
-the orders runs fail on the RTL, the mutant check cannot start at any
-level (`signoff/pending`).
-
-The figures come from the runs named (records in `runs/`), at the commits
-that `runs/README.rst` gives for each; this README's figures come from
-commit `c48a019` and the runs on it. Runs that name commits which are not
-in the history (`runs/README.rst` lists them) ran the same content before
-it was committed again.
+Throughput is closed at the RTL. With saves and reloads queued apart at
+the top, a reload no longer waits for a save's last write response, and
+the orders runs, which now take the specification's sustained rate over
+two whole repeats of the tile sequence (`runs/bench-11.rst`), give 64.00
+cycles a tile for saves and reloads, alone and together, at the worst of
+ten read orders (`runs/bench-10.rst`). Coverage and the mutant check pass
+at every level on that RTL (`bench-10`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| top outline | about 4:1 (3.8 to 4.2), die at most 185,000 um2 | 823.07 x 205.2 um, 4.01:1, 168,893 um2 (placed on placed views) | top-place-5 |
-| partition dies | lane at most 26,700 um2, stream unit 24,600 um2 | lane 199.69 x 129.6 um, 25,880 um2; stream unit 500.85 x 48.6 um, 24,341 um2 (placed) | lane-route-4, stream-place-7 |
-| save throughput, alone and with reloads | 64 cycles a tile | 64.00 and 64.00 at the worst of ten read orders | bench-9, mutants-8 |
-| reload throughput, alone and with saves | 64 cycles a tile | 64.73 and 65.00 at the worst of ten read orders, 64.46 and 65.02 with the reload path pipelined (open) | bench-9, mutants-8, bench of `a39ac55` |
-| release latency, tiles up to 4:1 | 24 cycles | 17, 18 with the reload path pipelined | bench-9, bench of `a39ac55` |
-| release latency, cleared tiles | 24 cycles | 41, 42 with the reload path pipelined (open, tile-buffer port bound) | bench-9, bench of `a39ac55` |
-| setup WNS, routed, SS with OCV | 0 | lane +4.5 ps; stream unit -391.6 ps at placement on its new outline (open); the old outline's stream unit -7.9 ps and top +16.5 ps | signoff-lane-5, stream-place-7, signoff-stream-4, signoff-top-2 |
-| hold WNS, routed, every corner | 0 | lane +10.8 ps; the old outline's stream unit -25.5 ps and top -16.8 ps at FF on the AXI inputs (open) | signoff-lane-5, signoff-stream-4, signoff-top-2 |
-| flat timing, final netlists | 0 | old outline: setup -7.9 ps inside the stream unit, hold -27.1 ps at FF on its AXI inputs (open) | checks-final-3 |
-| gate-level simulation | every run passes | lane 18 of 22: the orders runs fail on both netlists as on the RTL (open); the workload passes from every start | signoff-lane-5 |
-| DRC | the deck's rules | lane passes; the old outline's top fails on its grid's via stacks (open, the grid is changed but not yet judged) | signoff-lane-5, signoff-top-2 |
-| LVS, router | the specification's limits | lane passes; the old outline's stream unit and top passed | signoff-lane-5, signoff-stream-4, signoff-top-2 |
-| IR drop per rail | 1.0% in a partition, 2.0% at the top, 3% in all | lane 0.30% on VDD and VSS | signoff-lane-5 |
-| slew, capacitance, clock slew | 0.32 ns, 23.04 fF, 60 ps | lane within all three; the old outline's stream unit and top missed (open) | signoff-lane-5, signoff-stream-4, signoff-top-2 |
-| SLVT share of cells | 28% at most | lane 9.0% placed | lane-route-4 |
-| starting utilization | lane 46%, stream 50% | 45.8%, 51.6% | lane-route-4, stream-place-7 |
-| channels between partitions | 12 um at most, whole band periods | 8.100 um between lanes, 10.8 um (two periods) to the stream unit (placed) | top-place-5 |
-| cells | twice the planned 55,000, 73,000 and 11,700 (the locked ceilings) | lane 49,847 (buffers and ties aside) against 110,000; stream unit 74,703 placed; the requirement's estimate is about 126,000 in all against about 350,000 | signoff-lane-5, stream-place-7, checks-final-3 |
-| line and branch coverage | 90% each | cannot be measured while the orders runs fail (open) | signoff-lane-5 |
-| mutants caught | 85% of 30, 70% of 20 in control | the check cannot start while the orders runs fail (open); the last draw's survivors are caught or argued | mutants-8 |
+| top outline | about 4:1 (3.8 to 4.2), die at most 185,000 um2 | 823.07 x 205.2 um, 4.01:1, 168,893 um2 (placed on placed views, before the stream unit's last changes) | top-place-5 |
+| partition dies | lane at most 26,700 um2, stream unit 24,600 um2 | lane 199.69 x 129.6 um, 25,880 um2; stream unit 472.77 x 48.6 um, 22,977 um2 (placed, does not route) | lane-route-5, stream-place-10 |
+| save throughput, alone and with reloads | 64 cycles a tile | 64.00 and 64.00 at the worst of ten read orders | bench-10, bench-11 |
+| reload throughput, alone and with saves | 64 cycles a tile | 64.00 and 64.00 at the worst of ten read orders | bench-10, bench-11 |
+| release latency, tiles up to 4:1 | 24 cycles | 18 | bench-10 |
+| release latency, cleared tiles | 24 cycles | 42 (open, tile-buffer port bound) | bench-10 |
+| setup WNS, routed, SS with OCV | 0 | lane +4.5 ps; stream unit and top not routed on the new outline | signoff-lane-7 |
+| hold WNS, routed, every corner | 0 | lane +10.8 ps; stream unit and top not routed | signoff-lane-7 |
+| gate-level simulation | every run passes | lane 22 of 22 | signoff-lane-7 |
+| DRC, LVS, router | the deck's rules, the specification's limits | lane passes | signoff-lane-7 |
+| IR drop per rail | 1.0% in a partition, 2.0% at the top, 3% in all | lane 0.30% | signoff-lane-7 |
+| slew, capacitance, clock slew | 0.32 ns, 23.04 fF, 60 ps | lane within all three (clock slew 41.8 ps) | signoff-lane-7 |
+| SLVT share of cells | 28% at most | lane 9.0%, stream unit 3.9% placed | lane-route-5, stream-grt-15 |
+| starting utilization | lane 46%, stream 50% | 45.8%, 50.1% | lane-route-5, stream-place-10 |
+| cells | twice the planned 55,000, 73,000 and 11,700 (the locked ceilings) | lane 49,847 (buffers and ties aside) against 110,000; stream unit 65,284 placed | signoff-lane-7, stream-grt-15 |
+| line and branch coverage | 90% each | 100% and 100% in the lane; top 99.70% and 99.67% | signoff-lane-7, bench-10 |
+| mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, lane 29, stream unit 28; control 19, 19 and 17 of 20 | bench-10 |
 
 The RTL was frozen at commit `92165b9` (see `runs/README.rst`). Changes
 since, each asked for by a report: at the top, `7ab7be4`, `0e3e16e` and
 `73caaa0` (the lane stages, `runs/bench-7.rst`, `runs/top-place-4.rst`),
-and `0ca4a07`, which ties the partitions' constant outputs at the top
-beside their loads, because the views give those pins no timing arc and
-their nets broke the slew limit at up to 2.077 ns (`signoff-top-2`,
-`runs/top-ties-1.rst`); in the stream unit, `fa87ae6`, the reload change
-above (`runs/bench-9.rst`).
+`0ca4a07`, which ties the partitions' constant outputs at the top beside
+their loads (`runs/top-ties-1.rst`), and `dcabc31`, the command path with
+saves and reloads queued apart (`runs/bench-10.rst`); in the stream unit,
+`fa87ae6`, `3ea8a5d` and `a39ac55`, the read pacing and the register
+stages across the wide outline (`runs/bench-9.rst`,
+`runs/stream-place-8.rst`, `runs/stream-place-9.rst`).
 
 The requirements estimate about 126,000 placed cells (24,000 a lane,
 19,000 for the stream unit and 11,000 for the top's own logic). The design
@@ -108,67 +97,49 @@ Closed:
 - the specification with the compressed format, tile protocol, reset
   behaviour, latency allocation, the fabric that the reload rate assumes
   and the cells and buffers of every unit (`doc/specification.rst`), the
-  interface (`doc/interface.rst`), the floorplan and clocking chapter with
-  the derivation of the 4:1 outline (`doc/floorplan.rst`) and the review
-  table with the second reading's findings U1 to U10
-  (`doc/design_review.rst`),
+  interface (`doc/interface.rst`), the floorplan and clocking chapter
+  (`doc/floorplan.rst`) and the review table (`doc/design_review.rst`,
+  findings up to U11),
 - the Python reference model with its tests, and two Murphi models run by
   `make model` outside CI (`doc/models.rst`),
 - the full RTL at every level at full size, with `SLOTS` set to 32,
-- the outline: lanes 24 band periods high, a wide and flat stream unit
-  with each lane's link on its south edge above that lane, a top of
-  4.01:1 and 168,893 um2, and the utilization check that holds the aspect
-  ratio, every die-area goal and the links' spans, with a bad outline
-  that it fails on (`runs/top-place-5.rst`),
-- the codec lane on that outline, from its sources to GDS with its ECO
-  stage (`lane-route-4`, `lane-eco-5`) and signed off whole in
-  `signoff-lane-5`: every physical and timing check passes, and it is open only on the
-  bench's orders runs,
-- the partitions' constant outputs tied at the top, and one scan swap and
-  one stitch script for every level (`5e82b3d`),
-- CI: `.ci/run` on a clean clone of `5be71c5` with an empty HOME passed
-  in 25.9 minutes (`ci-10`), over the aim of 20 because three other jobs
-  shared the machine (17.8 minutes alone in `ci-9`); its bench, mutant
-  and coverage steps end open on the orders runs, which stand in
-  `signoff/pending`.
+- reload and save throughput: 64.00 cycles a tile alone and together at
+  every read order (`bench-10`, `bench-11`), with coverage and mutants
+  passing at every level,
+- the codec lane on its 4:1 outline, from its sources to GDS with its ECO
+  stage, passing every sign-off check it ran but the mutant check's
+  unmutated bench run (`lane-route-5`),
+- ECO 1's range check in three register stages, which meets setup by
+  +57.2 ps on the routed lane at global-route parasitics, proved equal to
+  its patched RTL with no base cell moved (`runs/eco1-2.rst`),
+- ECO 2's patch without the change to the top that undid its constant
+  ties (`5a00024`),
+- CI: `.ci/run` on a clean clone of `5be71c5` with an empty HOME passed in
+  25.9 minutes (`ci-10`), 17.8 minutes alone (`ci-9`).
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` where the sign-off command
+reads it:
 
-- reload throughput: 64.73 cycles a tile alone and 65.00 with saves at
-  the worst of ten read orders (`mutants-8`); with saves, a reload waits
-  in the in-order command queue behind a save held by rule H6, which is
-  outside the stream unit; until the orders runs pass, coverage and the
-  mutant check cannot run,
-- the stream unit on its new outline: register stages on the paths that
-  cross it (391.6 ps short on the save side and 595.2 ps on the reload
-  side at placement, `runs/stream-place-7.rst`). Both sides are
-  now pipelined (`3ea8a5d` save, worst save-side group -7.3 ps at
-  placement, `runs/stream-place-8.rst`; `a39ac55` reload, its groups clear
-  at placement in a trial), with rates as before and release one cycle
-  later; the reset input from the unit's west end is the worst save-side
-  path. The pipelined unit is smaller, and at its least core width of
-  486 um, where lane 0's link pins fit, its starting utilization is about
-  48% against 50%; not yet run through the flow at that width. Then its
-  route, ECO stage and sign-off; its die leaves about 1% of growth under
-  the goal,
-- the top on routed views: its clock tree with the partition clock routes
-  cut every 60 um (the AXI-input hold of `signoff-top-2`), the grid's via
-  stacks judged by DRC with IR drop (`25b45ce`), port-register skew, and
-  the M6 bands across the routed top and its hand-off LEF,
+- the stream unit's routing: the reorder buffer's macros stand 33.6 um
+  high in a 46.44 um core, and about 700 nets still cross them with the
+  buffer at the east end (`runs/stream-grt-10.rst`). A higher die misses
+  the die-area goal; links of lanes 0 and 3 on the unit's west and east
+  edges would free its width floor and have not been tried. Then its
+  route, ECO stage, sign-off and views,
+- the top on the new views: the clock routes to the partitions cut every
+  60 um against the AXI-input hold, the grid's via stacks judged by DRC
+  with IR drop, port-register skew, and the M6 bands across the routed top
+  and its hand-off LEF,
+- the lane's mutant check on the committed bench,
 - the flat timing, scan shift, four-state and other own checks on the new
   outline's final databases (`make -k checks`),
-- release latency of cleared tiles, 41 cycles against 24, bound by the
+- release latency of cleared tiles, 42 cycles against 24, bound by the
   tile-buffer write port,
-- the two ECOs: their patches, benches and scripts are in `eco/`,
-  `flow/eco1` and `flow/eco2`, with their sign-off configurations, and
-  each is proved equal to its patched RTL with no base cell moved, up to
-  global routing. ECO 1 on the routed lane misses setup by 102.6 ps,
-  because its range check is about 17 gate levels in one cycle; the check
-  must be split over the block's rows (`runs/eco1-1.rst`). ECO 2 was tried
-  on a scratch stream unit of the old RTL (`runs/eco2-1.rst`) and waits
-  for the routed base,
-- `make signoff` as one command from a clean build folder, and the
-  hand-off views and integration notes of both revisions.
+- ECO 1's route, finish and sign-off on the routed lane; ECO 2 waits for
+  the routed stream unit,
+- `make signoff` (which now runs both ECOs and the hand-off of both
+  revisions after the base) as one command from a clean build folder, the
+  hand-off views of both revisions, and release 1.0.
 
 ## Using it
 
@@ -218,5 +189,5 @@ of the repository.
 | `flow/` | ORFS configurations and the project's hooks, by level |
 | `scripts/` | the floorplan and scan check, the stage stamps, and the own checks (`sta/`, `sim/`, coverage) |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface, floorplan, review table and models |
+| `doc/` | specification, interface, floorplan, review table, models and integration notes |
 | `runs/` | the table of runs, run records and layout pictures |
