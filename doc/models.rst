@@ -64,8 +64,8 @@ command of the other op is queued, or when the earlier head of the other
 queue is held by rule H6 alone and no earlier queued command of the other op
 names the head's slot, entry or address. Rules H1 to H5 are checked against
 every command in flight, so a command that started ahead of an earlier one
-also holds it. Rule H6 is the limits below, counted over the commands in
-flight.
+also holds it. Rule H6 is modelled by the limits below, counted over the
+commands in flight.
 
 A save passes through ``Reading`` (lanes read the entry), ``Packed`` (lane
 done), ``Writing`` (first W beat sent) and ends when its B responses are back.

@@ -129,6 +129,7 @@ top-place-6       78dd918  zsr_top       placement          +106.1    0.0       
 bench-11          d2997e1  zsr_top       RTL testbench      \         \         \       \         \      \               completion intervals, 48 tiles; 64.25 with saves, 64.00 on dcabc31
 bench-10          dcabc31  zsr_top       RTL testbench      \         \         \       \         \      \               queues apart, three saves in the unit; 64.00 alone and with saves
 eco1-2            731e9c3  zsr_lane      ECO 1, global rte  +57.2     \         +32.5   \         \      \               routed base: check in three stages, 912 cells added, 0 moved; equiv passes
+mutants-9         4979580  all           mutant check       \         \         \       \         \      \               top 28 of 30, 20 of 20; stream 28, 18; lane 29, 19; 94 and 109 caught
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,
