@@ -31,25 +31,22 @@ um, a 4:1 die satisfies
 A lane of about 26,000 um2 and a stream unit about 50 um high give
 h of about 130 um, lanes of about 200 x 130 um, and a die of about
 830 x 207 um (170,000 um2). Every height must be a whole number of band
-periods, so the lane is 24 periods (129.6 um) and the stream unit 9
-(48.6 um). The first full pass had lanes 97.2 um high, as high as the
+periods, so the lane is 24 periods (129.6 um) and the stream unit 10
+(54 um). The first full pass had lanes 97.2 um high, as high as the
 stream unit, which made the top 1092.6 x 221.4 um (4.9:1) with about 46%
 of its area empty.
 
-The stream unit must stay wide. Lanes 0 and 3 link to its west and east
-ends, and each link (294 pins) must enter the unit's south edge above its
-own lane. Pins of one layer stand at least 0.096 um apart (two M5
-tracks), so a link on M5 alone needs about 28 um of edge, and lane 0's
-fitted only with a core at least 486 um wide, where the pipelined unit
-started at 48.4%. The links of lanes 0 and 3 therefore alternate M5 and
-M3 pins, which halves their span to about 14 um, and lane 0's link then
-fits down to a die 458 um wide. The flow keeps a floor of 462 um of core
-(``ZSR_MIN_CORE_WIDTH``) and the height at 9 band periods, where the
-starting utilization gives about 470 um. A unit of 24,000 um2 that was
-60 um high would be 400 um wide and would leave lane 0 outside its span.
-The next height, 54 um, would leave too little width for the links of
-lanes 0 and 3 at the starting utilization, so a larger unit grows in
-width up to the die-area goal.
+The stream unit is 10 band periods (54 um) high. Its reorder buffer is
+four macros 33.6 um high that block M2 to M4, so every wire that crosses
+them in x must use the rows above and below them or M6, of which the bands
+keep a third and the supply straps another 12%. At 9 periods about 700
+nets still crossed them and global routing did not converge, with the
+reorder buffer in the middle or at the east end (``stream-grt-10`` to
+``stream-grt-15``). At 10 periods the die at the starting utilization is
+about 424 um wide. That spans lanes 1 and 2 but leaves lanes 0 and 3
+beside the unit, so their links enter its west and east edges on M4, 294
+pins over 50 um each. On the south edge they had needed a die at least
+458 um wide, which, at 10 periods, would have missed the die-area goal.
 
 A partition's core keeps 1.08 um (four rows) to the die on every side. The
 core width follows from the synthesized cell area, with every flop counted
@@ -61,15 +58,15 @@ level           cells     macros                       cell area     utilization
                 placed                                 (um2)
 ==============  ========  ===========================  ============  ===========  ===================  ======================
 ``zsr_lane``    53,119    2 x ``fakeram_256x128``      8,720         45.8%        197.53 x 127.44      199.69 x 129.6, 25,880
-``zsr_stream``  74,703    4 x ``fakeregfile_128x64``   10,826        51.6%        498.69 x 46.44       500.85 x 48.6, 24,341
-``zsr_top``     \         the five partitions          \             \            823.066 x 194.4      823.066 x 205.2,
-                                                                                                        168,893
+``zsr_stream``  65,131    4 x ``fakeregfile_128x64``   10,015        51.0%        421.58 x 51.84       423.74 x 54.0, 22,882
+``zsr_top``     \         the five partitions          \             \            823.066 x 199.8      823.066 x 210.6,
+                                                                                                        173,338
 ==============  ========  ===========================  ============  ===========  ===================  ======================
 
-The lane's figures are those of run ``lane-route-4`` at placement, the
-stream unit's those of its trial placement ``stream-place-6`` on the RTL
-before the reload change, and the top's die is computed from those two as
-below (4.01:1). Utilization counts cells and macros over the core.
+The lane's figures are those of run ``lane-route-4`` at placement (repeated
+by ``lane-route-5``), the stream unit's those of its trial placement
+``stream-grt-E1``, and the top's die is computed from those two as below
+(3.91:1). Utilization counts cells and macros over the core.
 
 Top die and channels
 --------------------
@@ -100,12 +97,13 @@ falls outside 3.8 to 4.2:1 or above 185,000 um2:
   well as on the band grid, and the two grids meet only every 10.8 um
   (run ``top-route-6``). ``size_top.tcl`` stops with an error where either
   origin is off either grid.
-* The die height is 10.8 + 129.6 + 10.8 + 48.6 + 5.4 = 205.2 um, 38 band
+* The die height is 10.8 + 129.6 + 10.8 + 54 + 5.4 = 210.6 um, 39 band
   periods.
-* The stream unit is centred in x on the same 0.432 um grid, at
-  (161.136, 151.2) um for a unit 500.85 um wide. It then reaches 38.6 um
-  over lane 0 and lane 3, and each lane's link pins lie on its south edge
-  within the span of that lane.
+* The stream unit is centred in x on the same 0.432 um grid, at about
+  (199.6, 151.2) um for a unit 423.74 um wide. Its south edge then lies
+  over lanes 1 and 2, which link there within their spans, and its west
+  and east edges stand at the channels beside lanes 0 and 3, whose links
+  enter those edges.
 
 The top core is the die less the south strip, from y = 10.8 um to the
 north edge. The tile-buffer ports stand on the south die edge straight
@@ -115,7 +113,7 @@ the channels between lanes (``MACRO_ROWS_HALO_X`` is half the channel or
 more), since no top logic belongs there and the lowest rail of such a row
 would lie on the die edge. The top's cells are placed in the 10.8 um
 channel and in the north-west and north-east areas beside the stream unit,
-each about 160 x 54 um.
+each about 200 x 59 um.
 
 Pins
 ----
@@ -143,12 +141,14 @@ partitions buffer those ports themselves.
 Each lane has its tile-buffer pins on its south edge between the two
 SRAMs, and its save link (west), sequencer, clock, reset and scan pins, and
 reload link (east) on its north edge in that order. The stream unit has
-every lane link on its south edge, each within the span of its own lane
-and in the order of the lane's north pins, and none under the reorder
-buffer. Its north edge carries, from west to east, the clock, reset, scan,
-sequencer and register pins with the AXI address and response channels,
-then the write data and the read data, which stand together near the
-middle (``flow/zsr_stream/floorplan.tcl``).
+the links of lanes 1 and 2 on its south edge, each within the span of its
+own lane and in the order of the lane's north pins, and none under the reorder
+buffer, and lanes 0 and 3 link on its west and east edges on M4, from
+south to north in the order of the lanes' north pins. Its north
+edge carries, from west to east, the clock, reset, scan, sequencer and
+register pins with the AXI address and response channels, then the write
+data and the read data, which stand together near the east end
+(``flow/zsr_stream/floorplan.tcl``).
 
 Macros
 ------
@@ -157,11 +157,11 @@ Macros
 macro                             position                             orientation  placement rule
 ================================  ===================================  ===========  =====================================================
 ``u_lane0`` to ``u_lane3``        (q x 207.792, 10.8)                  R0           south edge 10.8 um above the die edge
-``u_stream``                      (161.136, 151.2)                     R0           north edge 5.4 um below the die edge
+``u_stream``                      (about 199.6, 151.2)                 R0           north edge 5.4 um below the die edge
 lane SRAM, west half              lane core west edge, centred in y    MY           pins face the lane's logic
 lane SRAM, east half              lane core east edge, centred in y    R0           pins face the lane's logic
 reorder buffer, four macros       10.8 um below the north core edge,   R0, MY,      two back-to-back pairs, pins facing the open core
-                                  28 um east of the centre, under the  R0, MY       or the 30 um channel between the pairs
+                                  45 um short of the east die edge,    R0, MY       or the 30 um channel between the pairs
                                   read data pins
 ================================  ===================================  ===========  =====================================================
 

@@ -119,21 +119,33 @@ stream-grt-15             472.8 x 48.6 -130.0       -12.7         4,656
 stream-grt-B5             464.2 x 54.0 -116.0       -22.4         2,471
 ========================  ===========  ===========  ============  ============
 
-What this leaves open
----------------------
+Lanes 0 and 3 on the unit's ends
+--------------------------------
 
-On 9 band periods the unit does not route: with the reorder buffer at the
-east end about 3,300 crossings still overflow over its macros. One more
-period removes that but misses the unit's die-area goal by 1.9% and its
-starting utilization by 4.4 points, and moves the top's outline (its
-height grows by 5.4 um). Lanes 0 and 3 then need more edge than the 17 um
-that a die at the width floor leaves them. A unit whose links of lanes 0
-and 3 enter its west and east edges, on M4, would free the width floor
-and let the die be narrower and higher within the goal; it changes the
-top's floorplan and has not been tried.
+The width floor came from the links of lanes 0 and 3 on the south edge.
+``stream-grt-E1`` put those two links on the west and east edges instead,
+on M4 over 50 um each, made the die 10 band periods high, and set the
+reorder buffer 45 um short of the east die edge; lanes 1 and 2 keep their
+links on the south edge. The sizing then gives a core of 421.58 x 51.84 um
+and a die of 423.74 x 54.0 um (22,882 um2, within the goal of 24,600) at
+50.0%. Placement gave -62.1 ps and the clock tree step -15.9 ps (the
+``u_reload.entry_error`` registers). Global routing fell to 1,157
+overflowed crossings after five iterations and to 630 after 25, at x 300
+to 340 um beside and over the west pair of macros (315 to 332 um), with
+none at the ends of the unit. It did not reach zero, and the trial
+continued into detailed routing with ``-allow_congestion`` on its make
+command line, for the router to judge.
 
-Not checked: detailed routing of any of these trials, and their timing
-and hold beyond placement and the clock tree step.
+========================  ===========  ===========  ============  ============
+run                       die (um)     placement    clock tree    overflow,
+                                       WNS (ps)     WNS (ps)      5 iterations
+========================  ===========  ===========  ============  ============
+stream-grt-E1             423.7 x 54.0 -62.1        -15.9         1,157
+========================  ===========  ===========  ============  ============
+
+The flow now builds this outline (``flow/zsr_stream``); its floorplan
+check and the top's utilization check take the links of lanes 0 and 3 on
+the unit's west and east edges, and ``doc/floorplan.rst`` derives it.
 
 The placed unit of ``stream-grt-15``, with the reorder buffer at the east
 end, is ``runs/pictures/zsr_stream_placed_15.png``.

@@ -25,7 +25,7 @@ set targets {
   }
   zsr_stream {
     utilization 50 macro fakeregfile_128x64 macros 4
-    sides {axi_* north st_* north clk north rst_n north scan_* north l0_* south l1_* south l2_* south l3_* south}
+    sides {axi_* north st_* north clk north rst_n north scan_* north l0_* west l1_* south l2_* south l3_* east}
   }
 }
 set target [dict get $targets $level]
@@ -227,17 +227,16 @@ foreach bterm [$block getBTerms] {
 }
 expect {![llength $wrong]} "every port on its planned edge, at M6 or below ([llength $wrong] wrong: [lrange $wrong 0 4])"
 
-# Bits go west to east on the north and south edges. Lane 0's link on
-# the stream's west edge runs north to south and lane 3's east edge link
-# south to north, as the buses arrive from their lanes.
+# Bits go west to east on the north and south edges, and south to north
+# on the west and east edges, where the stream unit takes the links of
+# lanes 0 and 3.
 set disorder {}
 dict for {base bits} $buses {
   set bits [lsort -integer -index 0 $bits]
   set side [lindex $bits 0 3]
   switch $side {
     north - south { set axis 1; set rising 1 }
-    west { set axis 2; set rising 0 }
-    east { set axis 2; set rising 1 }
+    west - east { set axis 2; set rising 1 }
   }
   set previous ""
   foreach entry $bits {

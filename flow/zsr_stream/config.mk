@@ -24,15 +24,13 @@ export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan
-# The die is 9 periods of the M6 band grid high, so the unit is wide and
-# flat: at the starting utilization it is about 500 um wide and spans the
-# middle three fifths of the row of lanes, reaching over lanes 0 and 3 by
-# enough for their links' pins on its south edge. Growth goes into the
-# width. Lane 0's 294 link pins, alternating M5 and M3, fit over lane 0
-# down to a die 458 um wide; with M5 alone they needed 486 um of core,
-# which left the pipelined unit at 48.4% against 50%.
-export ZSR_DIE_HEIGHT = 48.6
-export ZSR_MIN_CORE_WIDTH = 462
+# The die is 10 periods of the M6 band grid high, so the unit is wide and
+# flat: at the starting utilization it is about 424 um wide, over lanes 1
+# and 2, with lanes 0 and 3 beside its ends. At 9 periods the
+# reorder-buffer macros (33.6 um high) left too little routing across
+# them (stream-grt-15), and a higher unit would be too narrow to reach
+# lanes 1 and 2. Growth goes into the width.
+export ZSR_DIE_HEIGHT = 54
 # the row of lanes below, for the links' pin rows: lane q spans
 # q x ZSR_LANE_PITCH to q x ZSR_LANE_PITCH + ZSR_LANE_WIDTH in the top, and
 # the unit is centred over the row
@@ -57,9 +55,9 @@ export ZSR_MACRO_STRIP = 10.8
 # The write data pins take 56 um just west of the read data pins, at about
 # 0.2 um a pin.
 export ZSR_WRITE_ROW = 56
-# The reorder buffer ends this far west of lane 3's part of the unit, which
-# leaves room east of it for lane 3's distributor and save buffer.
-export ZSR_BUFFER_MARGIN = 30
+# The reorder buffer ends this far west of the die's east edge, which leaves
+# room east of it for lane 3's distributor and save buffer.
+export ZSR_BUFFER_MARGIN = 45
 # rows stop 2 um short of each macro, which keeps its pin edge clear
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

@@ -8,17 +8,17 @@ set width [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
 set corner 2.0
 
-# The reorder buffer stands at the east end of lane 2's part of the unit,
-# just short of lane 3's, with the read data pins straight above it and the
-# write data pins just west of it. Its macros block M2 to M4 over three
-# quarters of the core's height, and in the middle of the unit they stood
-# across the traffic of every lane, which overflowed the routing over them
-# (stream-grt-10). Here only lane 3's beats and words cross them.
+# The reorder buffer stands near the east end, with the read data pins
+# straight above it and the write data pins just west of it. Its macros
+# block M2 to M4 over most of the core's height, and in the middle of the
+# unit they stood across the traffic of every lane, which overflowed the
+# routing over them (stream-grt-10). Here only lane 3's beats and words
+# cross them.
 set regfile [[ord::get_db] findMaster fakeregfile_128x64]
 set buffer_width [expr {4 * [$regfile getWidth] / double($dbu) + $::env(ZSR_MACRO_GAP)}]
 set row_width [expr {3 * $::env(ZSR_LANE_PITCH) + $::env(ZSR_LANE_WIDTH)}]
 set offset [expr {($row_width - $width) / 2}]
-set buffer_east [expr {3 * $::env(ZSR_LANE_PITCH) - $offset - $::env(ZSR_BUFFER_MARGIN)}]
+set buffer_east [expr {$width - $::env(ZSR_BUFFER_MARGIN)}]
 set buffer_west [expr {$buffer_east - $buffer_width}]
 set write_west [expr {$buffer_west - $::env(ZSR_WRITE_ROW)}]
 
@@ -36,17 +36,21 @@ place_pin_row $write north $write_west [expr {$buffer_west - 1.0}]
 set read [ports_named axi_rvalid axi_rready axi_rid axi_rresp axi_rlast axi_rdata]
 place_pin_row $read north $buffer_west $buffer_east
 
-# Each lane's link enters the south edge above its lane, in the order of
-# the lane's own north pins. The unit is centred over the row of lanes, so
-# lanes 0 and 3 reach only its west and east ends, and their links
-# alternate M5 and M3 pins to fit there. No link pin lies under the
-# reorder buffer, whose macros leave no room for the wires below them.
+# The links of lanes 1 and 2 enter the south edge above their lanes, in the
+# order of the lanes' own north pins, and none under the reorder buffer,
+# whose macros leave no room for the wires below them. Lanes 0 and 3 lie
+# beside the unit, so their links enter its west and east edges on M4,
+# from south to north in the order of the lane's north pins. On
+# the south edge they needed a die at least 458 um wide, which kept the
+# unit at 9 band periods and its macros across most of its height.
 proc lane_link {lane} {
   return [ports_named \
     l${lane}_sv_valid l${lane}_sv_hdr_valid l${lane}_sv_hdr l${lane}_sv_data l${lane}_sv_credit \
     l${lane}_rl_credit l${lane}_rl_valid l${lane}_rl_hdr_valid l${lane}_rl_hdr l${lane}_rl_data]
 }
-foreach lane {0 1 2 3} {
+place_pin_row [lane_link 0] west $corner [expr {$height - $corner}]
+place_pin_row [lane_link 3] east $corner [expr {$height - $corner}]
+foreach lane {1 2} {
   set from [expr {max($corner, $lane * $::env(ZSR_LANE_PITCH) - $offset + 1.0)}]
   set to [expr {min($width - $corner, $lane * $::env(ZSR_LANE_PITCH) + $::env(ZSR_LANE_WIDTH) - $offset - 1.0)}]
   if {$from < $buffer_east + 2.0 && $to > $buffer_west - 2.0} {
@@ -57,11 +61,7 @@ foreach lane {0 1 2 3} {
     }
   }
   puts [format "lane %d link on the south edge from %.2f to %.2f um" $lane $from $to]
-  if {$lane in {0 3}} {
-    place_pin_row [lane_link $lane] south $from $to {M5 M3}
-  } else {
-    place_pin_row [lane_link $lane] south $from $to
-  }
+  place_pin_row [lane_link $lane] south $from $to
 }
 
 check_pins_placed

@@ -27,10 +27,8 @@ set pitch [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
 set pitch [expr {[lindex $pitch 1] - [lindex $pitch 0]}]
 set strip [expr {round($::env(ZSR_MACRO_STRIP) * $dbu)}]
 set y [expr {(([$core yMax] - $strip - $height) / $pitch) * $pitch / double($dbu)}]
-# at the east end of lane 2's part of the unit (floorplan.tcl)
-set row_width [expr {round((3 * $::env(ZSR_LANE_PITCH) + $::env(ZSR_LANE_WIDTH)) * $dbu)}]
-set shift [expr {($row_width - ([$die xMax] - [$die xMin])) / 2}]
-set east [expr {[$die xMin] + round(3 * $::env(ZSR_LANE_PITCH) * $dbu) - $shift - round($::env(ZSR_BUFFER_MARGIN) * $dbu)}]
+# near the east end (floorplan.tcl)
+set east [expr {[$die xMax] - round($::env(ZSR_BUFFER_MARGIN) * $dbu)}]
 set west [expr {$east - 4 * $width - $gap}]
 set offsets [list 0 $width [expr {2 * $width + $gap}] [expr {3 * $width + $gap}]]
 

@@ -147,13 +147,20 @@ run_check $check {
   }
   lappend figures [format "top %.2f:1" $ratio]
 
-  # Each lane's link pins on the stream unit lie over that lane, so lanes 0
-  # and 3 reach under the unit's west and east ends.
+  # Each lane's link pins on the stream unit lie within that lane's span in
+  # x: lanes 1 and 2 under the unit, and the west and east edges, which
+  # carry the links of lanes 0 and 3, beside those lanes.
   set stream_block [dict get $blocks zsr_stream]
   set stream_dbu [$stream_block getDbUnitsPerMicron]
   set stream_inst [$top findInst $name]
   lassign [$stream_inst getLocation] stream_x stream_y
   foreach lane {0 1 2 3} box $lanes {
+    # the edge links of lanes 0 and 3 may also lie in the channel beside them
+    if {$lane == 0} {
+      lset box 3 [lindex $lanes 1 1]
+    } elseif {$lane == 3} {
+      lset box 1 [lindex $lanes 2 3]
+    }
     set outside 0
     set count 0
     foreach bterm [$stream_block getBTerms] {
