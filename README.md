@@ -19,11 +19,12 @@ inward, with the save path to the west and the reload path to the east.
 
 **Not signed off.** The codec lane is rebuilt and passes every sign-off
 check but the mutant check, whose last run read the bench while it was
-being changed. The stream unit does not route on its flat outline: its
-reorder-buffer macros block M2 to M4 over three quarters of its height,
-and global routing overflows over them (`runs/stream-grt-10.rst`). The top
+being changed. The stream unit did not route on its flat outline, whose
+reorder-buffer macros block M2 to M4 over three quarters of its height; it
+is now one band period higher and narrower, with lanes 0 and 3 linking on
+its ends (`runs/stream-grt-10.rst`), and not yet routed. The top
 has not been built on the new outline. The README's figures come from
-commit `36ec591` and the runs that it names; the routed figures of the
+commit `9d01790` and the runs that it names; the routed figures of the
 first full pass, on the old outline, are in `runs/` and are not repeated.
 
 - `zsr_lane`, 199.69 x 129.6 um (25,880 um2 against a goal of 26,700):
@@ -34,14 +35,15 @@ first full pass, on the old outline, are in `runs/` and are not repeated.
   Its mutant check failed because the bench did not pass on the
   unmutated RTL during the run, while the bench was being changed
   (`4979580`); the check is to be run again on the committed bench.
-- `zsr_stream`, 472.77 x 48.6 um (22,977 um2 against 24,600): placed at
-  50.1% (`stream-place-10`, setup -64.4 ps), but global routing does not
-  converge. Holding each reload distributor's storage over its lane and
-  moving the reorder buffer to the east end took the overflow from 34,068
-  to about 4,900 crossings, 3,300 of them still over the macros
-  (`stream-grt-15`). One more band period of height (464.18 x 54 um) took
-  it to about 2,070, away from the macros, but misses the unit's die-area
-  goal by 1.9% (`stream-grt-B5`). Not routed.
+- `zsr_stream`, now 423.74 x 54 um (22,882 um2 against 24,600) at 50.0%,
+  with the links of lanes 0 and 3 on its west and east edges and the
+  reorder buffer near its east end (`9d01790`). On the flat 9-period
+  outline its reorder-buffer macros, 33.6 um high, left too little routing
+  across them, and global routing did not converge with the buffer in the
+  middle or at the east end (34,068 to 4,949 overflowed crossings,
+  `runs/stream-grt-10.rst`). On the new outline global routing ends with
+  630 (`stream-grt-E1`), and the unit is in detailed routing. Not routed
+  yet.
 - `zsr_top`: its command path changed after freeze (`dcabc31`, below);
   not yet built on the new views.
 
@@ -55,8 +57,8 @@ at every level on that RTL (`bench-10`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| top outline | about 4:1 (3.8 to 4.2), die at most 185,000 um2 | 823.07 x 205.2 um, 4.01:1, 168,893 um2 (placed on placed views, before the stream unit's last changes) | top-place-5 |
-| partition dies | lane at most 26,700 um2, stream unit 24,600 um2 | lane 199.69 x 129.6 um, 25,880 um2; stream unit 472.77 x 48.6 um, 22,977 um2 (placed, does not route) | lane-route-5, stream-place-10 |
+| top outline | about 4:1 (3.8 to 4.2), die at most 185,000 um2 | 823.07 x 210.6 um, 3.91:1, 173,338 um2 as derived for the 54 um stream unit (`doc/floorplan.rst`); 823.07 x 205.2 um, 4.01:1 placed before it | top-place-6 |
+| partition dies | lane at most 26,700 um2, stream unit 24,600 um2 | lane 199.69 x 129.6 um, 25,880 um2; stream unit 423.74 x 54 um, 22,882 um2 (placed, globally routed with 630 overflowed crossings) | lane-route-5, stream-grt-E1 |
 | save throughput, alone and with reloads | 64 cycles a tile | 64.00 and 64.00 at the worst of ten read orders | bench-10, bench-11 |
 | reload throughput, alone and with saves | 64 cycles a tile | 64.00 and 64.00 at the worst of ten read orders | bench-10, bench-11 |
 | release latency, tiles up to 4:1 | 24 cycles | 18 | bench-10 |
@@ -68,7 +70,7 @@ at every level on that RTL (`bench-10`).
 | IR drop per rail | 1.0% in a partition, 2.0% at the top, 3% in all | lane 0.30% | signoff-lane-7 |
 | slew, capacitance, clock slew | 0.32 ns, 23.04 fF, 60 ps | lane within all three (clock slew 41.8 ps) | signoff-lane-7 |
 | SLVT share of cells | 28% at most | lane 9.0%, stream unit 3.9% placed | lane-route-5, stream-grt-15 |
-| starting utilization | lane 46%, stream 50% | 45.8%, 50.1% | lane-route-5, stream-place-10 |
+| starting utilization | lane 46%, stream 50% | 45.8%, 50.0% | lane-route-5, stream-grt-E1 |
 | cells | twice the planned 55,000, 73,000 and 11,700 (the locked ceilings) | lane 49,847 (buffers and ties aside) against 110,000; stream unit 65,284 placed | signoff-lane-7, stream-grt-15 |
 | line and branch coverage | 90% each | 100% and 100% in the lane; top 99.70% and 99.67% | signoff-lane-7, bench-10 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, lane 29, stream unit 28; control 19, 19 and 17 of 20 | bench-10 |
@@ -120,12 +122,9 @@ Closed:
 Open, each with its figure in `signoff/pending` where the sign-off command
 reads it:
 
-- the stream unit's routing: the reorder buffer's macros stand 33.6 um
-  high in a 46.44 um core, and about 700 nets still cross them with the
-  buffer at the east end (`runs/stream-grt-10.rst`). A higher die misses
-  the die-area goal; links of lanes 0 and 3 on the unit's west and east
-  edges would free its width floor and have not been tried. Then its
-  route, ECO stage, sign-off and views,
+- the stream unit's routing on its 10-period outline (global routing ends
+  with 630 overflowed crossings beside its west pair of macros), then its
+  ECO stage, sign-off and views,
 - the top on the new views: the clock routes to the partitions cut every
   60 um against the AXI-input hold, the grid's via stacks judged by DRC
   with IR drop, port-register skew, and the M6 bands across the routed top
