@@ -123,6 +123,7 @@ stream-grt-14     \        zsr_stream    global route       \         \         
 stream-grt-15     d11990f  zsr_stream    global route       -12.7     \         \       4,949     \      470.6 x 46.4    stopped; buffer 30 um short of lane 3; 3,300 over the macros
 stream-grt-B5     \        zsr_stream    global route       -22.4     \         \       2,068     \      462.0 x 51.8    stopped; one band period higher, 1.9% over the die goal
 stream-grt-E1     78dd918  zsr_stream    global route       -15.9     \         \       630       \      421.6 x 51.8    lanes 0 and 3 links on the west and east edges; 22,882 um2, 50.0%
+top-grt-E1        78dd918  zsr_top       global route       +0.8      \         -62.7   0         \      823.1 x 199.8   scratch; clock-tree stream views; AXI-input hold as S3
 lane-route-5      abd2f56  zsr_lane      GDS, ECO stage     \         \         \       0         0      197.5 x 127.4   rebuilt on a new machine; DRT 31 min 45 s on 12 threads
 signoff-lane-6    d11990f  zsr_lane      sign-off           +4.5      \         +10.8   0         0      197.5 x 127.4   recorded; FAIL on two stale pending rows only
 signoff-lane-7    d11990f  zsr_lane      sign-off           +4.5      \         +10.8   0         0      197.5 x 127.4   recorded; FAIL: mutant bench read while being changed
