@@ -44,8 +44,11 @@ first full pass, on the old outline, are in `runs/` and are not repeated.
   `runs/stream-grt-10.rst`). On the new outline global routing ends with
   630 (`stream-grt-E1`), and the unit is in detailed routing. Not routed
   yet.
-- `zsr_top`: its command path changed after freeze (`dcabc31`, below);
-  not yet built on the new views.
+- `zsr_top`: its command path changed after freeze (`dcabc31`, below).
+  On the lane's final views and the new stream unit's clock-tree views it
+  is 823.07 x 210.6 um (3.91:1, 173,338 um2) and routes globally with no
+  overflow, setup +0.8 ps and hold -62.7 ps on the AXI inputs at the
+  stream unit's pins (`top-grt-E1`, an estimate). Not routed.
 
 Throughput is closed at the RTL. With saves and reloads queued apart at
 the top, a reload no longer waits for a save's last write response, and
@@ -57,7 +60,7 @@ at every level on that RTL (`bench-10`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| top outline | about 4:1 (3.8 to 4.2), die at most 185,000 um2 | 823.07 x 210.6 um, 3.91:1, 173,338 um2 as derived for the 54 um stream unit (`doc/floorplan.rst`); 823.07 x 205.2 um, 4.01:1 placed before it | top-place-6 |
+| top outline | about 4:1 (3.8 to 4.2), die at most 185,000 um2 | 823.07 x 210.6 um, 3.91:1, 173,338 um2, globally routed on clock-tree views | top-grt-E1 |
 | partition dies | lane at most 26,700 um2, stream unit 24,600 um2 | lane 199.69 x 129.6 um, 25,880 um2; stream unit 423.74 x 54 um, 22,882 um2 (placed, globally routed with 630 overflowed crossings) | lane-route-5, stream-grt-E1 |
 | save throughput, alone and with reloads | 64 cycles a tile | 64.00 and 64.00 at the worst of ten read orders | bench-10, bench-11 |
 | reload throughput, alone and with saves | 64 cycles a tile | 64.00 and 64.00 at the worst of ten read orders | bench-10, bench-11 |
