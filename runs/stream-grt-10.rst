@@ -134,7 +134,17 @@ overflowed crossings after five iterations and to 630 after 25, at x 300
 to 340 um beside and over the west pair of macros (315 to 332 um), with
 none at the ends of the unit. It did not reach zero, and the trial
 continued into detailed routing with ``-allow_congestion`` on its make
-command line, for the router to judge.
+command line, for the router to judge. Its global routing ran four rounds
+of 30 iterations (the later ones with the clock nets' non-default rule
+dropped) and ended with 770 overflowed crossings and 878,613 um of wire::
+
+    M2              517691        326518           63.07%             2 /  0 / 99
+    M4              579062        333989           57.68%             3 /  0 / 358
+    M6              224192        122801           54.77%             3 /  0 / 290
+    Total          2621329       1227029           46.81%             9 /  2 / 770
+
+It was still in the repair after global routing when this record was
+written, so its detailed route has not been judged.
 
 ========================  ===========  ===========  ============  ============
 run                       die (um)     placement    clock tree    overflow,
