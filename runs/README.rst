@@ -127,6 +127,7 @@ top-grt-E1        78dd918  zsr_top       global route       +0.8      \         
 lane-route-5      abd2f56  zsr_lane      GDS, ECO stage     \         \         \       0         0      197.5 x 127.4   rebuilt on a new machine; DRT 31 min 45 s on 12 threads
 signoff-lane-6    d11990f  zsr_lane      sign-off           +4.5      \         +10.8   0         0      197.5 x 127.4   recorded; FAIL on two stale pending rows only
 signoff-lane-7    d11990f  zsr_lane      sign-off           +4.5      \         +10.8   0         0      197.5 x 127.4   recorded; FAIL: mutant bench read while being changed
+signoff-lane-8    e09ca60  zsr_lane      sign-off           +4.5      \         +10.8   0         0      197.5 x 127.4   recorded; SIGNOFF PASS, 28 checks
 top-place-6       78dd918  zsr_top       placement          +106.1    0.0       \       \         \      823.1 x 194.4   scratch; dcabc31 command path, 15,997 cells; placed views
 bench-11          d2997e1  zsr_top       RTL testbench      \         \         \       \         \      \               completion intervals, 48 tiles; 64.25 with saves, 64.00 on dcabc31
 bench-10          dcabc31  zsr_top       RTL testbench      \         \         \       \         \      \               queues apart, three saves in the unit; 64.00 alone and with saves

@@ -17,24 +17,21 @@ inward, with the save path to the west and the reload path to the east.
 
 ## Status
 
-**Not signed off.** The codec lane is rebuilt and passes every sign-off
-check but the mutant check, whose last run read the bench while it was
-being changed. The stream unit did not route on its flat outline, whose
+**Not signed off as a whole.** The codec lane is rebuilt and signed off:
+SIGNOFF PASS in `signoff-lane-8`. The stream unit did not route on its flat outline, whose
 reorder-buffer macros block M2 to M4 over three quarters of its height; it
 is now one band period higher and narrower, with lanes 0 and 3 linking on
 its ends (`runs/stream-grt-10.rst`), and not yet routed. The top
 has not been built on the new outline. The README's figures come from
-commit `9d01790` and the runs that it names; the routed figures of the
+commit `e09ca60` and the runs that it names; the routed figures of the
 first full pass, on the old outline, are in `runs/` and are not repeated.
 
 - `zsr_lane`, 199.69 x 129.6 um (25,880 um2 against a goal of 26,700):
   rebuilt from its sources on a new machine and routed with no violation,
-  its ECO stage included (`lane-route-5`). `signoff-lane-7` passed 27
-  checks: setup +4.5 ps, hold +10.8 ps, IR drop 0.30%, clock slew 41.8 ps,
-  gate-level simulation 22 of 22, coverage 100%, DRC, LVS and routing.
-  Its mutant check failed because the bench did not pass on the
-  unmutated RTL during the run, while the bench was being changed
-  (`4979580`); the check is to be run again on the committed bench.
+  its ECO stage included (`lane-route-5`), and signed off: SIGNOFF PASS in
+  `signoff-lane-8` at `e09ca60`, 28 checks. Setup +4.5 ps, hold +10.8 ps,
+  IR drop 0.30%, clock slew 41.8 ps, gate-level simulation 22 of 22,
+  coverage 100%, mutants 29 of 30, DRC, LVS and routing pass.
 - `zsr_stream`, now 423.74 x 54 um (22,882 um2 against 24,600) at 50.0%,
   with the links of lanes 0 and 3 on its west and east edges and the
   reorder buffer near its east end (`9d01790`). On the flat 9-period
@@ -66,8 +63,8 @@ at every level on that RTL (`bench-10`).
 | reload throughput, alone and with saves | 64 cycles a tile | 64.00 and 64.00 at the worst of ten read orders | bench-10, bench-11 |
 | release latency, tiles up to 4:1 | 24 cycles | 18 | bench-10 |
 | release latency, cleared tiles | 24 cycles | 42 (open, tile-buffer port bound) | bench-10 |
-| setup WNS, routed, SS with OCV | 0 | lane +4.5 ps; stream unit and top not routed on the new outline | signoff-lane-7 |
-| hold WNS, routed, every corner | 0 | lane +10.8 ps; stream unit and top not routed | signoff-lane-7 |
+| setup WNS, routed, SS with OCV | 0 | lane +4.5 ps; stream unit and top not routed on the new outline | signoff-lane-8 |
+| hold WNS, routed, every corner | 0 | lane +10.8 ps; stream unit and top not routed | signoff-lane-8 |
 | gate-level simulation | every run passes | lane 22 of 22 | signoff-lane-7 |
 | DRC, LVS, router | the deck's rules, the specification's limits | lane passes | signoff-lane-7 |
 | IR drop per rail | 1.0% in a partition, 2.0% at the top, 3% in all | lane 0.30% | signoff-lane-7 |
@@ -76,7 +73,7 @@ at every level on that RTL (`bench-10`).
 | starting utilization | lane 46%, stream 50% | 45.8%, 50.0% | lane-route-5, stream-grt-E1 |
 | cells | twice the planned 55,000, 73,000 and 11,700 (the locked ceilings) | lane 49,847 (buffers and ties aside) against 110,000; stream unit 65,284 placed | signoff-lane-7, stream-grt-15 |
 | line and branch coverage | 90% each | 100% and 100% in the lane; top 99.70% and 99.67% | signoff-lane-7, bench-10 |
-| mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, lane 29, stream unit 28; control 19, 19 and 17 of 20 | bench-10 |
+| mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, lane 29, stream unit 28; control 20, 19 and 18 of 20 | mutants-9, signoff-lane-8 |
 
 The RTL was frozen at commit `92165b9` (see `runs/README.rst`). Changes
 since, each asked for by a report: at the top, `7ab7be4`, `0e3e16e` and
@@ -112,8 +109,7 @@ Closed:
   every read order (`bench-10`, `bench-11`), with coverage and mutants
   passing at every level,
 - the codec lane on its 4:1 outline, from its sources to GDS with its ECO
-  stage, passing every sign-off check it ran but the mutant check's
-  unmutated bench run (`lane-route-5`),
+  stage, signed off (`lane-route-5`, SIGNOFF PASS in `signoff-lane-8`),
 - ECO 1's range check in three register stages, which meets setup by
   +57.2 ps on the routed lane at global-route parasitics, proved equal to
   its patched RTL with no base cell moved (`runs/eco1-2.rst`),
@@ -132,7 +128,6 @@ reads it:
   60 um against the AXI-input hold, the grid's via stacks judged by DRC
   with IR drop, port-register skew, and the M6 bands across the routed top
   and its hand-off LEF,
-- the lane's mutant check on the committed bench,
 - the flat timing, scan shift, four-state and other own checks on the new
   outline's final databases (`make -k checks`),
 - release latency of cleared tiles, 42 cycles against 24, bound by the
