@@ -65,14 +65,14 @@ at every level on that RTL (`bench-10`).
 | release latency, cleared tiles | 24 cycles | 42 (open, tile-buffer port bound) | bench-10 |
 | setup WNS, routed, SS with OCV | 0 | lane +4.5 ps; stream unit and top not routed on the new outline | signoff-lane-8 |
 | hold WNS, routed, every corner | 0 | lane +10.8 ps; stream unit and top not routed | signoff-lane-8 |
-| gate-level simulation | every run passes | lane 22 of 22 | signoff-lane-7 |
-| DRC, LVS, router | the deck's rules, the specification's limits | lane passes | signoff-lane-7 |
-| IR drop per rail | 1.0% in a partition, 2.0% at the top, 3% in all | lane 0.30% | signoff-lane-7 |
-| slew, capacitance, clock slew | 0.32 ns, 23.04 fF, 60 ps | lane within all three (clock slew 41.8 ps) | signoff-lane-7 |
+| gate-level simulation | every run passes | lane 22 of 22 | signoff-lane-8 |
+| DRC, LVS, router | the deck's rules, the specification's limits | lane passes | signoff-lane-8 |
+| IR drop per rail | 1.0% in a partition, 2.0% at the top, 3% in all | lane 0.30% | signoff-lane-8 |
+| slew, capacitance, clock slew | 0.32 ns, 23.04 fF, 60 ps | lane within all three (clock slew 41.8 ps) | signoff-lane-8 |
 | SLVT share of cells | 28% at most | lane 9.0%, stream unit 3.9% placed | lane-route-5, stream-grt-15 |
 | starting utilization | lane 46%, stream 50% | 45.8%, 50.0% | lane-route-5, stream-grt-E1 |
-| cells | twice the planned 55,000, 73,000 and 11,700 (the locked ceilings) | lane 49,847 (buffers and ties aside) against 110,000; stream unit 65,284 placed | signoff-lane-7, stream-grt-15 |
-| line and branch coverage | 90% each | 100% and 100% in the lane; top 99.70% and 99.67% | signoff-lane-7, bench-10 |
+| cells | twice the planned 55,000, 73,000 and 11,700 (the locked ceilings) | lane 49,847 (buffers and ties aside) against 110,000; stream unit 65,284 placed | signoff-lane-8, stream-grt-15 |
+| line and branch coverage | 90% each | 100% and 100% in the lane; top 99.70% and 99.67% | signoff-lane-8, bench-10 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, lane 29, stream unit 28; control 20, 19 and 18 of 20 | mutants-9, signoff-lane-8 |
 
 The RTL was frozen at commit `92165b9` (see `runs/README.rst`). Changes
