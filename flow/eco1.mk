@@ -141,4 +141,4 @@ eco1-scan:
 
 # sign-off of the lane after the ECO
 eco1-signoff:
-	$(SIGNOFF) signoff/zsr_lane_eco1.toml --out build/signoff/zsr_lane_eco1
+	$(SIGNOFF) signoff/zsr_lane_eco1.toml --record --out build/signoff/zsr_lane_eco1

@@ -26,10 +26,10 @@
  A run starts with ``rst_n`` high for two ``clk`` edges, while the tile buffer,
  the AXI memory and the raster model are held in reset and nothing is checked.
  The synchronized core reset has then risen, so the fall of ``rst_n`` clears the
-@@ -118,6 +125,9 @@
-                                  addresses, ``SLOT_SELECT`` and ``SLOT_STATUS`` against the counts, ``STATUS``
-                                  and ``STREAM_STATUS`` with commands queued and in flight, five reloads each
+@@ -124,6 +131,9 @@
                                   alone in the stream unit, and the beat counts
+ ``+test=counters``               65,537 saves that name a slot out of range, with ``SAVES_DONE`` read after
+                                  255, 256, 65,535, 65,536 and 65,537 of them
 +``+test=range_escape``           the header beats of tiles 68 and 69 against the base revision, which must
 +                                 differ in the raw escape alone and in at least one block a tile, then a save
 +                                 and an isolated reload of each
@@ -38,7 +38,7 @@
  The hazard run contains, in order: a save of entry 7 followed by a dense reload
 --- a/tb/zsr_tb.sv
 +++ b/tb/zsr_tb.sv
-@@ -402,7 +402,7 @@
+@@ -403,7 +403,7 @@
    );
  
    // reference vectors
@@ -47,7 +47,7 @@
  
    logic [255:0] tile_vectors [0:128*TILES-1];
    logic [255:0] image_vectors [0:129*TILES-1];
-@@ -1599,7 +1599,7 @@
+@@ -1602,7 +1602,7 @@
      $display("FIGURE release_latency_dense_cycles %0d", worst);
  
      // saves of the send-order tiles, one at a time
@@ -56,7 +56,7 @@
        load_entry(t - 64, t);
        void'(send(SAVE, t - 64, t - 64, region(t - 40)));
        wait_idle(3000);
-@@ -2427,6 +2427,8 @@
+@@ -2490,6 +2490,8 @@
      read_all_registers();
    endtask
  
@@ -65,7 +65,7 @@
    initial begin
      int seed;
      test_name = "none";
-@@ -2436,14 +2438,20 @@
+@@ -2501,14 +2503,20 @@
      void'($value$plusargs("seed=%d", seed));
      failures = 0;
  
@@ -94,10 +94,10 @@
      for (int t = 0; t < TILES; t++) begin
        int sum;
        sum = 0;
-@@ -2466,6 +2474,7 @@
-       "hazards":    test_hazards();
+@@ -2532,6 +2540,7 @@
        "random":     test_random(seed);
        "apb":        test_apb();
+       "counters":   test_counters();
 +      "range_escape": test_range_escape();
        default:      fail($sformatf("unknown test %s", test_name));
      endcase

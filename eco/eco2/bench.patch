@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -113,6 +113,10 @@
+@@ -118,6 +118,10 @@
  ``+test=random +seed=1``         120 random saves and reloads of random tiles, entries, slots and regions with
                                   random issue and retire traffic and random back-pressure on every port
  ``+test=random +seed=2``         the same with another seed
@@ -11,7 +11,7 @@
  ``+test=apb``                    every register read and written, read-only writes, unmapped and unaligned
                                   addresses, ``SLOT_SELECT`` and ``SLOT_STATUS`` against the counts, ``STATUS``
                                   and ``STREAM_STATUS`` with commands queued and in flight, five reloads each
-@@ -196,6 +200,32 @@
+@@ -213,6 +217,32 @@
  gives the plain mean interval between the two completions. Each ``FIGURE`` is
  the worst order, and a figure above 64 fails the run.
  
@@ -652,7 +652,7 @@
  
    localparam logic [31:0] ID_VALUE = 32'h5A53_5201;
  
-@@ -2289,7 +2290,7 @@
+@@ -2374,7 +2375,7 @@
      expect_register(REG_SLOT_SELECT, 32'h5, "SLOT_SELECT");
  
      // stream window words with no register read 0 and take no write
@@ -661,7 +661,7 @@
      foreach (stream_free[i]) begin
        apb_access(1'b1, stream_free[i], 32'hffff_ffff, data, error);
        if (error)
-@@ -2405,6 +2406,8 @@
+@@ -2490,6 +2491,8 @@
      read_all_registers();
    endtask
  
@@ -670,14 +670,14 @@
    initial begin
      int seed;
      test_name = "none";
-@@ -2444,6 +2447,7 @@
+@@ -2529,6 +2532,7 @@
+       "reset_apb":  test_reset_apb();
+       "errors":     test_errors();
        "hazards":    test_hazards();
++      "raw_blocks": test_raw_blocks();
        "random":     test_random(seed);
        "apb":        test_apb();
-+      "raw_blocks": test_raw_blocks();
-       default:      fail($sformatf("unknown test %s", test_name));
-     endcase
-     wait_idle(20000);
+       "counters":   test_counters();
 --- /dev/null
 +++ b/tb/zsr_tb_raw_blocks.svh
 @@ -0,0 +1,94 @@

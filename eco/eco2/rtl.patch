@@ -62,7 +62,7 @@
 +endmodule
 --- a/rtl/stream/zsr_stream.v
 +++ b/rtl/stream/zsr_stream.v
-@@ -176,6 +176,8 @@
+@@ -174,6 +174,8 @@
    wire       save_done;
    wire       save_error;
    wire [7:0] save_beats;
@@ -71,7 +71,7 @@
  
    zsr_stream_save u_save (
      .clk            (clk),
-@@ -205,7 +207,9 @@
+@@ -202,7 +204,9 @@
      .axi_bresp      (axi_bresp),
      .done_fire      (save_done),
      .done_error     (save_error),
@@ -82,7 +82,7 @@
    );
  
    // reload engine
-@@ -284,7 +288,10 @@
+@@ -281,7 +285,10 @@
      .save_done       (save_done),
      .save_beats      (save_beats),
      .reload_done     (reload_done),
@@ -138,7 +138,7 @@
      end
 --- a/rtl/stream/zsr_stream_save.v
 +++ b/rtl/stream/zsr_stream_save.v
-@@ -26,7 +26,9 @@
+@@ -25,7 +25,9 @@
    input  wire [1:0]    axi_bresp,
    output wire          done_fire,
    output wire          done_error,
@@ -149,7 +149,7 @@
  );
  
    // save places
-@@ -85,6 +87,9 @@
+@@ -114,6 +116,9 @@
      end
    end
  
