@@ -12,6 +12,7 @@ include flow/handoff.mk
 include scripts/coverage.mk
 include scripts/sta.mk
 include scripts/sim.mk
+include scripts/cells.mk
 
 LEVELS = zsr_lane zsr_stream zsr_top
 SIGNOFF = signoff run -j 4

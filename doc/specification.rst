@@ -35,108 +35,120 @@ and 11,000 for the top's own logic, about 126,000 cells in all. The first
 synthesis gave 54,600 cells for a lane, 71,300 for the stream unit and 15,600
 for the top's own logic at 64 slots, about 105 cells a slot, so ``SLOTS`` is
 set to 32, the accepted value that comes nearest the requirements' total. At
-32 slots the flow's synthesis gives 54,600 cells for a lane, 72,681 for the
-stream unit and 11,579 for the top's own logic. The planned cells above are
-these counts rounded up. The locked cell limits are twice the planned cells of
-the partitions (110,000 and 146,000) and 22,000 for the top, and the
-project's cell check holds every level to twice its planned cells. The whole
-design is then about 302,700 cells, 2.4 times the requirements' estimate. The
-difference is flops that the format and the links need, listed by unit below.
-Every size of the floorplan is derived from the planned counts (see the
-floorplan chapter).
+32 slots the flow's synthesis then gave 54,600 cells for a lane, 72,681 for
+the stream unit and 11,579 for the top's own logic, and the planned cells
+above are these counts rounded up. Every size of the floorplan is derived from
+the planned counts (see the floorplan chapter).
+
+The RTL of commit ``b5575c0`` synthesizes to 54,600 cells for a lane, 63,485
+for the stream unit and 15,997 for the top's own logic (``top-place-6``). The
+stream unit is smaller mostly in its distributors, whose word places now take
+a fixed half of the beat through clock gates instead of either half through
+multiplexers. The top's own logic exceeds its planned 11,700 cells by 4,297
+(37%), because saves and reloads are now held in two queues of eight, and
+each queued command counts the commands of the other op ahead of it. The
+planned cells are left as they are. The locked cell limits are twice the
+planned cells of the partitions (110,000 and 146,000) and 22,000 for the top,
+and the project's cell check holds every level to twice its planned cells
+(23,400 for the top). The top is within both, 6,003 cells below the locked
+22,000. The whole design is about 297,900 cells, 2.4 times the requirements'
+estimate. The difference is flops that the format and the links need, listed
+by unit below.
 
 Cells by unit
 ~~~~~~~~~~~~~
 
-The counts come from a hierarchical synthesis of each level with Yosys 0.69
-on the RTL of commit ``73caaa0``, which is unchanged at ``f3d23d6``. The run
-repeats the flow's synthesis (coarse synthesis with the flow's adder map,
-``dfflibmap`` and ``abc`` with the flow's speed script at 937 ps on the LVT,
-RVT and SLVT libraries at SS and the flow's list of excluded cells) but keeps
-every module, and reports each module with ``stat``. A row counts all
-instances of the module in its level, without the modules that it
+The counts come from synthesis of each level with Yosys 0.69 on the RTL of
+commit ``b5575c0``, through the flow's own synthesis scripts and settings
+(the LVT, RVT and SLVT libraries at SS, no adder map, ``abc`` with the speed
+script at 937 ps and the flow's list of excluded cells). Each level is
+synthesized twice, flat as in the flow and with every module kept. A row
+counts all instances of the module in its level, without the modules that it
 instantiates, which have rows of their own. Macros and partitions are not
-counted.
+counted. The tables are printed by ``make unit-cells``.
 
-A module boundary costs cells, so the flow's flat synthesis differs from the
-sum of the rows:
+A module boundary costs cells, so the flat synthesis differs from the sum of
+the rows:
 
 ===========  ============  ============  ===============  ==================
 level        flops, flat   flops, rows   cells, flat      cells, rows
 ===========  ============  ============  ===============  ==================
-lane         12,430        12,470        54,600           66,882 (+22.5%)
-stream unit  13,867        13,887        72,681           76,377 (+5.1%)
-top (own)    1,989         1,989         11,614           12,928 (+11.3%)
+lane         12,430        12,470        54,600           65,255 (+19.5%)
+stream unit  14,026        14,050        63,485           69,341 (+9.2%)
+top (own)    2,507         2,507         15,860           17,021 (+7.3%)
 ===========  ============  ============  ===============  ==================
 
-The flat counts of the lane and the stream unit are the flow's own, and the
-top's comes from the same run with ``-flatten`` (which gives 54,023 and
-72,762 cells for the partitions, within 1.1% of the flow). Most of the excess
-is inverters at module ports. The library's only flop that has a scan twin,
-``DFFHQNx1``, has an inverted output, and a port keeps the inverter that a
-flat netlist folds into the logic on the other side. The rows therefore show
-where the cells are, and the flat counts remain the sizes of the levels.
+The flat counts of the lane and the stream unit are the flow's own. The top
+is synthesized with its partitions as black boxes made from their RTL, which
+gives 15,860 cells. The flow's top synthesis also passes the partitions'
+Liberty views to ``abc``, which maps the same logic into 15,997 cells (0.9%
+more). Inverters are the largest part of the excess of the rows (6,374 cells
+in the lane, 2,475 in the stream unit and 795 in the top). The library's only
+flop that has a scan twin, ``DFFHQNx1``, has an inverted output, and a port
+keeps the inverter that a flat netlist folds into the logic on the other
+side. The rows therefore show where the cells are, and the flat counts remain
+the sizes of the levels.
 
 ================================  =========  ======  ======  =============================================
 ``zsr_lane``                      instances  flops   cells   function
 ================================  =========  ======  ======  =============================================
-``zsr_lane``                      1          9       31      op register, done events
+``zsr_lane``                      1          9       33      op register, done events
 ``zsr_lane_save``                 1          141     618     staging write register, SRAM selects
-``zsr_tb_reader``                 1          299     738     tile-buffer read requests, read data register
+``zsr_tb_reader``                 1          299     760     tile-buffer read requests, read data register
 ``zsr_save_row_buffer``           1          4,096   11,226  rows of the two blocks in compression
-``zsr_compressor``                1          1,569   9,099   plane, predictions, residuals, headers
+``zsr_compressor``                1          1,569   9,059   plane, predictions, residuals, headers
 ``zsr_compress_width``            1          57      520     width class of each block
-``zsr_packer``                    1          793     5,224   pack items, residuals from the buffered rows
-``zsr_pack_row``                  1          271     2,963   depth fields of a row at their width
-``zsr_pack_shifter``              1          387     2,871   row aligned behind the partial word
-``zsr_pack_merge``                1          392     2,243   staging words
-``zsr_save_sender``               1          899     5,306   quadrant descriptors, send order, save link
+``zsr_packer``                    1          793     5,315   pack items, residuals from the buffered rows
+``zsr_pack_row``                  1          271     3,086   depth fields of a row at their width
+``zsr_pack_shifter``              1          387     2,976   row aligned behind the partial word
+``zsr_pack_merge``                1          392     2,373   staging words
+``zsr_save_sender``               1          899     5,320   quadrant descriptors, send order, save link
 ``zsr_staging_ram``               2          0       0       wrapper of one ``fakeram_256x128``
 ``zsr_lane_reload``               1          0       0       reload path wiring
-``zsr_reload_fifo``               1          1,554   7,796   reload word FIFO, decoder window, credits
-``zsr_reload_headers``            1          266     1,613   block headers, block sequence
-``zsr_unpack``                    1          599     5,736   funnel shift, depth and stencil fields
+``zsr_reload_fifo``               1          1,554   7,361   reload word FIFO, decoder window, credits
+``zsr_reload_headers``            1          266     1,640   block headers, block sequence
+``zsr_unpack``                    1          599     5,839   funnel shift, depth and stencil fields
 ``zsr_rebuild``                   1          603     2,089   plane, predictions, samples
-``zsr_rebuild_adder``             26         0       6,734   24-bit adders of the rebuild
-``zsr_tb_writer``                 1          535     2,045   tile-buffer write register and skid
+``zsr_rebuild_adder``             26         0       4,966   24-bit adders of the rebuild
+``zsr_tb_writer``                 1          535     2,044   tile-buffer write register and skid
 ``zsr_clock_gate``                30         0       30      clock gate wrapper
-total                                        12,470  66,882
+total                                        12,470  65,255
 ================================  =========  ======  ======  =============================================
 
 ================================  =========  ======  ======  =============================================
 ``zsr_stream``                    instances  flops   cells   function
 ================================  =========  ======  ======  =============================================
-``zsr_stream``                    1          41      103     command register, done events
-``zsr_merge_buffer``              4          6,392   30,256  save link input, header places, word FIFO
-``zsr_stream_save``               1          1,271   6,399   tile setup, header beat queue, W selects, B
-``zsr_stream_slice`` (257 bits)   1          516     2,810   W output register and skid
+``zsr_stream``                    1          41      109     command register, done events
+``zsr_merge_buffer``              4          6,544   34,188  save link input, header places, word FIFO
+``zsr_stream_save``               1          692     4,420   tile setup, pick queue, W beats and pops, B
+``zsr_tile_words``                2          0       1,160   lane word counts from a header beat
+``zsr_interleave``                2          518     5,204   even interleave, one for each direction
+``zsr_stream_w_slice``            1          777     3,667   W output register and two skid places
 ``zsr_stream_slice`` (48 bits)    1          98      537     AW output register and skid
-``zsr_stream_reload``             1          2,167   9,320   AR, R input, header beats, reorder control
+``zsr_stream_reload``             1          1,320   7,534   AR, R input, header beats, reorder control
 ``zsr_stream_slice`` (50 bits)    1          102     557     AR output register and skid
-``zsr_distrib_lane``              4          2,744   20,000  reload words, block headers, reload link
-``zsr_interleave``                2          518     5,052   even interleave, one for each direction
-``zsr_tile_words``                2          0       1,178   lane word counts from a header beat
 ``zsr_rob_ram``                   1          0       1       four ``fakeregfile_128x64``
-``zsr_stream_regs``               1          38      158     register read port
-``zsr_clock_gate``                6          0       6       clock gate wrapper
-total                                        13,887  76,377
+``zsr_distrib_lane``              4          3,920   11,752  gated word places, block headers, reload link
+``zsr_stream_regs``               1          38      174     register read port
+``zsr_clock_gate``                38         0       38      clock gate wrapper
+total                                        14,050  69,341
 ================================  =========  ======  ======  =============================================
 
 ================================  =========  ======  ======  =============================================
 ``zsr_top`` (own logic)           instances  flops   cells   function
 ================================  =========  ======  ======  =============================================
-``zsr_top``                       1          3       11      stream done register
-``zsr_interlock``                 1          20      170     event registers, error bits
+``zsr_top``                       1          3       29      stream done register, port buffers
+``zsr_interlock``                 1          20      166     event registers, error bits
 ``zsr_slot_counter``              32         384     3,552   fragment counter of one slot
-``zsr_cmd_queue``                 1          500     2,406   command queue
-``zsr_sequencer``                 1          791     4,578   hazard rules, saves and reloads in flight
+``zsr_cmd_queue``                 1          1,017   5,808   save and reload queues, head registers
+``zsr_sequencer``                 1          792     5,246   hazard rules, saves and reloads in flight
 ``zsr_lane_stage``                4          40      120     op and done stages of one lane
-``zsr_apb_slave``                 1          65      363     APB3 slave on ``pclk``
-``zsr_apb_core``                  1          96      1,305   registers on ``clk``, crossing handshake
-``zsr_event_counter``             2          70      370     save and reload done counters
-``zsr_sync2``                     3          6       18      two-flop synchronizers
+``zsr_apb_slave``                 1          65      373     APB3 slave on ``pclk``
+``zsr_apb_core``                  1          96      1,314   registers on ``clk``, crossing handshake
+``zsr_event_counter``             2          70      360     save and reload done counters
 ``zsr_reset_sync``                7          14      35      reset synchronizers and partition stages
-total                                        1,989   12,928
+``zsr_sync2``                     3          6       18      two-flop synchronizers
+total                                        2,507   17,021
 ================================  =========  ======  ======  =============================================
 
 Buffers
