@@ -652,7 +652,16 @@
  
    localparam logic [31:0] ID_VALUE = 32'h5A53_5201;
  
-@@ -2374,7 +2375,7 @@
+@@ -2233,6 +2234,8 @@
+     expect_errors(6'b0);
+   endtask
+ 
++  `include "zsr_tb_raw_blocks.svh"
++
+   // SAVES_DONE through the carries out of its low two bytes. A save that names a
+   // slot out of range ends at the head of its queue without touching the lanes,
+   // which is the fastest way to end 65,536 of them, about three cycles each.
+@@ -2374,7 +2377,7 @@
      expect_register(REG_SLOT_SELECT, 32'h5, "SLOT_SELECT");
  
      // stream window words with no register read 0 and take no write
@@ -661,15 +670,6 @@
      foreach (stream_free[i]) begin
        apb_access(1'b1, stream_free[i], 32'hffff_ffff, data, error);
        if (error)
-@@ -2490,6 +2491,8 @@
-     read_all_registers();
-   endtask
- 
-+  `include "zsr_tb_raw_blocks.svh"
-+
-   initial begin
-     int seed;
-     test_name = "none";
 @@ -2529,6 +2532,7 @@
        "reset_apb":  test_reset_apb();
        "errors":     test_errors();
