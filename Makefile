@@ -8,6 +8,7 @@ include flow/top.mk
 include flow/eco.mk
 include flow/eco1.mk
 include flow/eco2.mk
+include flow/eco_top.mk
 include flow/handoff.mk
 include scripts/coverage.mk
 include scripts/sta.mk
@@ -104,6 +105,7 @@ signoff:
 	$(MAKE) eco2 && $(MAKE) eco2-signoff || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff-eco || status=1; \
+	$(MAKE) eco-top-signoff || status=1; \
 	exit $$status
 
 clean:
