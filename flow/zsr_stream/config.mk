@@ -24,13 +24,16 @@ export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan
-# The die is 10 periods of the M6 band grid high, so the unit is wide and
-# flat: at the starting utilization it is about 424 um wide, over lanes 1
-# and 2, with lanes 0 and 3 beside its ends. At 9 periods the
-# reorder-buffer macros (33.6 um high) left too little routing across
-# them (stream-grt-15), and a higher unit would be too narrow to reach
-# lanes 1 and 2. Growth goes into the width.
-export ZSR_DIE_HEIGHT = 54
+# The die is 11 periods of the M6 band grid high, so the unit is wide and
+# flat, over lanes 1 and 2, with lanes 0 and 3 beside its ends. At 9
+# periods the reorder-buffer macros (33.6 um high) left too little routing
+# across them (stream-grt-15); at 10 periods global routing still ended
+# with 770 overflowed crossings on M4 and M6 beside and over the west pair
+# of macros (stream-grt-E1), where the read data of the three eastern
+# macros and the 256-bit beat cross westward. The eleventh period adds
+# 5.4 um of M2 and M4 tracks below the macros. Growth goes into the height.
+export ZSR_DIE_HEIGHT = 59.4
+export ZSR_MIN_CORE_WIDTH = 405.4
 # the row of lanes below, for the links' pin rows: lane q spans
 # q x ZSR_LANE_PITCH to q x ZSR_LANE_PITCH + ZSR_LANE_WIDTH in the top, and
 # the unit is centred over the row
@@ -75,7 +78,7 @@ export ZSR_DISTRIB_HELD = \.(g_word|g_entry)\[
 # With the distributors' storage held, the density overflow settles at about
 # 0.102 against the default target of 0.10, and placement then diverges.
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.11
-export POST_GLOBAL_PLACE_TCL = $(ZSR_FLOW)/common/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(ZSR_FLOW)/zsr_stream/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(ZSR_FLOW)/common/eco_space.tcl
 # the register block, which ECO 2 extends with a counter and a register
 export ZSR_ECO_CELLS = u_regs.*
