@@ -4,7 +4,7 @@
 # database are the base's, since neither ECO changes the partitions' pins.
 ECO_TOP_HOME ?= $(ZSR_ROOT)/build/eco_top
 ECO_TOP_SRC = $(ECO_TOP_HOME)/src
-ECO_TOP_PATCHES ?= $(ECO1_PATCHES) $(ECO2_PATCHES)
+ECO_TOP_PATCHES ?= $(ECO1_PATCHES) $(ECO2_PATCHES) $(ZSR_ROOT)/eco/top/bench.patch
 ECO_TOP_PREFIX = $(patsubst $(ZSR_ROOT)/%,%,$(ECO_TOP_SRC))/
 
 .PHONY: eco-top-src eco-top-signoff
@@ -19,27 +19,38 @@ eco-top-src:
 	done
 	cd $(ECO_TOP_SRC) && python3 model/make_vectors.py > /dev/null
 	cd $(ECO_TOP_SRC) && python3 tests/cases/make_range_escape.py
-	python3 -c "$$ECO_TOP_DESIGN" $(ZSR_ROOT)/design.json $(ECO_TOP_SRC)/tb/zsr_tb.sv $(ECO_TOP_PREFIX) \
+	python3 -c "$$ECO_TOP_DESIGN" $(ZSR_ROOT)/design.json $(ECO_TOP_SRC)/tb $(ECO_TOP_PREFIX) \
 	  > $(ECO_TOP_HOME)/zsr_top.json.new
 	mv $(ECO_TOP_HOME)/zsr_top.json.new $(ECO_TOP_HOME)/zsr_top.json
 
 # The base's design file with its sources, vectors and model read from the
-# copy, and the runs of both ECOs added. A run that the copy's bench does
-# not know stops the target, since the bench would only fail it later.
+# copy. The top's bench holds at most 12 runs, so the ECOs' own runs are not
+# added: eco/top/bench.patch folds ECO 1's range-escape sequence into the
+# dense run and ECO 2's raw-block sequence into the register run, each
+# first in its run. It also clears the bench's copies of the beat registers
+# in a core reset, since the register run now reads them after the raw-block
+# sequence's reset. A host run that is missing from the design file, or that
+# no longer calls its sequence, stops the target, since the ECO would go
+# unchecked at the top.
 define ECO_TOP_DESIGN
-import json, sys
+import glob, json, re, sys
 design = json.load(open(sys.argv[1]))
-bench_text = open(sys.argv[2]).read()
+bench_text = "".join(open(name).read() for name in sorted(glob.glob(sys.argv[2] + "/*.sv*")))
 prefix = sys.argv[3]
-for name in ["range_escape", "raw_blocks"]:
-    if '"%s":' % name not in bench_text:
-        sys.exit("FAIL eco-top-src: the patched bench has no %s run" % name)
-design["files"] = [prefix + name for name in design["files"]]
 bench = design["bench"]
+folded = [("dense", "test_dense", "test_range_escape"), ("apb", "test_apb", "test_raw_blocks")]
+for run, host, sequence in folded:
+    if "+test=" + run not in bench["plusargs"]:
+        sys.exit("FAIL eco-top-src: the top's design file has no %s run to hold %s" % (run, sequence))
+    body = re.search(r"task automatic %s\(.*?\n  endtask" % host, bench_text, re.S)
+    if not body or not re.search(r"^ *%s\(\);" % sequence, body.group(0), re.M):
+        sys.exit("FAIL eco-top-src: the patched bench's %s run does not call %s" % (run, sequence))
+    if not re.search(r"task automatic %s\(" % sequence, bench_text):
+        sys.exit("FAIL eco-top-src: the patched bench has no task %s" % sequence)
+design["files"] = [prefix + name for name in design["files"]]
 bench["files"] = [prefix + name for name in bench["files"]]
 bench["data"] = [prefix + name for name in bench["data"]]
-runs = bench["plusargs"] + ["+test=range_escape", "+test=raw_blocks"]
-bench["plusargs"] = [run + " +data=" + prefix for run in runs]
+bench["plusargs"] = [run + " +data=" + prefix for run in bench["plusargs"]]
 design["spec"] = prefix + design["spec"]
 design["model"] = prefix + design["model"]
 print(json.dumps(design, indent=2))
