@@ -84,9 +84,9 @@ T3     low       The done budget halves 830 ps around a 50 ps clock-to-       44
 U1     high      The top of the first full pass is 1092.6 x 221.4 um, 4.9:1   Lanes of about 200 x 130 um, a flat stream unit, the top at  open: the utilization check of the top's aspect
                  against about 4:1, and about 46% of its area holds no cell.  3.8 to 4.2:1, and a die-area goal for every level in the     ratio, every die-area goal and the links' spans, and
                  The lanes' 267 x 97 um outline sets the row's width, while   locked limits. The stream unit of 480 um on 9 band periods   the ``die_area_um2`` goals in each level's sign-off,
-                 the stream unit is 246 um wide.                              did not route over its reorder buffer, so it is 423.74 x     on the first top built on the new partitions;
-                                                                              54 um with lanes 0 and 3 linking on its ends, and the top    ``stream-grt-10``, ``stream-grt-E1``, ``top-grt-E1``
-                                                                              is 823.07 x 210.6 um, 3.91:1.
+                 the stream unit is 246 um wide.                              did not route over its reorder buffer, so it is 407.59 x     on the first top built on the new partitions;
+                                                                              59.4 um (11 periods, 47.1%) with lanes 0 and 3 linking on    ``stream-grt-10``, ``stream-grt-20``, ``top-grt-E1``
+                                                                              its ends, and the top is 823.07 x 216.0 um, 3.81:1.
 U2     high      Reload takes 63.71 cycles a tile at the bench's own R order  Find each idle R cycle at a failing order and remove its     open: the sustained workload over eight R orders,
                  but 63.71 to 66.79 (mean 65.30) over eight orders, and       cause in the RTL. The bench reports the worst of at least    alone and together, and the top's goals on the
                  67.50 while saves run. Gate-level simulation fails from two  eight orders, alone and with saves.                          concurrent figures (``bench-8`` gives the spread,

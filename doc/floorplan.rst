@@ -31,22 +31,26 @@ um, a 4:1 die satisfies
 A lane of about 26,000 um2 and a stream unit about 50 um high give
 h of about 130 um, lanes of about 200 x 130 um, and a die of about
 830 x 207 um (170,000 um2). Every height must be a whole number of band
-periods, so the lane is 24 periods (129.6 um) and the stream unit 10
-(54 um). The first full pass had lanes 97.2 um high, as high as the
-stream unit, which made the top 1092.6 x 221.4 um (4.9:1) with about 46%
-of its area empty.
+periods, so the lane is 24 periods (129.6 um). The first full pass had
+lanes 97.2 um high, as high as the stream unit, which made the top
+1092.6 x 221.4 um (4.9:1) with about 46% of its area empty.
 
-The stream unit is 10 band periods (54 um) high. Its reorder buffer is
+The stream unit is 11 band periods (59.4 um) high. Its reorder buffer is
 four macros 33.6 um high that block M2 to M4, so every wire that crosses
 them in x must use the rows above and below them or M6, of which the bands
-keep a third and the supply straps another 12%. At 9 periods about 700
-nets still crossed them and global routing did not converge, with the
-reorder buffer in the middle or at the east end (``stream-grt-10`` to
-``stream-grt-15``). At 10 periods the die at the starting utilization is
-about 424 um wide. That spans lanes 1 and 2 but leaves lanes 0 and 3
-beside the unit, so their links enter its west and east edges on M4, 294
-pins over 50 um each. On the south edge they had needed a die at least
-458 um wide, which, at 10 periods, would have missed the die-area goal.
+keep a third and the supply straps another 12%. At 9 and 10 periods global
+routing did not converge over the macros (``stream-grt-10`` to
+``stream-grt-19``, the last with 214 overflowed crossings on the beat
+towards the distributors). At 11 periods it converged (``stream-grt-20``).
+
+The unit spans lanes 1 and 2, whose links enter its south edge, and the
+links of lanes 0 and 3 enter its west and east edges on M4, 294 pins over
+50 um each. Those two edges must stand in the channels beside lanes 0
+and 3, so the die is at least one lane pitch plus one lane wide, 207.8 +
+199.7 = 407.5 um. At the starting utilization alone it would be 384 um
+wide, so the core is held to at least 405.4 um, and the starting
+utilization falls to 47.1% against the plan's 50%. The die, 407.59 x
+59.4 um, stays within its goal of 24,600 um2.
 
 A partition's core keeps 1.08 um (four rows) to the die on every side. The
 core width follows from the synthesized cell area, with every flop counted
@@ -58,15 +62,15 @@ level           cells     macros                       cell area     utilization
                 placed                                 (um2)
 ==============  ========  ===========================  ============  ===========  ===================  ======================
 ``zsr_lane``    53,119    2 x ``fakeram_256x128``      8,720         45.8%        197.53 x 127.44      199.69 x 129.6, 25,880
-``zsr_stream``  65,131    4 x ``fakeregfile_128x64``   10,015        51.0%        421.58 x 51.84       423.74 x 54.0, 22,882
-``zsr_top``     \         the five partitions          \             \            823.066 x 199.8      823.066 x 210.6,
-                                                                                                        173,338
+``zsr_stream``  65,069    4 x ``fakeregfile_128x64``   10,006        48.0%        405.43 x 57.24       407.59 x 59.4, 24,211
+``zsr_top``     \         the five partitions          \             \            823.066 x 205.2      823.066 x 216.0,
+                                                                                                        177,782
 ==============  ========  ===========================  ============  ===========  ===================  ======================
 
 The lane's figures are those of run ``lane-route-4`` at placement (repeated
-by ``lane-route-5``), the stream unit's those of its trial placement
-``stream-grt-E1``, and the top's die is computed from those two as below
-(3.91:1). Utilization counts cells and macros over the core.
+by ``lane-route-5``), the stream unit's those of its placement in
+``stream-grt-20``, and the top's die is computed from those two as below
+(3.81:1). Utilization counts cells and macros over the core.
 
 Top die and channels
 --------------------
@@ -97,10 +101,10 @@ falls outside 3.8 to 4.2:1 or above 185,000 um2:
   well as on the band grid, and the two grids meet only every 10.8 um
   (run ``top-route-6``). ``size_top.tcl`` stops with an error where either
   origin is off either grid.
-* The die height is 10.8 + 129.6 + 10.8 + 54 + 5.4 = 210.6 um, 39 band
+* The die height is 10.8 + 129.6 + 10.8 + 59.4 + 5.4 = 216.0 um, 40 band
   periods.
 * The stream unit is centred in x on the same 0.432 um grid, at about
-  (199.6, 151.2) um for a unit 423.74 um wide. Its south edge then lies
+  (207.792, 151.2) um for a unit 407.59 um wide. Its south edge then lies
   over lanes 1 and 2, which link there within their spans, and its west
   and east edges stand at the channels beside lanes 0 and 3, whose links
   enter those edges.
@@ -113,7 +117,7 @@ the channels between lanes (``MACRO_ROWS_HALO_X`` is half the channel or
 more), since no top logic belongs there and the lowest rail of such a row
 would lie on the die edge. The top's cells are placed in the 10.8 um
 channel and in the north-west and north-east areas beside the stream unit,
-each about 200 x 59 um.
+each about 208 x 65 um.
 
 Pins
 ----
@@ -157,7 +161,7 @@ Macros
 macro                             position                             orientation  placement rule
 ================================  ===================================  ===========  =====================================================
 ``u_lane0`` to ``u_lane3``        (q x 207.792, 10.8)                  R0           south edge 10.8 um above the die edge
-``u_stream``                      (about 199.6, 151.2)                 R0           north edge 5.4 um below the die edge
+``u_stream``                      (about 207.8, 151.2)                 R0           north edge 5.4 um below the die edge
 lane SRAM, west half              lane core west edge, centred in y    MY           pins face the lane's logic
 lane SRAM, east half              lane core east edge, centred in y    R0           pins face the lane's logic
 reorder buffer, four macros       10.8 um below the north core edge,   R0, MY,      two back-to-back pairs, pins facing the open core

@@ -133,6 +133,9 @@ bench-11          d2997e1  zsr_top       RTL testbench      \         \         
 bench-10          dcabc31  zsr_top       RTL testbench      \         \         \       \         \      \               queues apart, three saves in the unit; 64.00 alone and with saves
 eco1-2            731e9c3  zsr_lane      ECO 1, global rte  +57.2     \         +32.5   \         \      \               routed base: check in three stages, 912 cells added, 0 moved; equiv passes
 mutants-9         4979580  all           mutant check       \         \         \       \         \      \               top 28 of 30, 20 of 20; stream 28, 18; lane 29, 19; 94 and 109 caught
+stream-grt-17     b5575c0  zsr_stream    global route       -177.0    \         \       378       \      381.8 x 57.2    stopped; port buffers up to 250 um from their pins
+stream-grt-19     \        zsr_stream    global route       +16.1     \         \       214       \      421.6 x 51.8    port buffers beside their pins; ends over the west macro pair
+stream-grt-20     f12a7e6  zsr_stream    global route       +21.8     \         -73.1   0         \      405.4 x 57.2    11 band periods, 24,211 um2, 47.1%; AXI-input hold as S3
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,
