@@ -4,10 +4,10 @@
  ``+test=random +seed=1``         120 random saves and reloads of random tiles, entries, slots and regions with
                                   random issue and retire traffic and random back-pressure on every port
  ``+test=random +seed=2``         the same with another seed
-+``+test=raw_blocks``        ``RAW_BLOCKS`` over APB: save runs of tiles with 16, 0 (raw stencil alone), 4,
-+                            4 and 8 raw-escape blocks and of two more tiles, polled while they run, a
-+                            write, a reload, ``presetn`` alone and ``rst_n`` in mid-run, each with a read
-+                            in the first cycle after it
++``+test=raw_blocks``             ``RAW_BLOCKS`` over APB: save runs of tiles with 16, 0 (raw stencil alone), 4,
++                                 4 and 8 raw-escape blocks and of two more tiles, polled while they run, a
++                                 write, a reload, ``presetn`` alone and ``rst_n`` in mid-run, each with a read
++                                 in the first cycle after it
  ``+test=apb``                    every register read and written, read-only writes, unmapped and unaligned
                                   addresses, ``SLOT_SELECT`` and ``SLOT_STATUS`` against the counts, ``STATUS``
                                   and ``STREAM_STATUS`` with commands queued and in flight, five reloads each

@@ -11,9 +11,9 @@
  ``+test=reset_core``             ``rst_n`` alone in mid-save and in mid-reload, with events offered and APB
                                   accesses during the reset, a command and an access in the first cycle after
 @@ -129,7 +130,8 @@
-                             4 and 8 raw-escape blocks and of two more tiles, polled while they run, a
-                             write, a reload, ``presetn`` alone and ``rst_n`` in mid-run, each with a read
-                             in the first cycle after it
+                                  4 and 8 raw-escape blocks and of two more tiles, polled while they run, a
+                                  write, a reload, ``presetn`` alone and ``rst_n`` in mid-run, each with a read
+                                  in the first cycle after it
 -``+test=apb``                    every register read and written, read-only writes, unmapped and unaligned
 +``+test=apb``                    the ``RAW_BLOCKS`` sequence of ``+test=raw_blocks``, then every register read
 +                                 and written, read-only writes, unmapped and unaligned
