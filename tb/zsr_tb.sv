@@ -560,6 +560,8 @@ module zsr_tb;
     end
     saves_ended = 0;
     reloads_ended = 0;
+    last_save_beats = 0;
+    last_reload_beats = 0;
     update_held();
   endfunction
 

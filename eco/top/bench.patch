@@ -35,15 +35,6 @@
  reads followed by a save of entry 9; a reload from an address
 --- a/tb/zsr_tb.sv
 +++ b/tb/zsr_tb.sv
-@@ -561,6 +561,8 @@
-     end
-     saves_ended = 0;
-     reloads_ended = 0;
-+    last_save_beats = 0;
-+    last_reload_beats = 0;
-     update_held();
-   endfunction
- 
 @@ -1586,6 +1588,10 @@
    task automatic test_dense();
      command_record rec;
