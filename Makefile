@@ -14,6 +14,7 @@ include scripts/coverage.mk
 include scripts/sta.mk
 include scripts/sim.mk
 include scripts/cells.mk
+include scripts/formal.mk
 
 LEVELS = zsr_lane zsr_stream zsr_top
 SIGNOFF = signoff run -j 4
@@ -44,7 +45,7 @@ ci-flow:
 	$(MAKE) early-top-synth
 
 # the project's own checks on the final databases, each with its bad input
-checks: sta-checks sta-checks-bad sim-checks
+checks: sta-checks sta-checks-bad sim-checks slice-equiv slice-equiv-bad
 
 # reference model
 model-test:

@@ -237,11 +237,13 @@ lane's figures repeat four times in the design.
        on W
      - One. The next tile's setup starts two cycles after the beat, over 60
        cycles before a 2:1 tile needs its own header beat.
-   * - ``main_data``, ``skid_data`` (``zsr_stream_w_slice``)
+   * - ``entry`` (``zsr_stream_w_slice``)
      - 3 x 257
-     - the W beat and two beats behind it
-     - Two behind, so that the room for the next cycle's beat is known from
-       registers, and ``wvalid`` and ``wdata`` are registers.
+     - the W beat and two beats behind it, read in turn
+     - Three, so that the room for the next cycle's beat is known from
+       registers. ``wvalid`` is a register, and ``wready`` reaches only the
+       pointers, the count and ``wvalid``, never the data registers, so its
+       hold repair costs no setup on the bus.
    * - ``r_data`` (``zsr_stream_reload``)
      - 2 x 256
      - R beats

@@ -11,36 +11,42 @@ module zsr_stream_slice #(
   input  wire             out_ready
 );
 
-  reg             main_valid;
-  reg [WIDTH-1:0] main_data;
-  reg             skid_valid;
-  reg [WIDTH-1:0] skid_data;
+  // Two places read in turn. out_ready comes straight from an AXI port and
+  // reaches only the pointers and valid bits, never the data registers, so
+  // its hold repair costs no setup on the bus. A push is taken only while a
+  // place is empty.
+  reg [WIDTH-1:0] entry [0:1];
+  reg [1:0]       entry_valid;
+  reg             write_pointer;
+  reg             read_pointer;
+  reg             valid_out;
 
-  // a push is taken only while the skid place is empty, so out_ready
-  // reaches the registers through one mux and never the producer
-  assign free = !skid_valid;
-  assign out_valid = main_valid;
-  assign out_data = main_data;
+  wire take = push & free;
+  wire pop = valid_out & out_ready;
+  wire [1:0] next_valid = (entry_valid | ({1'b0, take} << write_pointer)) & ~({1'b0, pop} << read_pointer);
+  wire       next_read = read_pointer ^ pop;
 
-  wire             popped_valid = skid_valid | push;
-  wire [WIDTH-1:0] popped_data = skid_valid ? skid_data : push_data;
-  wire             held_valid = main_valid | push;
-  wire [WIDTH-1:0] held_data = main_valid ? main_data : push_data;
+  assign free = !(entry_valid[0] & entry_valid[1]);
+  assign out_valid = valid_out;
+  assign out_data = entry[read_pointer];
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      main_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      entry_valid <= 2'b00;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      valid_out <= 1'b0;
     end else begin
-      main_valid <= out_ready ? popped_valid : held_valid;
-      skid_valid <= !out_ready & (skid_valid | (main_valid & push));
+      entry_valid <= next_valid;
+      write_pointer <= write_pointer ^ take;
+      read_pointer <= next_read;
+      valid_out <= next_valid[next_read];
     end
   end
 
   always @(posedge clk) begin
-    main_data <= out_ready ? popped_data : held_data;
-    if (main_valid & push & !skid_valid)
-      skid_data <= push_data;
+    if (take)
+      entry[write_pointer] <= push_data;
   end
 
 endmodule

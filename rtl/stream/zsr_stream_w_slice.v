@@ -11,49 +11,44 @@ module zsr_stream_w_slice #(
   input  wire             out_ready
 );
 
-  reg             main_valid;
-  reg [WIDTH-1:0] main_data;
-  reg [WIDTH-1:0] skid_data [0:1];
-  reg [1:0]       skid_count;
-  reg             skid_write;
-  reg             skid_read;
+  // Three places read in turn, so that the room for next cycle's push
+  // follows from the registers and this cycle's push alone: the places held
+  // now and this push leave one free whatever out_ready does. A push must
+  // follow a cycle with room. out_ready comes straight from the AXI port and
+  // reaches only the pointer, the count and wvalid, never the 257-bit data
+  // registers, so its hold repair costs no setup on the bus.
+  reg [WIDTH-1:0] entry [0:2];
+  reg [1:0]       places_held;
+  reg [1:0]       write_pointer;
+  reg [1:0]       read_pointer;
+  reg             valid_out;
 
-  // Three places, so that the room for next cycle's push follows from the
-  // registers and this cycle's push alone. The places held now and this
-  // push leave one free whatever out_ready does. A push must follow a cycle
-  // with room.
-  wire [2:0] places_held = {2'd0, main_valid} + {2'd0, push} + {1'b0, skid_count};
+  wire pop = valid_out & out_ready;
+  wire [1:0] next_held = places_held + {1'b0, push} - {1'b0, pop};
 
-  assign room = places_held <= 3'd2;
-  assign out_valid = main_valid;
-  assign out_data = main_data;
-
-  // The push is written into the next skid place whenever the main place is
-  // full, and counted there only when it does not pass straight to the main
-  // place, so out_ready reaches the data registers through one select.
-  wire skid_empty = skid_count == 2'd0;
-  wire skid_taken = out_ready & main_valid & !skid_empty;
-  wire skid_kept = push & main_valid & !(out_ready & skid_empty);
+  assign room = {1'b0, places_held} + {2'd0, push} <= 3'd2;
+  assign out_valid = valid_out;
+  assign out_data = entry[read_pointer];
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      main_valid <= 1'b0;
-      skid_count <= 2'd0;
-      skid_write <= 1'b0;
-      skid_read <= 1'b0;
+      places_held <= 2'd0;
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      valid_out <= 1'b0;
     end else begin
-      main_valid <= out_ready ? (!skid_empty | push) : (main_valid | push);
-      skid_count <= skid_count + {1'b0, skid_kept} - {1'b0, skid_taken};
-      skid_write <= skid_write ^ skid_kept;
-      skid_read <= skid_read ^ skid_taken;
+      places_held <= next_held;
+      if (push)
+        write_pointer <= write_pointer == 2'd2 ? 2'd0 : write_pointer + 2'd1;
+      if (pop)
+        read_pointer <= read_pointer == 2'd2 ? 2'd0 : read_pointer + 2'd1;
+      valid_out <= next_held != 2'd0;
     end
   end
 
   always @(posedge clk) begin
-    if (out_ready | !main_valid)
-      main_data <= skid_empty ? push_data : skid_data[skid_read];
-    if (push & main_valid)
-      skid_data[skid_write] <= push_data;
+    if (push)
+      entry[write_pointer] <= push_data;
   end
 
 endmodule
