@@ -40,7 +40,7 @@ the stream unit and 11,579 for the top's own logic, and the planned cells
 above are these counts rounded up. Every size of the floorplan is derived from
 the planned counts (see the floorplan chapter).
 
-The RTL of commit ``b5575c0`` synthesizes to 54,600 cells for a lane, 63,485
+The RTL of commit ``c7161e3`` synthesizes to 54,600 cells for a lane, 63,355
 for the stream unit and 15,997 for the top's own logic (``top-place-6``). The
 stream unit is smaller mostly in its distributors, whose word places now take
 a fixed half of the beat through clock gates instead of either half through
@@ -51,7 +51,7 @@ planned cells are left as they are. The locked cell limits are twice the
 planned cells of the partitions (110,000 and 146,000) and 22,000 for the top,
 and the project's cell check holds every level to twice its planned cells
 (23,400 for the top). The top is within both, 6,003 cells below the locked
-22,000. The whole design is about 297,900 cells, 2.4 times the requirements'
+22,000. The whole design is about 297,800 cells, 2.4 times the requirements'
 estimate. The difference is flops that the format and the links need, listed
 by unit below.
 
@@ -59,7 +59,7 @@ Cells by unit
 ~~~~~~~~~~~~~
 
 The counts come from synthesis of each level with Yosys 0.69 on the RTL of
-commit ``b5575c0``, through the flow's own synthesis scripts and settings
+commit ``c7161e3``, through the flow's own synthesis scripts and settings
 (the LVT, RVT and SLVT libraries at SS, no adder map, ``abc`` with the speed
 script at 937 ps and the flow's list of excluded cells). Each level is
 synthesized twice, flat as in the flow and with every module kept. A row
@@ -74,7 +74,7 @@ the rows:
 level        flops, flat   flops, rows   cells, flat      cells, rows
 ===========  ============  ============  ===============  ==================
 lane         12,430        12,470        54,600           65,255 (+19.5%)
-stream unit  14,026        14,050        63,485           69,341 (+9.2%)
+stream unit  14,037        14,061        63,355           69,561 (+9.8%)
 top (own)    2,507         2,507         15,860           17,021 (+7.3%)
 ===========  ============  ============  ===============  ==================
 
@@ -120,18 +120,18 @@ total                                        12,470  65,255
 ================================  =========  ======  ======  =============================================
 ``zsr_stream``                    1          41      109     command register, done events
 ``zsr_merge_buffer``              4          6,544   34,188  save link input, header places, word FIFO
-``zsr_stream_save``               1          692     4,420   tile setup, pick queue, W beats and pops, B
-``zsr_tile_words``                2          0       1,160   lane word counts from a header beat
+``zsr_stream_save``               1          692     4,358   tile setup, pick queue, W beats and pops, B
+``zsr_tile_words``                2          0       1,258   lane word counts from a header beat
 ``zsr_interleave``                2          518     5,204   even interleave, one for each direction
-``zsr_stream_w_slice``            1          777     3,667   W output register and two skid places
-``zsr_stream_slice`` (48 bits)    1          98      537     AW output register and skid
-``zsr_stream_reload``             1          1,320   7,534   AR, R input, header beats, reorder control
-``zsr_stream_slice`` (50 bits)    1          102     557     AR output register and skid
+``zsr_stream_w_slice``            1          780     3,933   three W places read in turn
+``zsr_stream_slice`` (48 bits)    1          102     497     two AW places read in turn
+``zsr_stream_reload``             1          1,320   7,526   AR, R input, header beats, reorder control
+``zsr_stream_slice`` (50 bits)    1          106     515     two AR places read in turn
 ``zsr_rob_ram``                   1          0       1       four ``fakeregfile_128x64``
-``zsr_distrib_lane``              4          3,920   11,752  gated word places, block headers, reload link
+``zsr_distrib_lane``              4          3,920   11,760  gated word places, block headers, reload link
 ``zsr_stream_regs``               1          38      174     register read port
 ``zsr_clock_gate``                38         0       38      clock gate wrapper
-total                                        14,050  69,341
+total                                        14,061  69,561
 ================================  =========  ======  ======  =============================================
 
 ================================  =========  ======  ======  =============================================
