@@ -136,6 +136,8 @@ mutants-9         4979580  all           mutant check       \         \         
 stream-grt-17     b5575c0  zsr_stream    global route       -177.0    \         \       378       \      381.8 x 57.2    stopped; port buffers up to 250 um from their pins
 stream-grt-19     \        zsr_stream    global route       +16.1     \         \       214       \      421.6 x 51.8    port buffers beside their pins; ends over the west macro pair
 stream-grt-20     f12a7e6  zsr_stream    global route       +21.8     \         -73.1   0         \      405.4 x 57.2    11 band periods, 24,211 um2, 47.1%; AXI-input hold as S3
+eco1-3            b5575c0  zsr_lane      ECO 1, route       +53.0     \         +32.5   \         5      \               stopped after 53 reroute passes at 5 shorts against held nets
+stream-route-21   c7161e3  zsr_stream    GDS                -26.4     \         -24.9   0         0      405.4 x 57.2    routed, before its ECO stage; AXI slices of c7161e3; 59 pins over slew
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,

@@ -18,12 +18,12 @@ inward, with the save path to the west and the reload path to the east.
 ## Status
 
 **Not signed off as a whole.** The codec lane is rebuilt and signed off:
-SIGNOFF PASS in `signoff-lane-8`. The stream unit did not route on its flat outline, whose
-reorder-buffer macros block M2 to M4 over three quarters of its height; it
-is now one band period higher and narrower, with lanes 0 and 3 linking on
-its ends (`runs/stream-grt-10.rst`), and not yet routed. The top
+SIGNOFF PASS in `signoff-lane-8`. The stream unit is now 11 band periods
+high and routed with no violation, but not yet through its ECO stage or
+signed off (`runs/stream-grt-20.rst`, `runs/stream-route-21.rst`); its AXI output
+slices changed after freeze for the AXI-input hold (`c7161e3`). The top
 has not been built on the new outline. The README's figures come from
-commit `e09ca60` and the runs that it names; the routed figures of the
+commit `9927b3e` and the runs that it names; the routed figures of the
 first full pass, on the old outline, are in `runs/` and are not repeated.
 
 - `zsr_lane`, 199.69 x 129.6 um (25,880 um2 against a goal of 26,700):
@@ -32,20 +32,20 @@ first full pass, on the old outline, are in `runs/` and are not repeated.
   `signoff-lane-8` at `e09ca60`, 28 checks. Setup +4.5 ps, hold +10.8 ps,
   IR drop 0.30%, clock slew 41.8 ps, gate-level simulation 22 of 22,
   coverage 100%, mutants 29 of 30, DRC, LVS and routing pass.
-- `zsr_stream`, now 423.74 x 54 um (22,882 um2 against 24,600) at 50.0%,
-  with the links of lanes 0 and 3 on its west and east edges and the
-  reorder buffer near its east end (`9d01790`). On the flat 9-period
-  outline its reorder-buffer macros, 33.6 um high, left too little routing
-  across them, and global routing did not converge with the buffer in the
-  middle or at the east end (34,068 to 4,949 overflowed crossings,
-  `runs/stream-grt-10.rst`). On the new outline global routing ends with
-  630 (`stream-grt-E1`), and the unit is in detailed routing. Not routed
-  yet.
+- `zsr_stream`, now 407.59 x 59.4 um (24,211 um2 against 24,600) at a
+  starting utilization of 47.1% against the plan's 50%, with the links of
+  lanes 0 and 3 on its west and east edges. Global routing had not
+  converged at 9 or 10 band periods over the reorder-buffer macros, and
+  ORFS's port buffers had been left up to 250 um from their pins; with the
+  buffers put back beside their pins and an eleventh period it converges
+  with no overflow (`stream-grt-20`). On the RTL of `c7161e3` placement
+  gives setup +7.7 ps, and detailed routing ends with no violation. Before
+  its ECO stage the sign-off command reads setup -26.4 ps (32 R data
+  endpoints), hold -24.9 ps at FF (55 endpoints from `axi_rvalid`) and 59
+  pins over the slew limit (`runs/stream-route-21.rst`, not recorded).
 - `zsr_top`: its command path changed after freeze (`dcabc31`, below).
-  On the lane's final views and the new stream unit's clock-tree views it
-  is 823.07 x 210.6 um (3.91:1, 173,338 um2) and routes globally with no
-  overflow, setup +0.8 ps and hold -62.7 ps on the AXI inputs at the
-  stream unit's pins (`top-grt-E1`, an estimate). Not routed.
+  Its derived die on the new stream unit is 823.07 x 216.0 um (3.81:1,
+  177,782 um2). Not built on the new outline.
 
 Throughput is closed at the RTL. With saves and reloads queued apart at
 the top, a reload no longer waits for a save's last write response, and
@@ -57,8 +57,8 @@ at every level on that RTL (`bench-10`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| top outline | about 4:1 (3.8 to 4.2), die at most 185,000 um2 | 823.07 x 210.6 um, 3.91:1, 173,338 um2, globally routed on clock-tree views | top-grt-E1 |
-| partition dies | lane at most 26,700 um2, stream unit 24,600 um2 | lane 199.69 x 129.6 um, 25,880 um2; stream unit 423.74 x 54 um, 22,882 um2 (placed, globally routed with 630 overflowed crossings) | lane-route-5, stream-grt-E1 |
+| top outline | about 4:1 (3.8 to 4.2), die at most 185,000 um2 | 823.07 x 216.0 um, 3.81:1, 177,782 um2, derived from the partitions; not built | stream-grt-20 |
+| partition dies | lane at most 26,700 um2, stream unit 24,600 um2 | lane 199.69 x 129.6 um, 25,880 um2; stream unit 407.59 x 59.4 um, 24,211 um2 (globally routed, no overflow) | lane-route-5, stream-grt-20 |
 | save throughput, alone and with reloads | 64 cycles a tile | 64.00 and 64.00 at the worst of ten read orders | bench-10, bench-11 |
 | reload throughput, alone and with saves | 64 cycles a tile | 64.00 and 64.00 at the worst of ten read orders | bench-10, bench-11 |
 | release latency, tiles up to 4:1 | 24 cycles | 18 | bench-10 |
@@ -70,7 +70,7 @@ at every level on that RTL (`bench-10`).
 | IR drop per rail | 1.0% in a partition, 2.0% at the top, 3% in all | lane 0.30% | signoff-lane-8 |
 | slew, capacitance, clock slew | 0.32 ns, 23.04 fF, 60 ps | lane within all three (clock slew 41.8 ps) | signoff-lane-8 |
 | SLVT share of cells | 28% at most | lane 9.0%, stream unit 3.9% placed | lane-route-5, stream-grt-15 |
-| starting utilization | lane 46%, stream 50% | 45.8%, 50.0% | lane-route-5, stream-grt-E1 |
+| starting utilization | lane 46%, stream 50% | 45.8%, 47.1% (open: the stream unit's width is held by the links of lanes 0 and 3) | lane-route-5, stream-grt-20 |
 | cells | twice the planned 55,000, 73,000 and 11,700 (the locked ceilings) | lane 49,847 (buffers and ties aside) against 110,000; stream unit 65,284 placed | signoff-lane-8, stream-grt-15 |
 | line and branch coverage | 90% each | 100% and 100% in the lane; top 99.70% and 99.67% | signoff-lane-8, bench-10 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, lane 29, stream unit 28; control 20, 19 and 18 of 20 | mutants-9, signoff-lane-8 |
@@ -83,7 +83,10 @@ their loads (`runs/top-ties-1.rst`), and `dcabc31`, the command path with
 saves and reloads queued apart (`runs/bench-10.rst`); in the stream unit,
 `fa87ae6`, `3ea8a5d` and `a39ac55`, the read pacing and the register
 stages across the wide outline (`runs/bench-9.rst`,
-`runs/stream-place-8.rst`, `runs/stream-place-9.rst`).
+`runs/stream-place-8.rst`, `runs/stream-place-9.rst`), and `c7161e3`,
+the AXI slices whose ready inputs reach only their pointers and valid
+registers (`runs/stream-grt-20.rst`, proved equal at the ports to the
+slices it replaced by `make slice-equiv`).
 
 The requirements estimate about 126,000 placed cells (24,000 a lane,
 19,000 for the stream unit and 11,000 for the top's own logic). The design
@@ -115,15 +118,23 @@ Closed:
   its patched RTL with no base cell moved (`runs/eco1-2.rst`),
 - ECO 2's patch without the change to the top that undid its constant
   ties (`5a00024`),
+- the second revision's top sign-off configuration
+  (`signoff/zsr_top_eco.toml`, `make eco-top-src`), with ECO 1's range
+  escape and ECO 2's count folded into the dense and APB runs so that the
+  top keeps the command's 12 runs; lock, design and bench pass on the
+  patched copy, the rest waits for the routed levels,
 - CI: `.ci/run` on a clean clone of `5be71c5` with an empty HOME passed in
   25.9 minutes (`ci-10`), 17.8 minutes alone (`ci-9`).
 
 Open, each with its figure in `signoff/pending` where the sign-off command
 reads it:
 
-- the stream unit's routing on its 10-period outline (global routing ends
-  with 630 overflowed crossings beside its west pair of macros), then its
-  ECO stage, sign-off and views,
+- the routed stream unit's ECO stage, sign-off and views: setup -26.4 ps
+  on the R data inputs, hold -24.9 ps at FF from `axi_rvalid`, whose
+  capture leaf is late, and 59 pins over the slew limit
+  (`stream-route-21`); its starting utilization of 47.1% against 50%,
+- the stream unit's early-arrival budget of 60 ps against the top's built
+  clock tree, which `make early-arrival` measures once the top is built,
 - the top on the new views: the clock routes to the partitions cut every
   60 um against the AXI-input hold, the grid's via stacks judged by DRC
   with IR drop, port-register skew, and the M6 bands across the routed top
@@ -132,8 +143,10 @@ reads it:
   outline's final databases (`make -k checks`),
 - release latency of cleared tiles, 42 cycles against 24, bound by the
   tile-buffer write port,
-- ECO 1's route, finish and sign-off on the routed lane; ECO 2 waits for
-  the routed stream unit,
+- ECO 1's route on the routed lane: its reroute round left 5 shorts
+  between new nets and held neighbours beside the compressor after 53
+  passes and was stopped (`runs/eco1-3.rst`), then its finish and
+  sign-off; ECO 2 waits for the routed stream unit,
 - `make signoff` (which now runs both ECOs and the hand-off of both
   revisions after the base) as one command from a clean build folder, the
   hand-off views of both revisions, and release 1.0.
@@ -171,7 +184,7 @@ the project's own checks (several hours, outside CI).
 
 Tools the project needs, all on the machine image: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD,
-Yosys with `read_slang`, Verilator 5, Python 3 with pytest, and rumur for
+Yosys with `read_slang`, SymbiYosys with Yices for `make slice-equiv`, Verilator 5, Python 3 with pytest, and rumur for
 `make model` (Debian package `rumur`). The build folder `build/` is not part
 of the repository.
 
