@@ -138,6 +138,7 @@ stream-grt-19     \        zsr_stream    global route       +16.1     \         
 stream-grt-20     f12a7e6  zsr_stream    global route       +21.8     \         -73.1   0         \      405.4 x 57.2    11 band periods, 24,211 um2, 47.1%; AXI-input hold as S3
 eco1-3            b5575c0  zsr_lane      ECO 1, route       +53.0     \         +32.5   \         5      \               stopped after 53 reroute passes at 5 shorts against held nets
 stream-route-21   c7161e3  zsr_stream    GDS                -26.4     \         -24.9   0         0      405.4 x 57.2    routed, before its ECO stage; AXI slices of c7161e3; 59 pins over slew
+ci-11             348178d  all           CI script          \         \         \       \         \      \               .ci/run on a clean clone, empty HOME: passes in 12.0 min
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,

@@ -123,8 +123,8 @@ Closed:
   escape and ECO 2's count folded into the dense and APB runs so that the
   top keeps the command's 12 runs; lock, design and bench pass on the
   patched copy, the rest waits for the routed levels,
-- CI: `.ci/run` on a clean clone of `5be71c5` with an empty HOME passed in
-  25.9 minutes (`ci-10`), 17.8 minutes alone (`ci-9`).
+- CI: `.ci/run` on a clean clone of `348178d` with an empty HOME passed in
+  12.0 minutes (`ci-11`).
 
 Open, each with its figure in `signoff/pending` where the sign-off command
 reads it:
