@@ -139,6 +139,8 @@ stream-grt-20     f12a7e6  zsr_stream    global route       +21.8     \         
 eco1-3            b5575c0  zsr_lane      ECO 1, route       +53.0     \         +32.5   \         5      \               stopped after 53 reroute passes at 5 shorts against held nets
 stream-route-21   c7161e3  zsr_stream    GDS                -26.4     \         -24.9   0         0      405.4 x 57.2    routed, before its ECO stage; AXI slices of c7161e3; 59 pins over slew
 ci-11             348178d  all           CI script          \         \         \       \         \      \               .ci/run on a clean clone, empty HOME: passes in 12.0 min
+stream-eco-21     348178d  zsr_stream    ECO stage, edit    +5.0      \         -34.6   \         \      405.4 x 57.2    GRT-0703 on buffer removal; edit step only, without it
+top-grt-21        9927b3e  zsr_top       global route       -72.8     \         -44.3   0         \      823.1 x 205.2   scratch; routed stream views; unit clocked 61 to 89 ps late
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,

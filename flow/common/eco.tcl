@@ -175,7 +175,9 @@ if {$step eq "edit"} {
   # the pins they delay, and with 25 ps it inserted none on the stream
   # unit's AXI inputs (hold -37.9 ps left of -48.1 ps, stream-eco-2).
   set setup_margin 25
-  repair_timing -setup -setup_margin $setup_margin -verbose
+  # Removing a buffer merges two routed nets, and incremental global
+  # routing then stopped on the merged net (GRT-0703, stream-eco-21).
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
   repair_timing -hold -setup_margin 5 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   report_state timing
 

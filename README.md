@@ -133,8 +133,14 @@ reads it:
   on the R data inputs, hold -24.9 ps at FF from `axi_rvalid`, whose
   capture leaf is late, and 59 pins over the slew limit
   (`stream-route-21`); its starting utilization of 47.1% against 50%,
-- the stream unit's early-arrival budget of 60 ps against the top's built
-  clock tree, which `make early-arrival` measures once the top is built,
+- the top's clock route to the stream unit's pin: on the routed unit's
+  views the unit's registers are clocked 61 to 89 ps after the top's own
+  (`make early-arrival` fails against the unit's 60 ps budget), which also
+  costs 72.8 ps of setup on `axi_wdata` at the top (`top-grt-21`),
+- the stream unit's ECO stage: it stopped with GRT-0703 after removing a
+  buffer; without buffer removal its edit step repairs setup, but hold at
+  the fast corner stays at -34.6 ps with the 12 ps margin, and its route
+  steps have not run (`runs/stream-eco-21.rst`),
 - the top on the new views: the clock routes to the partitions cut every
   60 um against the AXI-input hold, the grid's via stacks judged by DRC
   with IR drop, port-register skew, and the M6 bands across the routed top
