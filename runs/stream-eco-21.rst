@@ -27,7 +27,9 @@ setup on those. A step that put delay cells behind each input's own buffer
 instead was tried in the same copy. It added 6 cells, left the worst hold
 unchanged, because the first cell behind that port is a hold buffer and
 not the port buffer that the step looked for, and took setup to -21.03 ps,
-so it was not kept. The stage's route steps have not run.
+so it was not kept. The stage's route steps have not run. The script
+change also reruns the lane's ECO stage at its next build; the lane signed
+off in ``signoff-lane-8`` was built with the earlier script.
 
 Top on the routed views
 -----------------------
