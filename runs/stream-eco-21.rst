@@ -27,7 +27,18 @@ setup on those. A step that put delay cells behind each input's own buffer
 instead was tried in the same copy. It added 6 cells, left the worst hold
 unchanged, because the first cell behind that port is a hold buffer and
 not the port buffer that the step looked for, and took setup to -21.03 ps,
-so it was not kept. The stage's route steps have not run. The script
+so it was not kept. A second version, which follows each input through
+its chain of buffers and hold buffers to where it first fans out, found
+why::
+
+    eco: branch axi_arready at hold17254: hold -34.561188 setup 7.964407
+
+The paths from ``axi_arready`` have 8.0 ps of setup slack at the slow
+corner against the unit's 490 ps late-arrival budget, and miss hold by
+34.6 ps at the fast corner against its 60 ps early-arrival budget, so no
+delay fits on that branch. The window opens only when the budgets come
+down, which needs the top's clock fix below. The stage's route steps have
+not run. The script
 change also reruns the lane's ECO stage at its next build; the lane signed
 off in ``signoff-lane-8`` was built with the earlier script.
 
