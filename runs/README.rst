@@ -141,6 +141,7 @@ stream-route-21   c7161e3  zsr_stream    GDS                -26.4     \         
 ci-11             348178d  all           CI script          \         \         \       \         \      \               .ci/run on a clean clone, empty HOME: passes in 12.0 min
 stream-eco-21     348178d  zsr_stream    ECO stage, edit    +5.0      \         -34.6   \         \      405.4 x 57.2    GRT-0703 on buffer removal; edit step only, without it
 top-grt-21        9927b3e  zsr_top       global route       -72.8     \         -44.3   0         \      823.1 x 205.2   scratch; routed stream views; unit clocked 61 to 89 ps late
+top-grt-22        dfd4ce4  zsr_top       global route       -46.2     \         -29.0   0         \      823.1 x 205.2   scratch; views' min clock-tree arc set to the mean; 47 to 66 ps early; not kept
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,

@@ -70,3 +70,15 @@ the top's clock route to the unit's pin, which must arrive earlier by
 about the mean of these figures, so that the spread across corners stays
 within the unit's budgets. It has not been made. Both runs are estimates
 from scratch folders.
+
+The unit's pin arrival plus the view's ``min_clock_tree_path`` (337.5 ps
+at SS) comes to 830.0 ps, against the top's mean of 825.2 ps, so the tree
+builder appears to balance the pin by that arc, the earliest register
+inside, while the budgets count from the mean. A trial (``top-grt-22``,
+scratch) wrote the views with that arc set to each partition's mean
+register arrival, which misstates the arc for any other reader. The tree
+to the unit's pin stayed as it was and the top's own registers came
+22.7 ps later, which left the data 65.8, 54.0 and 47.0 ps early (SS, TT,
+FF), setup at -46.2 ps on ``axi_wdata[37]`` and hold at -29.0 ps on
+``u_stream/axi_rvalid``. It was not kept. The clock route to the unit's pin
+needs its own tap, about 60 to 90 ps earlier in the top's tree.
