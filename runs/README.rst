@@ -142,6 +142,7 @@ ci-11             348178d  all           CI script          \         \         
 stream-eco-21     348178d  zsr_stream    ECO stage, edit    +5.0      \         -34.6   \         \      405.4 x 57.2    GRT-0703 on buffer removal; edit step only, without it
 top-grt-21        9927b3e  zsr_top       global route       -72.8     \         -44.3   0         \      823.1 x 205.2   scratch; routed stream views; unit clocked 61 to 89 ps late
 top-grt-22        dfd4ce4  zsr_top       global route       -46.2     \         -29.0   0         \      823.1 x 205.2   scratch; views' min clock-tree arc set to the mean; 47 to 66 ps early; not kept
+stream-eco-22     f1f898c  zsr_stream    ECO stage, GDS     -26.3     \         -35.5   \         0      405.4 x 57.2    slew and capacitance pass; AXI budgets bind setup and hold
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,

@@ -82,3 +82,20 @@ to the unit's pin stayed as it was and the top's own registers came
 FF), setup at -46.2 ps on ``axi_wdata[37]`` and hold at -29.0 ps on
 ``u_stream/axi_rvalid``. It was not kept. The clock route to the unit's pin
 needs its own tap, about 60 to 90 ps earlier in the top's tree.
+
+stream-eco-22: the ECO stage run whole
+--------------------------------------
+
+``make stream-eco`` at ``f1f898c`` (setup repair without buffer removal)
+then ran whole in the main build folder. Its edit step added 343 cells and
+moved none, its first routing round left 10 violations on 20 nets, and
+its second round left none. The sign-off command's slack and electrical
+checks on its final database (``--only``, not recorded)::
+
+    fail setup/func/SS: -0.02634 ns, axi_rdata[12] to u_reload.r_data[1][12]$_DFFE_PP_/D; 9 of 28432 endpoints miss
+    fail hold/func/FF: -0.035534 ns, axi_arready to u_reload.u_ar_slice.entry_valid[1]$_SDFF_PN0_/D; 105 of 28432 endpoints miss
+    fail hold/func/TT: -0.02265 ns, axi_arready to u_reload.u_ar_slice.entry_valid[1]$_SDFF_PN0_/D; 1 of 28432 endpoints miss
+
+Slew and capacitance now pass at every corner, so the pending row for the
+unit's electrical check went. Setup on the R data inputs and hold on the
+ready inputs stay at the unit's two AXI budgets, as above.

@@ -137,10 +137,11 @@ reads it:
   views the unit's registers are clocked 61 to 89 ps after the top's own
   (`make early-arrival` fails against the unit's 60 ps budget), which also
   costs 72.8 ps of setup on `axi_wdata` at the top (`top-grt-21`),
-- the stream unit's ECO stage: it stopped with GRT-0703 after removing a
-  buffer; without buffer removal its edit step repairs setup, but hold at
-  the fast corner stays at -34.6 ps with the 12 ps margin, and its route
-  steps have not run (`runs/stream-eco-21.rst`),
+- the stream unit after its ECO stage (`stream-eco-22`, routed with no
+  violation, slew and capacitance passing): setup -26.3 ps on 9 R data
+  endpoints and hold -35.5 ps at FF on 105 endpoints from `axi_arready`,
+  both at the unit's AXI budgets until the top's clock fix
+  (`runs/stream-eco-21.rst`),
 - the top on the new views: the clock routes to the partitions cut every
   60 um against the AXI-input hold, the grid's via stacks judged by DRC
   with IR drop, port-register skew, and the M6 bands across the routed top
