@@ -56,6 +56,10 @@ set done_out 440
 set control 300
 # early arrival at the inputs that run straight from the top's ports
 set port_hold_budget -60
+# The top's tree clocks the lanes' registers up to 21.8 ps before its own
+# at FF (top-grt-26), so the tile-buffer outputs, which also run straight
+# to the top's ports, must leave that much later.
+set port_output_hold_budget -30
 if {$mode eq "shift"} {
   set tile_buffer 3000
   set link_in 3000
@@ -81,7 +85,7 @@ set_input_delay {*}$outside -max $tile_buffer $tb_inputs
 # route). The lane takes 60 ps of that into its own hold repair.
 set_input_delay {*}$outside -min $port_hold_budget $tb_inputs
 set_output_delay {*}$outside -max $tile_buffer $tb_outputs
-set_output_delay {*}$outside -min 0 $tb_outputs
+set_output_delay {*}$outside -min $port_output_hold_budget $tb_outputs
 
 # save and reload links
 set link_inputs [get_ports {sv_credit rl_valid rl_data[*] rl_hdr_valid rl_hdr[*]}]

@@ -47,8 +47,13 @@ set link_out 420
 set sequencer_in 320
 set sequencer_out 490
 set control 300
-# early arrival at the inputs that run straight from the top's ports
-set port_hold_budget -60
+# Early arrival at the ports that run straight to the top's ports, from
+# the top's built tree (make early-arrival). The top clocks the unit's
+# registers 10.6 to 19.4 ps after its own (top-grt-26), and up to 20.5 ps
+# before them with the pin's route taken from the clock port
+# (top-grt-24). The two budgets cover both with about 10 ps to spare.
+set port_hold_budget -30
+set port_output_hold_budget -40
 if {$mode eq "shift"} {
   set fabric 3000
   set link_in 3000
@@ -64,15 +69,11 @@ if {$mode eq "shift"} {
 set axi_inputs [get_ports {axi_awready axi_wready axi_bvalid axi_bid[*] axi_bresp[*] axi_arready axi_rvalid axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast}]
 set axi_outputs [get_ports {axi_awvalid axi_awid[*] axi_awaddr[*] axi_awlen[*] axi_wvalid axi_wdata[*] axi_wlast axi_bready axi_arvalid axi_arid[*] axi_araddr[*] axi_arlen[*] axi_rready}]
 set_input_delay {*}$outside -max $fabric $axi_inputs
-# The top's AXI inputs run straight from its ports to these pins, and the
-# top can place no cell on them. At the fast corner the top's long clock
-# wire to the unit's clock pin shrinks less than its register tree, from
-# which its port budgets count, so the data comes early: the top's hold
-# missed by up to 34.2 ps on axi_rdata (top-cts-15, global route). The
-# unit takes 60 ps of that into its own hold repair.
+# The top's AXI ports run straight to these pins, and the top can place no
+# cell on them, so the unit repairs hold for the top's clock skew as well.
 set_input_delay {*}$outside -min $port_hold_budget $axi_inputs
 set_output_delay {*}$outside -max $fabric $axi_outputs
-set_output_delay {*}$outside -min 0 $axi_outputs
+set_output_delay {*}$outside -min $port_output_hold_budget $axi_outputs
 
 # lane links
 set lane_inputs [get_ports {l*_sv_valid l*_sv_data[*] l*_sv_hdr_valid l*_sv_hdr[*] l*_rl_credit}]

@@ -143,6 +143,10 @@ stream-eco-21     348178d  zsr_stream    ECO stage, edit    +5.0      \         
 top-grt-21        9927b3e  zsr_top       global route       -72.8     \         -44.3   0         \      823.1 x 205.2   scratch; routed stream views; unit clocked 61 to 89 ps late
 top-grt-22        dfd4ce4  zsr_top       global route       -46.2     \         -29.0   0         \      823.1 x 205.2   scratch; views' min clock-tree arc set to the mean; 47 to 66 ps early; not kept
 stream-eco-22     f1f898c  zsr_stream    ECO stage, GDS     -26.3     \         -35.5   \         0      405.4 x 57.2    slew and capacitance pass; AXI budgets bind setup and hold
+top-grt-23        f819aac  zsr_top       global route       -36.0     \         +8.5    0         \      823.1 x 205.2   scratch; pins routed from the port; FF 24 to 54 ps early
+top-grt-24        f819aac  zsr_top       global route       -14.9     \         +8.5    0         \      823.1 x 205.2   scratch; partitions 10 ps late at SS; not kept
+top-grt-25        f819aac  zsr_top       global route       -46.1     \         -50.6   0         \      823.1 x 205.2   scratch; routes from the register tree; 12 to 44 ps late at SS
+top-grt-26        f819aac  zsr_top       global route       -19.8     \         -35.1   0         \      823.1 x 205.2   scratch; late routes moved up; every partition within 22 ps
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,

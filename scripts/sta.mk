@@ -137,28 +137,31 @@ port-buffers:
 port-buffers-bad:
 	$(call sta_bad,port-buffers,buffer,zsr_lane,zsr_lane tb_wr_ready input meets [0-9]* pins other than a buffer input)
 
-# Early arrival at the stream unit's AXI inputs against its port_hold_budget,
-# from the routed unit and the top at STA_STAGE, one session a level and a
-# corner.
+# Early arrival at the partitions' straight port nets against their
+# budgets, from the routed partitions and the top at STA_STAGE, one
+# session a level and a corner.
 EARLY_CORNERS = SS TT FF
 EARLY_TOP_VIEWS ?= build/flow/zsr_top/views
 EARLY_STREAM_SDC ?= constraints/zsr_stream.sdc
-EARLY_STREAM_STAGE ?= final
+EARLY_PARTITION_STAGE ?= final
 EARLY_OUT = $(STA_CHECKS)/early-arrival
+EARLY_SDC = ZSR_LANE_SDC=constraints/zsr_lane.sdc ZSR_TOP_SDC=constraints/zsr_top.sdc
 
 .PHONY: early-arrival early-arrival-bad
 
 early-arrival:
 	cd $(ZSR_ROOT) && rm -rf $(EARLY_OUT) && mkdir -p $(EARLY_OUT)
 	cd $(ZSR_ROOT) && for corner in $(EARLY_CORNERS); do \
-	  $(STA_ENV) ZSR_STAGE=$(EARLY_STREAM_STAGE) ZSR_OUT=$(EARLY_OUT) ZSR_CORNER=$$corner ZSR_LEVEL=zsr_stream \
-	    $(STA_OPENROAD) $(STA_SCRIPTS)/early_arrival.tcl > $(EARLY_OUT)/zsr_stream_$$corner.log 2>&1 \
-	    || { tail -3 $(EARLY_OUT)/zsr_stream_$$corner.log; exit 1; }; \
+	  for level in zsr_lane zsr_stream; do \
+	    $(STA_ENV) ZSR_STAGE=$(EARLY_PARTITION_STAGE) ZSR_OUT=$(EARLY_OUT) ZSR_CORNER=$$corner ZSR_LEVEL=$$level \
+	      $(STA_OPENROAD) $(STA_SCRIPTS)/early_arrival.tcl > $(EARLY_OUT)/$${level}_$$corner.log 2>&1 \
+	      || { tail -3 $(EARLY_OUT)/$${level}_$$corner.log; exit 1; }; \
+	  done; \
 	  $(STA_ENV) ZSR_OUT=$(EARLY_OUT) ZSR_CORNER=$$corner ZSR_LEVEL=zsr_top ZSR_TOP_VIEWS=$(EARLY_TOP_VIEWS) \
 	    $(STA_OPENROAD) $(STA_SCRIPTS)/early_arrival.tcl > $(EARLY_OUT)/zsr_top_$$corner.log 2>&1 \
 	    || { tail -3 $(EARLY_OUT)/zsr_top_$$corner.log; exit 1; }; \
 	done
-	cd $(ZSR_ROOT) && $(STA_ENV) ZSR_OUT=$(EARLY_OUT) ZSR_CORNERS='$(EARLY_CORNERS)' ZSR_STREAM_SDC=$(EARLY_STREAM_SDC) \
+	cd $(ZSR_ROOT) && $(STA_ENV) ZSR_OUT=$(EARLY_OUT) ZSR_CORNERS='$(EARLY_CORNERS)' ZSR_STREAM_SDC=$(EARLY_STREAM_SDC) $(EARLY_SDC) \
 	  $(STA_OPENROAD) $(STA_SCRIPTS)/early_arrival_summary.tcl > $(EARLY_OUT)/summary.log 2>&1; \
 	cat $(EARLY_OUT)/summary.log; test -s $(EARLY_OUT)/summary.txt && ! grep -q "^early-arrival: FAIL" $(EARLY_OUT)/summary.txt
 
@@ -167,7 +170,7 @@ early-arrival-bad:
 	cd $(ZSR_ROOT) && test -s $(EARLY_OUT)/zsr_top_FF.txt || { echo "FAIL early-arrival-bad: run make early-arrival first"; exit 1; }
 	cd $(ZSR_ROOT) && rm -rf $(EARLY_OUT)-bad && mkdir -p $(EARLY_OUT)-bad && cp $(EARLY_OUT)/zsr_*_??.txt $(EARLY_OUT)-bad/
 	cd $(ZSR_ROOT) && sed 's/^set port_hold_budget .*/set port_hold_budget 200/' constraints/zsr_stream.sdc > $(EARLY_OUT)-bad/zsr_stream.sdc
-	cd $(ZSR_ROOT) && ! $(STA_ENV) ZSR_OUT=$(EARLY_OUT)-bad ZSR_CORNERS='$(EARLY_CORNERS)' ZSR_STREAM_SDC=$(EARLY_OUT)-bad/zsr_stream.sdc \
+	cd $(ZSR_ROOT) && ! $(STA_ENV) ZSR_OUT=$(EARLY_OUT)-bad ZSR_CORNERS='$(EARLY_CORNERS)' ZSR_STREAM_SDC=$(EARLY_OUT)-bad/zsr_stream.sdc $(EARLY_SDC) \
 	  $(STA_OPENROAD) $(STA_SCRIPTS)/early_arrival_summary.tcl > $(EARLY_OUT)-bad/summary.log 2>&1
-	cd $(ZSR_ROOT) && grep -q "^early-arrival: FAIL.* data .* early against a budget of -200.0 ps" $(EARLY_OUT)-bad/summary.log
+	cd $(ZSR_ROOT) && grep -q "^early-arrival: FAIL.* u_stream inputs .* early against a hold budget of -200.0 ps" $(EARLY_OUT)-bad/summary.log
 	@echo "early-arrival-bad: the check failed on the bad budget, as it must"

@@ -27,9 +27,12 @@ if {$tree} {
 # write_timing_model would otherwise add to every arc from the clock port.
 set file [open $::env(ZSR_PARTITION_SDC)]
 set constraints {}
+set drivers {}
 foreach line [split [read $file] "\n"] {
   if {![string match set_driving_cell* [string trim $line]]} {
     append constraints $line "\n"
+  } else {
+    lappend drivers $line
   }
 }
 close $file
@@ -51,6 +54,17 @@ if {$routed} {
 }
 set library [file join $views ${name}_$corner.lib]
 write_timing_model -library_name ${name}_$corner -cell_name $name $library
+
+# The view's clock-tree arcs give the earliest and latest register, while
+# the port budgets count from the mean arrival, which the top's tree must
+# match at the partition's pin. The mean goes beside the view, with the
+# clock port's driving cell as in the partition's own timing.
+foreach line $drivers {
+  eval $line
+}
+set file [open [file join $views ${name}_$corner.clock] w]
+puts $file [format "mean_clock_arrival %.2f" [mean_clock_arrival clk]]
+close $file
 
 # write_timing_model gives each data input a setup and hold check with no
 # dependence on the input's slew, and no slew limit. Behind every data

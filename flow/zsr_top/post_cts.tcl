@@ -5,6 +5,33 @@
 # now gets a buffer of its own just outside the partition, beside the pin.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+source $::env(ZSR_SDC)
+set_propagated_clock [all_clocks]
+
+proc zsr_location {object} {
+  set box [$object getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# A partition's registers are clocked at its pin's arrival plus their mean
+# arrival from the pin, which its views carry beside them (slow corner).
+proc zsr_view_insertion {master} {
+  set path [file join $::env(ZSR_VIEWS) ${master}_slow.clock]
+  if {![file exists $path]} {
+    error "post_cts: no mean clock arrival $path beside the $master slow view"
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp {mean_clock_arrival (-?[0-9.]+)} $text -> value]} {
+    error "post_cts: $path gives no mean_clock_arrival"
+  }
+  return $value
+}
+
+set ::zsr_partitions {}
 foreach partition [$block getInsts] {
   if {![[$partition getMaster] isBlock]} { continue }
   set pin [[$partition findITerm clk] getBBox]
@@ -21,35 +48,135 @@ foreach partition [$block getInsts] {
   set name [$partition getName]
   insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins [get_pins $name/clk] -location [list $x $y] \
     -buffer_name clkbuf_pin_$name -net_name clknet_pin_$name
+  dict set ::zsr_partitions $name [list $x $y [zsr_view_insertion [[$partition getMaster] getName]]]
   puts [format "post_cts: %s clk pin buffered at %.2f %.2f" $name $x $y]
+}
 
-  # At the fast corner a long wire to the pin buffer shrinks less than the
-  # buffers of the register tree, from which the port budgets count, so
-  # data from the top's ports reached the stream unit's AXI registers early
-  # and hold missed by 16.8 ps at FF (signoff-top-2). The route from the
-  # tree's leaf is cut into pieces of at most 60 um by buffers, so that
-  # its delay is mostly cell delay and scales with the tree across corners.
-  set load [[[[$partition findITerm clk] getNet] getFirstOutput] getInst]
-  set leaf [[[$load findITerm A] getNet] getFirstOutput]
-  if {$leaf eq "NULL"} {
-    puts "post_cts: $name clock buffer driven from the port, no route to cut"
-    continue
+# The tree builder hangs the partitions on a macro tree of its own, whose
+# composition of cells and wire differs from the register tree's: on the
+# routed views the stream unit's registers were clocked 88.5 ps after the
+# top's at SS and 60.9 ps at FF (top-grt-21), and with every pin on a
+# buffered route from the port the partitions came 24 to 45 ps early at FF
+# once balanced at SS (top-grt-24). Each pin's route therefore starts at a
+# node of the register tree (or the chain of delay buffers ahead of it),
+# the latest from which its registers still meet the mean of the top's,
+# so that the two share their path as far as possible and scale alike.
+# A route is estimated at 0.75 ps a um at SS with buffers every 60 um
+# (top-grt-23).
+set ::ps_per_um 0.75
+set chain {}
+for {set i 0} {[set inst [$block findInst delaybuf_${i}_clk]] ne "NULL"} {incr i} {
+  lappend chain $inst
+}
+if {![llength $chain]} {
+  error "post_cts: the tree builder left no delay buffer chain to balance with"
+}
+set first [lindex $chain 0]
+
+proc zsr_taps {} {
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(delaybuf_[0-9]+_clk|delaybuf_pad_clk[0-9]*|clkbuf_regs_0_clk|clkbuf_\S+_clk_regs)$} [$inst getName]]} { continue }
+    set output [$inst findITerm Y]
+    lassign [zsr_location $output] x y
+    lappend taps [list [$output getNet] $x $y [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
   }
-  lassign [[$leaf getInst] getLocation] leaf_x leaf_y
-  set leaf_x [expr {$leaf_x / double($dbu)}]
-  set leaf_y [expr {$leaf_y / double($dbu)}]
-  set length [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-  set repeaters [expr {int($length / 60.0)}]
-  set load [$load getName]
+  return $taps
+}
+
+proc zsr_estimate {tap x y} {
+  lassign $tap net tap_x tap_y arrival
+  return [expr {$arrival + (abs($x - $tap_x) + abs($y - $tap_y)) * $::ps_per_um}]
+}
+
+estimate_parasitics -placement
+set mean [mean_clock_arrival clk slow]
+set step [expr {[get_property [get_pins [$first getName]/Y] arrival_max_rise] \
+  - [get_property [get_pins [$first getName]/A] arrival_max_rise]}]
+
+# a partition that no tap reaches in time makes the register tree later
+set latest 0.0
+dict for {name place} $::zsr_partitions {
+  lassign $place x y inside
+  set earliest [tcl::mathfunc::min {*}[lmap tap [zsr_taps] {zsr_estimate $tap $x $y}]]
+  set latest [expr {max($latest, $earliest + $inside)}]
+}
+set added [expr {max(0, int(ceil(($latest - $mean) / $step)))}]
+for {set n 0} {$n < $added} {incr n} {
+  set last [lindex $chain end]
+  lassign [$last getLocation] x y
+  insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -net [get_nets [[[$last findITerm Y] getNet] getName]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name delaybuf_pad_clk -net_name delaynet_pad_clk
+}
+estimate_parasitics -placement
+set mean [mean_clock_arrival clk slow]
+puts [format "post_cts: top registers at %.1f ps after %d buffers added to the delay chain of %d" $mean $added [llength $chain]]
+set taps [zsr_taps]
+
+dict for {name place} $::zsr_partitions {
+  lassign $place x y inside
+  set wanted [expr {$mean - $inside}]
+  set best ""
+  set best_left 1e18
+  set earliest ""
+  foreach tap $taps {
+    set left [expr {$wanted - [zsr_estimate $tap $x $y]}]
+    if {$left >= 0 && $left < $best_left} {
+      set best $tap
+      set best_left $left
+    }
+    if {$earliest eq "" || [zsr_estimate $tap $x $y] < [zsr_estimate $earliest $x $y]} {
+      set earliest $tap
+    }
+  }
+  if {$best eq ""} {
+    set best $earliest
+  }
+  lassign $best tap_net tap_x tap_y arrival
+  set load [[[[$block findInst $name] findITerm clk] getNet] getFirstOutput]
+  set input [[$load getInst] findITerm A]
+  $input disconnect
+  $input connect $tap_net
+  estimate_parasitics -placement
+
+  # At the fast corner a long wire shrinks less than the buffers of the
+  # register tree, from which the port budgets count (signoff-top-2), so
+  # the route from the tap is cut by buffers every 60 um, the first beside
+  # the tap, and its delay is mostly cell delay, as in the tree.
+  set length [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+  set repeaters [expr {$length < 10.0 ? 0 : int(ceil($length / 60.0))}]
+  set load [[$load getInst] getName]
   for {set k $repeaters} {$k >= 1} {incr k -1} {
-    set fraction [expr {double($k) / ($repeaters + 1)}]
+    set fraction [expr {double($k - 1) / $repeaters}]
     insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins [get_pins $load/A] \
-      -location [list [expr {$leaf_x + ($x - $leaf_x) * $fraction}] [expr {$leaf_y + ($y - $leaf_y) * $fraction}]] \
+      -location [list [expr {$tap_x + ($x - $tap_x) * $fraction}] [expr {$tap_y + ($y - $tap_y) * $fraction}]] \
       -buffer_name clkbuf_route_${name}_$k -net_name clknet_route_${name}_$k
     set load [[[[[[$block findInst $load] findITerm A] getNet] getFirstOutput] getInst] getName]
   }
-  puts [format "post_cts: %s clock route of %.1f um from its leaf cut by %d buffers" $name $length $repeaters]
+  puts [format "post_cts: %s tapped from %s at %.2f %.2f (%.1f ps), %.1f um cut by %d buffers, %.1f ps estimated short of the top's mean" \
+    $name [$tap_net getName] $tap_x $tap_y $arrival $length $repeaters $best_left]
 }
+
+# the macro tree, left without a load
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf_|wire|load_slew|max_length)} [$inst getName]]} { continue }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$inst findITerm A] eq "NULL"} { continue }
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { continue }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set found 1
+  }
+}
+puts "post_cts: $removed clock buffers left without a load removed"
+estimate_parasitics -placement
 
 # Each partition reset stage joins the clock net of the nearest partition's
 # clock pin. Then the port budgets follow the built tree, so the
@@ -102,86 +229,75 @@ source $::env(ZSR_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Balance of the partitions and the register tree. A partition's register
-# latency is its clock pin's arrival plus the middle of its view's
-# min_clock_tree_path and max_clock_tree_path (slow corner, rising). The
-# partitions that come early are padded with buffers ahead of their pin
-# buffer up to the latest one. The tree builder puts a chain of delay
-# buffers (delaybuf_*) ahead of the register tree, and its own estimate
-# left the top's registers about 200 ps after the partitions' (top-cts-3),
-# so buffers leave the end of that chain until the top registers' mean
-# latency is nearest to the partitions'.
-proc zsr_view_insertion {master} {
-  set file [open [file join $::env(ZSR_VIEWS) ${master}_slow.lib]]
-  set text [read $file]
-  close $file
-  set values {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set pattern "timing_type : $type;"
-    append pattern {\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
-    if {![regexp $pattern $text -> value]} {
-      error "post_cts: no $type rise arc in the $master slow view"
-    }
-    lappend values $value
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-}
-
+# Balance of the partitions and the register tree. Each partition is
+# padded with buffers ahead of its pin buffer until its registers are
+# nearest to the mean of the top's.
 proc zsr_partition_latencies {} {
   set latencies {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} { continue }
-    set pin_latency [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-    dict set latencies [$inst getName] [expr {$pin_latency + [zsr_view_insertion [[$inst getMaster] getName]]}]
-  }
-  if {![dict size $latencies]} {
-    error "post_cts: no partition on the clock tree"
+  dict for {name place} $::zsr_partitions {
+    set pin_latency [get_property [get_pins $name/clk] arrival_max_rise]
+    dict set latencies $name [expr {$pin_latency + [lindex $place 2]}]
   }
   return $latencies
 }
 
-proc zsr_register_latency {} {
-  set sum 0.0
-  set count 0
-  foreach pin [get_pins -hierarchical */CLK] {
-    set inst [get_cells -of_objects $pin]
-    if {[regexp {^g_partition_reset} [get_full_name $inst]]} { continue }
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk"} { continue }
-    if {![regexp {^(SDF|DFF)} [get_property $inst ref_name]]} { continue }
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  if {$count == 0} {
-    error "post_cts: no top register on the clock tree"
-  }
-  return [expr {$sum / $count}]
-}
-
 proc zsr_report_latencies {when} {
-  set partitions [zsr_partition_latencies]
-  set text [format "post_cts: %s: top registers %.1f ps" $when [zsr_register_latency]]
-  dict for {name latency} $partitions {
+  set latencies [zsr_partition_latencies]
+  set text [format "post_cts: %s: top registers %.1f ps" $when [mean_clock_arrival clk slow]]
+  dict for {name latency} $latencies {
     append text [format ", %s %.1f" $name $latency]
   }
   puts $text
-  return $partitions
+  return $latencies
 }
 
-set chain {}
-for {set i 0} {[set inst [$block findInst delaybuf_${i}_clk]] ne "NULL"} {incr i} {
-  lappend chain $inst
-}
-if {![llength $chain]} {
-  error "post_cts: the tree builder left no delay buffer chain to balance with"
-}
-set first [lindex $chain 0]
-set step [expr {[get_property [get_pins [$first getName]/Y] arrival_max_rise] \
-  - [get_property [get_pins [$first getName]/A] arrival_max_rise]}]
-set partitions [zsr_report_latencies "before balance"]
-set target [tcl::mathfunc::max {*}[dict values $partitions]]
+set latencies [zsr_report_latencies "before balance"]
+set target [mean_clock_arrival clk slow]
 
-dict for {name latency} $partitions {
+# A partition that came late moves its route's first buffer up the path
+# from the port, to the node whose arrival is earlier by about as much.
+dict for {name latency} $latencies {
+  set late [expr {$latency - $target}]
+  if {$late < $step / 2.0} { continue }
+  set first [[[[$block findInst $name] findITerm clk] getNet] getFirstOutput]
+  set first [$first getInst]
+  while {1} {
+    set driver [[[$first findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match "clkbuf_route_${name}_*" [[$driver getInst] getName]]} { break }
+    set first [$driver getInst]
+  }
+  set input [$first findITerm A]
+  set net [$input getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { continue }
+  set from [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+  set best $net
+  set best_error $late
+  while {$driver ne "NULL"} {
+    set up [[[$driver getInst] findITerm A] getNet]
+    set driver [$up getFirstOutput]
+    if {$driver eq "NULL"} {
+      set arrival 0.0
+    } else {
+      set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    }
+    set error [expr {abs($late - ($from - $arrival))}]
+    if {$error < $best_error} {
+      set best $up
+      set best_error $error
+    }
+  }
+  if {$best ne $net} {
+    $input disconnect
+    $input connect $best
+    estimate_parasitics -placement
+    puts [format "post_cts: %s came %.1f ps late and moved up to %s" $name $late [$best getName]]
+  }
+}
+estimate_parasitics -placement
+set latencies [zsr_partition_latencies]
+
+dict for {name latency} $latencies {
   set pads [expr {int(round(($target - $latency) / $step))}]
   for {set n 0} {$n < $pads} {incr n} {
     set driver [[[[$block findInst $name] findITerm clk] getNet] getFirstOutput]
@@ -191,34 +307,10 @@ dict for {name latency} $partitions {
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name clkbuf_pad_$name -net_name clknet_pad_$name
   }
-  puts "post_cts: $name clock padded by $pads buffers"
+  puts "post_cts: $name clock padded by [expr {max(0, $pads)}] buffers"
 }
 estimate_parasitics -placement
-
-set change [expr {int(round(([zsr_register_latency] - $target) / $step))}]
-set change [expr {min($change, [llength $chain])}]
-for {set n 0} {$n < $change} {incr n} {
-  set inst [lindex $chain end-$n]
-  set in_net [[$inst findITerm A] getNet]
-  set out_net [[$inst findITerm Y] getNet]
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm getInst] eq $inst} { continue }
-    $iterm disconnect
-    $iterm connect $in_net
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $out_net
-}
-for {set n 0} {$n < -$change} {incr n} {
-  set last [lindex $chain end]
-  lassign [$last getLocation] x y
-  insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -net [get_nets [[[$last findITerm Y] getNet] getName]] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name delaybuf_pad_clk -net_name delaynet_pad_clk
-}
-puts [format "post_cts: the delay buffer chain of %d changed by %d buffers of %.1f ps" [llength $chain] [expr {-$change}] $step]
-estimate_parasitics -placement
-set partitions [zsr_report_latencies "after balance"]
+set partitions_after [zsr_report_latencies "after balance"]
 
 # The reset stages beside lanes 1 to 3 and the stream unit hang on the
 # partition pin nets, about 350 ps ahead of the registers around them, and
@@ -245,7 +337,7 @@ foreach partition [$block getInsts] {
   if {![llength $stages]} { continue }
   lassign $location x y
   set latency [get_property [get_pins $name/clk] arrival_max_rise]
-  set count [expr {int(round(([dict get $partitions $name] - $latency) / $step))}]
+  set count [expr {int(round(([dict get $partitions_after $name] - $latency) / $step))}]
   set loads $stages
   for {set n 0} {$n < $count} {incr n} {
     insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins $loads \

@@ -1,8 +1,7 @@
-# The stream unit's AXI inputs run straight from the top's ports, whose
-# budgets count from the mean arrival at the top's own registers, while
-# the unit's budgets count from the mean arrival at its registers. Their
-# difference is how early the data comes, and the unit's port_hold_budget
-# must cover it at every corner. One session reads one level at one corner.
+# The stream unit's AXI ports and the lanes' tile-buffer ports run straight
+# to the top's ports, whose budgets count from the mean arrival at the
+# top's own registers, while a partition's budgets count from the mean
+# arrival at its registers. One session reads one level at one corner.
 source [file join [file dirname [info script]] common.tcl]
 set corner $::env(ZSR_CORNER)
 set level $::env(ZSR_LEVEL)
@@ -49,9 +48,11 @@ set file [open $::env(ZSR_OUT)/${level}_$corner.txt w]
 puts $file "database $path"
 puts $file [format "mean %.1f" $mean]
 if {$level eq "zsr_top"} {
-  set pin [get_pins u_stream/clk]
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  set seconds [lindex [dict get $arrivals clk] 1]
-  puts $file [format "stream_pin %.1f" [sta::time_sta_ui $seconds]]
+  foreach instance {u_lane0 u_lane1 u_lane2 u_lane3 u_stream} {
+    set pin [get_pins $instance/clk]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set seconds [lindex [dict get $arrivals clk] 1]
+    puts $file [format "pin %s %.1f" $instance [sta::time_sta_ui $seconds]]
+  }
 }
 close $file
