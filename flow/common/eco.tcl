@@ -5,19 +5,114 @@ proc log_step {text} {
   puts [format "eco: %5d s  %s" [expr {[clock seconds] - $::started}] $text]
 }
 
-# The ECO runs as three sessions of the flow, each within the time that one
-# run may take: the edit step (ZSR_ECO_STEP edit) repairs, legalizes and
-# finds the pin access points, the route step routes the changed nets, and
-# the reroute step routes again the nets of any violation that the route
-# step left. A second detailed_route in the session of the first stopped
-# with DRT-0053 (lane-eco-2), so each round has a session of its own.
+# The ECO runs as sessions of the flow, each within the time that one run
+# may take: the edit step (ZSR_ECO_STEP edit) repairs, legalizes and finds
+# the pin access points, the route step routes the changed nets, and the
+# reroute step routes again around any violation that the route step left.
+# A second detailed_route in the session of the first stopped with DRT-0053
+# (lane-eco-2), so the reroute step starts each of its routing rounds and
+# checks as a session of its own (ZSR_ECO_STEP round and check).
 set step $::env(ZSR_ECO_STEP)
-if {$step eq "edit"} {
+set script [file normalize [info script]]
+
+# A report names the nets and the box of each violation, in microns. With
+# check set, only shorts and violations against a cell are read.
+proc violation_nets {report {check 0}} {
+  set nets [dict create]
+  set boxes {}
+  set count 0
+  if {![file exists $report]} {
+    error "eco: no report $report"
+  }
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set sources {}
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      if {$check && ![string match "*Short" $type] && ![string match "*inst:*" $sources]} {
+        continue
+      }
+      incr count
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          dict set nets $name 1
+        }
+      }
+      lappend boxes [list $x1 $y1 $x2 $y2]
+    }
+  }
+  close $channel
+  return [list $count [dict keys $nets] $boxes]
+}
+
+# The router's own count after a round misses violations against held
+# nets and cells, which it takes as fixed shapes: in eco1-4 it reported
+# none, while the routed lane still had a via of a freed net on a held
+# net's wire and held wires across new cells. Every round is therefore
+# checked afresh, in a session of its own, and the check's shorts and
+# violations against cells count with the router's. The check's other
+# violations also flag the signed-off lane, so they are left to sign-off.
+proc round_violations {round} {
+  lassign [violation_nets $::env(REPORTS_DIR)/5_route_drc_$round.rpt] count nets boxes
+  lassign [violation_nets $::env(REPORTS_DIR)/5_route_check_$round.rpt 1] checked checked_nets checked_boxes
+  return [list [expr {$count + $checked}] [lsort -unique [concat $nets $checked_nets]] [concat $boxes $checked_boxes] $checked]
+}
+
+proc run_session {step round margin} {
+  set ::env(ZSR_ECO_STEP) $step
+  set ::env(ZSR_ECO_ROUND) $round
+  set ::env(ZSR_ECO_MARGIN) $margin
+  set started [clock seconds]
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $::script \
+    >& $::env(LOG_DIR)/5_eco_${step}$round.log
+  return [expr {[clock seconds] - $started}]
+}
+
+# reroute rounds
+# Each round frees the nets named in the violations that the last round
+# left and every held net whose wires pass within a margin of them, and the
+# margin widens from round to round. Once the rounds have routed for 45
+# minutes, or the margins are used up, a last round routes every signal net
+# of the partition again from its guides, with placement and clock tree
+# kept. ZSR_ECO_RESUME continues a stopped step from the database of the
+# round that it names.
+if {$step eq "reroute"} {
+  set margins {1.0 2.0 4.0}
+  set budget 2700
+  set routing 0
+  set round 1
+  set margin ""
+  if {[info exists ::env(ZSR_ECO_RESUME)]} {
+    set round $::env(ZSR_ECO_RESUME)
+  }
+  while 1 {
+    set seconds [run_session check $round ""]
+    lassign [round_violations $round] count nets boxes shorts
+    log_step "round $round checked in $seconds s: $count violations ($shorts found by the check) on [llength $nets] nets"
+    if {$count == 0 || $margin eq "all"} {
+      break
+    }
+    incr round
+    set margin [lindex $margins [expr {$round - 2}]]
+    if {$margin eq "" || $routing >= $budget} {
+      set margin all
+    }
+    log_step "round $round: margin $margin um"
+    set seconds [run_session round $round $margin]
+    incr routing $seconds
+    lassign [violation_nets $::env(REPORTS_DIR)/5_route_drc_$round.rpt] count
+    log_step "round $round routed in $seconds s: $count violations reported by the router"
+  }
+  load_design 5_eco_round$round.odb 5_eco_edit.sdc
+} elseif {$step eq "edit"} {
   load_design routed.odb routed.sdc
 } elseif {$step eq "route"} {
   load_design 5_eco_edit.odb 5_eco_edit.sdc
+} elseif {$step eq "check"} {
+  load_design 5_eco_round$::env(ZSR_ECO_ROUND).odb 5_eco_edit.sdc
 } else {
-  load_design 5_eco_round1.odb 5_eco_edit.sdc
+  load_design 5_eco_round[expr {$::env(ZSR_ECO_ROUND) - 1}].odb 5_eco_edit.sdc
 }
 set block [ord::get_db_block]
 
@@ -371,14 +466,18 @@ if {$step eq "edit"} {
     return $shapes
   }
 
+  proc wire_shapes {nets} {
+    write_def $::env(RESULTS_DIR)/5_eco_held.def
+    set shapes [def_wire_shapes $::env(RESULTS_DIR)/5_eco_held.def $nets]
+    file delete $::env(RESULTS_DIR)/5_eco_held.def
+    return $shapes
+  }
+
   # Held nets become special nets with their shapes as special wires, and
   # get their own wires back after routing. Their guides are kept aside,
   # since the router reads a special net's guides too.
-  proc hold_nets {held} {
+  proc hold_nets {held shapes} {
     set block [ord::get_db_block]
-    write_def $::env(RESULTS_DIR)/5_eco_held.def
-    set shapes [def_wire_shapes $::env(RESULTS_DIR)/5_eco_held.def $held]
-    file delete $::env(RESULTS_DIR)/5_eco_held.def
     set wires [dict create]
     dict for {name net} $held {
       set wire [$net getWire]
@@ -437,29 +536,6 @@ if {$step eq "edit"} {
     }
   }
 
-  # The router's report names the nets of each violation that it left.
-  proc violation_nets {report} {
-    set nets [dict create]
-    set count 0
-    if {![file exists $report]} {
-      error "eco: the router wrote no report $report"
-    }
-    set channel [open $report]
-    while {[gets $channel line] >= 0} {
-      if {[string match "violation type:*" $line]} {
-        incr count
-      } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-        foreach source $sources {
-          if {[regexp {^net:(.+)$} $source -> name]} {
-            dict set nets $name 1
-          }
-        }
-      }
-    }
-    close $channel
-    return [list $count [dict keys $nets]]
-  }
-
   proc route_round {round iterations} {
     set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_$round.rpt \
       -output_maze $::env(RESULTS_DIR)/maze.log -no_pin_access -drc_report_iter_step 1 -verbose 1 \
@@ -488,14 +564,14 @@ if {$step eq "edit"} {
         dict set held [$net getName] $net
       }
     }
-    set wires [hold_nets $held]
+    set wires [hold_nets $held [wire_shapes $held]]
     log_step "[dict size $changed] nets to route, [dict size $held] held"
     # In lane-eco-1 the router was down to one violation after its fifth
     # pass and spent 55 more on it, a short against a held net that it may
     # not move; the first round therefore ends after 12 passes.
     lassign [route_round 1 12] count nets
     release_nets $wires
-    # the held nets get their guides back for the second round
+    # the held nets get their guides back for the reroute rounds
     dict for {name net} $held {
       if {[dict exists $::saved_guides $name]} {
         restore_guides $net
@@ -509,50 +585,149 @@ if {$step eq "edit"} {
     close $output
     write_db $::env(RESULTS_DIR)/5_eco_round1.odb
     log_step "$count routing violations on [llength $nets] nets left to the reroute step"
-  } else {
+  } elseif {$step eq "check"} {
+    # The check of the whole lane took 25 GB and was stopped for memory, so
+    # it covers the violations of this round and the last one, with 20 um
+    # around them, and sign-off checks the rest.
+    set round $::env(ZSR_ECO_ROUND)
+    set reports [list $::env(REPORTS_DIR)/5_route_drc_$round.rpt $::env(REPORTS_DIR)/5_route_drc_[expr {$round - 1}].rpt]
+    set boxes {}
+    foreach report $reports {
+      if {[file exists $report]} {
+        lappend boxes {*}[lindex [violation_nets $report] 2]
+      }
+    }
+    set report $::env(REPORTS_DIR)/5_route_check_[expr {$round - 1}].rpt
+    if {[file exists $report]} {
+      lappend boxes {*}[lindex [violation_nets $report 1] 2]
+    }
+    set output $::env(REPORTS_DIR)/5_route_check_$round.rpt
+    if {[llength $boxes]} {
+      set units [$block getDbUnitsPerMicron]
+      set die [$block getDieArea]
+      lassign [lindex $boxes 0] left bottom right top
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        set left [expr {min($left, $x1)}]
+        set bottom [expr {min($bottom, $y1)}]
+        set right [expr {max($right, $x2)}]
+        set top [expr {max($top, $y2)}]
+      }
+      set region [list [expr {max([$die xMin], round(($left - 20) * $units))}] [expr {max([$die yMin], round(($bottom - 20) * $units))}] \
+        [expr {min([$die xMax], round(($right + 20) * $units))}] [expr {min([$die yMax], round(($top + 20) * $units))}]]
+      drt::check_drc -box $region -output_file $output
+      log_step "round $round checked in ($region)"
+    } else {
+      close [open $output w]
+      log_step "round $round has no violations to check around"
+    }
+  } elseif {$step eq "round"} {
+    set round $::env(ZSR_ECO_ROUND)
+    set margin $::env(ZSR_ECO_MARGIN)
+    lassign [round_violations [expr {$round - 1}]] count named boxes
+    set routed [dict create]
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set routed [$net getName] $net
+      }
+    }
 
-    # second round: every net named in a violation that the first left, held
-    # or changed, is routed again from its guides, and all others are held
-    set channel [open $::env(RESULTS_DIR)/5_eco_violations.txt]
-    set nets [split [string trim [read $channel]] "\n"]
-    close $channel
-    set count 0
+    # nets to free
     set free [dict create]
-    foreach name $nets {
-      if {$name eq ""} { continue }
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net isSpecial]} { continue }
+    if {$margin eq "all"} {
+      set free $routed
+      set passes 64
+    } else {
+      set shapes [wire_shapes $routed]
+      foreach name $named {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set free $name $net
+        }
+      }
+      set units [$block getDbUnitsPerMicron]
+      set near {}
+      set region {}
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        set box [list [expr {round(($x1 - $margin) * $units)}] [expr {round(($y1 - $margin) * $units)}] \
+          [expr {round(($x2 + $margin) * $units)}] [expr {round(($y2 + $margin) * $units)}]]
+        lappend near $box
+        if {$region eq ""} {
+          set region $box
+        } else {
+          lassign $region left bottom right top
+          set region [list [expr {min($left, [lindex $box 0])}] [expr {min($bottom, [lindex $box 1])}] \
+            [expr {max($right, [lindex $box 2])}] [expr {max($top, [lindex $box 3])}]]
+        }
+      }
+      lassign $region region_left region_bottom region_right region_top
+      dict for {name net_shapes} $shapes {
+        if {[dict exists $free $name]} { continue }
+        foreach shape $net_shapes {
+          if {[llength $shape] == 3} {
+            lassign $shape via x1 y1
+            set x2 $x1
+            set y2 $y1
+          } else {
+            lassign $shape layer x1 y1 x2 y2
+          }
+          if {$x1 > $region_right || $x2 < $region_left || $y1 > $region_top || $y2 < $region_bottom} {
+            continue
+          }
+          set hit 0
+          foreach box $near {
+            lassign $box left bottom right top
+            if {$x1 <= $right && $x2 >= $left && $y1 <= $top && $y2 >= $bottom} {
+              set hit 1
+              break
+            }
+          }
+          if {$hit} {
+            dict set free $name [dict get $routed $name]
+            break
+          }
+        }
+      }
+      set passes 12
+    }
+    dict for {name net} $free {
       if {![llength [$net getGuides]]} {
         log_step "$name has no guides and stays as it is"
-        continue
+        dict unset free $name
       }
-      dict set free $name $net
     }
-    if {[dict size $free]} {
-      set held [dict create]
-      foreach net [$block getNets] {
-        if {[$net isSpecial] || [dict exists $free [$net getName]]} { continue }
-        if {[$net getWire] ne "NULL"} {
-          dict set held [$net getName] $net
-        }
+
+    set held [dict create]
+    dict for {name net} $routed {
+      if {![dict exists $free $name]} {
+        dict set held $name $net
       }
-      set wires [hold_nets $held]
-      dict for {name net} $free {
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        puts "eco: second round reroutes $name"
-      }
-      log_step "[dict size $free] nets named in violations to route again, [dict size $held] held"
-      lassign [route_round 2 64] count nets
-      release_nets $wires
-      log_step "held nets released with their wires unchanged"
-    } else {
-      log_step "no violation left by the first round"
     }
+    if {$margin eq "all"} {
+      set shapes [wire_shapes $held]
+    }
+    set wires [hold_nets $held $shapes]
+    dict for {name net} $free {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    log_step "round $round: [llength $named] nets named in $count violations,\
+  [dict size $free] nets freed (margin $margin), [dict size $held] held"
+    lassign [route_round $round $passes] count nets
+    release_nets $wires
+    dict for {name net} $held {
+      if {[dict exists $::saved_guides $name]} {
+        restore_guides $net
+      }
+    }
+    log_step "held nets released with their wires and guides unchanged"
+    write_db $::env(RESULTS_DIR)/5_eco_round$round.odb
+  } else {
     # A violation left is not an error of the stage: sign-off's routing check
     # reports it.
-    log_step "$count routing violations left"
+    log_step "$count routing violations left after round $round"
 
     # The kit has no antenna rules, so a violation here is an error of the
     # flow and stops it.
