@@ -91,10 +91,10 @@ U2     high      Reload takes 63.71 cycles a tile at the bench's own R order  Fi
                  but 63.71 to 66.79 (mean 65.30) over eight orders, and       cause in the RTL. The bench reports the worst of at least    alone and together, and the top's goals on the
                  67.50 while saves run. Gate-level simulation fails from two  eight orders, alone and with saves.                          concurrent figures (``bench-8`` gives the spread,
                  random starts.                                                                                                            and no fix has run yet)
-U3     high      Hold misses by 25.5 ps in the stream unit at FF, 16.8 ps at  The top's route to each partition clock pin is built to      open: flat timing at every corner against each
-                 the top and 27.1 ps in flat timing, all on the AXI inputs.   track the register tree across corners, and what remains is  level's own sign-off run (``checks-final-3`` gives
-                 The top's long clock wire to the stream unit scales across   repaired on branches that only a port's path uses.           the misses)
-                 corners unlike its register tree, and the 60 ps early-
+U3     high      Hold misses by 25.5 ps in the stream unit at FF, 16.8 ps at  The top's route to each partition clock pin is built to      partly closed: every partition within 22 ps of the
+                 the top and 27.1 ps in flat timing, all on the AXI inputs.   track the register tree across corners, and what remains is  top at SS, TT and FF, and the hold budgets set from
+                 The top's long clock wire to the stream unit scales across   repaired on branches that only a port's path uses.           it (``top-grt-26``); flat timing and each level's
+                 corners unlike its register tree, and the 60 ps early-                                                                    sign-off on the routed top still to run
                  arrival budget meets thin setup slack on the same D pins.
 U4     medium    Tie-driven partition outputs (``st_reg_rd_data[31:16]``,     The top ties those ports and their loads itself and leaves   open: the top's sign-off electrical group
                  ``sv_hdr[7:6]``) cross the top with no timing arc, with up   the partition pins unloaded, listed in the interface         (``signoff-top-2`` gives the miss)

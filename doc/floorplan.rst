@@ -223,13 +223,23 @@ Clock structure
 ---------------
 
 ``clk`` and ``pclk`` enter on the west edge. The top's ``clk`` tree drives
-the top's own registers and the ``clk`` pins of the five partitions, which
-lie on the partitions' north edges. Each partition has its own tree behind
-its pin, so the top balances its registers against the partitions' clock
-latency as given in their timing views. ``pclk`` reaches only the APB side
-of the register crossing in the north-west corner. Port budgets are counted
-from the mean clock arrival at the registers (``at_mean_arrival``), and the
-constraints are read again after the tree is built.
+the top's own registers through a chain of delay buffers, and the ``clk``
+pins of the five partitions, which lie on the partitions' north edges. Each
+partition has its own tree behind its pin. Port budgets are counted from
+the mean clock arrival at the registers (``at_mean_arrival``), at every
+level, so a partition's registers must be clocked with the top's. Each
+partition's view carries that mean from its pin beside it. The pin gets a
+buffer beside it, and its route, cut by a buffer every 60 um, starts at
+the node of the delay chain or the register tree from which the
+partition's registers meet the top's mean. A route that still comes late
+moves up the path, and one that comes early is padded. The routes thus
+consist of the same buffers as the register tree and follow it across the
+corners: every partition is within 22 ps of the top at SS, TT and FF
+(``top-grt-26``). The partitions' hold budgets at the ports that run
+straight to the top's ports come from those figures (``make
+early-arrival``). ``pclk`` reaches only the APB side of the register
+crossing in the north-west corner. The constraints are read again after
+the tree is built.
 
 Inside each partition the SRAM clock pins are taken off the clock net
 before the tree is built and joined afterwards to the leaf net of the
