@@ -147,7 +147,7 @@ top-grt-23        f819aac  zsr_top       global route       -36.0     \         
 top-grt-24        f819aac  zsr_top       global route       -14.9     \         +8.5    0         \      823.1 x 205.2   scratch; partitions 10 ps late at SS; not kept
 top-grt-25        f819aac  zsr_top       global route       -46.1     \         -50.6   0         \      823.1 x 205.2   scratch; routes from the register tree; 12 to 44 ps late at SS
 top-grt-26        f819aac  zsr_top       global route       -19.8     \         -35.1   0         \      823.1 x 205.2   scratch; late routes moved up; every partition within 22 ps
-eco1-4            6c4466f  zsr_lane      ECO 1, route       +2.9      \         +10.8   \         16     \               round 2 at 0 router violations, 8 shorts at sign-off; round 3 running
+eco1-4            6c4466f  zsr_lane      ECO 1, route       +2.9      \         +10.8   \         16     \               round 2 at 0 router violations, 8 shorts at sign-off; round 3 stopped for memory
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,

@@ -62,21 +62,20 @@ lane, and converged more slowly than the second::
 
     eco:    47 s  round 3: 12 nets named in 17 violations, 1133 nets freed (margin 2.0), 62865 held
 
-Its guide-tile passes ran on one thread for 5 to 7 minutes each, and its
-first stubborn-tile pass (the tenth) was at 30% with 46 violations after
-11 minutes, at 18:40, when this record was written. The round was left
-running. It is followed, without a hand in between, by the reroute step
-resumed from it (``ZSR_ECO_RESUME=3``: its check, a fourth round at 4 um
-if anything is left, then the step's end), ORFS's finish and GDS, the
-snapshot, ``eco1-views``, the ECO's own checks and a second sign-off run.
-None of those had results by then.
+Its guide-tile passes ran on one thread for 5 to 7 minutes each. Its
+first stubborn-tile pass (the tenth) was at 40% with 38 violations after
+14 minutes when the round was stopped at 18:42 by a watch on the machine's
+memory, set to stop it below 2.5 GB free, since two other ECO routes
+were running with 23 and 16 GB. The round wrote no database, so nothing
+after it ran: the reroute step resumed from it, ORFS's finish, the views,
+the ECO's own checks and a second sign-off run.
 
 ==========  ======  =============  ======  ==========================================  ==========  =========
 round       margin  nets freed     passes  violations after each pass                  time        peak
 ==========  ======  =============  ======  ==========================================  ==========  =========
 1 (eco1-3)  \       1,088 changed  12      2502 ... 150                                17 min 49   9.7 GB
 2           1 um    3,306          8       4655, 1186, 779, 71, 8, 8, 8, 0             43 min 08   16.9 GB
-3           2 um    1,133          12      3896, 1385, 1241, 405, 235, 126, 87, 70...  running     13.1 GB
+3           2 um    1,133          12      3896, 1385, 1241, 405, 235, 126, 87, 70...  stopped     13.1 GB
 ==========  ======  =============  ======  ==========================================  ==========  =========
 
 Timing
@@ -134,8 +133,11 @@ same lane, with ``ECO1_START`` set to the lane's final folder.
 What went unchecked
 -------------------
 
-The third round and everything after it have no results yet, so ECO 1
-still has no lane that sign-off passes. The check of each round covers
+The third round was stopped and has no results, so ECO 1 still has no
+lane that sign-off passes. It can be run again from the second round's
+database by hand (``ZSR_ECO_STEP=round ZSR_ECO_ROUND=3 ZSR_ECO_MARGIN=2.0``
+with ``5_route_check_2.rpt`` in place), followed by the reroute step with
+``ZSR_ECO_RESUME=3``, when about 15 GB is free. The check of each round covers
 only 20 um around the violations, so sign-off's routing check remains the
 judge of the whole lane. Whether the router's blindness to vias on held
 wires comes from the held nets being special nets was not found out, and
