@@ -147,7 +147,11 @@ top-grt-23        f819aac  zsr_top       global route       -36.0     \         
 top-grt-24        f819aac  zsr_top       global route       -14.9     \         +8.5    0         \      823.1 x 205.2   scratch; partitions 10 ps late at SS; not kept
 top-grt-25        f819aac  zsr_top       global route       -46.1     \         -50.6   0         \      823.1 x 205.2   scratch; routes from the register tree; 12 to 44 ps late at SS
 top-grt-26        f819aac  zsr_top       global route       -19.8     \         -35.1   0         \      823.1 x 205.2   scratch; late routes moved up; every partition within 22 ps
-eco1-4            6c4466f  zsr_lane      ECO 1, route       +2.9      \         +10.8   \         16     \               round 2 at 0 router violations, 8 shorts at sign-off; round 3 stopped for memory
+eco1-4            5d20fa1  zsr_lane      ECO 1, route       +2.9      \         +10.8   \         16     \               round 2 at 0 router violations, 8 shorts at sign-off; round 3 stopped for memory
+stream-eco-23     d09ff70  zsr_stream    ECO stage, edit    +5.6      \         +12.0   \         1      405.4 x 57.2    new AXI budgets close in the edit step; one short left by the rounds
+lane-eco-10       5d20fa1  zsr_lane      ECO stage, GDS     +16.2     0.0       +12.0   \         0      197.5 x 127.4   same database as lane-eco-5 under the new output budget
+signoff-lane-9    5d20fa1  zsr_lane      sign-off           +4.5      \         +10.8   \         0      197.5 x 127.4   SIGNOFF PASS, 28 checks, new constraints
+stream-eco-24     5d20fa1  zsr_stream    ECO stage, route   \         \         \       \         7      405.4 x 57.2    killed for memory in the route round (31.6 GB) and the check (43.8 GB)
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,

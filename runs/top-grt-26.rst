@@ -1,5 +1,5 @@
 top-grt-23 to -26: the partitions' clock routes start in the register tree
-=========================================================================
+==========================================================================
 
 The top of ``f819aac`` with the changed clock hook (``flow/zsr_top/post_cts.tcl``)
 ran to global routing four times in a scratch folder, on views of the

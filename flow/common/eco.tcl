@@ -588,7 +588,7 @@ if {$step eq "edit"} {
   } elseif {$step eq "check"} {
     # The check of the whole lane took 25 GB and was stopped for memory, so
     # it covers the violations of this round and the last one, with 20 um
-    # around them, and sign-off checks the rest.
+    # around each, and sign-off checks the rest.
     set round $::env(ZSR_ECO_ROUND)
     set reports [list $::env(REPORTS_DIR)/5_route_drc_$round.rpt $::env(REPORTS_DIR)/5_route_drc_[expr {$round - 1}].rpt]
     set boxes {}
@@ -602,21 +602,32 @@ if {$step eq "edit"} {
       lappend boxes {*}[lindex [violation_nets $report 1] 2]
     }
     set output $::env(REPORTS_DIR)/5_route_check_$round.rpt
+    # One region a violation: the stream unit's violations lay across the
+    # die, and a check of the box around all of them was stopped for
+    # memory at 43.8 GB (stream-eco-24).
     if {[llength $boxes]} {
       set units [$block getDbUnitsPerMicron]
       set die [$block getDieArea]
-      lassign [lindex $boxes 0] left bottom right top
+      set parts {}
       foreach box $boxes {
         lassign $box x1 y1 x2 y2
-        set left [expr {min($left, $x1)}]
-        set bottom [expr {min($bottom, $y1)}]
-        set right [expr {max($right, $x2)}]
-        set top [expr {max($top, $y2)}]
+        set region [list [expr {max([$die xMin], round(($x1 - 20) * $units))}] [expr {max([$die yMin], round(($y1 - 20) * $units))}] \
+          [expr {min([$die xMax], round(($x2 + 20) * $units))}] [expr {min([$die yMax], round(($y2 + 20) * $units))}]]
+        if {[lsearch -exact $parts $region] >= 0} { continue }
+        set part $output.[llength $parts]
+        drt::check_drc -box $region -output_file $part
+        lappend parts $region
+        log_step "round $round checked in ($region)"
       }
-      set region [list [expr {max([$die xMin], round(($left - 20) * $units))}] [expr {max([$die yMin], round(($bottom - 20) * $units))}] \
-        [expr {min([$die xMax], round(($right + 20) * $units))}] [expr {min([$die yMax], round(($top + 20) * $units))}]]
-      drt::check_drc -box $region -output_file $output
-      log_step "round $round checked in ($region)"
+      set channel [open $output w]
+      for {set k 0} {$k < [llength $parts]} {incr k} {
+        if {![file exists $output.$k]} { continue }
+        set part [open $output.$k]
+        puts -nonewline $channel [read $part]
+        close $part
+        file delete $output.$k
+      }
+      close $channel
     } else {
       close [open $output w]
       log_step "round $round has no violations to check around"

@@ -17,35 +17,40 @@ inward, with the save path to the west and the reload path to the east.
 
 ## Status
 
-**Not signed off as a whole.** The codec lane is rebuilt and signed off:
-SIGNOFF PASS in `signoff-lane-8`. The stream unit is now 11 band periods
-high and routed with no violation, but not yet through its ECO stage or
-signed off (`runs/stream-grt-20.rst`, `runs/stream-route-21.rst`); its AXI output
-slices changed after freeze for the AXI-input hold (`c7161e3`). The top
-has not been built on the new outline. The README's figures come from
-commit `9927b3e` and the runs that it names; the routed figures of the
-first full pass, on the old outline, are in `runs/` and are not repeated.
+**Not signed off as a whole.** The codec lane is signed off again under
+its new output hold budget: SIGNOFF PASS in `signoff-lane-9`, on the same
+database as `signoff-lane-8`. The top's clock now reaches every partition
+from its own register tree, and on global routing every partition's
+registers are clocked within 22 ps of the top's at SS, TT and FF, against
+61 to 89 ps for the stream unit before (`runs/top-grt-26.rst`, scratch).
+The stream unit's hold budgets come from those figures, and its ECO stage
+then meets setup and hold in its edit step, but no route of it had been
+finished (`runs/stream-eco-24.rst`). The top has not been built on the new
+outline. The README's figures come from commit `5d20fa1` and the runs
+that it names; the routed figures of the first full pass, on the old
+outline, are in `runs/` and are not repeated.
 
 - `zsr_lane`, 199.69 x 129.6 um (25,880 um2 against a goal of 26,700):
-  rebuilt from its sources on a new machine and routed with no violation,
-  its ECO stage included (`lane-route-5`), and signed off: SIGNOFF PASS in
-  `signoff-lane-8` at `e09ca60`, 28 checks. Setup +4.5 ps, hold +10.8 ps,
-  IR drop 0.30%, clock slew 41.8 ps, gate-level simulation 22 of 22,
-  coverage 100%, mutants 29 of 30, DRC, LVS and routing pass.
-- `zsr_stream`, now 407.59 x 59.4 um (24,211 um2 against 24,600) at a
+  routed with no violation, its ECO stage included (`lane-route-5`,
+  `lane-eco-10`), and signed off: SIGNOFF PASS in `signoff-lane-9`, 28
+  checks. Setup +4.5 ps, hold +10.8 ps, IR drop 0.30%, clock slew
+  41.8 ps, gate-level simulation 22 of 22, coverage 100%, mutants 29 of
+  30, DRC, LVS and routing pass.
+- `zsr_stream`, 407.59 x 59.4 um (24,211 um2 against 24,600) at a
   starting utilization of 47.1% against the plan's 50%, with the links of
-  lanes 0 and 3 on its west and east edges. Global routing had not
-  converged at 9 or 10 band periods over the reorder-buffer macros, and
-  ORFS's port buffers had been left up to 250 um from their pins; with the
-  buffers put back beside their pins and an eleventh period it converges
-  with no overflow (`stream-grt-20`). On the RTL of `c7161e3` placement
-  gives setup +7.7 ps, and detailed routing ends with no violation. Before
-  its ECO stage the sign-off command reads setup -26.4 ps (32 R data
-  endpoints), hold -24.9 ps at FF (55 endpoints from `axi_rvalid`) and 59
-  pins over the slew limit (`runs/stream-route-21.rst`, not recorded).
-- `zsr_top`: its command path changed after freeze (`dcabc31`, below).
-  Its derived die on the new stream unit is 823.07 x 216.0 um (3.81:1,
-  177,782 um2). Not built on the new outline.
+  lanes 0 and 3 on its west and east edges (`stream-grt-20`), routed with
+  no violation (`stream-route-21`). Its ECO stage with the new AXI
+  budgets (inputs 30 ps early, outputs 40 ps early) takes setup from
+  -26.3 to +5.6 ps and meets hold at FF with the flow's 12 ps margin in
+  its edit step (`stream-eco-23`). One run of its routing rounds left one
+  short, and two were killed for memory (31.6 GB in the first round,
+  43.8 GB in a check of one box around all its violations, now one box a
+  violation). Not signed off.
+- `zsr_top`: its derived die is 823.07 x 216.0 um (3.81:1, 177,782 um2).
+  Global routing on the routed partitions' views has no overflow
+  (`top-grt-26`, scratch), with setup -19.8 ps and hold -35.1 ps at the
+  flow's repair, both on the stream unit's view of `stream-eco-22`. Not
+  built in the main build folder.
 
 Throughput is closed at the RTL. With saves and reloads queued apart at
 the top, a reload no longer waits for a save's last write response, and
@@ -63,11 +68,12 @@ at every level on that RTL (`bench-10`).
 | reload throughput, alone and with saves | 64 cycles a tile | 64.00 and 64.00 at the worst of ten read orders | bench-10, bench-11 |
 | release latency, tiles up to 4:1 | 24 cycles | 18 | bench-10 |
 | release latency, cleared tiles | 24 cycles | 42 (open, tile-buffer port bound) | bench-10 |
-| setup WNS, routed, SS with OCV | 0 | lane +4.5 ps; stream unit and top not routed on the new outline | signoff-lane-8 |
-| hold WNS, routed, every corner | 0 | lane +10.8 ps; stream unit and top not routed | signoff-lane-8 |
-| gate-level simulation | every run passes | lane 22 of 22 | signoff-lane-8 |
-| DRC, LVS, router | the deck's rules, the specification's limits | lane passes | signoff-lane-8 |
-| IR drop per rail | 1.0% in a partition, 2.0% at the top, 3% in all | lane 0.30% | signoff-lane-8 |
+| setup WNS, routed, SS with OCV | 0 | lane +4.5 ps; stream unit +5.6 ps in its ECO edit step, not yet routed; top not routed | signoff-lane-9, stream-eco-23 |
+| hold WNS, routed, every corner | 0 | lane +10.8 ps; stream unit and top not routed | signoff-lane-9 |
+| gate-level simulation | every run passes | lane 22 of 22 | signoff-lane-9 |
+| DRC, LVS, router | the deck's rules, the specification's limits | lane passes | signoff-lane-9 |
+| IR drop per rail | 1.0% in a partition, 2.0% at the top, 3% in all | lane 0.30% | signoff-lane-9 |
+| partition registers against the top's, every corner | each partition's port hold budgets, and at SS its 20 ps setup margin | within 22 ps (stream unit 19.4 ps late at SS), at global route, an estimate | top-grt-26 |
 | slew, capacitance, clock slew | 0.32 ns, 23.04 fF, 60 ps | lane within all three (clock slew 41.8 ps) | signoff-lane-8 |
 | SLVT share of cells | 28% at most | lane 9.0%, stream unit 3.9% placed | lane-route-5, stream-grt-15 |
 | starting utilization | lane 46%, stream 50% | 45.8%, 47.1% (open: the stream unit's width is held by the links of lanes 0 and 3) | lane-route-5, stream-grt-20 |
@@ -112,7 +118,12 @@ Closed:
   every read order (`bench-10`, `bench-11`), with coverage and mutants
   passing at every level,
 - the codec lane on its 4:1 outline, from its sources to GDS with its ECO
-  stage, signed off (`lane-route-5`, SIGNOFF PASS in `signoff-lane-8`),
+  stage, signed off (`lane-route-5`, SIGNOFF PASS in `signoff-lane-8` and,
+  under the tile-buffer output budget, `signoff-lane-9`),
+- the top's clock to the partitions: each pin's route starts in the
+  register tree, and every partition is within 22 ps of the top at every
+  corner (`top-grt-26`); `make early-arrival` now covers every partition
+  and both hold sides,
 - ECO 1's range check in three register stages, which meets setup by
   +57.2 ps on the routed lane at global-route parasitics, proved equal to
   its patched RTL with no base cell moved (`runs/eco1-2.rst`),
@@ -129,19 +140,11 @@ Closed:
 Open, each with its figure in `signoff/pending` where the sign-off command
 reads it:
 
-- the routed stream unit's ECO stage, sign-off and views: setup -26.4 ps
-  on the R data inputs, hold -24.9 ps at FF from `axi_rvalid`, whose
-  capture leaf is late, and 59 pins over the slew limit
-  (`stream-route-21`); its starting utilization of 47.1% against 50%,
-- the top's clock route to the stream unit's pin: on the routed unit's
-  views the unit's registers are clocked 61 to 89 ps after the top's own
-  (`make early-arrival` fails against the unit's 60 ps budget), which also
-  costs 72.8 ps of setup on `axi_wdata` at the top (`top-grt-21`),
-- the stream unit after its ECO stage (`stream-eco-22`, routed with no
-  violation, slew and capacitance passing): setup -26.3 ps on 9 R data
-  endpoints and hold -35.5 ps at FF on 105 endpoints from `axi_arready`,
-  both at the unit's AXI budgets until the top's clock fix
-  (`runs/stream-eco-21.rst`),
+- the stream unit's ECO stage to GDS with the new budgets, its sign-off
+  and views; its starting utilization of 47.1% against 50%,
+- the top in the main build folder on the new views, then `make
+  early-arrival` on the routed top (the estimate at `top-grt-26` reads
+  the stream unit 19.4 ps late at SS against a 20 ps setup margin),
 - the top on the new views: the clock routes to the partitions cut every
   60 um against the AXI-input hold, the grid's via stacks judged by DRC
   with IR drop, port-register skew, and the M6 bands across the routed top
@@ -150,10 +153,11 @@ reads it:
   outline's final databases (`make -k checks`),
 - release latency of cleared tiles, 42 cycles against 24, bound by the
   tile-buffer write port,
-- ECO 1's route on the routed lane: its reroute round left 5 shorts
-  between new nets and held neighbours beside the compressor after 53
-  passes and was stopped (`runs/eco1-3.rst`), then its finish and
-  sign-off; ECO 2 waits for the routed stream unit,
+- ECO 1's route on the routed lane: its second reroute round, which frees
+  held nets within 1 um of each violation, reached 0 router violations,
+  but sign-off found 8 shorts that the router does not report; its third
+  round was stopped for memory (`runs/eco1-4.rst`). ECO 2 waits for the
+  routed stream unit,
 - `make signoff` (which now runs both ECOs and the hand-off of both
   revisions after the base) as one command from a clean build folder, the
   hand-off views of both revisions, and release 1.0.
