@@ -134,8 +134,8 @@ Closed:
   escape and ECO 2's count folded into the dense and APB runs so that the
   top keeps the command's 12 runs; lock, design and bench pass on the
   patched copy, the rest waits for the routed levels,
-- CI: `.ci/run` on a clean clone of `348178d` with an empty HOME passed in
-  12.0 minutes (`ci-11`).
+- CI: `.ci/run` on a clean clone of `c48e335` with an empty HOME passed in
+  16.4 minutes (`ci-12`).
 
 Open, each with its figure in `signoff/pending` where the sign-off command
 reads it:
