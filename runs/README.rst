@@ -152,6 +152,7 @@ stream-eco-23     d09ff70  zsr_stream    ECO stage, edit    +5.6      \         
 lane-eco-10       5d20fa1  zsr_lane      ECO stage, GDS     +16.2     0.0       +12.0   \         0      197.5 x 127.4   same database as lane-eco-5 under the new output budget
 signoff-lane-9    5d20fa1  zsr_lane      sign-off           +4.5      \         +10.8   \         0      197.5 x 127.4   SIGNOFF PASS, 28 checks, new constraints
 stream-eco-24     5d20fa1  zsr_stream    ECO stage, route   \         \         \       \         7      405.4 x 57.2    killed for memory in the route round (31.6 GB) and the check (43.8 GB)
+stream-eco-25     c48e335  zsr_stream    ECO stage, route   \         \         \       \         6      405.4 x 57.2    round 2 (1 um freed) at 6 violations; round 3 running at the stop
 ci-12             c48e335  all           CI script          \         \         \       \         \      \               .ci/run passes on a clean clone with an empty HOME in 16.4 min
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 

@@ -34,8 +34,11 @@ stream-eco-24  with the reroute step of ``5d20fa1``: the first routing round (35
                lane's sign-off and CI; run again, the round ended, but the new check
                session, which checked one box around all seven violations, was killed
                at 43.8 GB
-stream-eco-25  the check now takes a region of 20 um around each violation
-               (``flow/common/eco.tcl``); running at the time of this record
+stream-eco-25  the check takes a region of 20 um around each violation
+               (``c48e335``), 23 GB at most: the first round left 7 router violations
+               on 14 nets (39 min), the check found 7 more, and the second round, with
+               held nets within 1 um freed, fell from 400 to 6 violations in 38 min;
+               the third round (2 um) was running when the session ended
 =============  ==========================================================================
 
 The first routing round of this ECO takes 31.6 GB on four threads, more

@@ -45,7 +45,8 @@ outline, are in `runs/` and are not repeated.
   its edit step (`stream-eco-23`). One run of its routing rounds left one
   short, and two were killed for memory (31.6 GB in the first round,
   43.8 GB in a check of one box around all its violations, now one box a
-  violation). Not signed off.
+  violation). The last run's second reroute round ended at 6 violations
+  (`stream-eco-25`). Not signed off.
 - `zsr_top`: its derived die is 823.07 x 216.0 um (3.81:1, 177,782 um2).
   Global routing on the routed partitions' views has no overflow
   (`top-grt-26`, scratch), with setup -19.8 ps and hold -35.1 ps at the
