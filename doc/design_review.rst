@@ -87,10 +87,10 @@ U1     high      The top of the first full pass is 1092.6 x 221.4 um, 4.9:1   La
                  the stream unit is 246 um wide.                              did not route over its reorder buffer, so it is 407.59 x     on the first top built on the new partitions;
                                                                               59.4 um (11 periods, 47.1%) with lanes 0 and 3 linking on    ``stream-grt-10``, ``stream-grt-20``, ``top-grt-E1``
                                                                               its ends, and the top is 823.07 x 216.0 um, 3.81:1.
-U2     high      Reload takes 63.71 cycles a tile at the bench's own R order  Find each idle R cycle at a failing order and remove its     open: the sustained workload over eight R orders,
-                 but 63.71 to 66.79 (mean 65.30) over eight orders, and       cause in the RTL. The bench reports the worst of at least    alone and together, and the top's goals on the
-                 67.50 while saves run. Gate-level simulation fails from two  eight orders, alone and with saves.                          concurrent figures (``bench-8`` gives the spread,
-                 random starts.                                                                                                            and no fix has run yet)
+U2     high      Reload takes 63.71 cycles a tile at the bench's own R order  Find each idle R cycle at a failing order and remove its     ``orders``: saves and reloads each 64.00 cycles a
+                 but 63.71 to 66.79 (mean 65.30) over eight orders, and       cause in the RTL. The bench reports the worst of at least    tile alone and together at the worst of ten read
+                 67.50 while saves run. Gate-level simulation fails from two  eight orders, alone and with saves.                          orders, over two repeats of the tile sequence
+                 random starts.                                                                                                            (``bench-10``, ``bench-11``)
 U3     high      Hold misses by 25.5 ps in the stream unit at FF, 16.8 ps at  The top's route to each partition clock pin is built to      partly closed: every partition within 22 ps of the
                  the top and 27.1 ps in flat timing, all on the AXI inputs.   track the register tree across corners, and what remains is  top at SS, TT and FF, and the hold budgets set from
                  The top's long clock wire to the stream unit scales across   repaired on branches that only a port's path uses.           it (``top-grt-26``); flat timing and each level's
@@ -102,17 +102,20 @@ U4     medium    Tie-driven partition outputs (``st_reg_rd_data[31:16]``,     Th
 U5     high      The top's M6 to M9 via stacks, 4 x 17 cuts at a pitch of     Stacks of 3 x 3 cuts at 0.114 um, routed and judged, with    open: the top's sign-off DRC and IR drop on its next
                  0.078 um, break M7.W.2 (820 markers) and V8.S.1-2 (133,044   the IR drop checked again for the fewer vias.                routed database
                  markers).
-U6     medium    Five mutants survive as equivalent, performance-only or      Better tests for the survivors that can be caught, and a     open: mutant runs at every level (``mutants-6`` and
-                 unreachable. A performance-only survivor shows that the      written argument in the mutant record for each equivalent    ``mutants-7``: 2 of 30 in the lane, 1 in the stream
-                 throughput checks miss a slowdown.                           one.                                                         unit, 2 at the top)
-U7     high      The plan still wrote reload words into the staging halves.   None in the design, which already keeps reload words in an   ``workload``, saves and reloads together with a raw
-                 With a raw save quadrant, a save and a reload together need  eight-word FIFO ahead of the decoder and the halves for      quadrant: the save holds 64.00 cycles a tile, and
-                 192 half accesses in 64 cycles against 128.                  saves alone (S2). The plan's text is corrected.              the reload's 67.50 stays open under U2 (``bench-7``)
-U8     high      A payload read waits for its tile's header. If the fabric    The specification states the fabric's read-latency bound     open: a bench memory that returns a header last
-                 returns tile N+1's header after tile N's last payload beat,  and sizes the header read-ahead from it, or the reload       among the outstanding reads within the stated bound;
-                 R idles for a whole read latency, so no rate of 64 cycles a  command carries each tile's lane lengths. The stream unit    neither the bound nor that run exists yet
-                 tile holds for every return order.                           already issues the header read of every tile it holds (up
-                                                                              to four) before any payload read.
+U6     medium    Five mutants survive as equivalent, performance-only or      Better tests for the survivors that can be caught, and a     partly closed: ``mutants-9`` passes at every level;
+                 unreachable. A performance-only survivor shows that the      written argument in the mutant record for each equivalent    stream 94 and top 109 are caught by new ``hazards``
+                 throughput checks miss a slowdown.                           one.                                                         cases, top 28 (the carry of ``SAVES_DONE`` byte 2,
+                                                                                                                                           wrong only after 16,777,216 saves) stays a survivor,
+                                                                                                                                           and the other seven are argued equivalent at the
+                                                                                                                                           top's pins in the record, not proved
+U7     high      The plan still wrote reload words into the staging halves.   None in the design, which already keeps reload words in an   ``workload`` and ``orders``, saves and reloads
+                 With a raw save quadrant, a save and a reload together need  eight-word FIFO ahead of the decoder and the halves for      together with a raw quadrant: 64.00 cycles a tile
+                 192 half accesses in 64 cycles against 128.                  saves alone (S2). The plan's text is corrected.              for both (``bench-10``)
+U8     high      A payload read waits for its tile's header. If the fabric    The specification states the fabric's read-latency bound     ``orders``: the two orders past the random ones
+                 returns tile N+1's header after tile N's last payload beat,  and sizes the header read-ahead from it, or the reload       return each header read last among the outstanding
+                 R idles for a whole read latency, so no rate of 64 cycles a  command carries each tile's lane lengths. The stream unit    reads, at the bound of 24 cycles (specification,
+                 tile holds for every return order.                           already issues the header read of every tile it holds (up    Fabric); 64.00 cycles a tile at every order
+                                                                              to four) before any payload read.                            (``bench-10``)
 U9     medium    A stream unit 60 um high at 24,000 um2 is 400 um wide, so    The stream unit keeps a core at least 478 um wide            open: the utilization check of the links' spans over
                  lane 0 lies 19 um outside its span and its 294 link pins     (floorplan chapter), so that lanes 0 and 3 reach under its   lanes 0 and 3, on the first top built on the new
                  cannot enter above the lane.                                 ends.                                                        partitions
