@@ -154,6 +154,9 @@ signoff-lane-9    5d20fa1  zsr_lane      sign-off           +4.5      \         
 stream-eco-24     5d20fa1  zsr_stream    ECO stage, route   \         \         \       \         7      405.4 x 57.2    killed for memory in the route round (31.6 GB) and the check (43.8 GB)
 stream-eco-25     c48e335  zsr_stream    ECO stage, route   \         \         \       \         6      405.4 x 57.2    round 2 (1 um freed) at 6 violations; round 3 running at the stop
 ci-12             c48e335  all           CI script          \         \         \       \         \      \               .ci/run passes on a clean clone with an empty HOME in 16.4 min
+lane-route-6      a09fb87  zsr_lane      GDS                \         \         \       0         0      197.5 x 127.4   rebuilt on a new machine; pass counts of lane-route-5
+lane-eco-11       a09fb87  zsr_lane      ECO stage, GDS     +16.2     0.0       +12.0   \         0      197.5 x 127.4   same figures as lane-eco-10
+signoff-lane-10   9287c14  zsr_lane      sign-off           +4.5      \         +10.8   \         0      197.5 x 127.4   SIGNOFF PASS, 28 checks, figures of signoff-lane-9
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,
@@ -204,6 +207,8 @@ every level from its sources on the next machine (``lane-route-3``,
 ``stream-route-4``, ``top-cts-17`` to ``-19``, ``lane-eco-4``,
 ``top-route-6``, ``top-route-7``, ``top-cts-20``), the sign-off runs on it (``signoff-lane-4``,
 ``signoff-stream-4``, ``signoff-top-2``) and ``checks-final-3``.
+``lane-route-6.rst`` holds the lane's rebuild on the machine after that
+(``lane-eco-11``, ``signoff-lane-10``).
 ``ci-9`` ran ``.ci/run`` on a clean clone of ``10a14a6`` with an empty
 HOME, beside a partial sign-off run of the top and two scratch floorplans: model tests, vectors,
 lock, bench, mutants and coverage at every level and the flow part all
