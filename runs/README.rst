@@ -157,6 +157,8 @@ ci-12             c48e335  all           CI script          \         \         
 lane-route-6      a09fb87  zsr_lane      GDS                \         \         \       0         0      197.5 x 127.4   rebuilt on a new machine; pass counts of lane-route-5
 lane-eco-11       a09fb87  zsr_lane      ECO stage, GDS     +16.2     0.0       +12.0   \         0      197.5 x 127.4   same figures as lane-eco-10
 signoff-lane-10   9287c14  zsr_lane      sign-off           +4.5      \         +10.8   \         0      197.5 x 127.4   SIGNOFF PASS, 28 checks, figures of signoff-lane-9
+stream-route-22   a09fb87  zsr_stream    GDS                -56.3     -182.7    +1.6    0         0      405.4 x 57.2    AXI budgets in the main flow: hold met when routed; 85 slew misses
+top-grt-27        90fe191  zsr_top       global route       -47.3     -207.4    +12.4   0         \      823.1 x 205.2   scratch; pre-ECO stream views; tile-buffer inputs miss setup
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,
@@ -209,6 +211,8 @@ every level from its sources on the next machine (``lane-route-3``,
 ``signoff-stream-4``, ``signoff-top-2``) and ``checks-final-3``.
 ``lane-route-6.rst`` holds the lane's rebuild on the machine after that
 (``lane-eco-11``, ``signoff-lane-10``).
+``stream-route-22.rst`` holds the stream unit's rebuild there and its
+ECO stage ``stream-eco-26``; ``top-grt-27.rst`` the top's trial on them.
 ``ci-9`` ran ``.ci/run`` on a clean clone of ``10a14a6`` with an empty
 HOME, beside a partial sign-off run of the top and two scratch floorplans: model tests, vectors,
 lock, bench, mutants and coverage at every level and the flow part all

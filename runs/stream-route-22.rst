@@ -1,0 +1,89 @@
+stream-route-22 and stream-eco-26: the stream unit rebuilt with the AXI budgets in its main flow
+================================================================================================
+
+The build folder was lost with the previous machine, so the stream unit
+was built again from the committed sources at ``a09fb87``: ``make
+stream-grt`` beside the lane, then ``make stream-final`` and ``make
+stream-eco``, with the pinned thread counts. Its RTL, outline and flow
+settings are those of ``stream-route-21``; its constraints now carry the
+AXI hold budgets of ``d09ff70`` (inputs 30 ps early, outputs 40 ps early,
+where ``stream-route-21`` had 60 ps on every port), so the clock-tree and
+global-route repairs of the main flow now work to them, where before only
+the ECO stage did.
+
+stream-route-22
+---------------
+
+Placement repeated ``stream-route-21``::
+
+    core 405.43 x 57.24 um, cells 64857 (10023.9 um2), macros 1123.6 um2, utilization 48.0%, SLVT 4.0%
+    slow corner: setup wns 7.7 ps, tns 0.0 ps
+
+The tree step's hold repair (12 ps margin) stopped at +6.6 ps on
+``u_save.u_w_slice.valid_out`` with 4 hold buffers. Global routing
+converged with no overflow (M2 54.4%, M3 40.3%, 42.5% over all layers,
+828,792 um), and its repair left setup at -22.4 ps and hold at +2.4 ps
+within the margin; ``stream-route-21`` had left +0.08 ps and -40.0 ps.
+Detailed routing took 50.5 minutes on twelve threads (beside the lane's
+sign-off) to no violation, through 33,091, 5,037, 3,851, 295, 23, 14, 14
+and 0 violations, at a peak of 28.1 GB::
+
+    [INFO DRT-0267] cpu time = 08:07:42, elapsed time = 00:50:32, memory = 23173.20 (MB), peak = 28149.20 (MB)
+    Total wire length = 691058 um.
+    Total number of vias = 849092.
+
+The ECO stage's timing of the routed unit, from the extracted
+parasitics (its ``routed`` lines)::
+
+    eco:   131 s  routed  slow setup  -56.25 ps (tns  -182.74), hold   12.06 ps (tns     0.00)
+    eco:   131 s  routed  fast setup  171.49 ps (tns     0.00), hold    1.55 ps (tns     0.00)
+    eco:   132 s  routed slew violations 85, capacitance violations 0
+
+Hold now meets at every corner on the routed unit (+1.55 ps at FF,
+against -24.9 ps in ``stream-route-21``). The worst setup path, read
+with OpenSTA on the final database at SS, ends at the clock gate of lane
+0's reload entry 3 (``u_reload.g_distrib[0].u_lane.g_entry[3].u_gate.u_icg/ENA``):
+its last net carries 59 fF and arrives with a slew of 494 ps (164 ps of
+wire), from ``u_reload.r_read``. The same net heads the 85 slew misses
+(506 ps against 320), the others up to 395 ps. The ECO stage repairs
+both, but the cause, a placement buffer (``place12641``) that drives a
+gate enable across the unit, is in the main flow and is still to be
+fixed there (open under the unit's electrical item). The ECO stage also
+counts 79 register clock pins over 60 ps of clock slew and sizes up their leaf buffers; whether that clears them is for
+the unit's sign-off to show.
+
+The layout picture is ``pictures/zsr_stream_routed_22.png``.
+
+stream-eco-26
+-------------
+
+The edit step took setup at SS to +5.22 ps and left one hold miss at FF
+of -0.83 ps, on ``u_save.u_w_slice.valid_out`` from ``axi_wready``
+(RSZ-0064), with 285 cells added, 221 resized and none moved::
+
+    eco:   213 s  timing  slow setup    5.22 ps (tns     0.00), hold   28.62 ps (tns     0.00)
+    eco:   213 s  timing  fast setup  173.41 ps (tns     0.00), hold   -0.83 ps (tns    -0.83)
+    eco:   219 s  285 cells added, 221 resized, 0 moved; 1063 nets to reroute
+
+On the routed unit that input path meets hold by 3.1 ps at FF: the
+register's clock leaf arrives 37 ps after the unit's mean, so the 30 ps
+input budget leaves it little.
+
+Routing, four threads:
+
+======  ==========  ========================================================  =======
+round   nets freed  violations after each pass                                time
+======  ==========  ========================================================  =======
+1       1,071       1815, 444, 297, 111, 66, 56, 49, 49, 24, 18, 18, 15, 15   36 min
+check   \           64 (49 found by the check, not by the router)              5.5 min
+2       899 (1 um)  4319, 1266, 1312, 710, 520, 408, 386, 344, 299, 299,      50 min
+                    207, 178, 139
+======  ==========  ========================================================  =======
+
+The second round, which frees the held nets within 1 um of each
+violation, ended with more violations than it started from, as the
+router meets the held nets as fixed shapes; in ``stream-eco-25`` the same
+round had ended at 6. With 50 minutes of routing spent, the reroute step
+would next route every signal net of the unit again from its guides, on
+four threads, where the main flow's detailed route takes 50 minutes on
+twelve.
