@@ -17,41 +17,41 @@ inward, with the save path to the west and the reload path to the east.
 
 ## Status
 
-**Not signed off as a whole.** The codec lane is signed off again under
-its new output hold budget: SIGNOFF PASS in `signoff-lane-9`, on the same
-database as `signoff-lane-8`. The top's clock now reaches every partition
-from its own register tree, and on global routing every partition's
-registers are clocked within 22 ps of the top's at SS, TT and FF, against
-61 to 89 ps for the stream unit before (`runs/top-grt-26.rst`, scratch).
-The stream unit's hold budgets come from those figures, and its ECO stage
-then meets setup and hold in its edit step, but no route of it had been
-finished (`runs/stream-eco-24.rst`). The top has not been built on the new
-outline. The README's figures come from commit `5d20fa1` and the runs
-that it names; the routed figures of the first full pass, on the old
-outline, are in `runs/` and are not repeated.
+**Not signed off as a whole.** The build folder was lost with the last
+machine, and every level is being rebuilt from the committed sources. The
+codec lane came back with every routing pass and figure of its last run
+and is signed off again: SIGNOFF PASS in `signoff-lane-10`
+(`runs/lane-route-6.rst`). The stream unit, now built with the AXI hold
+budgets in its main flow, meets hold when routed, and its ECO stage takes
+setup from -56.3 to +5.2 ps in its edit step, but its routing rounds had
+not finished at this commit (`runs/stream-route-22.rst`). A scratch top on
+the new views misses setup by 47 ps at global routing on the lanes'
+tile-buffer inputs (`runs/top-grt-27.rst`). The README's figures come from
+commit `1cfbf43` and the runs that it names; the routed figures of the
+first full pass, on the old outline, are in `runs/` and are not repeated.
 
 - `zsr_lane`, 199.69 x 129.6 um (25,880 um2 against a goal of 26,700):
-  routed with no violation, its ECO stage included (`lane-route-5`,
-  `lane-eco-10`), and signed off: SIGNOFF PASS in `signoff-lane-9`, 28
+  routed with no violation, its ECO stage included (`lane-route-6`,
+  `lane-eco-11`), and signed off: SIGNOFF PASS in `signoff-lane-10`, 28
   checks. Setup +4.5 ps, hold +10.8 ps, IR drop 0.30%, clock slew
   41.8 ps, gate-level simulation 22 of 22, coverage 100%, mutants 29 of
   30, DRC, LVS and routing pass.
 - `zsr_stream`, 407.59 x 59.4 um (24,211 um2 against 24,600) at a
   starting utilization of 47.1% against the plan's 50%, with the links of
-  lanes 0 and 3 on its west and east edges (`stream-grt-20`), routed with
-  no violation (`stream-route-21`). Its ECO stage with the new AXI
-  budgets (inputs 30 ps early, outputs 40 ps early) takes setup from
-  -26.3 to +5.6 ps and meets hold at FF with the flow's 12 ps margin in
-  its edit step (`stream-eco-23`). One run of its routing rounds left one
-  short, and two were killed for memory (31.6 GB in the first round,
-  43.8 GB in a check of one box around all its violations, now one box a
-  violation). The last run's second reroute round ended at 6 violations
-  (`stream-eco-25`). Not signed off.
+  lanes 0 and 3 on its west and east edges (`stream-grt-20`). Rebuilt with
+  the AXI hold budgets (inputs 30 ps early, outputs 40 ps early) in its
+  main flow and routed with no violation (`stream-route-22`): hold +1.6 ps
+  at FF, setup -56.3 ps at SS on one gate enable behind a placement
+  buffer, 85 pins over the slew limit. Its ECO stage's edit step takes
+  setup to +5.2 ps with slew clean and leaves hold at -0.8 ps at FF on one
+  input register (`stream-eco-26`); its first routing round left 15
+  violations and the second ended at 139, so the unit is being routed
+  again whole from its guides. Not signed off.
 - `zsr_top`: its derived die is 823.07 x 216.0 um (3.81:1, 177,782 um2).
-  Global routing on the routed partitions' views has no overflow
-  (`top-grt-26`, scratch), with setup -19.8 ps and hold -35.1 ps at the
-  flow's repair, both on the stream unit's view of `stream-eco-22`. Not
-  built in the main build folder.
+  A scratch build on the rebuilt lane and the stream unit before its ECO
+  stage reached global routing with no overflow, setup -47.3 ps on the
+  lanes' tile-buffer inputs and hold met with the flow's margin
+  (`top-grt-27`). Not built in the main build folder.
 
 Throughput is closed at the RTL. With saves and reloads queued apart at
 the top, a reload no longer waits for a save's last write response, and
@@ -64,17 +64,17 @@ at every level on that RTL (`bench-10`).
 | target | limit | measured | run |
 |---|---|---|---|
 | top outline | about 4:1 (3.8 to 4.2), die at most 185,000 um2 | 823.07 x 216.0 um, 3.81:1, 177,782 um2, derived from the partitions; not built | stream-grt-20 |
-| partition dies | lane at most 26,700 um2, stream unit 24,600 um2 | lane 199.69 x 129.6 um, 25,880 um2; stream unit 407.59 x 59.4 um, 24,211 um2 (globally routed, no overflow) | lane-route-5, stream-grt-20 |
+| partition dies | lane at most 26,700 um2, stream unit 24,600 um2 | lane 199.69 x 129.6 um, 25,880 um2; stream unit 407.59 x 59.4 um, 24,211 um2 | lane-route-6, stream-route-22 |
 | save throughput, alone and with reloads | 64 cycles a tile | 64.00 and 64.00 at the worst of ten read orders | bench-10, bench-11 |
 | reload throughput, alone and with saves | 64 cycles a tile | 64.00 and 64.00 at the worst of ten read orders | bench-10, bench-11 |
 | release latency, tiles up to 4:1 | 24 cycles | 18 | bench-10 |
 | release latency, cleared tiles | 24 cycles | 42 (open, tile-buffer port bound) | bench-10 |
-| setup WNS, routed, SS with OCV | 0 | lane +4.5 ps; stream unit +5.6 ps in its ECO edit step, not yet routed; top not routed | signoff-lane-9, stream-eco-23 |
-| hold WNS, routed, every corner | 0 | lane +10.8 ps; stream unit and top not routed | signoff-lane-9 |
-| gate-level simulation | every run passes | lane 22 of 22 | signoff-lane-9 |
-| DRC, LVS, router | the deck's rules, the specification's limits | lane passes | signoff-lane-9 |
-| IR drop per rail | 1.0% in a partition, 2.0% at the top, 3% in all | lane 0.30% | signoff-lane-9 |
-| partition registers against the top's, every corner | each partition's port hold budgets, and at SS its 20 ps setup margin | within 22 ps (stream unit 19.4 ps late at SS), at global route, an estimate | top-grt-26 |
+| setup WNS, routed, SS with OCV | 0 | lane +4.5 ps; stream unit -56.3 ps routed, +5.2 ps in its ECO edit step, not yet routed again; top -47.3 ps at global routing (scratch) | signoff-lane-10, stream-route-22, stream-eco-26, top-grt-27 |
+| hold WNS, routed, every corner | 0 | lane +10.8 ps; stream unit +1.6 ps at FF routed (the flow's estimate), -0.8 ps in its ECO edit step; top not routed | signoff-lane-10, stream-route-22, stream-eco-26 |
+| gate-level simulation | every run passes | lane 22 of 22 | signoff-lane-10 |
+| DRC, LVS, router | the deck's rules, the specification's limits | lane passes | signoff-lane-10 |
+| IR drop per rail | 1.0% in a partition, 2.0% at the top, 3% in all | lane 0.30% | signoff-lane-10 |
+| partition registers against the top's, every corner | each partition's port hold budgets, and at SS its 20 ps setup margin | the clock step's estimate balances them within 11 ps at SS; `make early-arrival` on the same database, with clock wires on M5, reads the lanes 21 to 40 ps early and fails (scratch, before the stream unit's ECO) | top-grt-27 |
 | slew, capacitance, clock slew | 0.32 ns, 23.04 fF, 60 ps | lane within all three (clock slew 41.8 ps) | signoff-lane-8 |
 | SLVT share of cells | 28% at most | lane 9.0%, stream unit 3.9% placed | lane-route-5, stream-grt-15 |
 | starting utilization | lane 46%, stream 50% | 45.8%, 47.1% (open: the stream unit's width is held by the links of lanes 0 and 3) | lane-route-5, stream-grt-20 |
@@ -120,11 +120,13 @@ Closed:
   passing at every level,
 - the codec lane on its 4:1 outline, from its sources to GDS with its ECO
   stage, signed off (`lane-route-5`, SIGNOFF PASS in `signoff-lane-8` and,
-  under the tile-buffer output budget, `signoff-lane-9`),
+  under the tile-buffer output budget, `signoff-lane-9`), and rebuilt on
+  a new machine with the same figures (`lane-route-6`, SIGNOFF PASS in
+  `signoff-lane-10`),
 - the top's clock to the partitions: each pin's route starts in the
-  register tree, and every partition is within 22 ps of the top at every
-  corner (`top-grt-26`); `make early-arrival` now covers every partition
-  and both hold sides,
+  register tree and the clock step balances the partitions to the top's
+  registers (`top-grt-26`); `make early-arrival` now covers every
+  partition and both hold sides,
 - ECO 1's range check in three register stages, which meets setup by
   +57.2 ps on the routed lane at global-route parasitics, proved equal to
   its patched RTL with no base cell moved (`runs/eco1-2.rst`),
@@ -142,10 +144,16 @@ Open, each with its figure in `signoff/pending` where the sign-off command
 reads it:
 
 - the stream unit's ECO stage to GDS with the new budgets, its sign-off
-  and views; its starting utilization of 47.1% against 50%,
+  and views; the gate enable behind a placement buffer that misses setup
+  and slew in its main flow (`stream-route-22`); the ECO stage's reroute
+  rounds, whose second round diverged; its starting utilization of 47.1%
+  against 50%,
 - the top in the main build folder on the new views, then `make
-  early-arrival` on the routed top (the estimate at `top-grt-26` reads
-  the stream unit 19.4 ps late at SS against a 20 ps setup margin),
+  early-arrival` on the routed top: the clock step's estimate and the
+  check's disagree by about 30 ps on the lanes, and the lanes' tile-buffer
+  inputs miss setup by 47 ps at global routing, where the port's budget
+  and the lane's leave 13 ps for the route's derate and the clock
+  uncertainty (`top-grt-27`),
 - the top on the new views: the clock routes to the partitions cut every
   60 um against the AXI-input hold, the grid's via stacks judged by DRC
   with IR drop, port-register skew, and the M6 bands across the routed top
