@@ -58,4 +58,21 @@ which the lane's own timing counted already. How the budgets of the
 tile-buffer ports are to be split between the top and the lane, with the
 route's derate in them, is open; it needs the routed top's figures.
 
+In the lane's own timing (OpenSTA on the lane of ``lane-eco-11`` with its
+constraints, SS), the same input meets by +7.3 ps at its 350 ps budget,
+with a 152 ps hold buffer (``HB4xp67``) in its path that the lane's 60 ps
+early-arrival budget put there::
+
+    input external delay   350.0   666.0 v
+    hold16134/Y (HB4xp67)  152.1   953.1 v
+    u_reload.u_tb_writer.out_data[250]/D   1177.1, required 1184.4, slack 7.3
+
+The lane's launch reference there is its own mean register arrival with
+the late derate (316.0 ps) and its capture register arrives early at
+295.1 ps, 21 ps apart; at the top the port's reference is the top's late
+mean (831.6 ps) and the lane's register is reached over the top's route,
+whose early arrival is 85 ps under its late one. The tile-buffer paths are
+thus held between the hold budget and the derate of the top's long clock
+insertion, on both sides of the lane's pin.
+
 The placed top is ``pictures/zsr_top_placed_27.png``.
