@@ -159,6 +159,7 @@ lane-eco-11       a09fb87  zsr_lane      ECO stage, GDS     +16.2     0.0       
 signoff-lane-10   9287c14  zsr_lane      sign-off           +4.5      \         +10.8   \         0      197.5 x 127.4   SIGNOFF PASS, 28 checks, figures of signoff-lane-9
 stream-route-22   a09fb87  zsr_stream    GDS                -56.3     -182.7    +1.6    0         0      405.4 x 57.2    AXI budgets in the main flow: hold met when routed; 85 slew misses
 top-grt-27        90fe191  zsr_top       global route       -47.3     -207.4    +12.4   0         \      823.1 x 205.2   scratch; pre-ECO stream views; tile-buffer inputs miss setup
+stream-eco-26     1cfbf43  zsr_stream    ECO stage, route   +5.2      0.0       -0.8    \         0      405.4 x 57.2    round 2 diverged (139); whole-unit round by hand at 12 threads to 0
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,

@@ -590,7 +590,21 @@ if {$step eq "edit"} {
     # it covers the violations of this round and the last one, with 20 um
     # around each, and sign-off checks the rest.
     set round $::env(ZSR_ECO_ROUND)
-    set reports [list $::env(REPORTS_DIR)/5_route_drc_$round.rpt $::env(REPORTS_DIR)/5_route_drc_[expr {$round - 1}].rpt]
+    # A round that routed every signal net again from its guides kept no
+    # wire of the round before, so only its own violations are checked:
+    # after the stream unit's second round the earlier boxes numbered over
+    # 3,000, at about 20 s each (stream-eco-26).
+    set whole 0
+    set log [file join $::env(LOG_DIR) 5_eco_round$round.log]
+    if {[file exists $log]} {
+      set channel [open $log]
+      set whole [regexp {nets freed \(margin all\)} [read $channel]]
+      close $channel
+    }
+    set reports [list $::env(REPORTS_DIR)/5_route_drc_$round.rpt]
+    if {!$whole} {
+      lappend reports $::env(REPORTS_DIR)/5_route_drc_[expr {$round - 1}].rpt
+    }
     set boxes {}
     foreach report $reports {
       if {[file exists $report]} {
@@ -598,8 +612,11 @@ if {$step eq "edit"} {
       }
     }
     set report $::env(REPORTS_DIR)/5_route_check_[expr {$round - 1}].rpt
-    if {[file exists $report]} {
+    if {!$whole && [file exists $report]} {
       lappend boxes {*}[lindex [violation_nets $report 1] 2]
+    }
+    if {$whole} {
+      log_step "round $round routed every signal net again: only its own violations are checked"
     }
     set output $::env(REPORTS_DIR)/5_route_check_$round.rpt
     # One region a violation: the stream unit's violations lay across the

@@ -23,11 +23,14 @@ codec lane came back with every routing pass and figure of its last run
 and is signed off again: SIGNOFF PASS in `signoff-lane-10`
 (`runs/lane-route-6.rst`). The stream unit, now built with the AXI hold
 budgets in its main flow, meets hold when routed, and its ECO stage takes
-setup from -56.3 to +5.2 ps in its edit step, but its routing rounds had
-not finished at this commit (`runs/stream-route-22.rst`). A scratch top on
+setup from -56.3 to +5.2 ps in its edit step; its routing rounds
+diverged, and a round that routed the whole unit again from its guides,
+run by hand at twelve threads, ended with no violation
+(`runs/stream-route-22.rst`). Its finish, views and sign-off and the top
+in the main build folder were running at this commit. A scratch top on
 the new views misses setup by 47 ps at global routing on the lanes'
 tile-buffer inputs (`runs/top-grt-27.rst`). The README's figures come from
-commit `1cfbf43` and the runs that it names; the routed figures of the
+commit `1cfbf43` and later, and the runs that they name; the routed figures of the
 first full pass, on the old outline, are in `runs/` and are not repeated.
 
 - `zsr_lane`, 199.69 x 129.6 um (25,880 um2 against a goal of 26,700):
@@ -45,8 +48,8 @@ first full pass, on the old outline, are in `runs/` and are not repeated.
   buffer, 85 pins over the slew limit. Its ECO stage's edit step takes
   setup to +5.2 ps with slew clean and leaves hold at -0.8 ps at FF on one
   input register (`stream-eco-26`); its first routing round left 15
-  violations and the second ended at 139, so the unit is being routed
-  again whole from its guides. Not signed off.
+  violations and the second ended at 139, and the whole-unit round, run
+  by hand at twelve threads, ended at none. Not signed off.
 - `zsr_top`: its derived die is 823.07 x 216.0 um (3.81:1, 177,782 um2).
   A scratch build on the rebuilt lane and the stream unit before its ECO
   stage reached global routing with no overflow, setup -47.3 ps on the
