@@ -91,14 +91,15 @@ U2     high      Reload takes 63.71 cycles a tile at the bench's own R order  Fi
                  but 63.71 to 66.79 (mean 65.30) over eight orders, and       cause in the RTL. The bench reports the worst of at least    tile alone and together at the worst of ten read
                  67.50 while saves run. Gate-level simulation fails from two  eight orders, alone and with saves.                          orders, over two repeats of the tile sequence
                  random starts.                                                                                                            (``bench-10``, ``bench-11``)
-U3     high      Hold misses by 25.5 ps in the stream unit at FF, 16.8 ps at  The top's route to each partition clock pin is built to      partly closed: every partition within 22 ps of the
-                 the top and 27.1 ps in flat timing, all on the AXI inputs.   track the register tree across corners, and what remains is  top at SS, TT and FF, and the hold budgets set from
-                 The top's long clock wire to the stream unit scales across   repaired on branches that only a port's path uses.           it (``top-grt-26``); flat timing and each level's
-                 corners unlike its register tree, and the 60 ps early-                                                                    sign-off on the routed top still to run
-                 arrival budget meets thin setup slack on the same D pins.
-U4     medium    Tie-driven partition outputs (``st_reg_rd_data[31:16]``,     The top ties those ports and their loads itself and leaves   open: the top's sign-off electrical group
-                 ``sv_hdr[7:6]``) cross the top with no timing arc, with up   the partition pins unloaded, listed in the interface         (``signoff-top-2`` gives the miss)
-                 to 2.077 ns of slew on 19 pins.                              (Constant outputs).
+U3     high      Hold misses by 25.5 ps in the stream unit at FF, 16.8 ps at  The top's route to each partition clock pin is built to      partly closed: on the routed top the AXI-input hold
+                 the top and 27.1 ps in flat timing, all on the AXI inputs.   track the register tree across corners, and what remains is  passes at TT and FF on the stream unit's views
+                 The top's long clock wire to the stream unit scales across   repaired on branches that only a port's path uses.           (``top-route-8``, partial run); ``make early-
+                 corners unlike its register tree, and the 60 ps early-                                                                    arrival`` on the routed levels puts the stream unit
+                 arrival budget meets thin setup slack on the same D pins.                                                                 20 to 22 ps late and lane 3 35 ps early, over its 30
+                                                                                                                                           ps output hold budget; flat timing still to run
+U4     medium    Tie-driven partition outputs (``st_reg_rd_data[31:16]``,     The top ties those ports and their loads itself and leaves   the top's sign-off electrical group on the routed
+                 ``sv_hdr[7:6]``) cross the top with no timing arc, with up   the partition pins unloaded, listed in the interface         top: no pin over the slew limit at any corner
+                 to 2.077 ns of slew on 19 pins.                              (Constant outputs).                                          (``top-route-8``, a partial run, not recorded)
 U5     high      The top's M6 to M9 via stacks, 4 x 17 cuts at a pitch of     Stacks of 3 x 3 cuts at 0.114 um, routed and judged, with    open: the top's sign-off DRC and IR drop on its next
                  0.078 um, break M7.W.2 (820 markers) and V8.S.1-2 (133,044   the IR drop checked again for the fewer vias.                routed database
                  markers).

@@ -160,6 +160,8 @@ signoff-lane-10   9287c14  zsr_lane      sign-off           +4.5      \         
 stream-route-22   a09fb87  zsr_stream    GDS                -56.3     -182.7    +1.6    0         0      405.4 x 57.2    AXI budgets in the main flow: hold met when routed; 85 slew misses
 top-grt-27        90fe191  zsr_top       global route       -47.3     -207.4    +12.4   0         \      823.1 x 205.2   scratch; pre-ECO stream views; tile-buffer inputs miss setup
 stream-eco-26     1cfbf43  zsr_stream    ECO stage, route   +5.2      0.0       -0.8    \         0      405.4 x 57.2    round 2 diverged (139); whole-unit round by hand at 12 threads to 0
+signoff-stream-5  434d164  zsr_stream    sign-off           -18.9     \         -1.8    \         0      405.4 x 57.2    FAIL: slew (43 pins, 0.345 ns), IR 1.0001%; open slack, clocks
+top-route-8       434d164  zsr_top       GDS                -43.7     -133.7    -0.9    0         \      823.1 x 205.2   routed; partial sign-off: slew, port skew, AXI hold pass; tb inputs miss
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,
@@ -212,8 +214,10 @@ every level from its sources on the next machine (``lane-route-3``,
 ``signoff-stream-4``, ``signoff-top-2``) and ``checks-final-3``.
 ``lane-route-6.rst`` holds the lane's rebuild on the machine after that
 (``lane-eco-11``, ``signoff-lane-10``).
-``stream-route-22.rst`` holds the stream unit's rebuild there and its
-ECO stage ``stream-eco-26``; ``top-grt-27.rst`` the top's trial on them.
+``stream-route-22.rst`` holds the stream unit's rebuild there, its
+ECO stage ``stream-eco-26`` and ``signoff-stream-5``; ``top-grt-27.rst``
+the top's trial on them, and ``top-route-8.rst`` the routed top, its
+early-arrival check and a partial sign-off run.
 ``ci-9`` ran ``.ci/run`` on a clean clone of ``10a14a6`` with an empty
 HOME, beside a partial sign-off run of the top and two scratch floorplans: model tests, vectors,
 lock, bench, mutants and coverage at every level and the flow part all

@@ -17,24 +17,24 @@ zsr_lane,setup_slack_ns,0.004487
 zsr_lane,synth_cells,54600
 zsr_lane,timed_endpoints,51180
 zsr_lane,wire_length_um,396990
-zsr_stream,bench_release_latency_cycles,17
-zsr_stream,bench_release_latency_dense_cycles,41
-zsr_stream,bench_reload_cycles_per_tile,63.71
-zsr_stream,bench_reload_cycles_per_tile_concurrent,67.5
+zsr_stream,bench_release_latency_cycles,18
+zsr_stream,bench_release_latency_dense_cycles,42
+zsr_stream,bench_reload_cycles_per_tile,64
+zsr_stream,bench_reload_cycles_per_tile_concurrent,64
 zsr_stream,bench_save_cycles_per_tile,64
 zsr_stream,bench_save_cycles_per_tile_concurrent,64
-zsr_stream,cell_area_um2,11366.9
-zsr_stream,core_area_um2,23161.4
-zsr_stream,die_area_um2,23897.8
+zsr_stream,cell_area_um2,11001.1
+zsr_stream,core_area_um2,23206.9
+zsr_stream,die_area_um2,24211
 zsr_stream,excepted_endpoints,0
 zsr_stream,exceptions,2
-zsr_stream,hold_slack_ns,-0.025487
+zsr_stream,hold_slack_ns,-0.001815
 zsr_stream,period_ns,0.937
-zsr_stream,power_mw,70.5786
-zsr_stream,setup_slack_ns,-0.007941
-zsr_stream,synth_cells,72681
-zsr_stream,timed_endpoints,57764
-zsr_stream,wire_length_um,534059
+zsr_stream,power_mw,68.6807
+zsr_stream,setup_slack_ns,-0.018887
+zsr_stream,synth_cells,63355
+zsr_stream,timed_endpoints,58784
+zsr_stream,wire_length_um,690834
 zsr_top,bench_release_latency_cycles,17
 zsr_top,bench_release_latency_dense_cycles,41
 zsr_top,bench_reload_cycles_per_tile,63.71

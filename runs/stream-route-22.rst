@@ -113,3 +113,40 @@ The ECO stage's finish and GDS then ran by hand with the stage's own
 commands. This database is not what ``make stream-eco`` makes: the make
 target would run the whole-unit round on four threads, and since
 ``flow/common/eco.tcl`` changed, it reruns the stage from its edit step.
+
+signoff-stream-5
+----------------
+
+``signoff run -j 3 signoff/zsr_stream.toml --record`` on the unit of
+``stream-eco-26`` at ``434d164``, in 55 minutes beside the top's route::
+
+    FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 35 pins over; worst _109040_/A 0.3259 ns (at most 0.32)
+        fail slew/func/TT: 13 pins over; worst _076947_/A1 0.3252 ns (at most 0.32)
+        fail slew/func/FF: 43 pins over; worst _076947_/A1 0.3446 ns (at most 0.32)
+    OPEN  slack        33 of 36 items passed
+        fail setup/func/SS: -0.018887 ns (at least 0), axi_rdata[29] to u_reload.r_data[1][29]$_DFFE_PP_/D; 3 of 28432 endpoints miss
+        fail hold/func/FF: -0.001815 ns (at least 0), axi_wready to u_save.u_w_slice.valid_out$_SDFF_PN0_/D; 1 of 28432 endpoints miss
+    OPEN  clocks       6 of 10 items passed
+        fail port_skew/func/SS/clk: 0.056258 ns (at most 0.04685), u_reload.g_distrib[0].u_lane.g_word[3].word[93]$_DFF_P_/CLK at 0.3724, mean 0.4287; 129 of 3437 port registers over
+        fail slew/func/TT: 104.31 ps (at most 60), u_reload.r_data[0][181]$_DFFE_PP_/CLK; 16 of 14037 pins over
+    FAIL  ir           1 of 2 items passed
+        fail drop/VSS: 1.0001 % (at most 1), 7 mV at u_reload.u_rob_ram.g_macro[3].u_macro (358.412, 30.48)
+    FAIL  gatesim      22 of 23 items passed
+        fail pending/*: nothing fails under the pending row zsr_stream:gatesim: remove the row
+    PASS  drc, lvs, routing, equiv, bench, coverage, mutants, rtl, power, corners, parasitics and the rest
+    SIGNOFF FAIL zsr_stream (not signed off): 23 passed; failed: gatesim, ir, electrical; open: slack, clocks
+
+Every gate-level run passes now (22 items), so the pending row of the
+gate-level check goes. The misses that are left are small and all follow
+the whole-unit reroute, which the edit step's estimates did not see:
+setup 18.9 ps on three R data inputs, hold 1.8 ps on the W slice's valid
+register, slew up to 24.6 ps over the limit on 43 pins at FF, clock slew
+on 16 clock pins of the R data registers (``u_reload.r_data``), whose
+leaf buffers the edit step had sized up, and the VSS drop 0.0001 points
+over its 1% beside the fourth reorder-buffer memory. The clock slew and
+the port skew come from the main flow's tree (stream-route-22 counted 79
+clock pins over 60 ps before the ECO stage). A second ECO edit on this
+routed database, with its changes routed alone, is the next step; the
+tree's leaves of the R data registers and the placement buffer on the gate
+enable are to be fixed in the main flow.

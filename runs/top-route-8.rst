@@ -1,0 +1,88 @@
+top-route-8: the top on the 4:1 outline, routed in the main build folder
+========================================================================
+
+``make top-route`` at ``434d164`` built the top from its sources to GDS on
+the views of the rebuilt lane (``lane-eco-11``) and of the stream unit's
+ECO stage (``stream-eco-26``), one corner a session. Synthesis to global
+routing took 17 minutes, and detailed routing 18 min 23 s on twelve
+threads to no violation (5,337, 673, 443, 86, 70, 70, 2, 2, 1, 1, 1, 0),
+at a peak of 14.7 GB.
+
+The die is 823.07 x 216.0 um, 3.81:1, 177,782 um2 against the goal of
+185,000. Placement held 16,056 cells at setup +58.7 ps (77.0% of the core
+with the partitions, SLVT 16.5%). Global routing had no overflow (6.2% of
+all layers).
+
+The clock step balanced the partitions by its own estimate as in
+``top-grt-27``::
+
+    post_cts: before balance: top registers 808.9 ps, u_lane0 820.6, u_lane1 856.6, u_lane2 822.2, u_lane3 834.7, u_stream 807.7
+    post_cts: u_lane1 came 47.8 ps late and moved up to delaynet_pad_clk4601
+    post_cts: u_lane3 came 25.9 ps late and moved up to net4586
+    post_cts: after balance: top registers 810.3 ps, u_lane0 821.4, u_lane1 810.5, u_lane2 823.0, u_lane3 810.1, u_stream 808.4
+
+Global routing's repair left setup at -41.8 ps on ``u_lane3/tb_wr_ready``
+and hold at +5.1 ps (within the 12 ps margin) on ``u_stream/axi_wready``.
+The layout picture is ``pictures/zsr_top_routed_8.png``.
+
+Early arrival on the routed top
+-------------------------------
+
+``make early-arrival`` on the final databases of all three levels (the
+partitions' extracted parasitics, the top's own)::
+
+    SS u_lane0: registers at 711.2 ps (pin 414.7 + inside 296.5), top's 727.4 ps, inputs early by -16.2 ps
+    SS u_lane3: registers at 692.3 ps (pin 395.8 + inside 296.5), top's 727.4 ps, inputs early by -35.1 ps
+    SS u_stream: registers at 747.0 ps (pin 318.3 + inside 428.7), top's 727.4 ps, inputs early by 19.6 ps
+    FF u_lane3: registers at 426.5 ps (pin 251.9 + inside 174.6), top's 458.2 ps, inputs early by -31.7 ps
+    FF u_stream: registers at 479.7 ps (pin 207.3 + inside 272.4), top's 458.2 ps, inputs early by 21.5 ps
+    early-arrival: FAIL SS -35.1 ps, TT -32.3 ps, FF -31.7 ps; SS u_lane3 outputs 35.1 ps early against a hold budget of 30.0 ps; SS u_lane3 35.1 ps early against a setup margin of 20.0 ps; TT u_lane3 outputs 32.3 ps early against a hold budget of 30.0 ps; FF u_lane3 outputs 31.7 ps early against a hold budget of 30.0 ps
+
+Every partition's registers now lie within 36 ps of the top's at every
+corner, with the stream unit 20 to 22 ps late and the lanes 2 to 35 ps
+early; lane 3 breaks its output hold budget by up to 5.1 ps and, at SS,
+its 20 ps setup margin. Routed, the top's registers came 83 ps earlier at
+SS than the clock step estimated (727.4 against 810.3 ps) and the lanes'
+pins 85 to 118 ps earlier, so the estimate overstates the long routes to
+the lanes by 2 to 35 ps more than the register tree; lane 3, whose route
+the step moved up the path by 25.9 ps, is the earliest.
+
+Sign-off groups on the routed top (not recorded)
+------------------------------------------------
+
+``signoff run -j 4 signoff/zsr_top.toml --only
+slack,electrical,clocks,placement,size,structure``, a partial run (the
+rest, DRC among it, did not run)::
+
+    PASS  size, structure, placement
+    fail setup/func/SS: -0.043705 ns (at least 0), tb3_wr_ready to u_lane3/tb_wr_ready; 7 of 7532 endpoints miss, by 0.1337 ns in all
+    fail hold/func/SS: -0.000897 ns (at least 0), u_lane_stage2.done_valid_mid$_SDFF_PN0_/QN to u_lane_stage2.done_valid$_SDFF_PN0_/D; 1 of 7520 endpoints miss
+    setup/func/TT pass 0.12261 ns; setup/func/FF pass 0.19517 ns
+    hold/func/TT pass 0.004573 ns; hold/func/FF pass 0.000525 ns
+    slew/func/SS pass 0 pins over; worst place4089/A 0.3033 ns (at most 0.32)
+    port_skew/func/SS/clk pass 0.022703 ns (at most 0.04685), 0 of 84 port registers over
+    clocks slew/func/TT pass 22.624 ps (at most 60)
+    fail port_buffers: 2774 ports meet logic with no buffer or pad between [the pending 'tool:' row]
+    fail pending/slew/*: nothing fails under the pending row zsr_top:electrical:slew/*: remove the row
+    fail pending/port_skew/*: nothing fails under the pending row zsr_top:clocks:port_skew/*: remove the row
+
+Against ``signoff-top-2`` on the first full pass:
+
+* Constant partition outputs (item 4): no pin over the slew limit at any
+  corner (21 before), now that the top ties those ports beside their
+  loads; the pending row goes.
+* Port-register skew (item 7): 22.7 ps against 46.85 (49.5 ps before);
+  the pending row goes.
+* AXI-input hold at the top (item 3): met at FF and TT on the stream
+  unit's views (-16.8 and -7.8 ps before). One top-internal hold path
+  misses by 0.9 ps at SS, between the two done-stage registers beside
+  lane 2.
+* Setup misses by 43.7 ps on 7 of the lanes' tile-buffer inputs, all at
+  SS, as ``top-grt-27`` foresaw: the top's 330 ps port budget and the
+  lane's 350 ps leave 13 ps, while lane 3's registers are 35 ps early.
+* The port-buffer check still counts the 2,774 ports that run straight
+  to a partition pin; the row stays as 'tool:'.
+
+Not run on this top yet: the rest of its sign-off (DRC, LVS, IR drop,
+the gate-level runs), flat timing and the other own checks, and the M6
+band check.

@@ -18,20 +18,20 @@ inward, with the save path to the west and the reload path to the east.
 ## Status
 
 **Not signed off as a whole.** The build folder was lost with the last
-machine, and every level is being rebuilt from the committed sources. The
+machine, and every level was rebuilt from the committed sources. The
 codec lane came back with every routing pass and figure of its last run
 and is signed off again: SIGNOFF PASS in `signoff-lane-10`
 (`runs/lane-route-6.rst`). The stream unit, now built with the AXI hold
-budgets in its main flow, meets hold when routed, and its ECO stage takes
-setup from -56.3 to +5.2 ps in its edit step; its routing rounds
-diverged, and a round that routed the whole unit again from its guides,
-run by hand at twelve threads, ended with no violation
-(`runs/stream-route-22.rst`). Its finish, views and sign-off and the top
-in the main build folder were running at this commit. A scratch top on
-the new views misses setup by 47 ps at global routing on the lanes'
-tile-buffer inputs (`runs/top-grt-27.rst`). The README's figures come from
-commit `1cfbf43` and later, and the runs that they name; the routed figures of the
-first full pass, on the old outline, are in `runs/` and are not repeated.
+budgets in its main flow, is routed with its ECO stage, and its sign-off
+fails by small margins on slew, setup, hold, clock slew, port skew and
+IR drop (`signoff-stream-5`, `runs/stream-route-22.rst`). The top is
+routed on the 4:1 outline in the main build folder (`top-route-8`): a
+partial sign-off run passes slew, port-register skew and the AXI-input
+hold that failed on the first full pass, and misses setup by 43.7 ps on
+the lanes' tile-buffer inputs; its DRC, LVS, IR drop and gate-level runs
+have not run. The README's figures come from commit `434d164` and the
+runs that it names; the routed figures of the first full pass, on the
+old outline, are in `runs/` and are not repeated.
 
 - `zsr_lane`, 199.69 x 129.6 um (25,880 um2 against a goal of 26,700):
   routed with no violation, its ECO stage included (`lane-route-6`,
@@ -43,18 +43,26 @@ first full pass, on the old outline, are in `runs/` and are not repeated.
   starting utilization of 47.1% against the plan's 50%, with the links of
   lanes 0 and 3 on its west and east edges (`stream-grt-20`). Rebuilt with
   the AXI hold budgets (inputs 30 ps early, outputs 40 ps early) in its
-  main flow and routed with no violation (`stream-route-22`): hold +1.6 ps
-  at FF, setup -56.3 ps at SS on one gate enable behind a placement
-  buffer, 85 pins over the slew limit. Its ECO stage's edit step takes
-  setup to +5.2 ps with slew clean and leaves hold at -0.8 ps at FF on one
-  input register (`stream-eco-26`); its first routing round left 15
-  violations and the second ended at 139, and the whole-unit round, run
-  by hand at twelve threads, ended at none. Not signed off.
-- `zsr_top`: its derived die is 823.07 x 216.0 um (3.81:1, 177,782 um2).
-  A scratch build on the rebuilt lane and the stream unit before its ECO
-  stage reached global routing with no overflow, setup -47.3 ps on the
-  lanes' tile-buffer inputs and hold met with the flow's margin
-  (`top-grt-27`). Not built in the main build folder.
+  main flow and routed with no violation (`stream-route-22`), then its
+  ECO stage: the edit step's reroute rounds diverged, and a round that
+  routed the whole unit again, run by hand at twelve threads, ended with
+  no violation (`stream-eco-26`). SIGNOFF FAIL in `signoff-stream-5`:
+  setup -18.9 ps at SS on 3 endpoints, hold -1.8 ps at FF on 1, slew up
+  to 0.345 ns on 43 pins at FF, clock slew 104.3 ps at TT on 16 pins,
+  port-register skew 56.3 ps on 129 of 3,437, VSS drop 1.0001%; DRC,
+  LVS, routing, gate-level simulation 22 of 22, equivalence, bench,
+  coverage and mutants pass.
+- `zsr_top`, 823.07 x 216.0 um (3.81:1, 177,782 um2 against 185,000):
+  routed with no violation on the final views (`top-route-8`). A partial
+  sign-off run (slack, electrical, clocks, placement, size, structure;
+  not recorded): setup -43.7 ps at SS on 7 tile-buffer inputs of the
+  lanes, +122.6 ps at TT and +195.2 ps at FF; hold -0.9 ps at SS on one
+  top-internal path, +4.6 ps at TT and +0.5 ps at FF; no pin over the
+  slew limit; port-register skew 22.7 ps against 46.85; clock slew
+  22.6 ps. `make early-arrival` on the routed levels fails: lane 3's
+  registers are 35.1 ps early at SS and 31.7 ps at FF against its 30 ps
+  output hold budget and 20 ps setup margin, and the stream unit's are
+  20 to 22 ps late.
 
 Throughput is closed at the RTL. With saves and reloads queued apart at
 the top, a reload no longer waits for a save's last write response, and
@@ -66,19 +74,19 @@ at every level on that RTL (`bench-10`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| top outline | about 4:1 (3.8 to 4.2), die at most 185,000 um2 | 823.07 x 216.0 um, 3.81:1, 177,782 um2, derived from the partitions; not built | stream-grt-20 |
+| top outline | about 4:1 (3.8 to 4.2), die at most 185,000 um2 | 823.07 x 216.0 um, 3.81:1, 177,782 um2, routed | top-route-8 |
 | partition dies | lane at most 26,700 um2, stream unit 24,600 um2 | lane 199.69 x 129.6 um, 25,880 um2; stream unit 407.59 x 59.4 um, 24,211 um2 | lane-route-6, stream-route-22 |
 | save throughput, alone and with reloads | 64 cycles a tile | 64.00 and 64.00 at the worst of ten read orders | bench-10, bench-11 |
 | reload throughput, alone and with saves | 64 cycles a tile | 64.00 and 64.00 at the worst of ten read orders | bench-10, bench-11 |
 | release latency, tiles up to 4:1 | 24 cycles | 18 | bench-10 |
 | release latency, cleared tiles | 24 cycles | 42 (open, tile-buffer port bound) | bench-10 |
-| setup WNS, routed, SS with OCV | 0 | lane +4.5 ps; stream unit -56.3 ps routed, +5.2 ps in its ECO edit step, not yet routed again; top -47.3 ps at global routing (scratch) | signoff-lane-10, stream-route-22, stream-eco-26, top-grt-27 |
-| hold WNS, routed, every corner | 0 | lane +10.8 ps; stream unit +1.6 ps at FF routed (the flow's estimate), -0.8 ps in its ECO edit step; top not routed | signoff-lane-10, stream-route-22, stream-eco-26 |
-| gate-level simulation | every run passes | lane 22 of 22 | signoff-lane-10 |
-| DRC, LVS, router | the deck's rules, the specification's limits | lane passes | signoff-lane-10 |
-| IR drop per rail | 1.0% in a partition, 2.0% at the top, 3% in all | lane 0.30% | signoff-lane-10 |
-| partition registers against the top's, every corner | each partition's port hold budgets, and at SS its 20 ps setup margin | the clock step's estimate balances them within 11 ps at SS; `make early-arrival` on the same database, with clock wires on M5, reads the lanes 21 to 40 ps early and fails (scratch, before the stream unit's ECO) | top-grt-27 |
-| slew, capacitance, clock slew | 0.32 ns, 23.04 fF, 60 ps | lane within all three (clock slew 41.8 ps) | signoff-lane-8 |
+| setup WNS, routed, SS with OCV | 0 | lane +4.5 ps; stream unit -18.9 ps; top -43.7 ps (partial run) | signoff-lane-10, signoff-stream-5, top-route-8 |
+| hold WNS, routed, every corner | 0 | lane +10.8 ps; stream unit -1.8 ps at FF; top -0.9 ps at SS, +0.5 ps at FF (partial run) | signoff-lane-10, signoff-stream-5, top-route-8 |
+| gate-level simulation | every run passes | lane 22 of 22, stream unit 22 of 22 | signoff-lane-10, signoff-stream-5 |
+| DRC, LVS, router | the deck's rules, the specification's limits | lane and stream unit pass; top routed with no violation, DRC and LVS not run | signoff-lane-10, signoff-stream-5, top-route-8 |
+| IR drop per rail | 1.0% in a partition, 2.0% at the top, 3% in all | lane 0.30%; stream unit VSS 1.0001% (fails) | signoff-lane-10, signoff-stream-5 |
+| partition registers against the top's, every corner | each partition's port hold budgets, and at SS its 20 ps setup margin | routed: lanes 2 to 35 ps early, stream unit 20 to 22 ps late; fails on lane 3 (35.1 ps early at SS) | top-route-8 |
+| slew, capacitance, clock slew | 0.32 ns, 23.04 fF, 60 ps | lane within all three (clock slew 41.8 ps); stream unit 0.345 ns on 43 pins, clock slew 104.3 ps on 16; top within all three (partial run) | signoff-lane-10, signoff-stream-5, top-route-8 |
 | SLVT share of cells | 28% at most | lane 9.0%, stream unit 3.9% placed | lane-route-5, stream-grt-15 |
 | starting utilization | lane 46%, stream 50% | 45.8%, 47.1% (open: the stream unit's width is held by the links of lanes 0 and 3) | lane-route-5, stream-grt-20 |
 | cells | twice the planned 55,000, 73,000 and 11,700 (the locked ceilings) | lane 49,847 (buffers and ties aside) against 110,000; stream unit 65,284 placed | signoff-lane-8, stream-grt-15 |
@@ -130,6 +138,10 @@ Closed:
   register tree and the clock step balances the partitions to the top's
   registers (`top-grt-26`); `make early-arrival` now covers every
   partition and both hold sides,
+- on the routed top (`top-route-8`, partial sign-off run): no pin over
+  the slew limit now that the top ties the partitions' constant outputs
+  beside their loads, port-register skew 22.7 ps against 46.85, and the
+  AXI-input hold at TT and FF; their pending rows are removed,
 - ECO 1's range check in three register stages, which meets setup by
   +57.2 ps on the routed lane at global-route parasitics, proved equal to
   its patched RTL with no base cell moved (`runs/eco1-2.rst`),
@@ -146,21 +158,22 @@ Closed:
 Open, each with its figure in `signoff/pending` where the sign-off command
 reads it:
 
-- the stream unit's ECO stage to GDS with the new budgets, its sign-off
-  and views; the gate enable behind a placement buffer that misses setup
-  and slew in its main flow (`stream-route-22`); the ECO stage's reroute
-  rounds, whose second round diverged; its starting utilization of 47.1%
-  against 50%,
-- the top in the main build folder on the new views, then `make
-  early-arrival` on the routed top: the clock step's estimate and the
-  check's disagree by about 30 ps on the lanes, and the lanes' tile-buffer
-  inputs miss setup by 47 ps at global routing, where the port's budget
-  and the lane's leave 13 ps for the route's derate and the clock
-  uncertainty (`top-grt-27`),
-- the top on the new views: the clock routes to the partitions cut every
-  60 um against the AXI-input hold, the grid's via stacks judged by DRC
-  with IR drop, port-register skew, and the M6 bands across the routed top
-  and its hand-off LEF,
+- the stream unit's sign-off (`signoff-stream-5`): setup 18.9 ps, hold
+  1.8 ps, slew on 43 pins, clock slew on 16 clock pins, port-register
+  skew and a VSS drop 0.0001 points over, all after the ECO stage's
+  whole-unit reroute, for a second ECO edit; the gate enable behind a
+  placement buffer and the clock leaves of the R data registers in its
+  main flow; the ECO stage's reroute rounds, whose second round diverged
+  and whose whole-unit round runs on four threads in `make`; its views
+  for hand-off; its starting utilization of 47.1% against 50%,
+- the top's tile-buffer inputs, 43.7 ps short at SS: the top's port
+  budget of 330 ps and the lane's of 350 ps leave 13 ps for the derate of
+  the top's long clock routes, and lane 3's registers come 35 ps early
+  (`top-route-8`, `top-grt-27`); the clock step's estimate puts the
+  routes to the lanes 2 to 35 ps later than routing does,
+- the rest of the top's sign-off on `top-route-8` (DRC with the grid's
+  via stacks, LVS, IR drop, gate-level runs), a hold miss of 0.9 ps at SS
+  inside it, and the M6 bands across the routed top and its hand-off LEF,
 - the flat timing, scan shift, four-state and other own checks on the new
   outline's final databases (`make -k checks`),
 - release latency of cleared tiles, 42 cycles against 24, bound by the
