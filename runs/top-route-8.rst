@@ -83,6 +83,34 @@ Against ``signoff-top-2`` on the first full pass:
 * The port-buffer check still counts the 2,774 ports that run straight
   to a partition pin; the row stays as 'tool:'.
 
+Flat timing
+-----------
+
+``make -k sta-checks`` began with the flat timing of the three routed
+levels (both partitions' netlists and extracted parasitics in each copy,
+the top's own); the rest of those checks had not finished at this
+record::
+
+    func/SS setup -83.6 ps (TNS -19626.5, 792 endpoints), hold -2.7 ps (TNS -2.7, 1 endpoints), across partitions setup -83.6 hold 44.2 ps, extracted wires, 0 loaded drivers unannotated
+    func/TT setup 92.5 ps (TNS 0.0, 0 endpoints), hold 2.9 ps (TNS 0.0, 0 endpoints), across partitions setup 92.5 hold 23.0 ps
+    func/FF setup 169.6 ps (TNS 0.0, 0 endpoints), hold -0.9 ps (TNS -1.4, 2 endpoints), across partitions setup 169.6 hold -0.5 ps
+    u_lane0   setup    -63.3 ps  tb0_wr_ready -> u_lane0/u_reload.u_tb_writer.out_data[250]$_DFFE_PP_/D
+    u_lane1   setup    -52.4 ps  tb1_wr_ready -> u_lane1/u_reload.u_tb_writer.out_data[250]$_DFFE_PP_/D
+    u_lane2   setup    -52.3 ps  tb2_wr_ready -> u_lane2/u_reload.u_tb_writer.out_data[250]$_DFFE_PP_/D
+    u_lane3   setup    -83.6 ps  tb3_wr_ready -> u_lane3/u_reload.u_tb_writer.out_data[250]$_DFFE_PP_/D
+    u_stream  setup    -55.5 ps  axi_rdata[29] -> u_stream/u_reload.r_data[1][29]$_DFFE_PP_/D
+    u_stream  hold      61.5 ps  axi_wready -> u_stream/u_save.u_w_slice.valid_out$_SDFF_PN0_/D  (SS)
+    u_stream  hold      -0.5 ps  axi_wready -> u_stream/u_save.u_w_slice.valid_out$_SDFF_PN0_/D  (FF)
+
+Flat, every lane misses setup at SS on its tile-buffer inputs, by 52 to
+84 ps, more than the views show (43.7 ps on lane 3), and the stream
+unit's R data input by 55.5 ps (18.9 ps in its own run, where its
+registers are not 20 ps late). TT and FF meet setup with 92 ps and more.
+The AXI-input hold, which missed by 27.1 ps flat in the first full pass,
+is at -0.5 ps at FF, on the register that the stream unit's own
+sign-off also finds (-1.8 ps). The SS port-input misses are the budget
+question of ``top-grt-27``, now measured on routed parasitics.
+
 Not run on this top yet: the rest of its sign-off (DRC, LVS, IR drop,
 the gate-level runs), flat timing and the other own checks, and the M6
 band check.
