@@ -29,8 +29,8 @@ routed on the 4:1 outline in the main build folder (`top-route-8`): a
 partial sign-off run passes slew, port-register skew and the AXI-input
 hold that failed on the first full pass, and misses setup by 43.7 ps on
 the lanes' tile-buffer inputs; its DRC, LVS, IR drop and gate-level runs
-have not run. The README's figures come from commit `434d164` and the
-runs that it names; the routed figures of the first full pass, on the
+have not run. The README's figures come from commits `434d164` and `9d8c76a` and
+the runs that they name; the routed figures of the first full pass, on the
 old outline, are in `runs/` and are not repeated.
 
 - `zsr_lane`, 199.69 x 129.6 um (25,880 um2 against a goal of 26,700):
@@ -174,8 +174,11 @@ reads it:
 - the rest of the top's sign-off on `top-route-8` (DRC with the grid's
   via stacks, LVS, IR drop, gate-level runs), a hold miss of 0.9 ps at SS
   inside it, and the M6 bands across the routed top and its hand-off LEF,
-- the flat timing, scan shift, four-state and other own checks on the new
-  outline's final databases (`make -k checks`),
+- flat timing on the rebuilt levels: setup at SS misses by 52 to 84 ps
+  on every lane's tile-buffer inputs and by 55.5 ps on the stream unit's
+  R data, TT and FF meet, hold -2.7 ps at SS and -0.9 ps at FF
+  (`top-route-8`); the scan shift, four-state and other own checks on the
+  new outline's final databases (`make -k checks`) have not run,
 - release latency of cleared tiles, 42 cycles against 24, bound by the
   tile-buffer write port,
 - ECO 1's route on the routed lane: its second reroute round, which frees
