@@ -125,12 +125,12 @@ U10    medium    The corrected counts are 2.4 times the requirements'         Th
                  directions, which have no function on reload, where headers  the function and depth of every buffer. No reload-side       each level to twice its planned cells, so far on the
                  arrive first and rows are rebuilt one at a time.             block buffer exists. The README keeps the requirements'      current databases only
                                                                               estimate beside the measured total.
-U11    high      With saves running together, a reload starts 27 to 54        A save waits while three saves are in the stream unit (rule  ``orders`` together, 64.00 at every order
-                 cycles after the release of the reload three ahead, against  H6). Saves and reloads queue apart, and a head that rule H6  (``bench-10``); the queues apart in ``slots.m`` and
-                 1 alone, in 117 of 130 reloads of the orders runs. The       alone holds lets the other queue's head start first, unless  in the model's tests
-                 stream unit holds four saves, and its one ``st_cmd_ready``   a command it passes names its slot, entry or address.
-                 then refuses reloads too. A save held at three would only    Release to header address is 5 cycles in every reload of
-                 move the wait into the in-order queue. The header chain      the runs and at most 8 with saves (specification, Read
-                 exceeds the two tiles of read-ahead, and reloads take 65.02  pacing and read-ahead).
+U11    high      With saves running together, a reload starts 27 to 54        A save waits while four saves are in the stream unit (rule   ``orders`` together, 64.00 at every order
+                 cycles after the release of the reload three ahead, against  H6), which has eight save places. Saves and reloads queue    (``bench-10``); the queues apart in ``slots.m`` and
+                 1 alone, in 117 of 130 reloads of the orders runs. The       apart, and a head that rule H6 alone holds lets the other    in the model's tests
+                 stream unit holds four saves, and its one ``st_cmd_ready``   queue's head start first, unless a command it passes names
+                 then refuses reloads too. A save held at three would only    its slot, entry or address. Release to header address is 5
+                 move the wait into the in-order queue. The header chain      cycles in every reload of the runs and at most 8 with saves
+                 exceeds the two tiles of read-ahead, and reloads take 65.02  (specification, Read pacing and read-ahead).
                  cycles a tile (64.25 in the 48-tile runs).
 =====  ========  ===========================================================  ===========================================================  ====================================================

@@ -493,12 +493,12 @@ def test_reload_stays_behind_held_save_it_meets():
         assert protocol.start() is None
 
 
-def test_save_waits_for_three_saves_in_stream():
+def test_save_waits_for_four_saves_in_stream():
     protocol = TileProtocol()
     saves = []
-    for i in range(4):
+    for i in range(5):
         protocol.accept(SAVE, i, i, 0x1000 * (i + 1))
-    for i in range(3):
+    for i in range(4):
         saves.append(protocol.start())
         for lane in range(4):
             protocol.lane_done(saves[-1], lane)

@@ -12,7 +12,7 @@ SAVE = 0
 RELOAD = 1
 LANES = 4
 COUNT_MAX = 4095
-STREAM_SAVES = 3
+STREAM_SAVES = 4
 
 ERROR_BITS = {
     "retire_zero": 0,

@@ -105,14 +105,14 @@ module zsr_stream (
   reg        cmd_op;
   reg [34:0] cmd_addr;
 
-  wire [2:0] saves_in_unit;
+  wire [3:0] saves_in_unit;
   wire [2:0] reloads_in_unit;
 
   wire save_push = cmd_valid & !cmd_op;
   wire reload_push = cmd_valid & cmd_op;
-  wire [2:0] saves_after = saves_in_unit + {2'd0, save_push};
+  wire [3:0] saves_after = saves_in_unit + {3'd0, save_push};
   wire [2:0] reloads_after = reloads_in_unit + {2'd0, reload_push};
-  wire places_free = (saves_after < 3'd4) & (reloads_after < 3'd4);
+  wire places_free = (saves_after < 4'd8) & (reloads_after < 3'd4);
 
   assign st_cmd_ready = cmd_ready;
 

@@ -3,7 +3,7 @@ module zsr_stream_regs (
   input  wire        rst_n,
   input  wire [5:0]  reg_addr,
   output wire [31:0] reg_rd_data,
-  input  wire [2:0]  saves_in_unit,
+  input  wire [3:0]  saves_in_unit,
   input  wire [2:0]  reloads_in_unit,
   input  wire [7:0]  rob_entries,
   input  wire        save_done,
@@ -39,7 +39,7 @@ module zsr_stream_regs (
     end else begin
       addr <= reg_addr;
       case (addr)
-        6'd0: read_data <= {16'd0, rob_entries, 1'b0, reloads_in_unit, 1'b0, saves_in_unit};
+        6'd0: read_data <= {16'd0, rob_entries, 1'b0, reloads_in_unit, saves_in_unit};
         6'd1: read_data <= {24'd0, last_save_beats};
         6'd2: read_data <= {24'd0, last_reload_beats};
         default: read_data <= 32'd0;

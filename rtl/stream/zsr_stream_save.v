@@ -4,7 +4,7 @@ module zsr_stream_save (
   input  wire          scan_en,
   input  wire          cmd_push,
   input  wire [34:0]   cmd_addr,
-  output wire [2:0]    saves_in_unit,
+  output wire [3:0]    saves_in_unit,
   input  wire [3:0]    group_valid,
   input  wire [255:0]  group_headers,
   output wire          group_pop,
@@ -29,20 +29,22 @@ module zsr_stream_save (
 );
 
   // save places
-  reg [34:0] entry_addr [0:3];
-  reg [7:0]  entry_beats [0:3];
-  reg [3:0]  entry_bursts [0:3];
-  reg [3:0]  entry_sized;
-  reg [2:0]  alloc_pointer;
-  reg [2:0]  setup_pointer;
-  reg [2:0]  aw_pointer;
-  reg [2:0]  done_pointer;
+  // Eight places, of which the top fills at most four, so a save never
+  // takes the command ready low and holds a reload back.
+  reg [34:0] entry_addr [0:7];
+  reg [7:0]  entry_beats [0:7];
+  reg [3:0]  entry_bursts [0:7];
+  reg [7:0]  entry_sized;
+  reg [3:0]  alloc_pointer;
+  reg [3:0]  setup_pointer;
+  reg [3:0]  aw_pointer;
+  reg [3:0]  done_pointer;
 
   assign saves_in_unit = alloc_pointer - done_pointer;
 
   always @(posedge clk) begin
     if (cmd_push)
-      entry_addr[alloc_pointer[1:0]] <= cmd_addr;
+      entry_addr[alloc_pointer[2:0]] <= cmd_addr;
   end
 
   // setup, first stage: header beat and lane word counts
@@ -55,7 +57,7 @@ module zsr_stream_save (
   reg         stage_described;
   reg [255:0] stage_header;
   reg [27:0]  stage_words;
-  reg [1:0]   stage_entry;
+  reg [2:0]   stage_entry;
   reg         descriptor_valid;
   reg         header_pop;
 
@@ -67,7 +69,7 @@ module zsr_stream_save (
 
   always @(posedge clk) begin
     if (setup_fire)
-      stage_entry <= setup_pointer[1:0];
+      stage_entry <= setup_pointer[2:0];
   end
 
   // clock gated, because it loads once a tile
@@ -103,14 +105,14 @@ module zsr_stream_save (
       stage_loaded <= 1'b0;
       stage_described <= 1'b0;
       header_pop <= 1'b0;
-      setup_pointer <= 3'd0;
+      setup_pointer <= 4'd0;
     end else begin
       stage_valid <= setup_fire | (stage_valid & !header_sent);
       stage_loaded <= setup_fire;
       stage_described <= stage_valid & !header_sent & (stage_described | stage_describe);
       header_pop <= setup_fire;
       if (setup_fire)
-        setup_pointer <= setup_pointer + 3'd1;
+        setup_pointer <= setup_pointer + 4'd1;
     end
   end
 
@@ -137,12 +139,12 @@ module zsr_stream_save (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      entry_sized <= 4'd0;
+      entry_sized <= 8'd0;
     end else begin
       if (stage_describe)
         entry_sized[stage_entry] <= 1'b1;
       if (done_fire)
-        entry_sized[done_pointer[1:0]] <= 1'b0;
+        entry_sized[done_pointer[2:0]] <= 1'b0;
     end
   end
 
@@ -391,24 +393,24 @@ module zsr_stream_save (
   wire [4:0] aw_room = 5'd16 - {1'b0, aw_cursor[3:0]};
   wire [7:0] aw_burst = (aw_remaining < {3'd0, aw_room}) ? aw_remaining : {3'd0, aw_room};
   wire       aw_push = aw_active & aw_free;
-  wire       aw_start = !aw_active & (aw_pointer != alloc_pointer) & entry_sized[aw_pointer[1:0]];
+  wire       aw_start = !aw_active & (aw_pointer != alloc_pointer) & entry_sized[aw_pointer[2:0]];
 
   always @(posedge clk) begin
     if (!rst_n) begin
       aw_active <= 1'b0;
-      aw_pointer <= 3'd0;
+      aw_pointer <= 4'd0;
     end else if (aw_start) begin
       aw_active <= 1'b1;
     end else if (aw_push & (aw_remaining == aw_burst)) begin
       aw_active <= 1'b0;
-      aw_pointer <= aw_pointer + 3'd1;
+      aw_pointer <= aw_pointer + 4'd1;
     end
   end
 
   always @(posedge clk) begin
     if (aw_start) begin
-      aw_cursor <= entry_addr[aw_pointer[1:0]];
-      aw_remaining <= entry_beats[aw_pointer[1:0]];
+      aw_cursor <= entry_addr[aw_pointer[2:0]];
+      aw_remaining <= entry_beats[aw_pointer[2:0]];
     end else if (aw_push) begin
       aw_cursor <= {aw_cursor[34:4] + 31'd1, 4'd0};
       aw_remaining <= aw_remaining - aw_burst;
@@ -440,11 +442,11 @@ module zsr_stream_save (
   assign axi_bready = b_ready;
 
   wire b_error_now = b_error | (b_resp_in != 2'b00);
-  wire b_last = (b_count + 4'd1) == entry_bursts[done_pointer[1:0]];
+  wire b_last = (b_count + 4'd1) == entry_bursts[done_pointer[2:0]];
 
   assign done_fire = b_valid_in & b_last;
   assign done_error = b_error_now;
-  assign done_beats = entry_beats[done_pointer[1:0]];
+  assign done_beats = entry_beats[done_pointer[2:0]];
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -452,17 +454,17 @@ module zsr_stream_save (
       b_valid_in <= 1'b0;
       b_count <= 4'd0;
       b_error <= 1'b0;
-      alloc_pointer <= 3'd0;
-      done_pointer <= 3'd0;
+      alloc_pointer <= 4'd0;
+      done_pointer <= 4'd0;
     end else begin
       b_ready <= 1'b1;
       b_valid_in <= axi_bvalid & b_ready;
       if (cmd_push)
-        alloc_pointer <= alloc_pointer + 3'd1;
+        alloc_pointer <= alloc_pointer + 4'd1;
       if (done_fire) begin
         b_count <= 4'd0;
         b_error <= 1'b0;
-        done_pointer <= done_pointer + 3'd1;
+        done_pointer <= done_pointer + 4'd1;
       end else if (b_valid_in) begin
         b_count <= b_count + 4'd1;
         b_error <= b_error_now;

@@ -144,11 +144,10 @@ module zsr_sequencer #(
   wire head_drained = zero_table[save_head_slot];
   wire stream_free = st_cmd_ready & ~st_cmd_valid;
 
-  // A save waits while three saves are in the stream unit. Its fourth save
-  // place would take its only command ready low, and a reload released by its
-  // lanes would then wait for a save's last B response.
+  // A save waits while four saves are in the stream unit. The unit has eight
+  // save places, so saves never take its command ready low before a reload.
   wire [2:0] saves_in_stream = save_tail - save_end_ptr;
-  wire save_room = ~lane_save_full & ~save_valid[save_tail] & (saves_in_stream < 3'd3) & stream_free;
+  wire save_room = ~lane_save_full & ~save_valid[save_tail] & (saves_in_stream < 3'd4) & stream_free;
   wire reload_room = ~lane_reload_full & ~reload_valid[reload_tail] & stream_free;
   wire save_allowed = save_head_in_range ? (~save_hazard & head_drained) : ~range_valid;
   wire reload_allowed = reload_head_in_range ? ~reload_hazard : ~range_valid;
