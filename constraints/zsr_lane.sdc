@@ -53,8 +53,9 @@ set outside [at_mean_arrival clk]
 # for the top's port wire, and 30 ps for where the top's built tree clocks
 # the lane's registers, up to 35.1 ps before its own at SS (top-route-8,
 # early arrival on the routed levels), which the early-arrival check holds
-# against this margin.
+# against clock_margin.
 set tile_buffer 380
+set clock_margin 30
 set link_in 390
 set link_out 480
 set op_in 430

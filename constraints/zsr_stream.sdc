@@ -65,7 +65,10 @@ if {$mode eq "shift"} {
 
 # axi master
 # The unit sits against the top's north edge under the AXI pins, so the
-# top's 470 ps budget grows only by the top's port buffer (20 ps).
+# top's 470 ps budget grows only by the top's port buffer (20 ps). That
+# leaves no margin for where the top's tree clocks the unit's registers,
+# which the early-arrival check holds against clock_margin.
+set clock_margin 0
 set axi_inputs [get_ports {axi_awready axi_wready axi_bvalid axi_bid[*] axi_bresp[*] axi_arready axi_rvalid axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast}]
 set axi_outputs [get_ports {axi_awvalid axi_awid[*] axi_awaddr[*] axi_awlen[*] axi_wvalid axi_wdata[*] axi_wlast axi_bready axi_arvalid axi_arid[*] axi_araddr[*] axi_arlen[*] axi_rready}]
 set_input_delay {*}$outside -max $fabric $axi_inputs

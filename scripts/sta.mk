@@ -184,4 +184,9 @@ early-arrival-bad:
 	cd $(ZSR_ROOT) && ! $(STA_ENV) ZSR_OUT=$(EARLY_OUT)-bad ZSR_CORNERS='$(EARLY_CORNERS)' ZSR_STREAM_SDC=$(EARLY_OUT)-bad/zsr_stream.sdc $(EARLY_SDC) \
 	  $(STA_OPENROAD) $(STA_SCRIPTS)/early_arrival_summary.tcl > $(EARLY_OUT)-bad/summary.log 2>&1
 	cd $(ZSR_ROOT) && grep -q "^early-arrival: FAIL.* u_stream inputs .* early against a hold budget of -200.0 ps" $(EARLY_OUT)-bad/summary.log
-	@echo "early-arrival-bad: the check failed on the bad budget, as it must"
+	cd $(ZSR_ROOT) && sed 's/^set clock_margin .*/set clock_margin 0/' constraints/zsr_lane.sdc > $(EARLY_OUT)-bad/zsr_lane.sdc
+	cd $(ZSR_ROOT) && ! $(STA_ENV) ZSR_OUT=$(EARLY_OUT)-bad ZSR_CORNERS='$(EARLY_CORNERS)' ZSR_STREAM_SDC=$(EARLY_STREAM_SDC) \
+	  ZSR_LANE_SDC=$(EARLY_OUT)-bad/zsr_lane.sdc ZSR_TOP_SDC=constraints/zsr_top.sdc \
+	  $(STA_OPENROAD) $(STA_SCRIPTS)/early_arrival_summary.tcl > $(EARLY_OUT)-bad/summary-margin.log 2>&1
+	cd $(ZSR_ROOT) && grep -q "^early-arrival: FAIL.* SS u_lane[0-3] .* against a clock margin of 0.0 ps" $(EARLY_OUT)-bad/summary-margin.log
+	@echo "early-arrival-bad: the check failed on the bad budget and on a lane margin of 0 ps, as it must"

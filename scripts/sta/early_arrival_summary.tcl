@@ -43,10 +43,12 @@ proc sdc_optional {path name} {
 # A partition clocked later than the top takes the top's input data early
 # (its port_hold_budget) and gives its outputs late, and one clocked
 # earlier takes the inputs late and gives its outputs early (its
-# port_output_hold_budget, -min 0 where it sets none). Both setup sides
-# have the partition's budget less the top's on the same ports. Setup is
-# judged at SS, where the budgets bind; at TT and FF the partitions' paths
-# are shorter by far more than the skew, which flat timing shows.
+# port_output_hold_budget, -min 0 where it sets none). Of the partition's
+# setup budget beyond the top's on the same ports, the part that its
+# constraints give to the top's tree (clock_margin) bounds the skew either
+# way; the rest is the top's port wire. Setup is judged at SS, where the
+# budgets bind; at TT and FF the partitions' paths are shorter by far more
+# than the skew, which flat timing shows.
 run_check $check {
   set sdc [dict create zsr_stream $::env(ZSR_STREAM_SDC) zsr_lane $::env(ZSR_LANE_SDC) zsr_top $::env(ZSR_TOP_SDC)]
   set ports [dict create zsr_stream fabric zsr_lane tile_buffer]
@@ -56,10 +58,14 @@ run_check $check {
     set port [dict get $ports $level]
     set early [expr {0.0 - [sdc_value $path port_hold_budget]}]
     set output_early [expr {0.0 - [sdc_optional $path port_output_hold_budget]}]
-    set late [expr {[sdc_value $path $port] - [sdc_value [dict get $sdc zsr_top] $port]}]
+    set budget [expr {[sdc_value $path $port] - [sdc_value [dict get $sdc zsr_top] $port]}]
+    set late [sdc_value $path clock_margin]
+    if {$late > $budget} {
+      error "$level: clock_margin $late ps exceeds its $port budget beyond the top's ($budget ps)"
+    }
     dict set limits $level [list $early $output_early $late]
-    note [format "%s: %s inputs at most %.1f ps early, outputs at most %.1f ps early, %.1f ps of setup margin at SS" \
-      $level $port $early $output_early $late]
+    note [format "%s: %s inputs at most %.1f ps early, outputs at most %.1f ps early, %.1f ps of clock margin at SS (of %.1f ps beyond the top's budget)" \
+      $level $port $early $output_early $late $budget]
   }
 
   set failures {}
@@ -89,7 +95,7 @@ run_check $check {
         lappend failures [format "%s %s outputs %.1f ps early against a hold budget of %.1f ps" $corner $instance [expr {-$early}] $output_limit]
       }
       if {$corner eq "SS" && abs($early) > $setup_limit} {
-        lappend failures [format "%s %s %.1f ps %s against a setup margin of %.1f ps" $corner $instance \
+        lappend failures [format "%s %s %.1f ps %s against a clock margin of %.1f ps" $corner $instance \
           [expr {abs($early)}] [expr {$early > 0 ? "late" : "early"}] $setup_limit]
       }
       if {abs($early) > abs($worst)} {
