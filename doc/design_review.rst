@@ -23,9 +23,10 @@ R2     high      Reload writes and decoder reads share one single-port half.  Th
                  A raw last block waits for all its words and then reads      through the SRAM. Since S2 the words never enter the         tiles with raw last blocks
                  them back one a cycle, giving 26 to 28 cycles of release     halves at all.
                  latency.
-R3     high      A cleared tile lands in a few beats, and the lane holding    Rows are decoded as their words arrive. Tiles up to about    ``workload``: ``release_latency_cycles``; ``dense``:
-                 the last beat still has 32 rows to write, about 44 cycles    4:1 meet 24 cycles. Denser tiles are bound by the            ``release_latency_dense_cycles``, listed as an open
-                 against 24.                                                  tile-buffer write port, which this design cannot change.     item
+R3     high      A cleared tile lands in a few beats, and the lane holding    Rows are decoded as their words arrive. Tiles whose every    ``workload``: ``release_latency_cycles``; ``dense``:
+                 the last beat still has 32 rows to write, about 44 cycles    quadrant has at least 8 payload beats meet 24 cycles. A      ``release_latency_dense_cycles``, listed as an open
+                 against 24.                                                  denser quadrant is bound by the tile-buffer write port,      item
+                                                                              which this design cannot change.
 R4     medium    On reload the stream unit consumes the header beat, so a     Each lane gets its four block headers on ``rl_hdr``          every reload, checked sample by sample against the
                  lane cannot tell a block's width, mode or end.               before its payload.                                          reference model's tiles
 R5     medium    Save C of entry 7 followed by reload D into entry 7: D's     Rules H5 (reload waits for the save's reads) and H1 (save    ``hazards``; Murphi slot model

@@ -117,10 +117,11 @@ lie inside the block, and the timing models include their delay.
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
 may be asserted asynchronously and are released through two-flop
-synchronizers inside the block. ``rst_n`` must also reset the block's
-neighbours on ``clk``: the fabric port (ARESETn), the tile buffer and the
-raster pipe, because AXI resets master and slave together. Tiles in flight
-are lost then. While ``presetn`` alone is low, the core keeps running.
+synchronizers inside the block. A low pulse of ``rst_n`` of one ``clk`` cycle
+or longer resets the ``clk`` domain in full. ``rst_n`` must also reset the
+block's neighbours on ``clk``: the fabric port (ARESETn), the tile buffer and
+the raster pipe, because AXI resets master and slave together. Tiles in
+flight are lost then. While ``presetn`` alone is low, the core keeps running.
 
 Scan shift runs both clocks at 10 ns with ``scan_en`` high. There are twelve
 chains (``scan_in[11:0]``, ``scan_out[11:0]``), chains 0 to 10 on ``clk`` and

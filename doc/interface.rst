@@ -24,7 +24,7 @@ port                        dir  width  meaning
 ``tb<q>_rd_req_ready``      in   1
 ``tb<q>_rd_req_addr``       out  9      ``{entry[3:0], beat[4:0]}``
 ``tb<q>_rd_valid``          in   1      read data, in request order
-``tb<q>_rd_ready``          out  1
+``tb<q>_rd_ready``          out  1      high whenever the lane is out of reset
 ``tb<q>_rd_data``           in   256    eight samples, sample ``x`` in bits 32x+31:32x
 ``tb<q>_wr_valid``          out  1      write
 ``tb<q>_wr_ready``          in   1
@@ -167,33 +167,45 @@ Registers
 ---------
 
 Byte addresses on ``apb_paddr``. Every register is 32 bits, and bits not
-listed read 0. An access below 0x100 to an address not listed ends with
-PSLVERR and has no effect, and so does any access that is not word aligned.
-The word-aligned window 0x100 to 0x1FC belongs to the stream unit: a word with
-no register there reads 0 without an error, and a write there has no effect.
-The top decodes only the window, so that a new stream register needs no change
-outside the stream unit. ``ID`` is in the ``pclk`` domain and is always readable. The others are
-in the ``clk`` domain, and an access to them ends with PSLVERR while the core
-is in reset. A write to a read-only register has no effect and no error.
+listed read 0. The word-aligned window 0x100 to 0x1FC belongs to the stream
+unit: a word with no register there reads 0 without an error, and a write
+there has no effect. The top decodes only the window, so that a new stream
+register needs no change outside the stream unit. An access to any other
+address, 0x200 to 0xFFF included, ends with PSLVERR and has no effect, and so
+does any access that is not word aligned. A write to a read-only register has
+no effect and no error.
+
+``ID`` is in the ``pclk`` domain and is always readable. The others are in the
+``clk`` domain, and after a core reset every one of them but ``CONFIG``
+reads 0. An access to them that finds the core in reset waits up to four
+``pclk`` cycles for the core to leave reset, and otherwise ends with PSLVERR
+without effect. An access in progress when a core reset arrives is performed
+at most once and ends with OKAY only if it was performed.
 
 ========  =====================  ======  ==============================================================
 address   name                   access  bits
 ========  =====================  ======  ==============================================================
 0x000     ``ID``                 RO      31:0 = 0x5A535201
-0x004     ``STATUS``             RO      3:0 commands queued, 7:4 saves in flight, 11:8 reloads in
-                                         flight
+0x004     ``STATUS``             RO      3:0 commands accepted that have not left their queue, 7:4
+                                         saves in flight, 11:8 reloads in flight. A command that
+                                         names a slot of ``SLOTS`` or above leaves its queue when
+                                         it ends at the head, which can be cycles before its
+                                         ``cmd_done``
 0x008     ``ERROR``              W1C     0 ``retire_zero``, 1 ``issue_max``, 2 ``issue_held``,
                                          3 ``axi_write``, 4 ``axi_read``, 5 ``slot_range``
 0x010     ``SLOT_SELECT``        RW      6:0 slot shown in ``SLOT_STATUS``
 0x014     ``SLOT_STATUS``        RO      11:0 fragment count, 16 save pending, 17 reload held;
                                          0 for a slot of ``SLOTS`` or above
-0x018     ``SAVES_DONE``         RO      31:0 saves ended since core reset, wrapping
-0x01C     ``RELOADS_DONE``       RO      31:0 reloads ended since core reset, wrapping
+0x018     ``SAVES_DONE``         RO      31:0 every ``cmd_done`` of a save, one with
+                                         ``cmd_done_error`` included, since core reset, wrapping
+0x01C     ``RELOADS_DONE``       RO      31:0 every ``cmd_done`` of a reload, one with
+                                         ``cmd_done_error`` included, since core reset, wrapping
 0x020     ``CONFIG``             RO      7:0 ``SLOTS``, 11:8 counter width (12)
 0x100     ``STREAM_STATUS``      RO      3:0 saves in the stream unit, 7:4 reloads in the stream
                                          unit, 15:8 reorder-buffer entries reserved or in use
-0x104     ``LAST_SAVE_BEATS``    RO      7:0 ``N+1`` of the last save to end
-0x108     ``LAST_RELOAD_BEATS``  RO      7:0 ``N+1`` of the last reload to end
+0x104     ``LAST_SAVE_BEATS``    RO      7:0 ``N+1`` of the last save whose B responses are all back
+0x108     ``LAST_RELOAD_BEATS``  RO      7:0 ``N+1`` of the last reload whose read beats have all
+                                         returned
 0x10C     ``RAW_BLOCKS``         RO      15:0 raw-escape blocks of the current save run, second
                                          revision only (see below)
 ========  =====================  ======  ==============================================================

@@ -231,6 +231,12 @@ lane's figures repeat four times in the design.
      - 4 x 8 x 16
      - block headers of one lane
      - Two quadrants, the most a lane sends ahead of its words.
+   * - ``entry_addr``, ``entry_beats``, ``entry_bursts`` (``zsr_stream_save``)
+     - 8 x 47
+     - saves in the stream unit, from the command to the last B response
+     - Eight. Rule H6 keeps at most four saves in the unit, so a save place
+       is always free and ``st_cmd_ready`` never falls for want of one. Five
+       would do, and eight keep the pointers binary.
    * - ``stage_header`` (``zsr_stream_save``)
      - 256
      - the header beat of the tile in setup, from its setup until the beat is
@@ -276,8 +282,8 @@ lane's figures repeat four times in the design.
      - 8 x 54
      - saves from their start until their ``cmd_done``
      - A save stays until its ``cmd_done`` and every lane's ``done``, for
-       rules H1 to H5. At most three saves are in the stream unit (rule
-       H6), and how many of the other five entries are ever used has not
+       rules H1 to H5. At most four saves are in the stream unit (rule
+       H6), and how many of the other four entries are ever used has not
        been measured.
    * - ``reload_*`` (``zsr_sequencer``)
      - 4 x 53
@@ -461,8 +467,9 @@ never crosses a 4 KB boundary. All beats are 32 bytes with every strobe set.
 
 Writes use AXI ID 0. All reads of one tile, header and payload, use one read
 ID, so they return in order. Consecutive reload tiles take IDs 0, 1, 2, 3, 0 and
-so on, so the header read of a later tile can pass the payload of an earlier
-one. At most four reload tiles are in the stream unit at once.
+so on, from 0 after a core reset. The header read of a later tile can
+therefore pass the payload of an earlier one. At most four reload tiles are
+in the stream unit at once.
 
 Operation
 ---------
@@ -546,9 +553,10 @@ Reload path
 
 The stream unit reads a tile's header beat as soon as the reload arrives,
 sends each lane its four block headers on ``rl_hdr`` in block order, and reads
-the payload. Payload reads are addressed one tile at a time, oldest first, and
-only while the read beats outstanding leave room for a burst below the limit
-given in Latency and throughput. Header reads are never held back. A beat that
+the payload. Payload reads are addressed one tile at a time, the oldest tile
+whose header beat has returned first, and only while the read beats
+outstanding leave room for a burst below the limit given in Latency and
+throughput. Header reads are never held back. A beat that
 arrives in tile order goes to its lane at once. A beat of a later tile waits in
 the reorder buffer (128 entries of 256 bits in four ``fakeregfile_128x64``).
 The payload reads of a tile that is not the oldest in the stream unit are
@@ -606,7 +614,9 @@ its limit:
 * an event that names a slot of ``SLOTS`` or above (``slot_range``; ignored).
 
 A save is pending from its acceptance until its ``cmd_done``. A reload holds
-its slot from its acceptance until its release.
+its slot from its acceptance until its release. An issue in the cycle of the
+command's acceptance, ``cmd_done`` or release may or may not set
+``issue_held``.
 
 Hazard rules
 ~~~~~~~~~~~~
@@ -633,12 +643,13 @@ H5    reload   is a save of the same tile-buffer entry that some lane has not
 H6    any      would leave a lane with more than two saves or three reloads
                between start and lane ``done``, or the stream unit without a
                free command place (``st_cmd_ready`` low). A save also waits
-               while three saves are between start and the stream unit's
+               while four saves are between start and the stream unit's
                ``st_done``
 ====  =======  ===================================================================
 
 A save additionally waits until its slot's count is zero. Addresses compare in
-full (bits 39:5).
+full (bits 39:5). Two reloads into one tile-buffer entry write it in command
+order, so the later reload's data remains.
 
 Clocks, resets and modes
 ------------------------
@@ -670,11 +681,17 @@ port's ARESETn, the tile buffer and the raster pipe, because AXI resets master
 and slave together. Tiles in flight are lost, and the memory areas they were
 writing hold undefined data. From the first ``clk`` edge after ``rst_n`` falls
 until the first edge after the synchronizer releases, every valid and ready
-output of the ``clk`` domain is low, ``rs_ready`` included. The command queue,
-the counters and the error bits are cleared. APB accesses to ``clk``-domain
-registers in this time end with PSLVERR. An APB access already in progress
-when the reset arrives ends with PSLVERR, and it may or may not have taken
-effect.
+output of the ``clk`` domain is low, ``rs_ready`` included. Raster events and
+commands are taken from the fourth rising ``clk`` edge after ``rst_n`` rises,
+the tile-buffer and AXI ports two edges later. The command queue, the counters
+and the error bits are cleared.
+
+An APB access to a ``clk``-domain register that finds the core in reset waits
+up to four ``pclk`` cycles for the core to leave reset. It is then performed
+and ends with OKAY, or ends with PSLVERR without effect if the core is still
+in reset. An access in progress when the reset arrives is performed at most
+once, before or after the reset, and ends with OKAY only if it was performed.
+After PSLVERR it may or may not have taken effect.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
@@ -697,7 +714,7 @@ lowers ``ack`` when it sees ``req`` low.
 After either reset a side starts nothing until it has seen the other side's
 level at 0. A core side that leaves reset and sees ``req`` still high answers
 ``ack`` with an error and performs no access, so an access that met a core
-reset ends with PSLVERR and is never replayed. An APB side that leaves reset
+reset is never replayed. An APB side that leaves reset
 starts its next access only after ``ack`` has fallen, so no access is ever
 started from stale levels. Two-flop synchronizers carry ``req``, ``ack`` and
 the core's reset state. Address, data and results are held stable while the
@@ -730,16 +747,18 @@ The reload rate assumes a fabric that
 A read that is addressed while Q beats are outstanding therefore returns its
 first beat within max(L, Q + 1) cycles. A fabric that returns a tile's header
 read after every read addressed before it is within these terms. The save rate
-assumes that W takes one beat a cycle and that a tile's last B response
+assumes that W takes one beat a cycle, that the tile buffer returns each
+read's data at most 9 cycles after its request, and that a tile's last B response
 comes at most 43 cycles after its last W beat (see Read pacing and
-read-ahead for the limit of three saves in the stream unit).
+read-ahead for the limit of four saves in the stream unit).
 
 Read pacing and read-ahead
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The stream unit keeps at most T = 48 read beats outstanding. It addresses a
-payload burst of up to 16 beats only while 32 or fewer are outstanding. Two
-conditions bound T.
+The stream unit addresses a payload burst of up to 16 beats only while 32 or
+fewer read beats, header beats included, are outstanding, so at most T = 48
+are outstanding when it does. Header reads add at most one beat for each
+other reload tile in the stream unit, three in all. Two conditions bound T.
 
 R must never wait for a read that is still in flight. The outstanding count
 falls one cycle after a beat is taken, the burst that replaces the beat can be
@@ -753,45 +772,52 @@ released, and the header read-ahead is two tiles: the payload of reloads k + 1
 and k + 2, 126 beats at 2:1. From the last R beat of reload k, the first
 payload beat of reload k + 3 is at most this far away:
 
-===============================================  =========================
+===============================================  ==========================
 stage                                            cycles
-===============================================  =========================
+===============================================  ==========================
 last R beat to release (2:1 tiles)               18
 release to the header address                    5
-header read, behind at most T beats              max(L, T) = 48
+header read, behind at most T + h beats          max(L, T + h + 1) = 49 + h
 header beat to the first payload address         5
 first payload beat, behind at most T beats       max(L, T) = 48
-total                                            124
-===============================================  =========================
+total                                            125 + h
+===============================================  ==========================
 
-R carries 127 beats in that time: the 126 payload beats of reloads k + 1 and
-k + 2, and the header beat of reload k + 3, which is addressed after the
-release of reload k. R therefore does not idle while the first payload beat of
-reload k + 3 comes at most 128 cycles after the last beat of reload k, that is
-while 28 + 2 max(L, T) <= 128, which holds for T up to 50. With T = 48 the two
-conditions allow L up to 29. A bound of 32 cycles needs T >= 51 and then a
-chain of 130 cycles. It needs a fourth reload a lane in flight, which adds 63
-beats to the read-ahead, or each tile's lane lengths carried with the reload
-command, which takes the header read out of the chain.
+Here h, at most 2, counts the header reads of reloads k + 1 and k + 2 still
+outstanding when the header of reload k + 3 is addressed. Those headers return
+before that of reload k + 3, so at most T beats are ahead of its first payload
+beat. R carries 127 + h beats in that time: the 126 payload beats of reloads k
++ 1 and k + 2, those h header beats, and the header beat of reload k + 3, which
+is addressed after the release of reload k. R therefore does not idle while the
+first payload beat of reload k + 3 comes at most 128 + h cycles after the last
+beat of reload k, that is while 29 + 2 max(L, T) <= 128, which holds for T up
+to 49. With T = 48 the two conditions allow L up to 29. A bound of 32 cycles
+needs T >= 51 and then a chain of 131 + h cycles. It needs a fourth reload a
+lane in flight, which adds 63 beats to the read-ahead, or each tile's lane
+lengths carried with the reload command, which takes the header read out of the
+chain.
 
 Saves running together lengthen the second row by at most 3 cycles. A reload
 never waits for a save at the head of the save queue that rule H6 holds (see
 Commands), and the stream unit never refuses it for want of a save place,
-because at most three saves are in the stream unit and its fourth save place
-stays free. What remains is a save whose start was decided in the cycle before
-the release: the reload then waits for the cycle after its start, for its
-command to pass to the stream unit, and for the cycle in which
-``st_cmd_ready`` falls after taking it. The chain becomes
-31 + 2 max(L, T) = 127 cycles at T = 48, which is within the 128, so the
-derivation covers the reload rate with saves together for the same L up to
-29.
+because at most four of its eight save places are taken. What remains is a save
+whose start was decided in the cycle before the release: the reload then waits
+for the cycle after its start, for its command to pass to the stream unit, and
+for the cycle in which ``st_cmd_ready`` falls after taking it. The chain
+becomes at most 32 + h + 2 max(L, T) = 128 + h cycles at T = 48, which is
+within the 128 + h, so the derivation covers the reload rate with saves
+together for the same L up to 29.
 
-The limit of three saves leaves the save rate intact. A save takes 149 cycles
-plus the write-response latency from its start to its last B response when it
-finds the lanes and W free (the first save of every orders run, ``bench-10``).
-At one tile every 64 cycles, three saves in the stream unit give each save 192
-cycles, so the limit holds W busy for write-response latencies up to 43
-cycles.
+The limit of four saves leaves the save rate intact. From its start to its
+last B response a save takes 149 cycles plus the write-response latency when
+it finds the lanes and W free (the first save of every orders run,
+``bench-10``), and about 167 cycles plus that latency when one lane carries a
+raw quadrant, because that lane's 32 beats end W later. At one tile every 64
+cycles, four saves in the stream unit give each save 256 cycles, so the limit
+keeps W busy for write-response latencies up to 89 cycles with a raw quadrant,
+beyond the 43 cycles that the save rate assumes. Three saves would give 192
+cycles, and a raw quadrant would then slow the rate from a latency of 26
+cycles on.
 
 The first row assumes that the lanes keep up with R. When reloads start on an
 idle channel, the stream unit reads up to two tiles ahead of the lanes, and a
@@ -808,9 +834,10 @@ The fabric may return reloads k + 1 and k + 2 ahead of the oldest reload, so
 each reserves reorder-buffer entries for all its beats before its payload
 reads: 2 x 63 = 126 of the 128 entries at 2:1. Reload k + 3 can reserve once
 reload k + 1 has sent all but two of its beats to the lanes, about 64 cycles
-after reload k's last R beat at this rate. That is before the 76 cycles (79
-with saves together) at which the first four rows of the table above address
-its payload at the latest, so the reservation does not lengthen the chain.
+after reload k's last R beat at this rate. That is before the 77 + h cycles
+(80 + h with saves together) at which the first four rows of the table above
+address its payload at the latest, so the reservation does not lengthen the
+chain.
 
 Release latency
 ~~~~~~~~~~~~~~~
@@ -833,12 +860,13 @@ total                                             24
 
 The row count holds because the longest blocks are sent last, so the rows of
 the last block are rebuilt while its words arrive, and because a lane's data
-arrives no faster than its rows can be written. This is the case for
-tiles compressed up to about 4:1. A denser tile, such as a cleared one, lands
-in a few beats, and the tile-buffer write port then needs 32 cycles a quadrant
-after the data. Such a tile cannot meet 24 cycles with this port. Its figure is
-measured separately as ``release_latency_dense_cycles`` and stays listed as an
-open item against the latency requirement.
+arrives no faster than its rows can be written. This holds for tiles whose
+every quadrant has at least 8 payload beats (``n_q`` >= 8). A tile with a
+denser quadrant, such as a cleared one, lands that quadrant in a few beats,
+and its tile-buffer write port then needs 32 cycles after the data. Such a
+tile cannot meet 24 cycles with this port. Its figure is measured separately
+as ``release_latency_dense_cycles`` and stays listed as an open item against
+the latency requirement.
 
 Scan and clock gating
 ---------------------

@@ -179,7 +179,8 @@ module zsr_stream_reload (
   wire       reserve_fire = reserve_waiting & entry_sized[reserve_entry] & (rob_after <= 9'd128);
   wire       reserve_skip = reserve_open & reserve_at_dist;
 
-  // payload reads of the oldest tile, or of any tile holding its reservation, oldest first
+  // payload reads of the oldest tile, or of any tile holding its reservation,
+  // oldest first among the tiles whose header beat has returned
   reg [3:0]  entry_issued;
   reg        payload_active;
   reg [1:0]  payload_entry;
@@ -232,8 +233,9 @@ module zsr_stream_reload (
   );
 
   // Payload reads stop while more than READ_AHEAD - 16 beats are outstanding. A
-  // header read then waits behind at most READ_AHEAD beats in an in-order fabric,
-  // while the unissued payload of the younger tiles keeps R busy.
+  // header read then waits behind at most READ_AHEAD beats and the other tiles'
+  // header beats in an in-order fabric, while the unissued payload of the
+  // younger tiles keeps R busy.
   localparam [7:0] READ_AHEAD = 8'd48;
 
   reg        read_returned;

@@ -68,8 +68,8 @@ at every level on that RTL (`bench-10`).
 | partition dies | lane at most 26,700 um2, stream unit 24,600 um2 | lane 199.69 x 129.6 um, 25,880 um2; stream unit 407.59 x 59.4 um, 24,211 um2 | lane-route-6, stream-route-22 |
 | save throughput, alone and with reloads | 64 cycles a tile | 64.00 and 64.00 at the worst of ten read orders | bench-10, bench-11 |
 | reload throughput, alone and with saves | 64 cycles a tile | 64.00 and 64.00 at the worst of ten read orders | bench-10, bench-11 |
-| release latency, tiles up to 4:1 | 24 cycles | 18 | bench-10 |
-| release latency, cleared tiles | 24 cycles | 42 (open, tile-buffer port bound) | bench-10 |
+| release latency, every quadrant at most 4:1 | 24 cycles | 18 | bench-10 |
+| release latency, a quadrant denser than 4:1, cleared tiles included | 24 cycles | 42 (open, tile-buffer port bound) | bench-10 |
 | setup WNS, routed, SS with OCV | 0 | lane +25.2 ps; stream unit -17.5 ps; top -6.3 ps | signoff-lane-11, signoff-stream-6, signoff-top-3 |
 | hold WNS, routed, every corner | 0 | lane +8.8 ps; stream unit -2.2 ps at FF; top +10.9 ps at FF | signoff-lane-11, signoff-stream-6, signoff-top-3 |
 | gate-level simulation | every run passes | lane 22 of 22, stream unit 22 of 22, top all | signoff-lane-11, signoff-stream-6, signoff-top-3 |
