@@ -293,6 +293,45 @@ if {$step eq "edit"} {
   # Removing a buffer merges two routed nets, and incremental global
   # routing then stopped on the merged net (GRT-0703, stream-eco-21).
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+
+  # hold cells on setup paths
+  # The setup repair neither removes nor shrinks the flow's hold cells: at
+  # the top three raster inputs missed setup by 6.3 ps behind three HB4
+  # cells each (signoff-top-3). A hold cell on a failing setup path takes
+  # the fastest smaller delay cell that keeps every path through it within
+  # the hold margin.
+  set hold_margin [sta::time_sta_ui [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]]
+  set hold_cells [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} { continue }
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {[regexp {^HB[2-4]xp67_} $master]} {
+        dict set hold_cells [get_full_name $pin] $master
+      }
+    }
+  }
+  set shrunk 0
+  dict for {pin_name master} $hold_cells {
+    regexp {^HB([2-4])xp67(_ASAP7_75t_.*)$} $master -> size vt
+    set name [get_full_name [get_cells -of_objects [get_pins $pin_name]]]
+    set setup [get_property [lindex [find_timing_paths -path_delay max -through [get_pins $pin_name]] 0] slack]
+    for {set smaller 1} {$smaller < $size} {incr smaller} {
+      replace_cell $name HB${smaller}xp67$vt
+      set hold [get_property [lindex [find_timing_paths -path_delay min -through [get_pins $pin_name]] 0] slack]
+      set faster [get_property [lindex [find_timing_paths -path_delay max -through [get_pins $pin_name]] 0] slack]
+      if {$hold >= $hold_margin && $faster > $setup} {
+        incr shrunk
+        log_step [format "%s: %s to HB%dxp67, setup %.1f to %.1f ps, hold %.1f ps" $name $master $smaller \
+          [expr {[sta::time_ui_sta $setup] * 1e12}] [expr {[sta::time_ui_sta $faster] * 1e12}] \
+          [expr {[sta::time_ui_sta $hold] * 1e12}]]
+        break
+      }
+      replace_cell $name $master
+    }
+  }
+  log_step "$shrunk hold cells made smaller"
   repair_timing -hold -setup_margin 5 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   report_state timing
 
