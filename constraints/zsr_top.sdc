@@ -182,7 +182,7 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # clock crossings
 # clk and pclk are asynchronous. Every crossing is either a single level
 # into a two-flop synchronizer (req, ack, core_up) or a holding register
-# (address, write data, read data, error) that stays stable from before
+# (address, write data, read data) that stays stable from before
 # its level is raised until the other side has sampled it, which is at
 # least two cycles of the receiving clock. One clk period bounds each
 # crossing well inside that window, and hold does not apply.

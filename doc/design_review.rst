@@ -63,8 +63,9 @@ S4     high      A reload from X followed by a save of another entry to X.    Ru
 S5     medium    After an odd number of accesses both toggles are 1. A reset  Four-phase level handshake idling at 0, with address and     ``reset_apb`` after an odd number of accesses and in
                  of the APB side alone clears its toggle, and the core sees   data held in registers that no reset clears. After either    mid-access, with an access in the first cycle after
                  a new request. Loading the toggle at reset end replays a     reset a side waits for the other's level to be 0, and a      each reset
-                 write that was in flight.                                    core side leaving reset answers a pending request with an
-                                                                              error and no access.
+                 write that was in flight.                                    core side leaving reset with a request pending neither
+                                                                              performs nor answers it, and stays down until the request
+                                                                              falls.
 S6     medium    The M6 bands are free only inside the partitions. A track    The same bands continue from the west to the east edge of    partition floorplan check now; the check on the
                  crossing the block meets top wires and the M8/M9 grid's      the top, free of M6 wires, pins and supply vias, and stay    routed top is not built yet
                  vias in the channels and the top logic.                      unobstructed in the hand-off LEF.

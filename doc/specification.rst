@@ -707,18 +707,24 @@ An APB access to a ``clk``-domain register crosses through a four-phase level
 handshake that idles with both levels at 0. The APB side holds address, write
 data and direction in registers that no reset clears, then raises ``req``. The
 core side performs the access once when it sees ``req`` high and ``ack`` low,
-holds the read data and error in registers, and raises ``ack``. The APB side
-ends the access when it sees ``ack``, then lowers ``req``, and the core side
-lowers ``ack`` when it sees ``req`` low.
+loads the read data into a register in the cycle that raises ``ack``, and
+loads it again only for the next access that it performs. The APB side ends
+the access when it sees ``ack``, then lowers ``req``, and the core side
+lowers ``ack`` when it sees ``req`` low. The core side raises ``ack`` only for
+an access that it has performed, and the APB side alone decides PSLVERR.
 
 After either reset a side starts nothing until it has seen the other side's
-level at 0. A core side that leaves reset and sees ``req`` still high answers
-``ack`` with an error and performs no access, so an access that met a core
-reset is never replayed. An APB side that leaves reset
-starts its next access only after ``ack`` has fallen, so no access is ever
-started from stale levels. Two-flop synchronizers carry ``req``, ``ack`` and
-the core's reset state. Address, data and results are held stable while the
-other side samples them.
+level at 0. A core side that leaves reset and sees ``req`` still high neither
+performs nor answers the access, and holds its reset state low until ``req``
+falls, so an access that met a core reset is never replayed. The APB side
+ends such an access with PSLVERR when it sees the reset state low. An
+``ack`` raised just before the reset can still reach the APB side first, and
+it then ends the access with OKAY and the read data of that access, because
+the register holds them until ``req`` has fallen and risen again. An APB side
+that leaves reset starts its next access only after ``ack`` has fallen, so no
+access is ever started from stale levels. Two-flop synchronizers carry
+``req``, ``ack`` and the core's reset state. Address, data and results are
+held stable while the other side samples them.
 
 Latency and throughput
 ----------------------

@@ -96,9 +96,9 @@ reason = "access fields held in registers while req is high; the core side takes
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_core.rdata", "u_apb_core.error"]
-to = ["u_apb_slave.apb_prdata", "u_apb_slave.apb_pslverr"]
-reason = "read data and error held in registers while ack is high; the APB side takes them once its ack synchronizer shows ack (specification, register crossing)"
+from = ["u_apb_core.rdata"]
+to = ["u_apb_slave.apb_prdata"]
+reason = "read data loaded only in the cycle that raises ack and not again until req has fallen and risen, so it holds while a copy of that ack crosses, also one that a core reset cut; the APB side takes it once its ack synchronizer shows ack (specification, register crossing)"
 
 [[crossing]]
 scheme = "other"

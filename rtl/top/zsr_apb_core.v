@@ -10,7 +10,6 @@ module zsr_apb_core #(
   output reg                 ack,
   output reg                 core_up,
   output reg  [31:0]         rdata,
-  output reg                 error,
 
   input  wire [3:0]          queued,
   input  wire [3:0]          saves_in_flight,
@@ -134,21 +133,15 @@ module zsr_apb_core #(
     end
   end
 
-  // result registers, held while ack is high
-  wire answer_error = (state == INIT) & (wait_count == 2'd2) & req_sync;
+  // result register, loaded only in the cycle that raises ack
   wire answer_local = (state == EXEC) & ~addr[8];
   wire answer_stream = (state == STREAM) & (wait_count == 2'd2);
 
   always @(posedge clk) begin
-    if (answer_error) begin
-      rdata <= 32'd0;
-      error <= 1'b1;
-    end else if (answer_local) begin
+    if (answer_local) begin
       rdata <= read_value;
-      error <= 1'b0;
     end else if (answer_stream) begin
       rdata <= st_reg_rd_data;
-      error <= 1'b0;
     end
   end
 
@@ -162,18 +155,17 @@ module zsr_apb_core #(
     end else begin
       case (state)
         // a request still high after reset belongs to an access that met the
-        // reset. It is answered with an error and not performed. The wait lets the
-        // synchronizer show the real level first.
+        // reset. It is not performed and gets no ack, and core_up stays low until
+        // req falls, so the APB side ends it with PSLVERR. An ack cut by the
+        // reset may still be crossing and end the access with rdata, so rdata
+        // keeps its value. The wait lets the synchronizer show the real level
+        // first.
         INIT: begin
-          wait_count <= wait_count + 2'd1;
-          if (wait_count == 2'd2) begin
-            if (req_sync) begin
-              ack <= 1'b1;
-              state <= ACKED;
-            end else begin
-              core_up <= 1'b1;
-              state <= IDLE;
-            end
+          if (wait_count != 2'd2) begin
+            wait_count <= wait_count + 2'd1;
+          end else if (!req_sync) begin
+            core_up <= 1'b1;
+            state <= IDLE;
           end
         end
 

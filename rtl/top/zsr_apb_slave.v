@@ -18,8 +18,7 @@ module zsr_apb_slave (
   output reg         hold_write,
   input  wire        ack,
   input  wire        core_up,
-  input  wire [31:0] core_rdata,
-  input  wire        core_error
+  input  wire [31:0] core_rdata
 );
 
   localparam [31:0] ID_VALUE = 32'h5A535201;
@@ -143,8 +142,7 @@ module zsr_apb_slave (
           end else if (ack_sync) begin
             req <= 1'b0;
             apb_pready <= 1'b1;
-            apb_pslverr <= core_error;
-            apb_prdata <= (hold_write | core_error) ? 32'd0 : core_rdata;
+            apb_prdata <= hold_write ? 32'd0 : core_rdata;
             state <= DONE;
           end
         end

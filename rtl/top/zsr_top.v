@@ -709,7 +709,6 @@ module zsr_top #(
   wire        ack;
   wire        core_up;
   wire [31:0] core_rdata;
-  wire        core_error;
 
   zsr_apb_slave u_apb_slave (
     .pclk        (pclk),
@@ -728,8 +727,7 @@ module zsr_top #(
     .hold_write  (hold_write),
     .ack         (ack),
     .core_up     (core_up),
-    .core_rdata  (core_rdata),
-    .core_error  (core_error)
+    .core_rdata  (core_rdata)
   );
 
   zsr_apb_core #(.SLOTS(SLOTS)) u_apb_core (
@@ -742,7 +740,6 @@ module zsr_top #(
     .ack                 (ack),
     .core_up             (core_up),
     .rdata               (core_rdata),
-    .error               (core_error),
     .queued              (queued),
     .saves_in_flight     (saves_in_flight),
     .reloads_in_flight   (reloads_in_flight),
