@@ -533,6 +533,12 @@ unit. The lane reports
 ``done`` (save) when it has read the last beat of the quadrant, after which the
 entry may be overwritten.
 
+Each staging half has one port. The packer may start a quadrant in a half
+while the sender still has up to seven words of the previous quadrant there.
+Each of those reads takes the port from the packer's writes, and the pack
+pipeline holds for that cycle, so a sender that waits for credits costs the
+packer only the cycles of its own reads.
+
 The stream unit takes the headers of all four lanes for the oldest save, writes
 the header beat, and then writes the payload beats in interleave order. The
 save ends when every B response is back. Saves overlap, so the header beat of

@@ -85,6 +85,7 @@ module zsr_lane_save (
   // packer
   wire [3:0]   place_free;
   wire [3:0]   place_ready;
+  wire         hold;
   wire         quad_start;
   wire         desc_valid;
   wire [1:0]   desc_place;
@@ -104,6 +105,7 @@ module zsr_lane_save (
   zsr_packer u_packer (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .block_valid      (block_valid),
     .block_slot       (block_slot),
     .plane0           (plane0),
@@ -114,6 +116,7 @@ module zsr_lane_save (
     .header1          (header1),
     .place_free       (place_free),
     .place_ready      (place_ready),
+    .hold             (hold),
     .rows_taken       (rows_taken),
     .buffer_select    (buffer_select),
     .buffer_row       (buffer_row),
@@ -145,6 +148,8 @@ module zsr_lane_save (
   zsr_pack_row u_row (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .hold             (hold),
     .item_valid       (item_valid),
     .item_plane       (item_plane),
     .item_last        (item_last),
@@ -174,6 +179,8 @@ module zsr_lane_save (
   zsr_pack_shifter u_shifter (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .hold              (hold),
     .row_valid         (row_bits_valid),
     .row_last          (row_last),
     .row_quad_last     (row_quad_last),
@@ -200,6 +207,8 @@ module zsr_lane_save (
   zsr_pack_merge u_merge (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .hold              (hold),
     .aligned_valid     (aligned_valid),
     .aligned_last      (aligned_last),
     .aligned_quad_last (aligned_quad_last),
@@ -241,6 +250,8 @@ module zsr_lane_save (
     .packed_valid (packed_valid_reg),
     .packed_place (packed_place_reg),
     .write_now    (ram_write),
+    .write_region (write_region_reg),
+    .hold         (hold),
     .place_free   (place_free),
     .place_ready  (place_ready),
     .read_valid   (read_valid),
@@ -256,14 +267,16 @@ module zsr_lane_save (
   );
 
   // Staging writes are registered and reads come straight from the sender's
-  // flops. The sender never reads a half in a cycle that writes it.
+  // flops. A half is never read and written in one cycle, so a write that
+  // meets a read of the other place in its half waits here while the pack
+  // pipeline holds.
   always @(posedge clk) begin
     if (!rst_n) begin
       ram_write        <= 2'b00;
       block_written_reg <= 1'b0;
       packed_valid_reg <= 1'b0;
       packed_place_reg <= 2'd0;
-    end else begin
+    end else if (!hold) begin
       ram_write[0]     <= write_valid && !write_place[0];
       ram_write[1]     <= write_valid && write_place[0];
       block_written_reg <= block_written;
@@ -284,12 +297,13 @@ module zsr_lane_save (
   wire [7:0] write_ram_addr = {1'b0, write_region_reg, write_addr_reg};
   wire [7:0] read_ram_addr  = {1'b0, read_place[1], read_addr};
   wire [1:0] ram_read       = {read_valid && read_place[0], read_valid && !read_place[0]};
+  wire [1:0] ram_written    = ram_write & {2{!hold}};
 
   zsr_staging_ram u_half0 (
     .clk        (clk),
     .enable     (ram_write[0] | ram_read[0]),
-    .write      (ram_write[0]),
-    .address    (ram_write[0] ? write_ram_addr : read_ram_addr),
+    .write      (ram_written[0]),
+    .address    (ram_written[0] ? write_ram_addr : read_ram_addr),
     .write_data (write_data_reg),
     .read_data  (read_data0)
   );
@@ -297,8 +311,8 @@ module zsr_lane_save (
   zsr_staging_ram u_half1 (
     .clk        (clk),
     .enable     (ram_write[1] | ram_read[1]),
-    .write      (ram_write[1]),
-    .address    (ram_write[1] ? write_ram_addr : read_ram_addr),
+    .write      (ram_written[1]),
+    .address    (ram_written[1] ? write_ram_addr : read_ram_addr),
     .write_data (write_data_reg),
     .read_data  (read_data1)
   );

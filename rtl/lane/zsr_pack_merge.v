@@ -1,6 +1,8 @@
 module zsr_pack_merge (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
+  input  wire         hold,
   input  wire         aligned_valid,
   input  wire         aligned_last,
   input  wire         aligned_quad_last,
@@ -31,25 +33,43 @@ module zsr_pack_merge (
   wire         block_done     = emit && flush && (count_shifted == 6'd0);
   wire         quad_done      = block_done && quad_last;
 
+  // A held cycle leaves the window and the word in the staging write
+  // register as they are.
+  wire window_clk;
+
+  zsr_clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (!hold || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
   // The packer spaces items so that each one arrives when only the partial
   // word of its own block is left in the window.
+  always @(posedge window_clk) begin
+    if (!rst_n) begin
+      window <= 376'd0;
+    end else if (aligned_valid) begin
+      window <= window_shifted | aligned_bits;
+    end else begin
+      window <= window_shifted;
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      window    <= 376'd0;
       count     <= 6'd0;
       flush     <= 1'b0;
       quad_last <= 1'b0;
       place     <= 2'd0;
       word_addr <= 6'd0;
-    end else begin
+    end else if (!hold) begin
       if (aligned_valid) begin
-        window    <= window_shifted | aligned_bits;
         count     <= aligned_count;
         flush     <= aligned_last;
         quad_last <= aligned_quad_last;
         place     <= aligned_place;
       end else begin
-        window    <= window_shifted;
         count     <= count_shifted;
         flush     <= flush && (count_shifted != 6'd0);
       end
@@ -61,12 +81,12 @@ module zsr_pack_merge (
     end
   end
 
-  assign write_valid  = emit;
+  assign write_valid  = emit && !hold;
   assign write_place  = place;
   assign write_addr   = word_addr;
   assign write_data   = window[127:0];
-  assign block_valid  = block_done;
-  assign packed_valid = quad_done;
+  assign block_valid  = block_done && !hold;
+  assign packed_valid = quad_done && !hold;
   assign packed_place = place;
 
 endmodule

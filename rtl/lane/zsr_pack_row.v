@@ -1,6 +1,8 @@
 module zsr_pack_row (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
+  input  wire         hold,
   input  wire         item_valid,
   input  wire         item_plane,
   input  wire         item_last,
@@ -44,15 +46,24 @@ module zsr_pack_row (
   wire [255:0] assembled = item_plane ? {184'd0, item_data[71:0]}
                                       : ({64'd0, depth_bits} | (item_stencil_raw ? stencil_bits : 256'd0));
 
+  wire row_clk;
+
+  zsr_clock_gate u_row_gate (
+    .clk       (clk),
+    .enable    (!hold),
+    .scan_en   (scan_en),
+    .gated_clk (row_clk)
+  );
+
   always @(posedge clk) begin
     if (!rst_n) begin
       row_valid <= 1'b0;
-    end else begin
+    end else if (!hold) begin
       row_valid <= item_valid;
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge row_clk) begin
     row_last      <= item_last;
     row_quad_last <= item_quad_last;
     row_place     <= item_place;

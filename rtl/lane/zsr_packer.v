@@ -1,6 +1,7 @@
 module zsr_packer (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         block_valid,
   input  wire         block_slot,
   input  wire [71:0]  plane0,
@@ -11,6 +12,7 @@ module zsr_packer (
   input  wire [15:0]  header1,
   input  wire [3:0]   place_free,
   input  wire [3:0]   place_ready,
+  input  wire         hold,
   output wire [4:0]   rows_taken,
   output wire [15:0]  buffer_select,
   input  wire [255:0] buffer_row,
@@ -77,7 +79,7 @@ module zsr_packer (
   wire [5:0]   slot_row_bytes   = row_bytes_store[control_slot];
 
   wire start_ok = header_ready[control_slot] && ((block_index != 2'd0) || place_free[pack_place]);
-  wire issue    = (wait_count == 2'd0) && place_ready[pack_place] && (active || start_ok);
+  wire issue    = (wait_count == 2'd0) && place_ready[pack_place] && (active || start_ok) && !hold;
 
   // current item
   wire [4:0] width       = active ? block_width : slot_width;
@@ -119,7 +121,7 @@ module zsr_packer (
         header_ready[block_slot] <= 1'b1;
       end
 
-      if (wait_count != 2'd0) begin
+      if ((wait_count != 2'd0) && !hold) begin
         wait_count <= wait_count - 2'd1;
       end
 
@@ -191,6 +193,7 @@ module zsr_packer (
   end
 
   // item register, row read from the buffer
+  wire        stage_clk;
   reg         p0_valid;
   reg         p0_plane;
   reg         p0_last;
@@ -202,16 +205,23 @@ module zsr_packer (
   reg [5:0]   p0_end;
   reg [255:0] p0_data;
 
+  zsr_clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (!hold),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
   always @(posedge clk) begin
     if (!rst_n) begin
       p0_valid <= 1'b0;
-    end else begin
+    end else if (!hold) begin
       p0_valid <= issue;
     end
   end
 
-  // loaded every cycle, p0_valid marks an issued item
-  always @(posedge clk) begin
+  // loaded on every cycle that is not held, p0_valid marks an issued item
+  always @(posedge stage_clk) begin
     p0_plane       <= plane_item;
     p0_last        <= last_item;
     p0_quad_last   <= last_item && (block_index == 2'd3);
@@ -245,12 +255,12 @@ module zsr_packer (
   always @(posedge clk) begin
     if (!rst_n) begin
       item_valid <= 1'b0;
-    end else begin
+    end else if (!hold) begin
       item_valid <= p0_valid;
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge stage_clk) begin
     item_plane       <= p0_plane;
     item_last        <= p0_last;
     item_quad_last   <= p0_quad_last;

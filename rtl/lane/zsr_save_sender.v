@@ -10,6 +10,8 @@ module zsr_save_sender (
   input  wire         packed_valid,
   input  wire [1:0]   packed_place,
   input  wire [1:0]   write_now,
+  input  wire         write_region,
+  output wire         hold,
   output wire [3:0]   place_free,
   output wire [3:0]   place_ready,
   output wire         read_valid,
@@ -60,23 +62,27 @@ module zsr_save_sender (
   end
 
   // Blocks written so far into the place being packed in each half. The
-  // last block of a quadrant sets its place filled instead.
+  // last block of a quadrant sets its place filled instead. A held write
+  // reaches its half a cycle later.
   reg [1:0] blocks_written0;
   reg [1:0] blocks_written1;
+
+  wire block_done  = block_valid && !hold;
+  wire packed_done = packed_valid && !hold;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       blocks_written0 <= 2'd0;
       blocks_written1 <= 2'd0;
     end else begin
-      if (packed_valid && !packed_place[0]) begin
+      if (packed_done && !packed_place[0]) begin
         blocks_written0 <= 2'd0;
-      end else if (block_valid && !packed_place[0]) begin
+      end else if (block_done && !packed_place[0]) begin
         blocks_written0 <= blocks_written0 + 2'd1;
       end
-      if (packed_valid && packed_place[0]) begin
+      if (packed_done && packed_place[0]) begin
         blocks_written1 <= 2'd0;
-      end else if (block_valid && packed_place[0]) begin
+      end else if (block_done && packed_place[0]) begin
         blocks_written1 <= blocks_written1 + 2'd1;
       end
     end
@@ -200,15 +206,20 @@ module zsr_save_sender (
   reg [4:0]  words_left;
   reg [6:0]  quad_left;
 
-  // A block is read once it is written, and the packer's write has the port.
+  // A block is read once it is written. A write to the place being read has
+  // the port, and a read of the other place in the half takes it from a
+  // write, which then waits in its register while the pack pipeline holds.
   wire       word_half      = word_ptr[0];
   wire [1:0] blocks_written = word_half ? blocks_written1 : blocks_written0;
   wire       readable       = filled[word_ptr] || (blocks_written > order_block[{word_ptr, position}]);
   wire       credit_ok      = (credits != 4'd0) || credit_in;
+  wire       other_place    = write_region != word_ptr[1];
+
+  assign hold = word_active && credit_ok && write_now[word_half] && other_place;
 
   wire [1:0] next_ptr  = word_ptr + 2'd1;
   wire       word_load = !word_active && announced[word_ptr];
-  wire       issue     = word_active && credit_ok && readable && !write_now[word_half];
+  wire       issue     = hold || (word_active && credit_ok && readable && !write_now[word_half]);
   wire       last_word = issue && (quad_left == 7'd1);
   wire       next_load = last_word && announced[next_ptr];
 
@@ -258,10 +269,12 @@ module zsr_save_sender (
     end
   end
 
-  // The packer may write a half whose other place still has reads left only
-  // while at most six remain and the sender is moving, because an item
-  // reaches the port six cycles after it is issued. When the sender stalls
-  // the packer stops, so its writes hold the port for a few cycles at most.
+  // The packer may start a place while the other place in its half still has
+  // up to seven words to read, which the sender can read in the seven cycles
+  // before the first write of the new place reaches the half. A word still
+  // left when the writes arrive holds the pack pipeline for the cycle of its
+  // read, so a sender that waits for credits costs the packer only those
+  // cycles.
   reg [3:0] place_ok;
   integer   place;
   always @(posedge clk) begin
@@ -270,8 +283,8 @@ module zsr_save_sender (
     end else begin
       for (place = 0; place < 4; place = place + 1) begin
         place_ok[place] <= !busy[place ^ 2] ||
-                           (filled[place ^ 2] && (word_ptr == (place[1:0] ^ 2'd2)) &&
-                            (quad_left <= 7'd7) && issue);
+                           (filled[place ^ 2] && (word_ptr == (place[1:0] ^ 2'd2)) && word_active &&
+                            (quad_left <= 7'd7));
       end
     end
   end
@@ -292,7 +305,7 @@ module zsr_save_sender (
       if (desc_valid && desc_block == 2'd3) begin
         described[desc_place] <= 1'b1;
       end
-      if (packed_valid) begin
+      if (packed_done) begin
         filled[packed_place] <= 1'b1;
       end
       if (header_start) begin
