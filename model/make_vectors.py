@@ -9,7 +9,8 @@ import textwrap
 import zsr_format as fmt
 
 SEED = 20260
-TILES = 64
+UNEVEN_SEED = 20262
+TILES = 69
 OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tb", "vectors")
 
 RAW = "raw"
@@ -267,12 +268,35 @@ def mixed_tiles(rng):
     return tiles
 
 
+# 2:1 tiles with very uneven lanes, as the word counts of each quadrant's
+# blocks in block order
+
+UNEVEN_WORDS = [
+    ((5, 4, 1, 1), (16, 16, 10, 16), (7, 9, 3, 3), (10, 2, 5, 16)),
+    ((9, 16, 12, 12), (3, 1, 5, 3), (16, 16, 10, 16), (1, 2, 2, 1)),
+    ((16, 16, 7, 12), (16, 8, 16, 12), (3, 2, 2, 1), (2, 3, 3, 5)),
+    ((16, 16, 12, 12), (5, 1, 12, 11), (1, 3, 2, 1), (5, 5, 16, 5)),
+    ((16, 7, 13, 16), (5, 4, 6, 3), (5, 6, 4, 9), (2, 11, 9, 9)),
+]
+
+
+def uneven_tiles(rng):
+    choices = [(w, s) for w in list(range(17)) + [RAW] for s in (False, True)]
+    tiles = []
+    for words in UNEVEN_WORDS:
+        kinds = [[rng.choice([k for k in choices if kind_words(k) == n]) for n in quadrant]
+                 for quadrant in words]
+        tiles.append(build_tile(rng, kinds))
+    return tiles
+
+
 def all_tiles():
     rng = random.Random(SEED)
     tiles = [sustained_tile(rng, lanes) for lanes in SUSTAINED_LANES]
     tiles += dense_tiles(rng)
     tiles += latency_tiles(rng)
     tiles += mixed_tiles(rng)
+    tiles += uneven_tiles(random.Random(UNEVEN_SEED))
     assert len(tiles) == TILES
     return tiles
 
@@ -297,12 +321,12 @@ hex, and no file holds comments, so line numbers are word indices.
 ==============  ==========  ==================================================================
 file            lines       line contents
 ==============  ==========  ==================================================================
-``tiles.hex``   64 x 128    line 128i + 32q + b: tile-buffer beat b of quadrant q of tile i,
+``tiles.hex``   {tiles} x 128    line 128i + 32q + b: tile-buffer beat b of quadrant q of tile i,
                             64 digits, sample x in bits 32x+31:32x
-``images.hex``  64 x 129    line 129i + j: beat j of the memory image of tile i (j = 0 is the
+``images.hex``  {tiles} x 129    line 129i + j: beat j of the memory image of tile i (j = 0 is the
                             header beat), 64 digits, zero past beat N
-``beats.hex``   64          line i: N+1 of tile i, 4 digits
-``lanes.hex``   64          line i: n_3, n_2, n_1, n_0 of tile i, two digits each
+``beats.hex``   {tiles}          line i: N+1 of tile i, 4 digits
+``lanes.hex``   {tiles}          line i: n_3, n_2, n_1, n_0 of tile i, two digits each
 ==============  ==========  ==================================================================
 
 Tiles 0 to 15 are the sustained workload at exactly 2:1 with uneven lanes, and
@@ -311,7 +335,9 @@ tiles and exact planes). Tiles 24 to 31 lie between 2:1 and 4:1 for the
 release latency. Tile 24 has raw depth in blocks 0 and 1 and exact planes in
 blocks 2 and 3 of every quadrant. Tiles 32 to 63 are mixed, with residuals on
 the limits of every width class, wrapping planes and raw blocks. Tiles 62 and
-63 are raw throughout.
+63 are raw throughout. Tiles 64 to 68 are 2:1 with very uneven lanes, drawn
+from seed {uneven_seed} to set word counts for every block. Tile 64 has lanes of
+6, 29, 11 and 17 beats.
 
 {wrapping}
 
@@ -359,7 +385,8 @@ def main():
     note = ("Tiles %s hold a block whose plane prediction leaves the 24-bit range. Their "
             "images are those of the base revision, which codes such planes." % ", ".join(str(i) for i in wrapping))
     with open(os.path.join(OUTPUT, "README.rst"), "w") as handle:
-        handle.write(README.format(seed=SEED, table="\n".join(table), wrapping=textwrap.fill(note, 79)))
+        handle.write(README.format(seed=SEED, tiles=TILES, uneven_seed=UNEVEN_SEED, table="\n".join(table),
+                                   wrapping=textwrap.fill(note, 79)))
 
     print("\n".join(table))
     return 0

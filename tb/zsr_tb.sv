@@ -402,8 +402,11 @@ module zsr_tb;
     .offer_in_reset   (offer_in_reset)
   );
 
-  // reference vectors
-  localparam int TILES = 68;
+  // reference vectors: the model's tiles, then the send-order tiles
+  localparam int MODEL_TILES = 69;
+  localparam int UNEVEN_FIRST = 64;
+  localparam int SEND_ORDER_FIRST = MODEL_TILES;
+  localparam int TILES = MODEL_TILES + 4;
 
   logic [255:0] tile_vectors [0:128*TILES-1];
   logic [255:0] image_vectors [0:129*TILES-1];
@@ -1471,10 +1474,11 @@ module zsr_tb;
     logic alone;
     logic together;
     real worst [4];
-    int worst_order [4];
+    string worst_case [4];
     string figure_names [4];
     int save_entries [16];
     int reload_tiles [16];
+    int slow_response_tiles [3];
 
     bound = bound_setting();
     orders = 8;
@@ -1500,13 +1504,14 @@ module zsr_tb;
                      "reload_cycles_per_tile_concurrent"};
     for (int f = 0; f < 4; f++) begin
       worst[f] = 0.0;
-      worst_order[f] = 0;
+      worst_case[f] = "none";
     end
 
     // Tiles 3 and 11 each hold a raw quadrant, in lanes 0 and 2, and run three
     // in a row, where that lane has no slack at all.
     save_entries = '{0, 1, 2, 3, 3, 3, 4, 7, 7, 7, 5, 6, 3, 3, 3, 1};
     reload_tiles = '{0, 1, 2, 3, 3, 3, 4, 11, 11, 11, 5, 6, 3, 3, 3, 7};
+    slow_response_tiles = '{3, 11, UNEVEN_FIRST};
     for (int e = 0; e < 7; e++)
       load_entry(e, e);
     load_entry(7, 11);
@@ -1567,20 +1572,103 @@ module zsr_tb;
       end
 
       for (int f = 0; f < 4; f++)
-        if ((f < 2 ? alone : together) && rate[f] > worst[f]) begin
-          worst[f] = rate[f];
-          worst_order[f] = order;
-        end
+        if (f < 2 ? alone : together)
+          keep_worst(worst[f], worst_case[f], rate[f], $sformatf("order %0d", order));
+    end
+
+    if (alone) begin
+      command_record reloads [$];
+      real rate;
+
+      // very uneven tiles with B one cycle after the last W beat
+      for (int t = UNEVEN_FIRST; t < MODEL_TILES; t++) begin
+        repeated_saves(t, t == UNEVEN_FIRST ? 40 : 24, 2, 1, rate);
+        keep_worst(worst[0], worst_case[0], rate, $sformatf("tile %0d with B after 1 cycle", t));
+      end
+
+      // raw-quadrant tiles and tile 64 with B after 43 cycles, the longest that the rate allows
+      foreach (slow_response_tiles[i]) begin
+        repeated_saves(slow_response_tiles[i], 40, 2, 43, rate);
+        keep_worst(worst[0], worst_case[0], rate,
+                   $sformatf("tile %0d with B after 43 cycles", slow_response_tiles[i]));
+      end
+
+      // Reloads with every read due 32 cycles after its address, in order. The
+      // rate is stated for a bound of 24, so this one is printed and not judged.
+      quiet_environment();
+      read_bound = 32;
+      r_delay_min = 32;
+      r_delay_max = 32;
+      header_last = 1'b1;
+      order_seed = 16 * (orders + 3) + 1;
+      start_measuring();
+      for (int i = 0; i < tiles; i++)
+        reloads.push_back(send(RELOAD, 16 + i % 16, 8 + i % 8, region(reload_tiles[i % 16])));
+      wait_idle(20000);
+      stop_measuring("reloads in order at 32 cycles");
+      $display("MEASURED reload cycles a tile at read bound 32: %0.2f", completion_interval(reloads, first, last));
+    end
+
+    if (together) begin
+      command_record mixed_saves [$];
+      command_record mixed_reloads [$];
+
+      // the sequence once more with random read returns and B after 43 cycles
+      set_order(1, orders, bound, 4);
+      b_delay_min = 43;
+      b_delay_max = 43;
+      start_measuring();
+      for (int k = 0; k < tiles; k++) begin
+        mixed_saves.push_back(send(SAVE, k % 16, save_entries[k % 16], region(32 + k % 16)));
+        mixed_reloads.push_back(send(RELOAD, 16 + k % 16, 8 + k % 8, region(reload_tiles[(k + 4) % 16])));
+      end
+      wait_idle(20000);
+      stop_measuring("together with B after 43 cycles");
+      note_memory("together with B after 43 cycles");
+      $display("together with B after 43 cycles: save %0.2f and reload %0.2f cycles a tile",
+               completion_interval(mixed_saves, first, last), completion_interval(mixed_reloads, first, last));
+      keep_worst(worst[2], worst_case[2], completion_interval(mixed_saves, first, last), "B after 43 cycles");
+      keep_worst(worst[3], worst_case[3], completion_interval(mixed_reloads, first, last), "B after 43 cycles");
     end
 
     for (int f = 0; f < 4; f++)
       if (f < 2 ? alone : together) begin
-        $display("worst %s is order %0d", figure_names[f], worst_order[f]);
+        $display("worst %s is %s", figure_names[f], worst_case[f]);
         $display("FIGURE %s %0.2f", figure_names[f], worst[f]);
         if (worst[f] > 64.0)
-          fail($sformatf("%s is %0.2f at order %0d, more than 64", figure_names[f], worst[f], worst_order[f]));
+          fail($sformatf("%s is %0.2f at %s, more than 64", figure_names[f], worst[f], worst_case[f]));
       end
     quiet_environment();
+  endtask
+
+  function automatic void keep_worst(inout real worst, inout string worst_case, input real rate, input string name);
+    if (rate > worst) begin
+      worst = rate;
+      worst_case = name;
+    end
+  endfunction
+
+  // saves of one tile from all 16 entries, offered back to back, with AW and W always ready
+  task automatic repeated_saves(input int tile, input int count, input int read_delay, input int response,
+                                output real rate);
+    command_record saves [$];
+    string name;
+    quiet_environment();
+    tb_rd_delay_min = read_delay;
+    tb_rd_delay_max = read_delay;
+    b_delay_min = response;
+    b_delay_max = response;
+    for (int e = 0; e < 16; e++)
+      load_entry(e, tile);
+    name = $sformatf("%0d saves of tile %0d with read data after %0d cycles and B after %0d", count, tile,
+                     read_delay, response);
+    start_measuring();
+    for (int i = 0; i < count; i++)
+      saves.push_back(send(SAVE, i % 16, i % 16, region(16 + i % 16)));
+    wait_idle(20000);
+    stop_measuring(name);
+    rate = completion_interval(saves, 8, count - 8);
+    $display("%s: %0.2f cycles a tile", name, rate);
   endtask
 
   // cleared and other dense tiles
@@ -1604,9 +1692,9 @@ module zsr_tb;
     $display("FIGURE release_latency_dense_cycles %0d", worst);
 
     // saves of the send-order tiles, one at a time
-    for (int t = 64; t < TILES; t++) begin
-      load_entry(t - 64, t);
-      void'(send(SAVE, t - 64, t - 64, region(t - 40)));
+    for (int t = SEND_ORDER_FIRST; t < TILES; t++) begin
+      load_entry(t - SEND_ORDER_FIRST, t);
+      void'(send(SAVE, t - SEND_ORDER_FIRST, t - SEND_ORDER_FIRST, region(24 + t - SEND_ORDER_FIRST)));
       wait_idle(3000);
     end
   endtask
@@ -1670,8 +1758,8 @@ module zsr_tb;
         logic [31:0] data;
         logic error;
         apb_access(1'b0, REG_SAVES_DONE, '0, data, error);
-        if (!error)
-          fail("an access in progress when the core reset arrives ends without PSLVERR");
+        if (!error && data != 0)
+          fail($sformatf("a read of SAVES_DONE in progress when the core reset arrives ends with OKAY and %h", data));
         cut_done = 1'b1;
       end
       begin
@@ -1692,7 +1780,7 @@ module zsr_tb;
         logic error;
         wait (cut_done);
         if (rst_n)
-          fail("the access cut by the core reset lasted longer than the reset");
+          fail("the access that met the core reset lasted longer than the reset");
         apb_access(1'b0, REG_STATUS, '0, data, error);
         if (!error)
           fail("read of STATUS in core reset ends without PSLVERR");
@@ -1764,6 +1852,124 @@ module zsr_tb;
     expect_errors(6'b0);
     expect_register(REG_SAVES_DONE, 1, "SAVES_DONE after the second reset");
     expect_register(REG_RELOADS_DONE, 1, "RELOADS_DONE after the second reset");
+
+    reset_sweep(1'b1);
+    reset_sweep(1'b0);
+  endtask
+
+  // pclk rises at 4.213 ns and every 5 ns after
+  function automatic int pclk_edge(realtime moment);
+    return int'((moment - 4.213) / 5.0);
+  endfunction
+
+  // One access of SLOT_SELECT that meets a core reset. rst_n falls after the
+  // given number of clk edges from the access's setup phase and stays low for
+  // the given number of edges. The access starts on every third pclk edge,
+  // where pclk has moved only 8 ps against clk, so trials in a row see nearly
+  // the same phase between the clocks.
+  task automatic reset_trial(input logic write, input int fall, input int length, input logic [6:0] value,
+                             output int end_edge, output logic error, output logic [31:0] rdata,
+                             output logic [31:0] after);
+    apb_request request;
+    realtime setup;
+    realtime finish;
+    @(posedge pclk);
+    while ((pclk_edge($realtime) + 1) % 3 != 0)
+      @(posedge pclk);
+    #1.0;
+    apb_start(write, REG_SLOT_SELECT, {25'b0, value}, request);
+    @(posedge pclk);
+    setup = $realtime;
+    fork
+      begin
+        repeat (fall) @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n = 1'b0;
+        repeat (length) @(posedge clk);
+        #(period_ns * 0.4);
+        rst_n = 1'b1;
+      end
+      begin
+        wait (request.done);
+        finish = $realtime;
+      end
+    join
+    end_edge = pclk_edge(finish) - pclk_edge(setup);
+    error = request.error;
+    rdata = request.rdata;
+    if (request.aborted)
+      fail("APB access cut short in a core reset");
+
+    // the first access after the reset
+    apb_read(REG_SLOT_SELECT, after);
+  endtask
+
+  function automatic string mark(logic on, string text);
+    if (on)
+      return text;
+    return "";
+  endfunction
+
+  function automatic string outcome(logic error, logic old);
+    if (old)
+      return $sformatf("PSLVERR %0d and PRDATA as before the reset", error);
+    return $sformatf("PSLVERR %0d and PRDATA 0", error);
+  endfunction
+
+  // The reset falls from before the core sees the request to after it has
+  // answered, and lasts 2 to 9 cycles. A reset one cycle longer moves the
+  // core's steps after it by one clk cycle. If that changes the outcome of an
+  // access that ends at the same pclk edge, the APB side took PSLVERR or
+  // PRDATA from a core value that changed within one clk cycle of that edge,
+  // which silicon can sample while it changes.
+  task automatic reset_sweep(input logic write);
+    int end_edge [10];
+    logic error [10];
+    logic [31:0] rdata [10];
+    logic old [10];
+    logic [31:0] after;
+    logic [6:0] value;
+    int trials;
+    string operation;
+    operation = "read";
+    if (write)
+      operation = "write";
+    trials = 0;
+    for (int fall = 12; fall <= 21; fall++) begin
+      string outcomes;
+      outcomes = "";
+      for (int length = 2; length <= 9; length++) begin
+        trials++;
+        value = 7'(trials % 100 + 20);
+        if (!write)
+          apb_write(REG_SLOT_SELECT, {25'b0, value});
+        reset_trial(write, fall, length, value, end_edge[length], error[length], rdata[length], after);
+        old[length] = !error[length] && rdata[length] == value;
+        outcomes = {outcomes, $sformatf(" %0d%s", end_edge[length], mark(error[length], "E"))};
+        if (write) begin
+          if (after != 0 && after != value)
+            fail($sformatf("write of %h to SLOT_SELECT that met a core reset reads back as %h", value, after));
+          outcomes = {outcomes, mark(after == value, "+")};
+        end else begin
+          if (!error[length] && rdata[length] != value && rdata[length] != 0)
+            fail($sformatf("read of SLOT_SELECT that met a core reset gives %h, neither %h nor 0",
+                           rdata[length], value));
+          if (after != 0)
+            fail($sformatf("SLOT_SELECT reads %h after a core reset", after));
+          outcomes = {outcomes, mark(old[length], "=")};
+        end
+        if (length > 2 && end_edge[length] == end_edge[length - 1]
+            && (error[length] != error[length - 1] || old[length] != old[length - 1])) begin
+          string message;
+          message = $sformatf("%s of SLOT_SELECT with the reset after %0d clk edges ends at pclk edge %0d",
+                              operation, fall, end_edge[length]);
+          fail($sformatf("%s with %s after a reset of %0d cycles and with %s after %0d", message,
+                         outcome(error[length - 1], old[length - 1]), length - 1, outcome(error[length], old[length]),
+                         length));
+        end
+      end
+      $display("%s reset sweep, fall after %0d clk edges, lengths 2 to 9:%s", operation, fall, outcomes);
+    end
   endtask
 
   function automatic int saves_w_beats();
@@ -2507,10 +2713,10 @@ module zsr_tb;
     $readmemh("tb/vectors/images.hex", image_vectors);
     $readmemh("tb/vectors/beats.hex", beat_vectors);
     $readmemh("tb/vectors/lanes.hex", lane_vectors);
-    $readmemh("tests/cases/send_order_tiles.hex", tile_vectors, 128 * 64);
-    $readmemh("tests/cases/send_order_images.hex", image_vectors, 129 * 64);
-    $readmemh("tests/cases/send_order_beats.hex", beat_vectors, 64);
-    $readmemh("tests/cases/send_order_lanes.hex", lane_vectors, 64);
+    $readmemh("tests/cases/send_order_tiles.hex", tile_vectors, 128 * SEND_ORDER_FIRST);
+    $readmemh("tests/cases/send_order_images.hex", image_vectors, 129 * SEND_ORDER_FIRST);
+    $readmemh("tests/cases/send_order_beats.hex", beat_vectors, SEND_ORDER_FIRST);
+    $readmemh("tests/cases/send_order_lanes.hex", lane_vectors, SEND_ORDER_FIRST);
     for (int t = 0; t < TILES; t++) begin
       int sum;
       sum = 0;
