@@ -115,6 +115,13 @@ port runs on the fabric's clock and needs no crossing. ``pclk`` is
 asynchronous to ``clk`` and is crossed inside the block. The clock trees
 lie inside the block, and the timing models include their delay.
 
+The reload rate of one tile every 64 cycles assumes that the fabric returns
+every read within 24 cycles (22.5 ns) of its address, and the specification's
+derivation holds to 29 cycles (Latency and throughput, Fabric). With every
+read returned 32 cycles after its address the rate is 67.12 cycles a tile,
+which misses it, so the memory path behind the fabric must meet the 24-cycle
+bound for the reload rate to hold.
+
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
 may be asserted asynchronously and are released through two-flop
 synchronizers inside the block. A low pulse of ``rst_n`` of one ``clk`` cycle

@@ -758,11 +758,18 @@ The reload rate assumes a fabric that
 
 A read that is addressed while Q beats are outstanding therefore returns its
 first beat within max(L, Q + 1) cycles. A fabric that returns a tile's header
-read after every read addressed before it is within these terms. The save rate
-assumes that W takes one beat a cycle, that the tile buffer returns each
-read's data at most 9 cycles after its request, and that a tile's last B response
-comes at most 43 cycles after its last W beat (see Read pacing and
-read-ahead for the limit of four saves in the stream unit).
+read after every read addressed before it is within these terms. The design
+holds the reload rate up to L = 30 in the testbench's in-order fabric, and
+with every read due 32 cycles after its address it gives 67.12 cycles a tile
+(``bench-12``), which misses the rate.
+
+The save rate assumes that W takes one beat a cycle, that the tile buffer
+returns each read's data at most 6 cycles after its request, and that a
+tile's last B response comes at most 43 cycles after its last W beat (see
+Read pacing and read-ahead for the limit of four saves in the stream unit).
+Tiles whose four lanes carry about equal shares keep the rate with the tile
+buffer's data up to 9 cycles after the request, while a tile with a raw or a
+very uneven quadrant takes 66.00 cycles at 7 and 70.00 at 9 (``bench-12``).
 
 Read pacing and read-ahead
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
