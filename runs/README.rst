@@ -171,6 +171,7 @@ signoff-top-3     edb9607  zsr_top       sign-off           -6.3      \         
 stream-eco-27     cd5abdd  zsr_stream    ECO pass 2, GDS    +8.7      0.0       -1.4    \         0      405.4 x 57.2    edit estimates; 129 added; round 2 (660 nets) to 0
 signoff-stream-6  a9621e0  zsr_stream    sign-off           -17.5     \         -2.2    \         0      405.4 x 57.2    FAIL: slew 1 pin, IR 1.0001%; open slack (22), clocks
 eco1-5            82495c9  zsr_lane      ECO 1, GDS         +43.6     \         +35.2   \         0      197.5 x 127.4   911 cells, 0 moved; round 2 to 0 violations, check 0
+bench-12          fca969d  all           RTL testbench      \         \         \       \         \      \               uneven tiles and B = 43 save at 64.00 (68.00 and 70.00 before); reset sweep passes; reloads at a 32-cycle bound 67.12
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,
