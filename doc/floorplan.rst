@@ -61,16 +61,15 @@ starting utilization (``flow/common/size_floorplan.tcl``).
 level           cells     macros                       cell area     utilization  core (um)            die (um, um2)
                 placed                                 (um2)
 ==============  ========  ===========================  ============  ===========  ===================  ======================
-``zsr_lane``    53,119    2 x ``fakeram_256x128``      8,720         45.8%        197.53 x 127.44      199.69 x 129.6, 25,880
-``zsr_stream``  65,069    4 x ``fakeregfile_128x64``   10,006        48.0%        405.43 x 57.24       407.59 x 59.4, 24,211
-``zsr_top``     \         the five partitions          \             \            823.066 x 205.2      823.066 x 216.0,
-                                                                                                        177,782
+``zsr_lane``    52,322    2 x ``fakeram_256x128``      8,639         45.8%        196.07 x 127.44      198.23 x 129.6, 25,691
+``zsr_stream``  65,802    4 x ``fakeregfile_128x64``   10,166        48.6%        405.43 x 57.24       407.59 x 59.4, 24,211
+``zsr_top``     \         the five partitions          \             \            821.610 x 205.2      821.610 x 216.0,
+                                                                                                        177,468
 ==============  ========  ===========================  ============  ===========  ===================  ======================
 
-The lane's figures are those of run ``lane-route-4`` at placement (repeated
-by ``lane-route-5``), the stream unit's those of its placement in
-``stream-grt-20``, and the top's die is computed from those two as below
-(3.81:1). Utilization counts cells and macros over the core.
+The lane's figures are those of run ``lane-route-8`` at placement, the stream
+unit's those of its placement in ``stream-route-23``, and the top's die is
+computed from those two as below (3.80:1). Utilization counts cells and macros over the core.
 
 Top die and channels
 --------------------
@@ -80,12 +79,13 @@ The top's die is computed from the partitions' dies
 falls outside 3.8 to 4.2:1 or above 185,000 um2:
 
 * Lane ``q`` has its origin at x = q times the lane pitch, y = 10.8 um, two
-  band periods above the south edge. The pitch is the lane width plus a
-  channel of at least 8 um, rounded up to 0.432 um, the common multiple of
-  the site width (0.054 um) and the M4 and M5 track pitch (0.048 um).
-  Every partition pin then lies on a top track. With a lane of 199.69 um
-  the pitch is 207.792 um and the channel 8.102 um.
-* The die width is three lane pitches plus one lane, 823.066 um.
+  band periods above the south edge. The pitch is that of the stream unit's
+  link rows, 207.8 um, rounded to 0.432 um, the common multiple of the site
+  width (0.054 um) and the M4 and M5 track pitch (0.048 um): 207.792 um.
+  Every partition pin then lies on a top track. A lane must leave a channel
+  of at least 8 um, and a narrower lane widens the channels. With a lane of
+  198.234 um the channel is 9.558 um.
+* The die width is three lane pitches plus one lane, 821.610 um.
 * The channel between the lanes and the stream unit is the widest whole
   number of band periods within 12 um, 10.8 um, because the stream unit's
   origin must lie on the band grid.

@@ -37,10 +37,13 @@ export FOOTPRINT_TCL = $(ZSR_FLOW)/zsr_top/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(ZSR_FLOW)/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ZSR_FLOW)/zsr_top/macros.tcl
 export MACRO_PLACE_HALO = 1 1
-# The 8.1 um channels between the lanes keep no rows. Their lowest rail
-# would lie on the die edge, where pdngen cannot drop vias to it, and no
-# top logic belongs between two lanes.
-export MACRO_ROWS_HALO_X = 4.1
+# The lanes stand at the pitch of the stream unit's link rows (its
+# ZSR_LANE_PITCH).
+export ZSR_LINK_PITCH = 207.8
+# The channels between the lanes, 8 to 9.6 um, keep no rows. Their lowest
+# rail would lie on the die edge, where pdngen cannot drop vias to it, and
+# no top logic belongs between two lanes.
+export MACRO_ROWS_HALO_X = 4.8
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(ZSR_FLOW)/zsr_top/pdn.tcl
 export MIN_ROUTING_LAYER = M2

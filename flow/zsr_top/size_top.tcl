@@ -16,9 +16,15 @@ lassign [die_of $::env(ZSR_STREAM_DB)] stream_width stream_height
 # Partition origins stay on 0.432 um, the common multiple of the site
 # width (0.054) and the M4 and M5 track pitch (0.048), so that every
 # partition pin lies on a top track.
+# The lanes keep the pitch of the stream unit's link rows, so a narrower
+# lane widens the channels between them.
 set grid 0.432
 set lane_channel 8.0
-set lane_pitch [expr {ceil(($lane_width + $lane_channel) / $grid - 1e-6) * $grid}]
+set lane_pitch [expr {round($::env(ZSR_LINK_PITCH) / $grid) * $grid}]
+if {$lane_width + $lane_channel > $lane_pitch + 1e-6} {
+  utl::error FLW 983 [format "lane %.3f um wide leaves less than %.1f um of channel at a pitch of %.3f um" \
+    $lane_width $lane_channel $lane_pitch]
+}
 set die_width [expr {3 * $lane_pitch + $lane_width}]
 
 # The stream unit's origin must sit on the M6 band grid, so the channel
