@@ -251,9 +251,18 @@ if {$step eq "edit"} {
   # The register of an output port that misses setup is clocked one buffer
   # earlier, from the input net of its leaf buffer, and is put back if that
   # costs the port its hold at either corner.
+  # The failing ports are listed before any register moves, since a move
+  # leaves the paths found before it stale (a crash in stream-eco-28).
+  set failing_ports {}
   foreach path [find_timing_paths -path_delay max -to [all_outputs] -slack_max 0 -group_path_count 100] {
-    set port [get_full_name [get_property $path endpoint]]
-    set start [[sta::sta_to_db_pin [get_property $path startpoint]] getInst]
+    lappend failing_ports [list [get_full_name [get_property $path endpoint]] \
+      [[sta::sta_to_db_pin [get_property $path startpoint]] getInst]]
+  }
+  set moved_starts [dict create]
+  foreach failing $failing_ports {
+    lassign $failing port start
+    if {[dict exists $moved_starts [$start getName]]} { continue }
+    dict set moved_starts [$start getName] 1
     # at the top, a partition's output register lies inside its view
     if {[[$start getMaster] isBlock]} {
       log_step "$port: launched inside [$start getName], left alone"
