@@ -34,6 +34,7 @@ define zsr_eco
 	  cp $(3)/6_final.odb $(4)/results/asap7/$(1)/base/routed.odb && \
 	  cp $(3)/6_final.sdc $(4)/results/asap7/$(1)/base/routed.sdc && \
 	  cp $(3)/6_final.spef $(4)/results/asap7/$(1)/base/routed.spef && \
+	  { test ! -e $(3)/port_registers.txt || cp $(3)/port_registers.txt $(4)/results/asap7/$(1)/base/; } && \
 	  $(ZSR_ECO_ORFS) DESIGN_CONFIG=$(ZSR_ROOT)/flow/$(1)/config.mk WORK_HOME=$(4) \
 	    run RUN_SCRIPT=$(ZSR_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_eco_edit ZSR_ECO_STEP=edit && \
 	  test -s $(4)/results/asap7/$(1)/base/5_eco_edit.odb && \

@@ -196,6 +196,10 @@ if {$step eq "edit"} {
 
   # electrical
   # A 10% margin keeps the repaired nets under the limits once extracted.
+  # Fanout is held to 40 for the repair alone: a placement buffer with 135
+  # loads kept 23 of them up to 0.331 ns of slew at FF on the lane
+  # (signoff-lane-12), which sizing could not bring under 0.32 ns.
+  set_max_fanout 40 [current_design]
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   report_state design
 
@@ -246,6 +250,87 @@ if {$step eq "edit"} {
     }
   }
   report_state clocks
+
+  # port registers
+  # A port register clocked further from the mean register arrival than 5%
+  # of the period less 5 ps, at the slow corner, moves to the leaf within
+  # 20 um, under the same clock source, whose arrival is closest to the
+  # mean. The lane's routed tree left one port register 48.1 ps early
+  # against 46.85 (signoff-lane-12).
+  proc clock_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} { return [$net getName] }
+      set cell [[[$driver getInst] getMaster] getName]
+      if {![string match BUF* $cell]} { return [$net getName] }
+      set up [[[$driver getInst] findITerm A] getNet]
+      if {$up eq "NULL"} { return [$net getName] }
+      set net $up
+    }
+    return [$net getName]
+  }
+  set clock_pins [all_registers -clock_pins]
+  set total 0.0
+  foreach pin $clock_pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  set mean [expr {$total / [llength $clock_pins]}]
+  set skew_limit [expr {0.05 * [get_property [get_clocks clk] period] - [sta::time_sta_ui 5e-12]}]
+  set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+  set port_file $::env(RESULTS_DIR)/port_registers.txt
+  set moved_registers 0
+  if {![file exists $port_file]} {
+    log_step "no list of port registers, so no port register moves"
+  } else {
+    set channel [open $port_file]
+    set names [split [string trim [read $channel]] "\n"]
+    close $channel
+    set leaves {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} { continue }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { continue }
+      set sink ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { set sink $iterm; break }
+      }
+      if {$sink eq ""} { continue }
+      lassign [[$driver getInst] getLocation] x y
+      lappend leaves [list $net $x $y [get_property [get_pins [[$sink getInst] getName]/CLK] arrival_max_rise] [clock_source $net]]
+    }
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { continue }
+      set iterm [$inst findITerm CLK]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
+      set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+      if {abs($arrival - $mean) <= $skew_limit} { continue }
+      set source [clock_source [$iterm getNet]]
+      lassign [$inst getLocation] x y
+      set best ""
+      set best_error [expr {abs($arrival - $mean)}]
+      foreach leaf $leaves {
+        lassign $leaf net leaf_x leaf_y leaf_arrival leaf_source
+        if {$leaf_source ne $source || abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} { continue }
+        if {abs($leaf_arrival - $mean) < $best_error} {
+          set best $net
+          set best_error [expr {abs($leaf_arrival - $mean)}]
+        }
+      }
+      if {$best ne "" && $best_error <= $skew_limit} {
+        set from [[$iterm getNet] getName]
+        $iterm disconnect
+        $iterm connect $best
+        incr moved_registers
+        log_step [format "%s: clock %.1f ps from the mean, moved from %s to %s (%.1f ps)" $name \
+          [expr {[sta::time_ui_sta [expr {$arrival - $mean}]] * 1e12}] $from [$best getName] [expr {[sta::time_ui_sta $best_error] * 1e12}]]
+      } else {
+        log_step [format "%s: clock %.1f ps from the mean, no leaf within reach" $name [expr {[sta::time_ui_sta [expr {$arrival - $mean}]] * 1e12}]]
+      }
+    }
+  }
+  log_step "$moved_registers port registers moved"
+  report_state skew
 
   # output ports
   # The register of an output port that misses setup is clocked one buffer
