@@ -172,6 +172,12 @@ stream-eco-27     cd5abdd  zsr_stream    ECO pass 2, GDS    +8.7      0.0       
 signoff-stream-6  a9621e0  zsr_stream    sign-off           -17.5     \         -2.2    \         0      405.4 x 57.2    FAIL: slew 1 pin, IR 1.0001%; open slack (22), clocks
 eco1-5            82495c9  zsr_lane      ECO 1, GDS         +43.6     \         +35.2   \         0      197.5 x 127.4   911 cells, 0 moved; round 2 to 0 violations, check 0
 bench-12          fca969d  all           RTL testbench      \         \         \       \         \      \               uneven tiles and B = 43 save at 64.00 (68.00 and 70.00 before); reset sweep passes; reloads at a 32-cycle bound 67.12
+lane-route-8      9d0b3e6  zsr_lane      detailed route     -3.5      \         \       0         0      196.1 x 127.4   new machine, staging-port mend; slew 70 pins at FF (sign-off timing groups)
+lane-eco-13       d490a45  zsr_lane      ECO, GDS           +5.2      0.0       +11.4   \         0      196.1 x 127.4   304 cells; 23 slew misses left at its estimates
+signoff-lane-12   d490a45  zsr_lane      sign-off           +7.4      \         +9.7    \         0      196.1 x 127.4   SIGNOFF FAIL: slew 23 pins at FF (0.331 ns), port skew 48.1 ps on 1
+stream-route-23   17430e7  zsr_stream    detailed route     -34.6     \         -7.9    0         0      405.4 x 57.2    eight save places, a leaf buffer a memory; clock slew passes, skew 49.3 ps on 24
+stream-eco-28     d490a45  zsr_stream    ECO edit           \         \         \       \         \      405.4 x 57.2    crashed after its first output-register move (stale paths)
+top-route-10      d790094  zsr_top       detailed route     \         \         \       0         0      821.6 x 205.2   3.80:1 on the link-row pitch; stream unit 45.4 ps late (early-arrival fails)
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,
