@@ -1018,6 +1018,7 @@ module zsr_tb;
     logic [31:0] rdata = '0;
     logic        error = '0;
     logic        aborted = '0;
+    logic        back_to_back = '0;
     logic        done = '0;
   endclass
 
@@ -1028,7 +1029,8 @@ module zsr_tb;
       apb_request request;
       wait (apb_queue.size() > 0);
       request = apb_queue.pop_front();
-      u_apb.access(request.write, request.address, request.wdata, request.rdata, request.error, request.aborted);
+      u_apb.access(request.write, request.address, request.wdata, request.back_to_back, request.rdata,
+                   request.error, request.aborted);
       request.done = 1'b1;
     end
   end
@@ -2086,6 +2088,8 @@ module zsr_tb;
   // interlock limits, range checks and AXI error responses
   task automatic test_errors();
     command_record rec;
+    command_record queued_saves [$];
+    int first_slot;
     logic [31:0] data;
     logic error;
     int low_bits [$];
@@ -2140,6 +2144,34 @@ module zsr_tb;
       fail("save ended before its slot drained");
     u_raster.retire(7'd20, 4);
     wait_done(rec, 5000);
+    clear_errors();
+
+    // Saves queued behind a head that waits for its slot stay pending while the
+    // saves ahead of them start. The queue is filled, and one more save takes the
+    // first place freed, so every queue place holds a waiting save at some start.
+    first_slot = slots - 9;
+    for (int i = 0; i < 9; i++)
+      u_raster.issue(7'(first_slot + i), 1);
+    for (int i = 0; i < 8; i++)
+      queued_saves.push_back(send(SAVE, first_slot + i, i, region(50 + i)));
+    settle(40);
+    for (int i = 0; i < 9; i++) begin
+      if (i == 1)
+        queued_saves.push_back(send(SAVE, first_slot + 8, 0, region(58)));
+      u_raster.retire(7'(first_slot + i), 1);
+      if (i < 2) begin
+        wait_done(queued_saves[i], 5000);
+        for (int k = i + 1; k < queued_saves.size(); k++)
+          expect_slot(first_slot + k, 1, 1'b1, 1'b0);
+        u_raster.issue(7'(first_slot + i + 1), 1);
+        settle(4);
+        expect_errors(6'b000100);
+        u_raster.retire(7'(first_slot + i + 1), 1);
+        clear_errors();
+      end
+    end
+    foreach (queued_saves[i])
+      wait_done(queued_saves[i], 5000);
     clear_errors();
 
     // issue to a slot under reload
@@ -2559,6 +2591,11 @@ module zsr_tb;
     command_record reload;
     int tile_a;
     int tile_b;
+    apb_request chain [$];
+    logic chain_write [9];
+    logic [11:0] chain_address [9];
+    logic [31:0] chain_value [9];
+    int chained;
 
     expect_register(REG_ID, ID_VALUE, "ID");
     read_all_registers();
@@ -2580,6 +2617,30 @@ module zsr_tb;
     expect_register(REG_SLOT_SELECT, 32'h7f, "SLOT_SELECT after writing all ones");
     apb_write(REG_SLOT_SELECT, 32'h5);
     expect_register(REG_SLOT_SELECT, 32'h5, "SLOT_SELECT");
+
+    // accesses back to back, each setup phase in the cycle after the access phase before it
+    chain_write = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0};
+    chain_address = '{REG_SLOT_SELECT, REG_SLOT_SELECT, REG_ID, REG_SLOT_SELECT, 12'h00C, REG_SLOT_SELECT,
+                      REG_STREAM_STATUS, REG_SLOT_SELECT, REG_SLOT_SELECT};
+    chain_value = '{32'h23, 32'h23, ID_VALUE, 32'h11, 32'h0, 32'h11, 32'h0, 32'h5, 32'h5};
+    chained = u_apb.back_to_back_accesses;
+    foreach (chain_write[i]) begin
+      apb_request request;
+      apb_start(chain_write[i], chain_address[i], chain_write[i] ? chain_value[i] : 32'h0, request);
+      request.back_to_back = i > 0;
+      chain.push_back(request);
+    end
+    wait (chain[$].done);
+    foreach (chain[i]) begin
+      logic unmapped_address;
+      unmapped_address = chain_address[i] == 12'h00C;
+      if (chain[i].aborted || chain[i].error != unmapped_address ||
+          (!chain_write[i] && chain[i].rdata != chain_value[i]))
+        fail($sformatf("back-to-back access %0d to %h ends with PSLVERR %b and %h", i, chain_address[i],
+                       chain[i].error, chain[i].rdata));
+    end
+    if (u_apb.back_to_back_accesses - chained != 8)
+      fail($sformatf("%0d of 8 accesses started back to back", u_apb.back_to_back_accesses - chained));
 
     // stream window words with no register read 0 and take no write
     stream_free = '{12'h10C, 12'h110, 12'h1FC};

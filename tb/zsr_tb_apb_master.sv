@@ -16,6 +16,7 @@ module zsr_tb_apb_master (
   int    failures;
   string first_failure;
   int    accesses;
+  int    back_to_back_accesses;
   // set while an access is in its access phase, for tests that cut it
   logic  access_phase;
 
@@ -23,6 +24,7 @@ module zsr_tb_apb_master (
     failures = 0;
     low_edges = 0;
     accesses = 0;
+    back_to_back_accesses = 0;
     psel = 1'b0;
     penable = 1'b0;
     pwrite = 1'b0;
@@ -58,8 +60,14 @@ module zsr_tb_apb_master (
     end
   end
 
+  // the edge on which the last access ended, for a setup phase directly behind it
+  realtime last_end;
+
+  initial last_end = -1.0;
+
   task automatic access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
-                        output logic [31:0] rdata, output logic error, output logic aborted);
+                        input logic back_to_back, output logic [31:0] rdata, output logic error,
+                        output logic aborted);
     int waits;
     rdata = '0;
     error = 1'b0;
@@ -67,8 +75,11 @@ module zsr_tb_apb_master (
     waits = 0;
     accesses++;
 
-    // setup phase
-    @(posedge pclk);
+    // setup phase, on the edge that ended the last access when back to back
+    if (back_to_back && last_end == $realtime)
+      back_to_back_accesses++;
+    else
+      @(posedge pclk);
     if (!presetn) begin
       aborted = 1'b1;
       return;
@@ -106,6 +117,7 @@ module zsr_tb_apb_master (
       end
     end
     access_phase = 1'b0;
+    last_end = $realtime;
     psel <= 1'b0;
     penable <= 1'b0;
   endtask
