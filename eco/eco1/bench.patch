@@ -12,13 +12,13 @@
    "spec": "doc/specification.rst",
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -36,6 +36,13 @@
- holds three exact planes and a last block of width 2, 4, 6 or 8, so the last
- block is sent last and is still being packed when the lane reaches it.
+@@ -40,6 +40,13 @@
+ the last block is sent last and is still being packed when the lane reaches
+ it.
  
-+Tiles 68 and 69 come from ``tests/cases/make_range_escape.py``. Their planes
-+leave the depth range at one corner of a block, overflowing in tile 68 and
-+underflowing in tile 69, beside planes that end exactly on the range's
++Tiles 73 and 74 come from ``tests/cases/make_range_escape.py``. Their planes
++leave the depth range at one corner of a block, overflowing in tile 73 and
++underflowing in tile 74, beside planes that end exactly on the range's
 +limits. The script also writes their images in the base revision of the
 +format (``range_escape_base_*.hex``). ``+data=FOLDER/`` reads every vector
 +file below ``FOLDER`` in place of the project root.
@@ -26,11 +26,11 @@
  A run starts with ``rst_n`` high for two ``clk`` edges, while the tile buffer,
  the AXI memory and the raster model are held in reset and nothing is checked.
  The synchronized core reset has then risen, so the fall of ``rst_n`` clears the
-@@ -124,6 +131,9 @@
-                                  alone in the stream unit, and the beat counts
+@@ -146,6 +153,9 @@
+                                  alone in the stream unit, the beat counts, and nine accesses back to back
  ``+test=counters``               65,537 saves that name a slot out of range, with ``SAVES_DONE`` read after
                                   255, 256, 65,535, 65,536 and 65,537 of them
-+``+test=range_escape``           the header beats of tiles 68 and 69 against the base revision, which must
++``+test=range_escape``           the header beats of tiles 73 and 74 against the base revision, which must
 +                                 differ in the raw escape alone and in at least one block a tile, then a save
 +                                 and an isolated reload of each
  ===============================  ==============================================================================
@@ -38,25 +38,31 @@
  The hazard run contains, in order: a save of entry 7 followed by a dense reload
 --- a/tb/zsr_tb.sv
 +++ b/tb/zsr_tb.sv
-@@ -403,7 +403,7 @@
+@@ -402,11 +402,12 @@
+     .offer_in_reset   (offer_in_reset)
    );
  
-   // reference vectors
--  localparam int TILES = 68;
-+  localparam int TILES = 70;
+-  // reference vectors: the model's tiles, then the send-order tiles
++  // reference vectors: the model's tiles, the send-order tiles, then the range-escape tiles
+   localparam int MODEL_TILES = 69;
+   localparam int UNEVEN_FIRST = 64;
+   localparam int SEND_ORDER_FIRST = MODEL_TILES;
+-  localparam int TILES = MODEL_TILES + 4;
++  localparam int RANGE_ESCAPE_FIRST = SEND_ORDER_FIRST + 4;
++  localparam int TILES = RANGE_ESCAPE_FIRST + 2;
  
    logic [255:0] tile_vectors [0:128*TILES-1];
    logic [255:0] image_vectors [0:129*TILES-1];
-@@ -1602,7 +1602,7 @@
+@@ -1694,7 +1695,7 @@
      $display("FIGURE release_latency_dense_cycles %0d", worst);
  
      // saves of the send-order tiles, one at a time
--    for (int t = 64; t < TILES; t++) begin
-+    for (int t = 64; t < 68; t++) begin
-       load_entry(t - 64, t);
-       void'(send(SAVE, t - 64, t - 64, region(t - 40)));
+-    for (int t = SEND_ORDER_FIRST; t < TILES; t++) begin
++    for (int t = SEND_ORDER_FIRST; t < RANGE_ESCAPE_FIRST; t++) begin
+       load_entry(t - SEND_ORDER_FIRST, t);
+       void'(send(SAVE, t - SEND_ORDER_FIRST, t - SEND_ORDER_FIRST, region(24 + t - SEND_ORDER_FIRST)));
        wait_idle(3000);
-@@ -2490,6 +2490,8 @@
+@@ -2759,6 +2760,8 @@
      read_all_registers();
    endtask
  
@@ -65,7 +71,7 @@
    initial begin
      int seed;
      test_name = "none";
-@@ -2501,14 +2503,20 @@
+@@ -2770,14 +2773,22 @@
      void'($value$plusargs("seed=%d", seed));
      failures = 0;
  
@@ -73,28 +79,30 @@
 -    $readmemh("tb/vectors/images.hex", image_vectors);
 -    $readmemh("tb/vectors/beats.hex", beat_vectors);
 -    $readmemh("tb/vectors/lanes.hex", lane_vectors);
--    $readmemh("tests/cases/send_order_tiles.hex", tile_vectors, 128 * 64);
--    $readmemh("tests/cases/send_order_images.hex", image_vectors, 129 * 64);
--    $readmemh("tests/cases/send_order_beats.hex", beat_vectors, 64);
--    $readmemh("tests/cases/send_order_lanes.hex", lane_vectors, 64);
+-    $readmemh("tests/cases/send_order_tiles.hex", tile_vectors, 128 * SEND_ORDER_FIRST);
+-    $readmemh("tests/cases/send_order_images.hex", image_vectors, 129 * SEND_ORDER_FIRST);
+-    $readmemh("tests/cases/send_order_beats.hex", beat_vectors, SEND_ORDER_FIRST);
+-    $readmemh("tests/cases/send_order_lanes.hex", lane_vectors, SEND_ORDER_FIRST);
 +    data_folder = "";
 +    void'($value$plusargs("data=%s", data_folder));
-+    $readmemh({data_folder, "tb/vectors/tiles.hex"}, tile_vectors, 0, 128 * 64 - 1);
-+    $readmemh({data_folder, "tb/vectors/images.hex"}, image_vectors, 0, 129 * 64 - 1);
-+    $readmemh({data_folder, "tb/vectors/beats.hex"}, beat_vectors, 0, 63);
-+    $readmemh({data_folder, "tb/vectors/lanes.hex"}, lane_vectors, 0, 63);
-+    $readmemh({data_folder, "tests/cases/send_order_tiles.hex"}, tile_vectors, 128 * 64, 128 * 68 - 1);
-+    $readmemh({data_folder, "tests/cases/send_order_images.hex"}, image_vectors, 129 * 64, 129 * 68 - 1);
-+    $readmemh({data_folder, "tests/cases/send_order_beats.hex"}, beat_vectors, 64, 67);
-+    $readmemh({data_folder, "tests/cases/send_order_lanes.hex"}, lane_vectors, 64, 67);
-+    $readmemh({data_folder, "tests/cases/range_escape_tiles.hex"}, tile_vectors, 128 * 68);
-+    $readmemh({data_folder, "tests/cases/range_escape_images.hex"}, image_vectors, 129 * 68);
-+    $readmemh({data_folder, "tests/cases/range_escape_beats.hex"}, beat_vectors, 68);
-+    $readmemh({data_folder, "tests/cases/range_escape_lanes.hex"}, lane_vectors, 68);
++    $readmemh({data_folder, "tb/vectors/tiles.hex"}, tile_vectors, 0, 128 * SEND_ORDER_FIRST - 1);
++    $readmemh({data_folder, "tb/vectors/images.hex"}, image_vectors, 0, 129 * SEND_ORDER_FIRST - 1);
++    $readmemh({data_folder, "tb/vectors/beats.hex"}, beat_vectors, 0, SEND_ORDER_FIRST - 1);
++    $readmemh({data_folder, "tb/vectors/lanes.hex"}, lane_vectors, 0, SEND_ORDER_FIRST - 1);
++    $readmemh({data_folder, "tests/cases/send_order_tiles.hex"}, tile_vectors, 128 * SEND_ORDER_FIRST,
++              128 * RANGE_ESCAPE_FIRST - 1);
++    $readmemh({data_folder, "tests/cases/send_order_images.hex"}, image_vectors, 129 * SEND_ORDER_FIRST,
++              129 * RANGE_ESCAPE_FIRST - 1);
++    $readmemh({data_folder, "tests/cases/send_order_beats.hex"}, beat_vectors, SEND_ORDER_FIRST, RANGE_ESCAPE_FIRST - 1);
++    $readmemh({data_folder, "tests/cases/send_order_lanes.hex"}, lane_vectors, SEND_ORDER_FIRST, RANGE_ESCAPE_FIRST - 1);
++    $readmemh({data_folder, "tests/cases/range_escape_tiles.hex"}, tile_vectors, 128 * RANGE_ESCAPE_FIRST);
++    $readmemh({data_folder, "tests/cases/range_escape_images.hex"}, image_vectors, 129 * RANGE_ESCAPE_FIRST);
++    $readmemh({data_folder, "tests/cases/range_escape_beats.hex"}, beat_vectors, RANGE_ESCAPE_FIRST);
++    $readmemh({data_folder, "tests/cases/range_escape_lanes.hex"}, lane_vectors, RANGE_ESCAPE_FIRST);
      for (int t = 0; t < TILES; t++) begin
        int sum;
        sum = 0;
-@@ -2532,6 +2540,7 @@
+@@ -2801,6 +2812,7 @@
        "random":     test_random(seed);
        "apb":        test_apb();
        "counters":   test_counters();
@@ -105,7 +113,7 @@
 --- /dev/null
 +++ b/tb/zsr_tb_range_escape.svh
 @@ -0,0 +1,43 @@
-+  // Tiles 68 and 69 hold planes that leave the depth range at one corner
++  // Tiles 73 and 74 hold planes that leave the depth range at one corner
 +  // of their blocks. The second revision codes those blocks raw where the
 +  // base revision coded planes, so their header beats must differ in
 +  // exactly those depth codes before the tiles are saved and reloaded.
@@ -118,14 +126,14 @@
 +    $readmemh({data_folder, "tests/cases/range_escape_base_images.hex"}, base_image_vectors);
 +    $readmemh({data_folder, "tests/cases/range_escape_base_beats.hex"}, base_beat_vectors);
 +
-+    for (int t = 68; t < 70; t++) begin
++    for (int t = RANGE_ESCAPE_FIRST; t < TILES; t++) begin
 +      int escaped;
 +      escaped = 0;
 +      for (int field = 0; field < 16; field++) begin
 +        logic [15:0] header;
 +        logic [15:0] base_header;
 +        header = image_vectors[129 * t][16 * field +: 16];
-+        base_header = base_image_vectors[129 * (t - 68)][16 * field +: 16];
++        base_header = base_image_vectors[129 * (t - RANGE_ESCAPE_FIRST)][16 * field +: 16];
 +        if (header == base_header)
 +          continue;
 +        if (header[4:0] == 5'd24 && base_header[4:0] <= 5'd16 && header[15:5] == base_header[15:5])
@@ -134,17 +142,17 @@
 +          fail($sformatf("tile %0d block header %0d is %h, %h in the base revision", t, field, header, base_header));
 +      end
 +      $display("tile %0d: %0d blocks raw that the base revision codes as planes, %0d beats against %0d",
-+               t, escaped, tile_beats(t), base_beat_vectors[t - 68]);
++               t, escaped, tile_beats(t), base_beat_vectors[t - RANGE_ESCAPE_FIRST]);
 +      if (escaped == 0)
 +        fail($sformatf("tile %0d is coded alike in both revisions", t));
 +
-+      load_entry(t - 68, t);
-+      rec = send(SAVE, t - 68, t - 68, region(t));
++      load_entry(t - RANGE_ESCAPE_FIRST, t);
++      rec = send(SAVE, t - RANGE_ESCAPE_FIRST, t - RANGE_ESCAPE_FIRST, region(t));
 +      wait_done(rec, 3000);
 +    end
 +
-+    for (int t = 68; t < 70; t++) begin
-+      rec = send(RELOAD, t - 66, t - 60, region(t));
++    for (int t = RANGE_ESCAPE_FIRST; t < TILES; t++) begin
++      rec = send(RELOAD, t - RANGE_ESCAPE_FIRST + 2, t - RANGE_ESCAPE_FIRST + 8, region(t));
 +      wait_done(rec, 5000);
 +    end
 +  endtask
@@ -154,7 +162,7 @@
 +#!/usr/bin/env python3
 +"""Writes the range-escape tiles of the top-level testbench into tests/cases/.
 +
-+Tile 68 holds planes that overflow the depth range and tile 69 planes that
++Tile 73 holds planes that overflow the depth range and tile 74 planes that
 +underflow it, each at one corner of the block, beside planes that end
 +exactly on the range's limits. Both tiles are written in the second
 +revision of the format and, as range_escape_base_*.hex, in the base one.

@@ -21,7 +21,7 @@
      return encode_header(RAW_CODE if width is None else width, stencil_raw, stencils[0])
 --- a/model/make_vectors.py
 +++ b/model/make_vectors.py
-@@ -77,7 +77,7 @@
+@@ -78,7 +78,7 @@
          block[63] ^= 1 << 24
  
      header = fmt.block_header(block)
@@ -30,7 +30,7 @@
      assert header & 0x3F == code | (int(stencil_raw) << 5), (width, stencil_raw, hex(header))
      return block
  
-@@ -329,8 +329,12 @@
+@@ -355,8 +355,12 @@
  
  def main():
      global OUTPUT
@@ -45,7 +45,7 @@
      tiles = all_tiles()
      images = [fmt.encode_tile(tile) for tile in tiles]
  
-@@ -354,10 +358,14 @@
+@@ -380,10 +384,14 @@
      table.append(table[0])
  
      wrapping = [i for i, tile in enumerate(tiles)
@@ -60,8 +60,8 @@
 -            "images are those of the base revision, which codes such planes." % ", ".join(str(i) for i in wrapping))
 +            "images are those of %s." % (", ".join(str(i) for i in wrapping), revision))
      with open(os.path.join(OUTPUT, "README.rst"), "w") as handle:
-         handle.write(README.format(seed=SEED, table="\n".join(table), wrapping=textwrap.fill(note, 79)))
- 
+         handle.write(README.format(seed=SEED, tiles=TILES, uneven_seed=UNEVEN_SEED, table="\n".join(table),
+                                    wrapping=textwrap.fill(note, 79)))
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -75,7 +75,17 @@

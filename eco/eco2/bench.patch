@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -118,6 +118,10 @@
+@@ -140,6 +140,10 @@
  ``+test=random +seed=1``         120 random saves and reloads of random tiles, entries, slots and regions with
                                   random issue and retire traffic and random back-pressure on every port
  ``+test=random +seed=2``         the same with another seed
@@ -11,9 +11,9 @@
  ``+test=apb``                    every register read and written, read-only writes, unmapped and unaligned
                                   addresses, ``SLOT_SELECT`` and ``SLOT_STATUS`` against the counts, ``STATUS``
                                   and ``STREAM_STATUS`` with commands queued and in flight, five reloads each
-@@ -213,6 +217,32 @@
- gives the plain mean interval between the two completions. Each ``FIGURE`` is
- the worst order, and a figure above 64 fails the run.
+@@ -281,6 +285,32 @@
+ write that reads back as written and = for a read that returns the value
+ written before it.
  
 +Raw-escape block count
 +----------------------
@@ -32,8 +32,8 @@
 +                         and width 16, all 17 and all 16 (every header place of the count),
 +                         the count held while idle, a new run, ``rst_n`` in mid-run with a
 +                         read addressed in the first cycle after it, and a run with every
-+                         write response held, in which the unit takes its fourth save after
-+                         a pause with three in it and no fifth
++                         write response held, in which the unit takes its eighth save after
++                         a pause with seven in it and no ninth
 +``+test=saturation``     a run of 4,098 tiles, which reaches 65,530 and then saves a tile of
 +                         16 raw-escape blocks and one more tile, then a new run
 +=======================  ===================================================================
@@ -535,25 +535,25 @@
 +    wait_saves(4000);
 +    check_settled("after the first run after the reset");
 +
-+    // The stream unit holds four saves: with the write responses held, it
-+    // takes a fourth after a pause with three in it, and not a fifth, and the
-+    // run goes on when they are let go.
++    // The stream unit holds eight saves: with the write responses held, it
++    // takes an eighth after a pause with seven in it, and not a ninth, and
++    // the run goes on when they are let go.
 +    b_hold = 1'b1;
 +    taken = saves_sent;
 +    start_run();
-+    for (int t = 0; t < 6; t++) begin
-+      if (t == 3)
++    for (int t = 0; t < 10; t++) begin
++      if (t == 7)
 +        repeat (200) @(posedge clk);
 +      fill_headers(headers, PLANE_EXACT);
 +      headers[t] = RAW;
 +      save_tile(headers);
 +    end
 +    repeat (400) @(posedge clk);
-+    if (saves_sent - taken != 4)
-+      fail($sformatf("the stream unit took %0d saves with every write response held, expected 4", saves_sent - taken));
++    if (saves_sent - taken != 8)
++      fail($sformatf("the stream unit took %0d saves with every write response held, expected 8", saves_sent - taken));
 +    b_hold = 1'b0;
 +    wait_saves(4000);
-+    check_settled("after a run held at four saves");
++    check_settled("after a run held at eight saves");
 +  endtask
 +
 +  // A run of 4,098 tiles that reaches 65,530 with its 4,096th and would pass
@@ -652,7 +652,7 @@
  
    localparam logic [31:0] ID_VALUE = 32'h5A53_5201;
  
-@@ -2233,6 +2234,8 @@
+@@ -2473,6 +2474,8 @@
      expect_errors(6'b0);
    endtask
  
@@ -661,8 +661,8 @@
    // SAVES_DONE through the carries out of its low two bytes. A save that names a
    // slot out of range ends at the head of its queue without touching the lanes,
    // which is the fastest way to end 65,536 of them, about three cycles each.
-@@ -2374,7 +2377,7 @@
-     expect_register(REG_SLOT_SELECT, 32'h5, "SLOT_SELECT");
+@@ -2643,7 +2646,7 @@
+       fail($sformatf("%0d of 8 accesses started back to back", u_apb.back_to_back_accesses - chained));
  
      // stream window words with no register read 0 and take no write
 -    stream_free = '{12'h10C, 12'h110, 12'h1FC};
@@ -670,7 +670,7 @@
      foreach (stream_free[i]) begin
        apb_access(1'b1, stream_free[i], 32'hffff_ffff, data, error);
        if (error)
-@@ -2529,6 +2532,7 @@
+@@ -2798,6 +2801,7 @@
        "reset_apb":  test_reset_apb();
        "errors":     test_errors();
        "hazards":    test_hazards();

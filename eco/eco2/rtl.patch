@@ -5,7 +5,7 @@
 +  input  wire         clk,
 +  input  wire         rst_n,
 +  input  wire         save_push,
-+  input  wire [2:0]   saves_in_unit,
++  input  wire [3:0]   saves_in_unit,
 +  input  wire [2:0]   setup_count,
 +  // verilator lint_off UNUSEDSIGNAL
 +  // only the depth codes of the headers are read
@@ -15,7 +15,7 @@
 +);
 +
 +  // a save that finds no other save in the unit starts a new run
-+  wire run_start = save_push & (saves_in_unit == 3'd0);
++  wire run_start = save_push & (saves_in_unit == 4'd0);
 +
 +  // depth raw escapes among the tile's sixteen block headers, read from
 +  // depth_code as the tile's length is (17 to 31)
@@ -129,7 +129,7 @@
    always @(posedge clk) begin
      if (!rst_n) begin
 @@ -42,6 +58,7 @@
-         6'd0: read_data <= {16'd0, rob_entries, 1'b0, reloads_in_unit, 1'b0, saves_in_unit};
+         6'd0: read_data <= {16'd0, rob_entries, 1'b0, reloads_in_unit, saves_in_unit};
          6'd1: read_data <= {24'd0, last_save_beats};
          6'd2: read_data <= {24'd0, last_reload_beats};
 +        6'd3: read_data <= {16'd0, raw_blocks};
@@ -149,11 +149,11 @@
  );
  
    // save places
-@@ -114,6 +116,9 @@
+@@ -116,6 +118,9 @@
      end
    end
  
-+  assign setup_count = setup_pointer;
++  assign setup_count = setup_pointer[2:0];
 +  assign setup_headers = stage_header;
 +
    // setup, second stage: beats per lane, tile length and burst count

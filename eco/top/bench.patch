@@ -1,16 +1,16 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -107,7 +107,8 @@
-                                  ``reload_cycles_per_tile``
- ``+test=orders +part=together``  48 saves and 48 reloads together at every order, printing the worst order's
+@@ -127,7 +127,8 @@
+ ``+test=orders +part=together``  48 saves and 48 reloads together at every order and once more with B
+                                  responses after 43 cycles, printing the worst case's
                                   ``save_cycles_per_tile_concurrent`` and ``reload_cycles_per_tile_concurrent``
 -``+test=dense``                  saves of tiles 16 to 23 and their isolated reloads, printing
 +``+test=dense``                  the range-escape sequence of ``+test=range_escape``, then saves of tiles
 +                                 16 to 23 and their isolated reloads, printing
-                                  ``release_latency_dense_cycles``, then isolated saves of tiles 64 to 67
+                                  ``release_latency_dense_cycles``, then isolated saves of tiles 69 to 72
  ``+test=reset_core``             ``rst_n`` alone in mid-save and in mid-reload, with events offered and APB
                                   accesses during the reset, a command and an access in the first cycle after
-@@ -129,7 +130,8 @@
+@@ -151,7 +152,8 @@
                                   4 and 8 raw-escape blocks and of two more tiles, polled while they run, a
                                   write, a reload, ``presetn`` alone and ``rst_n`` in mid-run, each with a read
                                   in the first cycle after it
@@ -19,8 +19,8 @@
 +                                 and written, read-only writes, unmapped and unaligned
                                   addresses, ``SLOT_SELECT`` and ``SLOT_STATUS`` against the counts, ``STATUS``
                                   and ``STREAM_STATUS`` with commands queued and in flight, five reloads each
-                                  alone in the stream unit, and the beat counts
-@@ -140,6 +142,12 @@
+                                  alone in the stream unit, the beat counts, and nine accesses back to back
+@@ -162,6 +164,12 @@
                                   and an isolated reload of each
  ===============================  ==============================================================================
  
@@ -35,7 +35,7 @@
  reads followed by a save of entry 9; a reload from an address
 --- a/tb/zsr_tb.sv
 +++ b/tb/zsr_tb.sv
-@@ -1586,6 +1588,10 @@
+@@ -1679,6 +1679,10 @@
    task automatic test_dense();
      command_record rec;
      int worst;
@@ -46,9 +46,9 @@
      for (int t = 16; t < 24; t++) begin
        load_entry(t - 16, t);
        void'(send(SAVE, t - 16, t - 16, region(t)));
-@@ -2355,6 +2361,9 @@
-     int tile_a;
-     int tile_b;
+@@ -2601,6 +2605,9 @@
+     logic [31:0] chain_value [9];
+     int chained;
  
 +    // raw-escape block count
 +    test_raw_blocks();
