@@ -178,6 +178,9 @@ signoff-lane-12   d490a45  zsr_lane      sign-off           +7.4      \         
 stream-route-23   17430e7  zsr_stream    detailed route     -34.6     \         -7.9    0         0      405.4 x 57.2    eight save places, a leaf buffer a memory; clock slew passes, skew 49.3 ps on 24
 stream-eco-28     d490a45  zsr_stream    ECO edit           \         \         \       \         \      405.4 x 57.2    crashed after its first output-register move (stale paths)
 top-route-10      d790094  zsr_top       detailed route     \         \         \       0         0      821.6 x 205.2   3.80:1 on the link-row pitch; stream unit 45.4 ps late (early-arrival fails)
+mutants-10        293990e  all           mutant check       \         \         \       \         \      \               28 of 30 at every level; control 20, 17, 18 of 20; coverage 100%
+stream-eco-29     2326c2e  zsr_stream    ECO route          +5.3      0.0       -7.6    \         \      405.4 x 57.2    edit estimates; route step stopped for memory, not run again
+lane-eco-14       402a62f  zsr_lane      ECO route          +5.2      0.0       +11.4   \         \      196.1 x 127.4   edit estimates, no slew miss; route running at the stop
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,

@@ -95,3 +95,17 @@ cycles after its request; tiles 3 and 64 take 66.00 at 7, 68.00 at 8 and
 runs at the bench's one phase of ``pclk`` against ``clk``, and from the ports
 it cannot tell a write performed before the reset and cleared by it from
 one never performed. Gate-level runs of the new cases have not run.
+
+mutants-10
+----------
+
+The mutant check at every level on ``293990e`` (``signoff run -j 3 ... --only
+mutants``): 28 of 30 caught at the top, in the lane and in the stream unit,
+and 20, 17 and 18 of 20 in control. A save-pop mutant of the command queue
+that had survived is caught by a new check of the errors run (every queued
+save stays pending in ``SLOT_STATUS``), and a back-to-back APB access
+reaches the top's last uncovered branch, so coverage is 100% of lines and
+branches at every level. ``tb/README.rst`` lists the survivors that no run
+catches: three in the lane's new hold logic, which only cost cycles that no
+stated requirement bounds (an isolated save 5 cycles later, every rate at
+64.00), and others that are redundant logic or a 24-bit carry.

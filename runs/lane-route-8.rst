@@ -74,3 +74,26 @@ since nothing limits fanout. The port register is 1.2 ps beyond the skew
 limit. Both are now taken by the ECO edit (``402a62f``): the repair runs
 with a fanout limit of 40, and a port register far from the mean clock
 arrival moves to a nearby leaf nearer the mean.
+
+lane-eco-14
+-----------
+
+``make lane-eco`` with the ECO edit of ``402a62f``::
+
+    eco:    93 s  routed slew violations 70, capacitance violations 0
+    eco:   124 s  design  slow setup -277.89 ps (tns -57214.85), hold   12.50 ps (tns     0.00)
+    eco:   125 s  design slew violations 0, capacitance violations 0
+    eco:   126 s  0 port registers moved
+    eco:   160 s  timing  slow setup    5.20 ps (tns     0.00), hold   29.17 ps (tns     0.00)
+    eco:   160 s  timing  fast setup  239.32 ps (tns     0.00), hold   11.42 ps (tns     0.00)
+    eco:   165 s  1054 cells added, 27 resized, 0 moved; 1794 nets to reroute
+
+With fanout held to 40 the repair left no slew miss, at a large setup cost
+that the timing repair then recovered. No port register moved: the flow's
+list of port registers, which the step reads, does not hold
+``u_reload.u_unpack.stage1_valid``, so the lane's skew item stays open. The
+first run of its route step grew to 17 GB beside the stream unit's ECO
+route step (24.6 GB) and was killed at 1.9 GB free; the stream unit's stage
+was then stopped, and the route step ran alone. At the stop it was still in
+its first round (1,801 nets, 61,059 held), at 91 violations after six
+passes, so the lane has no sign-off on this edit.

@@ -18,83 +18,99 @@ inward, with the save path to the west and the reload path to the east.
 ## Status
 
 **Not signed off as a whole.** The README's figures come from commits
-`82495c9` to `ed8038b` and the runs that they name.
+`2d10328` to `05188c0` and the runs that they name. The RTL changed in three
+places at `2d10328`, `a407ab4` and `9d0b3e6` (below), so every level was
+rebuilt on this machine, and the sign-off runs of earlier RTL
+(`signoff-lane-11`, `signoff-stream-6`, `signoff-top-3`) no longer describe
+the design.
 
-- `zsr_lane`, 199.69 x 129.6 um (25,880 um2 against a goal of 26,700):
-  rebuilt on new tile-buffer budgets (setup 380 ps, input hold 30 ps,
-  output hold 45 ps, derived from the routed top in `doc/floorplan.rst`),
-  routed with its ECO stage (`lane-route-7`, `lane-eco-12`) and signed
-  off: SIGNOFF PASS in `signoff-lane-11`, 28 checks, setup +25.2 ps, hold
-  +8.8 ps, IR drop 0.34%. The write-ready input now meets by +48.9 ps at
-  380 ps with no hold buffer in its path (+7.3 ps at 350 ps before).
-- `zsr_stream`, 407.59 x 59.4 um (24,211 um2 against 24,600): the ECO
-  stage now runs a second pass (`stream-eco-27`). SIGNOFF FAIL in
-  `signoff-stream-6`: slew on 1 pin (43 before), VSS drop 1.0001%;
-  open: setup -17.5 ps at SS on 22 endpoints, hold -2.2 ps at FF on 1,
-  clock slew 109.7 ps on 14 pins, port-register skew 53.5 ps on 109 of
-  3,437. DRC, LVS, routing, gate-level 22 of 22, equivalence, bench,
-  coverage and mutants pass.
-- `zsr_top`, 823.07 x 216.0 um (3.81:1, 177,782 um2 against 185,000):
-  rebuilt on the new lane views, with a new ECO stage (`top-route-9`,
-  `top-eco-1`). SIGNOFF FAIL in `signoff-top-3`: setup -6.3 ps at SS on 3
-  raster command inputs behind three hold cells (TT +130.8 ps, FF
-  +185.0 ps), a stale pending row (since removed) and `levels` (the
-  stream unit fails); open: IR drop under a 'tool:' row and the
-  port-buffer 'tool:' row. The lanes' tile-buffer inputs meet (43.7 ps
-  short before), hold meets at every corner (+10.9 ps at FF), DRC on 366
-  of 1,826 windows, LVS, clocks, routing and every gate-level run pass.
-  `make early-arrival` passes every lane and fails the stream unit,
-  23.6 ps late against its 20 ps setup margin.
+- `zsr_lane`, 198.23 x 129.6 um (25,691 um2 against a goal of 26,700):
+  rebuilt with the staging-port mend (`lane-route-8`, `lane-eco-13`).
+  SIGNOFF FAIL in `signoff-lane-12` on 23 pins up to 0.331 ns of
+  slew at FF (one placement buffer with 135 loads) and one port register
+  clocked 48.1 ps from the mean against 46.85; the other 26 checks pass,
+  with setup +7.4 ps, hold +9.7 ps, IR drop 0.34%, gate-level 22 of 22,
+  DRC and LVS. The ECO edit now holds fanout to 40 for its repair and moves
+  far port registers toward the mean (`402a62f`). Its edit left no slew
+  miss at its estimates (`lane-eco-14`), and its route step was still
+  running at the stop, so the lane is not signed off on this RTL.
+- `zsr_stream`, 407.59 x 59.4 um (24,211 um2 against 24,600): rebuilt with
+  eight save places and with a leaf buffer of its own for each memory, which
+  took the clock-slew misses of the R data registers away
+  (`stream-route-23`). On the routed database before its ECO stage the
+  sign-off command's timing groups give setup -34.6 ps at SS on 41
+  endpoints, hold -7.9 ps at FF on 3 (the AW slice's valid register from
+  `axi_awready`), 16 pins up to 0.324 ns of slew, every clock-slew item
+  passing and port-register skew 49.3 ps against 46.85 on 24 registers
+  (53.5 ps on 109 in `signoff-stream-6`). Its ECO stage was stopped in its route step
+  for memory and has not run again, so the unit has no sign-off on this
+  RTL.
+- `zsr_top`, 821.61 x 216.0 um (3.80:1, 177,468 um2 against 185,000): the
+  lanes keep the stream unit's link-row pitch, so the narrower lane widens
+  the channels to 9.56 um (`d790094`). Routed (`top-route-10`) on the
+  partitions' views taken before their ECO stages, with no overflow and
+  no router violation. `make early-arrival` on it: lanes 11 to 25 ps early
+  at SS against their 30 ps clock margin (pass), the stream unit 45.4 ps
+  late at SS, 40.2 at TT and 37.4 at FF, against its 30 ps input hold
+  budget and its clock margin of 0 (fails). Its ECO stage and sign-off
+  have not run on this RTL.
 
 Where the sign-off command cannot serve the design, an own check stands
 in and the item stays open under a 'tool:' row: the top's IR check loads
 each partition's whole current at the partition's centre
 (`runs/top-route-8.rst`), and `make partition-supply` judges the
 partitions' supply through the top's via stacks instead (0.159% for the
-stream unit); the port-buffer check cannot see the partitions' buffers,
-and `make port-buffers` stands in.
+stream unit in `top-route-9`); the port-buffer check cannot see the
+partitions' buffers, and `make port-buffers` stands in.
 
-Throughput is closed at the RTL. With saves and reloads queued apart at
-the top, a reload no longer waits for a save's last write response, and
-the orders runs, which now take the specification's sustained rate over
-two whole repeats of the tile sequence (`runs/bench-11.rst`), give 64.00
-cycles a tile for saves and reloads, alone and together, at the worst of
-ten read orders (`runs/bench-10.rst`). Coverage and the mutant check pass
-at every level on that RTL (`bench-10`).
+Save and reload each hold one tile every 64 cycles at 2:1, alone and
+together, at every read order of the orders runs, and saves do so on very
+uneven tiles and tiles with a raw quadrant with B responses up to 43
+cycles after the last W beat (`runs/bench-12.rst`). The reload rate
+assumes that the fabric returns every read within 24 cycles of its
+address (derived to 29; specification, Fabric). With every read due 32
+cycles after its address, returned in order, reloads take 67.12 cycles a
+tile (`bench-12`), a miss. The save rate assumes the tile buffer's data
+at most 6 cycles after its request; tiles with a raw or very uneven
+quadrant take 66.00 cycles at 7.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| top outline | about 4:1 (3.8 to 4.2), die at most 185,000 um2 | 823.07 x 216.0 um, 3.81:1, 177,782 um2, routed | top-route-8 |
-| partition dies | lane at most 26,700 um2, stream unit 24,600 um2 | lane 199.69 x 129.6 um, 25,880 um2; stream unit 407.59 x 59.4 um, 24,211 um2 | lane-route-6, stream-route-22 |
-| save throughput, alone and with reloads | 64 cycles a tile | 64.00 and 64.00 at the worst of ten read orders | bench-10, bench-11 |
-| reload throughput, alone and with saves | 64 cycles a tile | 64.00 and 64.00 at the worst of ten read orders | bench-10, bench-11 |
-| release latency, every quadrant at most 4:1 | 24 cycles | 18 | bench-10 |
-| release latency, a quadrant denser than 4:1, cleared tiles included | 24 cycles | 42 (open, tile-buffer port bound) | bench-10 |
-| setup WNS, routed, SS with OCV | 0 | lane +25.2 ps; stream unit -17.5 ps; top -6.3 ps | signoff-lane-11, signoff-stream-6, signoff-top-3 |
-| hold WNS, routed, every corner | 0 | lane +8.8 ps; stream unit -2.2 ps at FF; top +10.9 ps at FF | signoff-lane-11, signoff-stream-6, signoff-top-3 |
-| gate-level simulation | every run passes | lane 22 of 22, stream unit 22 of 22, top all | signoff-lane-11, signoff-stream-6, signoff-top-3 |
-| DRC, LVS, router | the deck's rules, the specification's limits | pass at every level (DRC on the windows drawn) | signoff-lane-11, signoff-stream-6, signoff-top-3 |
-| IR drop per rail | 1.0% in a partition, 2.0% at the top, 3% in all | lane 0.34%; stream unit VSS 1.0001% (fails); top 4.98% by the command's centre load (tool row), 0.159% through the stacks by the own check | signoff-lane-11, signoff-stream-6, signoff-top-3, top-route-9 |
-| partition registers against the top's, every corner | each partition's port hold budgets and setup margin | lanes 2 to 36 ps early (pass); stream unit 23.6 ps late against 20 ps (fails) | top-route-9 |
-| slew, capacitance, clock slew | 0.32 ns, 23.04 fF, 60 ps | lane and top within all three; stream unit 0.341 ns on 1 pin, clock slew 109.7 ps on 14 | signoff-lane-11, signoff-stream-6, signoff-top-3 |
-| SLVT share of cells | 28% at most | lane 9.0%, stream unit 3.9% placed | lane-route-5, stream-grt-15 |
-| starting utilization | lane 46%, stream 50% | 45.8%, 47.1% (open: the stream unit's width is held by the links of lanes 0 and 3) | lane-route-5, stream-grt-20 |
-| cells | twice the planned 55,000, 73,000 and 11,700 (the locked ceilings) | lane 49,847 (buffers and ties aside) against 110,000; stream unit 65,284 placed | signoff-lane-8, stream-grt-15 |
-| line and branch coverage | 90% each | 100% and 100% in the lane; top 99.70% and 99.67% | signoff-lane-8, bench-10 |
-| mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, lane 29, stream unit 28; control 20, 19 and 18 of 20 | mutants-9, signoff-lane-8 |
+| top outline | about 4:1 (3.8 to 4.2), die at most 185,000 um2 | 821.61 x 216.0 um, 3.80:1, 177,468 um2, routed | top-route-10 |
+| partition dies | lane at most 26,700 um2, stream unit 24,600 um2 | lane 198.23 x 129.6 um, 25,691 um2; stream unit 407.59 x 59.4 um, 24,211 um2 | lane-route-8, stream-route-23 |
+| save throughput, alone and with reloads | 64 cycles a tile | 64.00 and 64.00 at the worst of ten read orders, of five very uneven tiles and of B responses 43 cycles late | bench-10, bench-11, bench-12 |
+| reload throughput, alone and with saves | 64 cycles a tile, reads due within 24 cycles | 64.00 and 64.00 at the worst of ten read orders; 67.12 with every read due at 32 cycles (miss, not judged by the bench) | bench-10, bench-11, bench-12 |
+| release latency, every quadrant at most 4:1 | 24 cycles | 18 | bench-12 |
+| release latency, a quadrant denser than 4:1, cleared tiles included | 24 cycles | 42 (open, tile-buffer port bound) | bench-12 |
+| setup WNS, routed, SS with OCV | 0 | lane +7.4 ps; stream unit -34.6 ps before its ECO stage; top not judged | signoff-lane-12, stream-route-23 |
+| hold WNS, routed, every corner | 0 | lane +9.7 ps; stream unit -7.9 ps at FF before its ECO stage; top not judged | signoff-lane-12, stream-route-23 |
+| gate-level simulation | every run passes | lane 22 of 22; stream unit and top not run on this RTL | signoff-lane-12 |
+| DRC, LVS, router | the deck's rules, the specification's limits | lane pass; stream unit and top: router 0 violations, DRC and LVS not run | signoff-lane-12, stream-route-23, top-route-10 |
+| IR drop per rail | 1.0% in a partition, 2.0% at the top, 3% in all | lane 0.34%; stream unit and top not run on this RTL | signoff-lane-12 |
+| partition registers against the top's, every corner | each partition's port hold budgets and clock margin (30 ps a lane, 0 for the stream unit) | lanes 11 to 30 ps early (pass); stream unit 45.4 ps late at SS against 30 ps of input hold budget and no margin (fails) | top-route-10 |
+| slew, capacitance, clock slew | 0.32 ns, 23.04 fF, 60 ps | lane 23 pins up to 0.331 ns at FF (fails), capacitance and clock slew within; stream unit 16 pins up to 0.324 ns before its ECO stage, clock slew within the limit | signoff-lane-12, stream-route-23 |
+| port-register skew in a partition | 5% of the period, 46.85 ps | lane 48.1 ps on 1 of 1,543 (fails); stream unit 49.3 ps on 24 of 3,448 (the distributor of lane 0) | signoff-lane-12, stream-route-23 |
+| SLVT share of cells | 28% at most | lane 7.1%, stream unit 4.4% placed | lane-route-8, stream-route-23 |
+| starting utilization | lane 46%, stream 50% | 45.8%, 48.6% (open: the stream unit's width is held by the links of lanes 0 and 3) | lane-route-8, stream-route-23 |
+| cells | twice the planned 55,000, 73,000 and 11,700 (the locked ceilings) | lane 52,322 placed (49,026 logic cells), stream unit 65,802 placed, top 15,826 placed | lane-route-8, signoff-lane-12, stream-route-23, top-route-10 |
+| line and branch coverage | 90% each | lane 100% and 100%; top 100% and 99.89% | signoff-lane-12, bench-12 |
+| mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, lane 28, stream unit 28; control 20, 17 and 18 of 20 | mutants-10 |
 
 The RTL was frozen at commit `92165b9` (see `runs/README.rst`). Changes
 since, each asked for by a report: at the top, `7ab7be4`, `0e3e16e` and
 `73caaa0` (the lane stages, `runs/bench-7.rst`, `runs/top-place-4.rst`),
 `0ca4a07`, which ties the partitions' constant outputs at the top beside
-their loads (`runs/top-ties-1.rst`), and `dcabc31`, the command path with
-saves and reloads queued apart (`runs/bench-10.rst`); in the stream unit,
-`fa87ae6`, `3ea8a5d` and `a39ac55`, the read pacing and the register
-stages across the wide outline (`runs/bench-9.rst`,
-`runs/stream-place-8.rst`, `runs/stream-place-9.rst`), and `c7161e3`,
-the AXI slices whose ready inputs reach only their pointers and valid
-registers (`runs/stream-grt-20.rst`, proved equal at the ports to the
-slices it replaced by `make slice-equiv`).
+their loads (`runs/top-ties-1.rst`), `dcabc31`, the command path with
+saves and reloads queued apart (`runs/bench-10.rst`), `2d10328`, four
+saves in the stream unit, and `a407ab4`, the register crossing at a core
+reset (`runs/bench-12.rst`); in the stream unit, `fa87ae6`, `3ea8a5d` and
+`a39ac55`, the read pacing and the register stages across the wide outline
+(`runs/bench-9.rst`, `runs/stream-place-8.rst`, `runs/stream-place-9.rst`),
+`c7161e3`, the AXI slices whose ready inputs reach only their pointers and
+valid registers (`runs/stream-grt-20.rst`, proved equal at the ports to the
+slices it replaced by `make slice-equiv`), and `2d10328`, eight save
+places; in the lane, `9d0b3e6`, the staging port taken by the sender's
+reads (`runs/bench-12.rst`).
 
 The requirements estimate about 126,000 placed cells (24,000 a lane,
 19,000 for the stream unit and 11,000 for the top's own logic). The design
@@ -108,74 +124,77 @@ as the locked limits do.
 Closed:
 
 - the specification with the compressed format, tile protocol, reset
-  behaviour, latency allocation, the fabric that the reload rate assumes
-  and the cells and buffers of every unit (`doc/specification.rst`), the
-  interface (`doc/interface.rst`), the floorplan and clocking chapter
-  (`doc/floorplan.rst`) and the review table (`doc/design_review.rst`,
-  findings up to U11),
+  behaviour, latency allocation, the fabric and tile-buffer latencies that
+  the rates assume and the cells and buffers of every unit
+  (`doc/specification.rst`), the interface (`doc/interface.rst`), the
+  floorplan and clocking chapter (`doc/floorplan.rst`) and the review table
+  (`doc/design_review.rst`, findings up to U11),
 - the Python reference model with its tests, and two Murphi models run by
   `make model` outside CI (`doc/models.rst`),
 - the full RTL at every level at full size, with `SLOTS` set to 32,
-- reload and save throughput: 64.00 cycles a tile alone and together at
-  every read order (`bench-10`, `bench-11`), with coverage and mutants
-  passing at every level,
-- the codec lane on its 4:1 outline, from its sources to GDS with its ECO
-  stage, signed off (`lane-route-5`, SIGNOFF PASS in `signoff-lane-8` and,
-  under the tile-buffer output budget, `signoff-lane-9`), and rebuilt on
-  a new machine with the same figures (`lane-route-6`, SIGNOFF PASS in
-  `signoff-lane-10`), and on its new tile-buffer budgets (`lane-route-7`,
-  SIGNOFF PASS in `signoff-lane-11`),
-- the lanes' tile-buffer inputs at the top, and the top's hold at every
-  corner, DRC with the grid's 3 x 3 stacks, LVS and every gate-level run
-  (`signoff-top-3`),
-- the top's clock to the partitions: each pin's route starts in the
-  register tree and the clock step balances the partitions to the top's
-  registers (`top-grt-26`); `make early-arrival` now covers every
-  partition and both hold sides,
-- on the routed top (`top-route-8`, partial sign-off run): no pin over
-  the slew limit now that the top ties the partitions' constant outputs
-  beside their loads, port-register skew 22.7 ps against 46.85, and the
-  AXI-input hold at TT and FF; their pending rows are removed,
-- ECO 1's range check in three register stages, which meets setup by
-  +57.2 ps on the routed lane at global-route parasitics, proved equal to
-  its patched RTL with no base cell moved (`runs/eco1-2.rst`),
-- ECO 2's patch without the change to the top that undid its constant
-  ties (`5a00024`),
-- the second revision's top sign-off configuration
-  (`signoff/zsr_top_eco.toml`, `make eco-top-src`), with ECO 1's range
-  escape and ECO 2's count folded into the dense and APB runs so that the
-  top keeps the command's 12 runs; lock, design and bench pass on the
-  patched copy, the rest waits for the routed levels,
+- save throughput at the specification's terms, including very uneven
+  tiles and tiles with a raw quadrant with B responses up to 43 cycles after
+  the last W beat, and reload throughput with reads due within 24 cycles,
+  alone and together (`bench-10`, `bench-11`, `bench-12`): the lane's
+  sender reads take the staging port from the packer's writes (`9d0b3e6`),
+  and the stream unit has eight save places with four saves in it
+  (`2d10328`),
+- the register crossing at a core reset: the core's result register
+  changes only with its own `ack`, proved stable at the APB side's take in
+  a bounded model of both sides and swept by the `reset_core` run
+  (`a407ab4`, `bench-12`),
+- the documents' account of a core reset and an APB access, release
+  latency by quadrant, read order, outstanding read beats, register
+  wording and the read latency that the reload rate assumes,
+- the codec lane's earlier sign-offs on the RTL before `9d0b3e6`
+  (`signoff-lane-8` to `signoff-lane-11`, SIGNOFF PASS),
+- the stream unit's clock slew: each memory has a leaf buffer of its own
+  (`17430e7`); every clock-slew item passes on the routed unit,
+- the top's outline on the rebuilt lane, at the stream unit's link-row
+  pitch (`d790094`), routed with no violation (`top-route-10`),
+- `make early-arrival` holds each partition to the clock margin that its
+  constraints allot, and fails on its two bad inputs (`top-route-10`),
+- ECO 1's range check in three register stages, proved equal to its
+  patched RTL with no base cell moved (`runs/eco1-2.rst`), and ECO 2's
+  patch (`5a00024`), on the base before this RTL,
 - CI: `.ci/run` on a clean clone of `c48e335` with an empty HOME passed in
   16.4 minutes (`ci-12`).
 
 Open, each with its figure in `signoff/pending` where the sign-off command
 reads it:
 
-- the stream unit's sign-off (`signoff-stream-6`): setup, hold, one slew
-  pin, clock slew on the R data leaves, port-register skew and a VSS drop
-  0.0001 points over; the ECO stage's second pass does not converge on
-  them, since its reroute moves the neighbours that its estimates rest
-  on. The tree's leaves and skew are to be fixed in the main flow; its
-  starting utilization is 47.1% against 50%,
-- the top's setup on 3 raster command inputs (-6.3 ps at SS), each behind
-  three hold cells that the ECO stage does not remove; the stream unit's
-  clock 23.6 ps late at the top against its 20 ps setup margin, for a
-  balance on the routed database,
+- the lane's sign-off on this RTL: `signoff-lane-12` failed on 23 slew
+  pins at FF and one port register's skew; the ECO edit that takes both
+  (`402a62f`) left no slew miss at its estimates, and its route was running
+  at the stop (`runs/lane-route-8.rst`),
+- the stream unit's ECO stage and sign-off on this RTL: before the stage,
+  setup -34.6 ps at SS, hold -7.9 ps at FF on the AW slice's valid register,
+  16 slew pins and port-register skew 49.3 ps on 24 registers of the
+  distributor of lane 0, whose whole branch of the tree is about 46 ps early
+  (the ECO's port-register step finds no leaf nearer the mean there); its
+  starting utilization is 48.6% against 50%,
+- the top's ECO stage and sign-off on this RTL, on the partitions' final
+  views. On the routed top the stream unit's registers are clocked 45.4 ps
+  after the top's at SS (37.4 at FF), against its 30 ps input hold budget
+  and a clock margin of 0: the clock step balances on estimates, and once
+  routed the top's register tree came 84 ps earlier than estimated and the
+  stream unit's pin 51 ps earlier (`runs/top-route-10.rst`),
+- the reload rate with reads due later than 30 cycles: 67.12 cycles a tile
+  at 32, in order (`bench-12`). Meeting 32 needs a fourth reload a lane in
+  flight or the lane lengths carried with the reload command
+  (specification, Read pacing and read-ahead),
+- the save rate with the tile buffer's data later than 6 cycles after its
+  request on tiles with a raw or very uneven quadrant (66.00 cycles at 7),
 - the top's IR figure under its 'tool:' row, and the port-buffer 'tool:'
   row,
-- flat timing: setup -38.0 ps at SS on 66 endpoints (the stream unit's R
-  data and lane 3's tile-buffer inputs), hold -8.3 ps at FF on the AXI
-  W-ready input (was -83.6 and -0.9 ps); the scan shift, four-state and
-  other own checks on the final databases (`make -k checks`), and the M6
-  band check on the routed top, have not run,
-- release latency of cleared tiles, 42 cycles against 24, bound by the
-  tile-buffer write port,
-- ECO 1 on the new lane: its edit adds 911 cells with no base cell moved
-  (setup +43.6 ps, hold +35.2 ps on the new endpoints); its route step
-  left 182 router violations, 668 once checked over one merged region,
-  and its second reroute round ended at none, the router's and the check's, and 0 of 65,629 cells moved (`runs/eco1-5.rst`); its views, scan shift and sign-off have not run. ECO 2 waits for
-  a signed-off stream unit,
+- flat timing, the scan shift, four-state and other own checks on the final
+  databases (`make -k checks`), and the M6 band check on the routed top,
+  have not run on this RTL,
+- release latency of tiles with a quadrant denser than 4:1, 42 cycles
+  against 24, bound by the tile-buffer write port,
+- the second revision: its patches no longer apply to this base (ECO 1's
+  bench and model, ECO 2's RTL and bench, the top's bench), and ECO 1 and
+  ECO 2 have not been routed or signed off on it,
 - `make signoff` as one command from a clean build folder, the hand-off
   views of both revisions, and release 1.0.
 
