@@ -251,12 +251,106 @@ if {$step eq "edit"} {
   }
   report_state clocks
 
+  # Arrivals are the mean of the early and the late arrival at the slow
+  # corner, as the sign-off command's mean clock arrival takes them: the
+  # late arrival alone is 5% longer under the late derate, about 20 ps at
+  # a partition's pin.
+  proc mid_arrival {pin_name} {
+    # the arrival property brings the search up to date at the pin first
+    get_property [get_pins $pin_name] arrival_max_rise
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1]
+    if {![dict exists $arrivals clk slow]} { error "eco: no slow arrival of clk at $pin_name" }
+    return [sta::time_sta_ui [dict get $arrivals clk slow]]
+  }
+
+  # partition clock balance (the top)
+  # The top's clock step balances the partitions on estimated parasitics.
+  # Routed, the top's register tree came 84 ps and the stream unit's pin
+  # 51 ps earlier than estimated, so that the stream unit's registers were
+  # clocked 45.4 ps after the top's at SS (top-route-10). On the routed
+  # parasitics, each partition (its pin's arrival plus the mean register
+  # arrival that its slow view carries) that comes later than the top's
+  # mean by more than half a tree buffer moves the first buffer of its
+  # route up the path from the port, to the node whose arrival is earlier
+  # by about as much. A partition that comes early is left: in a trial on
+  # top-route-10, a buffer ahead of a lane's pin buffer moved its
+  # registers by 1.4 ps on one lane and 38.1 ps on another, since the nets
+  # that it changes are estimated, not extracted.
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match zsr_* [[$inst getMaster] getName]]} { lappend partitions $inst }
+  }
+  if {[llength $partitions]} {
+    proc partition_latency {inst} {
+      set path [file join $::env(ZSR_VIEWS) [[$inst getMaster] getName]_slow.clock]
+      set channel [open $path]
+      set text [read $channel]
+      close $channel
+      if {![regexp {mean_clock_arrival (-?[0-9.]+)} $text -> inside]} {
+        error "eco: $path gives no mean_clock_arrival"
+      }
+      return [expr {[mid_arrival [$inst getName]/clk] + $inside}]
+    }
+    set target [mean_clock_arrival clk slow]
+    set tree_buffer [$block findInst delaybuf_0_clk]
+    if {$tree_buffer eq "NULL"} { error "eco: no delaybuf_0_clk to measure a tree buffer by" }
+    set step [expr {[mid_arrival delaybuf_0_clk/Y] - [mid_arrival delaybuf_0_clk/A]}]
+    foreach inst $partitions {
+      set name [$inst getName]
+      set late [expr {[partition_latency $inst] - $target}]
+      log_step [format "%s: registers %.1f ps from the top's mean (%.1f ps), a tree buffer %.1f ps" $name \
+        [expr {[sta::time_ui_sta $late] * 1e12}] [expr {[sta::time_ui_sta $target] * 1e12}] \
+        [expr {[sta::time_ui_sta $step] * 1e12}]]
+      if {$late >= $step / 2.0} {
+        set first [[[$inst findITerm clk] getNet] getFirstOutput]
+        set first [$first getInst]
+        while {1} {
+          set driver [[[$first findITerm A] getNet] getFirstOutput]
+          if {$driver eq "NULL" || ![string match "clkbuf_route_${name}_*" [[$driver getInst] getName]]} { break }
+          set first [$driver getInst]
+        }
+        set input [$first findITerm A]
+        set net [$input getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { continue }
+        set from [mid_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        set best $net
+        set best_error $late
+        while {$driver ne "NULL"} {
+          set up [[[$driver getInst] findITerm A] getNet]
+          set driver [$up getFirstOutput]
+          if {$driver eq "NULL"} {
+            set arrival 0.0
+          } else {
+            set arrival [mid_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+          }
+          set error [expr {abs($late - ($from - $arrival))}]
+          if {$error < $best_error} {
+            set best $up
+            set best_error $error
+          }
+        }
+        if {$best ne $net} {
+          $input disconnect
+          $input connect $best
+          log_step "$name: route moved up from [$net getName] to [$best getName]"
+        }
+      }
+    }
+    foreach inst $partitions {
+      log_step [format "%s: registers %.1f ps from the top's mean after the balance" [$inst getName] \
+        [expr {[sta::time_ui_sta [expr {[partition_latency $inst] - [mean_clock_arrival clk slow]}]] * 1e12}]]
+    }
+    report_state balance
+  }
+
   # port registers
   # A port register clocked further from the mean register arrival than 5%
   # of the period less 5 ps, at the slow corner, moves to the leaf within
   # 20 um, under the same clock source, whose arrival is closest to the
-  # mean. The lane's routed tree left one port register 48.1 ps early
-  # against 46.85 (signoff-lane-12).
+  # mean; a leaf takes at most eight such registers, since a trial moved
+  # over a hundred onto one leaf of the stream unit. The lane's routed tree
+  # left one port register 48.1 ps early against 46.85 (signoff-lane-12).
   proc clock_source {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
       set driver [$net getFirstOutput]
@@ -269,12 +363,7 @@ if {$step eq "edit"} {
     }
     return [$net getName]
   }
-  set clock_pins [all_registers -clock_pins]
-  set total 0.0
-  foreach pin $clock_pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  set mean [expr {$total / [llength $clock_pins]}]
+  set mean [mean_clock_arrival clk slow]
   set skew_limit [expr {0.05 * [get_property [get_clocks clk] period] - [sta::time_sta_ui 5e-12]}]
   set reach [expr {20 * [$block getDbUnitsPerMicron]}]
   set port_file $::env(RESULTS_DIR)/port_registers.txt
@@ -285,6 +374,72 @@ if {$step eq "edit"} {
     set channel [open $port_file]
     set names [split [string trim [read $channel]] "\n"]
     close $channel
+    # The flow's list holds the registers next to a port. Sign-off counts
+    # every register on a port path, through logic too (1,543 in the lane
+    # against 832 listed; the lane's early register of signoff-lane-12 was
+    # not listed; the reset port reaches it), so the registers at the end
+    # of an input port's timed paths, scan pins aside, and the registers in
+    # an output port's fan-in cone (up to 256) are added.
+    set listed [dict create]
+    foreach name $names { dict set listed $name 1 }
+    set clock_ports {}
+    foreach source [get_property [get_clocks clk] sources] { lappend clock_ports [get_full_name $source] }
+    proc cone_registers {bterm} {
+      set registers {}
+      set seen [dict create]
+      set nets [list [$bterm getNet]]
+      set forward [expr {[$bterm getIoType] eq "INPUT"}]
+      while {[llength $nets] > 0 && [dict size $seen] < 4000} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {$net eq "NULL"} { continue }
+        foreach iterm [$net getITerms] {
+          if {$forward != [$iterm isInputSignal]} { continue }
+          set inst [$iterm getInst]
+          if {[dict exists $seen [$inst getName]]} { continue }
+          dict set seen [$inst getName] 1
+          set master [[$inst getMaster] getName]
+          if {[regexp {^(SDFH|DFFHQN)} $master]} {
+            lappend registers [$inst getName]
+            if {[llength $registers] > 256} { return $registers }
+            continue
+          }
+          if {[[$inst getMaster] isBlock] || [string match ICG* $master]} { continue }
+          foreach other [$inst getITerms] {
+            if {($forward && [$other isOutputSignal]) || (!$forward && [$other isInputSignal])} {
+              lappend nets [$other getNet]
+            }
+          }
+        }
+      }
+      return $registers
+    }
+    set added 0
+    foreach bterm [$block getBTerms] {
+      if {[lsearch -exact $clock_ports [$bterm getName]] >= 0} { continue }
+      if {[$bterm getSigType] ne "SIGNAL"} { continue }
+      if {[$bterm getIoType] eq "INPUT"} {
+        set registers {}
+        foreach path [find_timing_paths -from [get_ports [$bterm getName]] -path_delay max \
+                        -group_path_count 20000 -endpoint_path_count 1] {
+          set pin [get_property $path endpoint]
+          if {[get_property $pin is_port] || [lsearch -exact {SE SI} [get_property $pin lib_pin_name]] >= 0} { continue }
+          set cell [get_cells -of_objects $pin]
+          if {![regexp {^(SDFH|DFFHQN)} [get_property $cell ref_name]]} { continue }
+          lappend registers [get_full_name $cell]
+        }
+      } else {
+        set registers [cone_registers $bterm]
+      }
+      if {[$bterm getIoType] ne "INPUT" && [llength $registers] > 256} { continue }
+      foreach inst_name $registers {
+        if {[dict exists $listed $inst_name]} { continue }
+        dict set listed $inst_name 1
+        lappend names $inst_name
+        incr added
+      }
+    }
+    log_step "[llength $names] port registers ($added found on port paths beyond the flow's list)"
     set leaves {}
     foreach net [$block getNets] {
       if {[$net getSigType] ne "CLOCK"} { continue }
@@ -296,14 +451,16 @@ if {$step eq "edit"} {
       }
       if {$sink eq ""} { continue }
       lassign [[$driver getInst] getLocation] x y
-      lappend leaves [list $net $x $y [get_property [get_pins [[$sink getInst] getName]/CLK] arrival_max_rise] [clock_source $net]]
+      lappend leaves [list $net $x $y [mid_arrival [[$sink getInst] getName]/CLK] [clock_source $net]]
     }
+    set early_leaves [dict create]
+    set taken [dict create]
     foreach name $names {
       set inst [$block findInst $name]
-      if {$inst eq "NULL"} { continue }
+      if {$inst eq "NULL" || ![regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]]} { continue }
       set iterm [$inst findITerm CLK]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
-      set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+      set arrival [mid_arrival $name/CLK]
       if {abs($arrival - $mean) <= $skew_limit} { continue }
       set source [clock_source [$iterm getNet]]
       lassign [$inst getLocation] x y
@@ -312,6 +469,7 @@ if {$step eq "edit"} {
       foreach leaf $leaves {
         lassign $leaf net leaf_x leaf_y leaf_arrival leaf_source
         if {$leaf_source ne $source || abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} { continue }
+        if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 8} { continue }
         if {abs($leaf_arrival - $mean) < $best_error} {
           set best $net
           set best_error [expr {abs($leaf_arrival - $mean)}]
@@ -321,11 +479,58 @@ if {$step eq "edit"} {
         set from [[$iterm getNet] getName]
         $iterm disconnect
         $iterm connect $best
+        dict incr taken [$best getName]
         incr moved_registers
         log_step [format "%s: clock %.1f ps from the mean, moved from %s to %s (%.1f ps)" $name \
           [expr {[sta::time_ui_sta [expr {$arrival - $mean}]] * 1e12}] $from [$best getName] [expr {[sta::time_ui_sta $best_error] * 1e12}]]
       } else {
         log_step [format "%s: clock %.1f ps from the mean, no leaf within reach" $name [expr {[sta::time_ui_sta [expr {$arrival - $mean}]] * 1e12}]]
+        if {$arrival < $mean} {
+          dict lappend early_leaves [[$iterm getNet] getName] $name
+        }
+      }
+    }
+    # A port register that comes early with no leaf within reach sits on a
+    # branch that is early as a whole (the stream unit's distributor of
+    # lane 0, 46 ps early on 24 port registers in stream-route-23). Its
+    # leaf buffer then gets tree buffers ahead of it, one at a time, while
+    # its earliest port register is still over and no register on the leaf
+    # would come later than the mean by the limit.
+    dict for {leaf_name registers} $early_leaves {
+      set leaf_net [$block findNet $leaf_name]
+      set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+      if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+        log_step "$leaf_name: driven by [[$leaf_buffer getMaster] getName], no buffer added"
+        continue
+      }
+      set sinks {}
+      foreach sink [$leaf_net getITerms] {
+        if {[$sink isInputSignal]} { lappend sinks [[$sink getInst] getName]/[[$sink getMTerm] getName] }
+      }
+      for {set n 0} {$n < 3} {incr n} {
+        set earliest [tcl::mathfunc::min {*}[lmap r $registers {mid_arrival $r/CLK}]]
+        if {$mean - $earliest <= $skew_limit} { break }
+        lassign [$leaf_buffer getLocation] x y
+        insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins [get_pins [$leaf_buffer getName]/A] \
+          -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+          -buffer_name clkbuf_ecoskew -net_name clknet_ecoskew
+        set latest [tcl::mathfunc::max {*}[lmap sink $sinks {mid_arrival $sink}]]
+        set new_earliest [tcl::mathfunc::min {*}[lmap r $registers {mid_arrival $r/CLK}]]
+        if {$latest - $mean > $skew_limit} {
+          set added_buffer [[[[$leaf_buffer findITerm A] getNet] getFirstOutput] getInst]
+          set upstream [[$added_buffer findITerm A] getNet]
+          set buffer_net [[$leaf_buffer findITerm A] getNet]
+          [$leaf_buffer findITerm A] disconnect
+          [$leaf_buffer findITerm A] connect $upstream
+          odb::dbInst_destroy $added_buffer
+          odb::dbNet_destroy $buffer_net
+          log_step [format "%s: a buffer ahead would take a register %.1f ps late, none added" $leaf_name \
+            [expr {[sta::time_ui_sta [expr {$latest - $mean}]] * 1e12}]]
+          break
+        }
+        log_step [format "%s: buffer %d ahead of %s, earliest port register %.1f to %.1f ps from the mean" $leaf_name \
+          [expr {$n + 1}] [$leaf_buffer getName] [expr {[sta::time_ui_sta [expr {$earliest - $mean}]] * 1e12}] \
+          [expr {[sta::time_ui_sta [expr {$new_earliest - $mean}]] * 1e12}]]
       }
     }
   }
@@ -427,6 +632,64 @@ if {$step eq "edit"} {
   }
   log_step "$shrunk hold cells made smaller"
   repair_timing -hold -setup_margin 5 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+  # hold endpoints that the repair leaves
+  # repair_timing -hold can leave endpoints under the margin (RSZ-0064): in
+  # stream-eco-29 it left u_save.u_aw_slice.valid_out at -7.6 ps at FF,
+  # from axi_awready, with 93 ps of setup slack on the same pin. Each
+  # register pin still under the hold margin gets a delay cell of its own
+  # in front of it: the smallest of HB1 to HB4 that brings its hold to the
+  # margin with setup slack of at least 5 ps, else the largest that keeps
+  # that setup slack, else none.
+  set setup_floor [sta::time_sta_ui 5e-12]
+  set left_pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} { continue }
+    lappend left_pins [get_full_name $pin]
+  }
+  set hold_added 0
+  foreach pin_name [lsort -unique $left_pins] {
+    set pin [get_pins $pin_name]
+    set hold [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
+    set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+    if {$hold >= $hold_margin} { continue }
+    set old_net [[sta::sta_to_db_pin $pin] getNet]
+    set name eco_hold_[incr hold_added]
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -buffer_name $name -net_name ${name}_net
+    # insert_buffer may append a number to the names that it is given
+    set name [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+    set name [$name getName]
+    set kept ""
+    foreach size {1 2 3 4} {
+      replace_cell $name HB${size}xp67_ASAP7_75t_R
+      set new_hold [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
+      set new_setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+      if {$new_setup < $setup_floor} { break }
+      set kept $size
+      if {$new_hold >= $hold_margin} { break }
+    }
+    if {$kept eq ""} {
+      set inst [$block findInst $name]
+      set iterm [sta::sta_to_db_pin $pin]
+      set buffer_net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $old_net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $buffer_net
+      incr hold_added -1
+      log_step [format "%s: hold %.1f ps, setup %.1f ps, no delay cell keeps setup" $pin_name \
+        [expr {[sta::time_ui_sta $hold] * 1e12}] [expr {[sta::time_ui_sta $setup] * 1e12}]]
+      continue
+    }
+    replace_cell $name HB${kept}xp67_ASAP7_75t_R
+    set new_hold [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
+    set new_setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+    log_step [format "%s: HB%dxp67 in front, hold %.1f to %.1f ps, setup %.1f to %.1f ps" $pin_name $kept \
+      [expr {[sta::time_ui_sta $hold] * 1e12}] [expr {[sta::time_ui_sta $new_hold] * 1e12}] \
+      [expr {[sta::time_ui_sta $setup] * 1e12}] [expr {[sta::time_ui_sta $new_setup] * 1e12}]]
+  }
+  log_step "$hold_added delay cells in front of hold endpoints"
   report_state timing
 
   # legalization

@@ -31,6 +31,19 @@ proc zsr_view_insertion {master} {
   return $value
 }
 
+# Clock arrivals are the mean of the early and the late arrival at the slow
+# corner, as the sign-off command's mean clock arrival takes them. The late
+# arrival alone is 5% longer under the late derate, about 20 ps at a
+# partition's pin, which left the lanes' registers 11 to 25 ps before the
+# top's on the routed top (top-route-10).
+proc zsr_mid_arrival {pin_name} {
+  # the arrival property brings the search up to date at the pin first
+  get_property [get_pins $pin_name] arrival_max_rise
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1]
+  if {![dict exists $arrivals clk slow]} { error "post_cts: no slow arrival of clk at $pin_name" }
+  return [sta::time_sta_ui [dict get $arrivals clk slow]]
+}
+
 set ::zsr_partitions {}
 foreach partition [$block getInsts] {
   if {![[$partition getMaster] isBlock]} { continue }
@@ -79,7 +92,7 @@ proc zsr_taps {} {
     if {![regexp {^(delaybuf_[0-9]+_clk|delaybuf_pad_clk[0-9]*|clkbuf_regs_0_clk|clkbuf_\S+_clk_regs)$} [$inst getName]]} { continue }
     set output [$inst findITerm Y]
     lassign [zsr_location $output] x y
-    lappend taps [list [$output getNet] $x $y [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
+    lappend taps [list [$output getNet] $x $y [zsr_mid_arrival [$inst getName]/Y]]
   }
   return $taps
 }
@@ -91,8 +104,7 @@ proc zsr_estimate {tap x y} {
 
 estimate_parasitics -placement
 set mean [mean_clock_arrival clk slow]
-set step [expr {[get_property [get_pins [$first getName]/Y] arrival_max_rise] \
-  - [get_property [get_pins [$first getName]/A] arrival_max_rise]}]
+set step [expr {[zsr_mid_arrival [$first getName]/Y] - [zsr_mid_arrival [$first getName]/A]}]
 
 # a partition that no tap reaches in time makes the register tree later
 set latest 0.0
@@ -235,7 +247,7 @@ estimate_parasitics -placement
 proc zsr_partition_latencies {} {
   set latencies {}
   dict for {name place} $::zsr_partitions {
-    set pin_latency [get_property [get_pins $name/clk] arrival_max_rise]
+    set pin_latency [zsr_mid_arrival $name/clk]
     dict set latencies $name [expr {$pin_latency + [lindex $place 2]}]
   }
   return $latencies
@@ -270,7 +282,7 @@ dict for {name latency} $latencies {
   set net [$input getNet]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} { continue }
-  set from [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+  set from [zsr_mid_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
   set best $net
   set best_error $late
   while {$driver ne "NULL"} {
@@ -279,7 +291,7 @@ dict for {name latency} $latencies {
     if {$driver eq "NULL"} {
       set arrival 0.0
     } else {
-      set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+      set arrival [zsr_mid_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
     }
     set error [expr {abs($late - ($from - $arrival))}]
     if {$error < $best_error} {
