@@ -62,9 +62,13 @@ proc register_pin {name pin} {
 set port_net [dict create]
 dict set port_net cmd_valid_n [register_pin cmd_valid QN]
 dict set port_net cmd_op_n [register_pin cmd_op QN]
-foreach bit {0 1 2} {
+# The save pointers count eight places with a wrap bit (4 bits); the setup
+# pointer is read modulo 8, as the patched RTL's setup_count.
+foreach bit {0 1 2 3} {
   dict set port_net alloc_pointer_n\[$bit\] [register_pin u_save.alloc_pointer\[$bit\] QN]
   dict set port_net done_pointer_n\[$bit\] [register_pin u_save.done_pointer\[$bit\] QN]
+}
+foreach bit {0 1 2} {
   dict set port_net setup_pointer_n\[$bit\] [register_pin u_save.setup_pointer\[$bit\] QN]
 }
 for {set k 0} {$k < 16} {incr k} {

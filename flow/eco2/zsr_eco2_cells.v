@@ -3,8 +3,8 @@ module zsr_eco2_cells (
   input  wire        rst_n,
   input  wire        cmd_valid_n,
   input  wire        cmd_op_n,
-  input  wire [2:0]  alloc_pointer_n,
-  input  wire [2:0]  done_pointer_n,
+  input  wire [3:0]  alloc_pointer_n,
+  input  wire [3:0]  done_pointer_n,
   input  wire [2:0]  setup_pointer_n,
   input  wire [79:0] depth_codes_n,
   input  wire [5:0]  read_address_n,
@@ -15,7 +15,7 @@ module zsr_eco2_cells (
   // The inputs named *_n are the QN pins of registers of the routed stream
   // unit, so each carries the inverse of its register.
   wire       save_push = ~cmd_valid_n & cmd_op_n;
-  wire [2:0] saves_in_unit = ~alloc_pointer_n - ~done_pointer_n;
+  wire [3:0] saves_in_unit = ~alloc_pointer_n - ~done_pointer_n;
 
   // header beat as the counter reads it, depth codes only
   wire [255:0] setup_headers;
