@@ -255,11 +255,16 @@ if {$step eq "edit"} {
   # corner, as the sign-off command's mean clock arrival takes them: the
   # late arrival alone is 5% longer under the late derate, about 20 ps at
   # a partition's pin.
-  proc mid_arrival {pin_name} {
+  # With optional set, a pin that clk does not reach (the top's APB
+  # registers, on pclk) gives an empty arrival instead of an error.
+  proc mid_arrival {pin_name {optional 0}} {
     # the arrival property brings the search up to date at the pin first
     get_property [get_pins $pin_name] arrival_max_rise
     set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1]
-    if {![dict exists $arrivals clk slow]} { error "eco: no slow arrival of clk at $pin_name" }
+    if {![dict exists $arrivals clk slow]} {
+      if {$optional} { return "" }
+      error "eco: no slow arrival of clk at $pin_name"
+    }
     return [sta::time_sta_ui [dict get $arrivals clk slow]]
   }
 
@@ -382,6 +387,16 @@ if {$step eq "edit"} {
     # an output port's fan-in cone (up to 256) are added.
     set listed [dict create]
     foreach name $names { dict set listed $name 1 }
+    # At the top the registers beside the partitions are clocked with the
+    # partition pins on purpose (the lane stages, the reset stages), and a
+    # trial on top-route-10 moved two lane-stage registers onto the top's
+    # tree and delayed two lanes' pins by three buffers (hold -57.4 ps), so
+    # no port register moves there and no branch is delayed.
+    set at_top [expr {[llength $partitions] > 0}]
+    if {$at_top} {
+      log_step "top: port registers stay on their clock nets"
+      set names {}
+    }
     set clock_ports {}
     foreach source [get_property [get_clocks clk] sources] { lappend clock_ports [get_full_name $source] }
     proc cone_registers {bterm} {
@@ -415,7 +430,7 @@ if {$step eq "edit"} {
       return $registers
     }
     set added 0
-    foreach bterm [$block getBTerms] {
+    foreach bterm [expr {$at_top ? {} : [$block getBTerms]}] {
       if {[lsearch -exact $clock_ports [$bterm getName]] >= 0} { continue }
       if {[$bterm getSigType] ne "SIGNAL"} { continue }
       if {[$bterm getIoType] eq "INPUT"} {
@@ -451,7 +466,9 @@ if {$step eq "edit"} {
       }
       if {$sink eq ""} { continue }
       lassign [[$driver getInst] getLocation] x y
-      lappend leaves [list $net $x $y [mid_arrival [[$sink getInst] getName]/CLK] [clock_source $net]]
+      set leaf_arrival [mid_arrival [[$sink getInst] getName]/CLK 1]
+      if {$leaf_arrival eq ""} { continue }
+      lappend leaves [list $net $x $y $leaf_arrival [clock_source $net]]
     }
     set early_leaves [dict create]
     set taken [dict create]
@@ -460,7 +477,8 @@ if {$step eq "edit"} {
       if {$inst eq "NULL" || ![regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]]} { continue }
       set iterm [$inst findITerm CLK]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
-      set arrival [mid_arrival $name/CLK]
+      set arrival [mid_arrival $name/CLK 1]
+      if {$arrival eq ""} { continue }
       if {abs($arrival - $mean) <= $skew_limit} { continue }
       set source [clock_source [$iterm getNet]]
       lassign [$inst getLocation] x y
@@ -485,7 +503,7 @@ if {$step eq "edit"} {
           [expr {[sta::time_ui_sta [expr {$arrival - $mean}]] * 1e12}] $from [$best getName] [expr {[sta::time_ui_sta $best_error] * 1e12}]]
       } else {
         log_step [format "%s: clock %.1f ps from the mean, no leaf within reach" $name [expr {[sta::time_ui_sta [expr {$arrival - $mean}]] * 1e12}]]
-        if {$arrival < $mean} {
+        if {$arrival < $mean && !$at_top} {
           dict lappend early_leaves [[$iterm getNet] getName] $name
         }
       }
@@ -646,6 +664,9 @@ if {$step eq "edit"} {
   foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     if {[get_property $pin is_port]} { continue }
+    # a partition's or a memory's own pin is left to the repair (the top's
+    # nets that run straight to a partition pin take no cell)
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { continue }
     lappend left_pins [get_full_name $pin]
   }
   set hold_added 0
@@ -656,7 +677,11 @@ if {$step eq "edit"} {
     if {$hold >= $hold_margin} { continue }
     set old_net [[sta::sta_to_db_pin $pin] getNet]
     set name eco_hold_[incr hold_added]
-    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -buffer_name $name -net_name ${name}_net
+    if {[catch {insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -buffer_name $name -net_name ${name}_net} message]} {
+      incr hold_added -1
+      log_step "$pin_name: no delay cell inserted ($message)"
+      continue
+    }
     # insert_buffer may append a number to the names that it is given
     set name [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
     set name [$name getName]
@@ -952,7 +977,15 @@ if {$step eq "edit"} {
     }
   }
 
+  # On the lane the router's first stubborn-tiles pass (its seventh) grew
+  # to 49 GB, with 95 violations left against held nets after its fourth,
+  # and was killed for memory twice (lane-eco-14, lane-eco-15). The lane's
+  # rounds therefore end after six passes; the violations that they leave
+  # are the next round's, with the held nets beside them freed.
   proc route_round {round iterations} {
+    if {$::env(DESIGN_NAME) eq "zsr_lane"} {
+      set iterations [expr {min($iterations, 6)}]
+    }
     set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_$round.rpt \
       -output_maze $::env(RESULTS_DIR)/maze.log -no_pin_access -drc_report_iter_step 1 -verbose 1 \
       -droute_end_iter $iterations]
