@@ -181,6 +181,7 @@ top-route-10      d790094  zsr_top       detailed route     \         \         
 mutants-10        293990e  all           mutant check       \         \         \       \         \      \               28 of 30 at every level; control 20, 17, 18 of 20; coverage 100%
 stream-eco-29     2326c2e  zsr_stream    ECO route          +5.3      0.0       -7.6    \         \      405.4 x 57.2    edit estimates; route step stopped for memory, not run again
 lane-eco-14       402a62f  zsr_lane      ECO route          +5.2      0.0       +11.4   \         \      196.1 x 127.4   edit estimates, no slew miss; route running at the stop
+top-eco-2         62bd4bb  zsr_top       ECO trial, GDS     -11.7     -22.8     +12.1   \         0      821.6 x 205.2   on main-route views; balance moved the stream route up: 45.4 to 41.7 ps late routed
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,

@@ -1083,6 +1083,10 @@ if {$step eq "edit"} {
         lappend regions [list [expr {max([$die xMin], round(($x1 - 20) * $units))}] [expr {max([$die yMin], round(($y1 - 20) * $units))}] \
           [expr {min([$die xMax], round(($x2 + 20) * $units))}] [expr {min([$die yMax], round(($y2 + 20) * $units))}]]
       }
+      # A region grows to at most 60 um a side: the lane's 95 violations of
+      # lane-eco-16 merged into one region over the whole lane, whose check
+      # was killed by the kernel at 48 GB.
+      set largest [expr {60 * $units}]
       set merged 1
       while {$merged} {
         set merged 0
@@ -1092,7 +1096,8 @@ if {$step eq "edit"} {
           set joined 0
           for {set k 0} {$k < [llength $kept]} {incr k} {
             lassign [lindex $kept $k] a1 b1 a2 b2
-            if {$x1 <= $a2 && $x2 >= $a1 && $y1 <= $b2 && $y2 >= $b1} {
+            if {$x1 <= $a2 && $x2 >= $a1 && $y1 <= $b2 && $y2 >= $b1
+                && max($x2, $a2) - min($x1, $a1) <= $largest && max($y2, $b2) - min($y1, $b1) <= $largest} {
               lset kept $k [list [expr {min($x1, $a1)}] [expr {min($y1, $b1)}] [expr {max($x2, $a2)}] [expr {max($y2, $b2)}]]
               set joined 1
               set merged 1
