@@ -97,9 +97,70 @@ proc zsr_taps {} {
   return $taps
 }
 
+# A route goes around a partition that stands between its tap and its pin.
+# The stream unit's pin is on its north edge, and its route from a tap in
+# the channel south of it was cut by buffers on the straight line between
+# them: two stood either side of the unit, and the wire between them ran
+# round its west edge, 23.4 ps longer than estimated (top-route-10). The
+# route now has corners beside the partition's nearer side, and its length
+# and buffers follow them.
+proc zsr_path {tap_x tap_y x y} {
+  set points [list [list $tap_x $tap_y]]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set gap 1.5
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] / double($dbu) - $gap}]
+    set x2 [expr {[$box xMax] / double($dbu) + $gap}]
+    set y1 [expr {[$box yMin] / double($dbu) - $gap}]
+    set y2 [expr {[$box yMax] / double($dbu) + $gap}]
+    set low_x [expr {min($tap_x, $x)}]
+    set high_x [expr {max($tap_x, $x)}]
+    set low_y [expr {min($tap_y, $y)}]
+    set high_y [expr {max($tap_y, $y)}]
+    if {$low_y <= $y1 + 0.01 && $high_y >= $y2 - 0.01 && $high_x > $x1 && $low_x < $x2} {
+      set side [expr {abs($tap_x - $x1) + abs($x - $x1) <= abs($tap_x - $x2) + abs($x - $x2) ? $x1 : $x2}]
+      lappend points [list $side $tap_y] [list $side $y]
+      break
+    }
+    if {$low_x <= $x1 + 0.01 && $high_x >= $x2 - 0.01 && $high_y > $y1 && $low_y < $y2} {
+      set side [expr {abs($tap_y - $y1) + abs($y - $y1) <= abs($tap_y - $y2) + abs($y - $y2) ? $y1 : $y2}]
+      lappend points [list $tap_x $side] [list $x $side]
+      break
+    }
+  }
+  lappend points [list $x $y]
+  return $points
+}
+
+proc zsr_path_length {points} {
+  set length 0.0
+  for {set k 1} {$k < [llength $points]} {incr k} {
+    lassign [lindex $points [expr {$k - 1}]] ax ay
+    lassign [lindex $points $k] bx by
+    set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
+  }
+  return $length
+}
+
+# the point at a distance along the path
+proc zsr_path_point {points distance} {
+  for {set k 1} {$k < [llength $points]} {incr k} {
+    lassign [lindex $points [expr {$k - 1}]] ax ay
+    lassign [lindex $points $k] bx by
+    set segment [expr {abs($bx - $ax) + abs($by - $ay)}]
+    if {$distance <= $segment || $k == [llength $points] - 1} {
+      set f [expr {$segment > 0 ? min(1.0, $distance / $segment) : 0.0}]
+      return [list [expr {$ax + ($bx - $ax) * $f}] [expr {$ay + ($by - $ay) * $f}]]
+    }
+    set distance [expr {$distance - $segment}]
+  }
+}
+
 proc zsr_estimate {tap x y} {
   lassign $tap net tap_x tap_y arrival
-  return [expr {$arrival + (abs($x - $tap_x) + abs($y - $tap_y)) * $::ps_per_um}]
+  return [expr {$arrival + [zsr_path_length [zsr_path $tap_x $tap_y $x $y]] * $::ps_per_um}]
 }
 
 estimate_parasitics -placement
@@ -156,18 +217,19 @@ dict for {name place} $::zsr_partitions {
   # register tree, from which the port budgets count (signoff-top-2), so
   # the route from the tap is cut by buffers every 60 um, the first beside
   # the tap, and its delay is mostly cell delay, as in the tree.
-  set length [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+  set path [zsr_path $tap_x $tap_y $x $y]
+  set length [zsr_path_length $path]
   set repeaters [expr {$length < 10.0 ? 0 : int(ceil($length / 60.0))}]
   set load [[$load getInst] getName]
   for {set k $repeaters} {$k >= 1} {incr k -1} {
     set fraction [expr {double($k - 1) / $repeaters}]
     insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins [get_pins $load/A] \
-      -location [list [expr {$tap_x + ($x - $tap_x) * $fraction}] [expr {$tap_y + ($y - $tap_y) * $fraction}]] \
+      -location [zsr_path_point $path [expr {$length * $fraction}]] \
       -buffer_name clkbuf_route_${name}_$k -net_name clknet_route_${name}_$k
     set load [[[[[[$block findInst $load] findITerm A] getNet] getFirstOutput] getInst] getName]
   }
-  puts [format "post_cts: %s tapped from %s at %.2f %.2f (%.1f ps), %.1f um cut by %d buffers, %.1f ps estimated short of the top's mean" \
-    $name [$tap_net getName] $tap_x $tap_y $arrival $length $repeaters $best_left]
+  puts [format "post_cts: %s tapped from %s at %.2f %.2f (%.1f ps), %.1f um with %d corners cut by %d buffers, %.1f ps estimated short of the top's mean" \
+    $name [$tap_net getName] $tap_x $tap_y $arrival $length [expr {[llength $path] - 2}] $repeaters $best_left]
 }
 
 # the macro tree, left without a load
