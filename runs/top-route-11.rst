@@ -62,3 +62,22 @@ buffer beside the new node's driver. The stream unit's clock margin of 0
 fails at any skew; its figure is listed.
 
 The routed top is ``pictures/zsr_top_routed_11.png``.
+
+top-route-12
+------------
+
+``make top-final`` at ``9a37ab6``, which moves a route's first buffer beside
+the driver of the node that the route moves up to, on the same views.
+``make early-arrival`` on the routed top::
+
+    SS u_lane1: registers at 746.8 ps (pin 457.8 + inside 289.0), top's 704.2 ps, inputs early by 42.6 ps
+    SS u_stream: registers at 714.9 ps (pin 290.6 + inside 424.3), top's 704.2 ps, inputs early by 10.7 ps
+    early-arrival: FAIL SS 42.6 ps, TT 21.1 ps, FF -14.6 ps; ...
+
+Lane 1 came 42.6 ps late (37.8 in top-route-11), the stream unit 10.7 ps
+(12.6), lanes 0, 2 and 3 as before. The clock step's own estimate after the
+balance put lane 1 19.1 ps late and, before the move, 41.2 ps late from a
+tap that its model had put 1.9 ps short, so the error lies in the model of
+lane 1's route from the register tree's nets, not in where the wire hangs.
+The move of the first buffer is taken back in the next commit, and lane 1's
+lateness stays open with the top.
