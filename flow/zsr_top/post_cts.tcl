@@ -364,17 +364,6 @@ dict for {name latency} $latencies {
   if {$best ne $net} {
     $input disconnect
     $input connect $best
-    # The route's first buffer goes beside the driver of its new net, so
-    # that the wire back to the route hangs on the route's buffer and not on
-    # the tree's net. Left beside the old tap, it moved lane 1 by one node
-    # that the estimates put at 41.2 ps, and routed, lane 1 came 37.8 ps
-    # late all the same (top-route-11); so did the stream unit in the ECO
-    # stage's trial (top-eco-2).
-    set up_driver [$best getFirstOutput]
-    if {$up_driver ne "NULL" && [string match "clkbuf_route_${name}_*" [$first getName]]} {
-      lassign [[$up_driver getInst] getLocation] up_x up_y
-      $first setLocation $up_x $up_y
-    }
     estimate_parasitics -placement
     puts [format "post_cts: %s came %.1f ps late and moved up to %s" $name $late [$best getName]]
   }
