@@ -18,7 +18,7 @@ inward, with the save path to the west and the reload path to the east.
 ## Status
 
 **Not signed off as a whole.** The README's figures come from commits
-`2d10328` to `05188c0` and the runs that they name. The RTL changed in three
+`2d10328` to `@LAST@` and the runs that they name. The RTL changed in three
 places at `2d10328`, `a407ab4` and `9d0b3e6` (below), so every level was
 rebuilt on this machine, and the sign-off runs of earlier RTL
 (`signoff-lane-11`, `signoff-stream-6`, `signoff-top-3`) no longer describe
@@ -30,10 +30,17 @@ the design.
   slew at FF (one placement buffer with 135 loads) and one port register
   clocked 48.1 ps from the mean against 46.85; the other 26 checks pass,
   with setup +7.4 ps, hold +9.7 ps, IR drop 0.34%, gate-level 22 of 22,
-  DRC and LVS. The ECO edit now holds fanout to 40 for its repair and moves
-  far port registers toward the mean (`402a62f`). Its edit left no slew
-  miss at its estimates (`lane-eco-14`), and its route step was still
-  running at the stop, so the lane is not signed off on this RTL.
+  DRC and LVS. The ECO edit now holds fanout to 40 for its repair
+  (`402a62f`), counts as port registers every register on a port path, as
+  the sign-off command does (`41eeae1`; the early register was not in the
+  flow's list), and moves that register to a leaf 12.3 ps from the mean.
+  Its edit leaves no slew miss at its estimates and setup +5.2 ps, hold
+  +11.4 ps. Its routing has not yet given a database: the router's first
+  stubborn-tiles pass grew to 49 GB (`lane-eco-15`) and the check after the
+  first round, one region over the whole lane, to 48 GB (`lane-eco-16`),
+  and both were killed by the kernel. The lane's rounds now end after six
+  passes and the check works in regions of at most 60 um (`62bd4bb`,
+  `6c591fb`); @LANE@
 - `zsr_stream`, 407.59 x 59.4 um (24,211 um2 against 24,600): rebuilt with
   eight save places and with a leaf buffer of its own for each memory, which
   took the clock-slew misses of the R data registers away
@@ -42,9 +49,12 @@ the design.
   endpoints, hold -7.9 ps at FF on 3 (the AW slice's valid register from
   `axi_awready`), 16 pins up to 0.324 ns of slew, every clock-slew item
   passing and port-register skew 49.3 ps against 46.85 on 24 registers
-  (53.5 ps on 109 in `signoff-stream-6`). Its ECO stage was stopped in its route step
-  for memory and has not run again, so the unit has no sign-off on this
-  RTL.
+  (53.5 ps on 109 in `signoff-stream-6`). The ECO edit now puts a tree
+  buffer ahead of each leaf of such an early branch (22 to 28 ps early in a
+  probe on `stream-route-23`) and a delay cell in front of each hold
+  endpoint that the repair leaves (`41eeae1`). The stage runs after the
+  lane's, since each routing round takes about 25 GB, and has not run on
+  this RTL, so the unit has no sign-off on it.
 - `zsr_top`, 821.61 x 216.0 um (3.80:1, 177,468 um2 against 185,000): the
   lanes keep the stream unit's link-row pitch, so the narrower lane widens
   the channels to 9.56 um (`d790094`). Routed (`top-route-10`) on the
@@ -52,8 +62,21 @@ the design.
   no router violation. `make early-arrival` on it: lanes 11 to 25 ps early
   at SS against their 30 ps clock margin (pass), the stream unit 45.4 ps
   late at SS, 40.2 at TT and 37.4 at FF, against its 30 ps input hold
-  budget and its clock margin of 0 (fails). Its ECO stage and sign-off
-  have not run on this RTL.
+  budget and its clock margin of 0 (fails). Two causes were found on it.
+  The clock step took the late arrival, which the late derate makes 5%
+  longer, against the sign-off command's mean of early and late: it now
+  takes the mean (`41eeae1`). The stream unit's route was cut by buffers on
+  the straight line from its tap to its pin on the unit's north edge, and
+  the wire ran round the unit, 23.4 ps longer than estimated: it now has
+  corners beside the unit (`02a9ab4`). Rebuilt so on the same views
+  (`top-route-11`), the stream unit is 12.6 ps late at SS and lanes 0, 2
+  and 3 within 12.1 ps of the top's mean, but lane 1 is 37.8 ps late, whose
+  route from the register tree's root net the clock step's model puts
+  41 ps early (`runs/top-route-11.rst`). The ECO stage's new balance on
+  routed delays moved the stream unit's route up one node in a trial on
+  `top-route-10` and gained 3.7 ps of 33 once routed (`top-eco-2`). The
+  top's ECO stage and sign-off on the partitions' final views have not
+  run.
 
 Where the sign-off command cannot serve the design, an own check stands
 in and the item stays open under a 'tool:' row: the top's IR check loads
@@ -87,7 +110,7 @@ quadrant take 66.00 cycles at 7.
 | gate-level simulation | every run passes | lane 22 of 22; stream unit and top not run on this RTL | signoff-lane-12 |
 | DRC, LVS, router | the deck's rules, the specification's limits | lane pass; stream unit and top: router 0 violations, DRC and LVS not run | signoff-lane-12, stream-route-23, top-route-10 |
 | IR drop per rail | 1.0% in a partition, 2.0% at the top, 3% in all | lane 0.34%; stream unit and top not run on this RTL | signoff-lane-12 |
-| partition registers against the top's, every corner | each partition's port hold budgets and clock margin (30 ps a lane, 0 for the stream unit) | lanes 11 to 30 ps early (pass); stream unit 45.4 ps late at SS against 30 ps of input hold budget and no margin (fails) | top-route-10 |
+| partition registers against the top's, every corner | each partition's port hold budgets and clock margin (30 ps a lane, 0 for the stream unit) | on main-route views: stream unit 12.6 ps late at SS against no margin (fails), lane 1 37.8 ps late against 30 (fails), lanes 0, 2 and 3 within 12.1 ps (45.4 ps late and 11 to 25 ps early in top-route-10) | top-route-11 |
 | slew, capacitance, clock slew | 0.32 ns, 23.04 fF, 60 ps | lane 23 pins up to 0.331 ns at FF (fails), capacitance and clock slew within; stream unit 16 pins up to 0.324 ns before its ECO stage, clock slew within the limit | signoff-lane-12, stream-route-23 |
 | port-register skew in a partition | 5% of the period, 46.85 ps | lane 48.1 ps on 1 of 1,543 (fails); stream unit 49.3 ps on 24 of 3,448 (the distributor of lane 0) | signoff-lane-12, stream-route-23 |
 | SLVT share of cells | 28% at most | lane 7.1%, stream unit 4.4% placed | lane-route-8, stream-route-23 |
@@ -156,7 +179,9 @@ Closed:
   constraints allot, and fails on its two bad inputs (`top-route-10`),
 - ECO 1's range check in three register stages, proved equal to its
   patched RTL with no base cell moved (`runs/eco1-2.rst`), and ECO 2's
-  patch (`5a00024`), on the base before this RTL,
+  patch (`5a00024`), on the base before this RTL; ECO 2's new cells read
+  the 4-bit save pointers of this RTL (`b4ea98d`, synthesized by
+  `make eco2-cells`),
 - CI: `.ci/run` on a clean clone of `c48e335` with an empty HOME passed in
   16.4 minutes (`ci-12`).
 
@@ -164,21 +189,21 @@ Open, each with its figure in `signoff/pending` where the sign-off command
 reads it:
 
 - the lane's sign-off on this RTL: `signoff-lane-12` failed on 23 slew
-  pins at FF and one port register's skew; the ECO edit that takes both
-  (`402a62f`) left no slew miss at its estimates, and its route was running
-  at the stop (`runs/lane-route-8.rst`),
+  pins at FF and one port register's skew; the ECO edit takes both at its
+  estimates, and its routing is above (`runs/lane-route-8.rst`,
+  `runs/README.rst`),
 - the stream unit's ECO stage and sign-off on this RTL: before the stage,
   setup -34.6 ps at SS, hold -7.9 ps at FF on the AW slice's valid register,
   16 slew pins and port-register skew 49.3 ps on 24 registers of the
   distributor of lane 0, whose whole branch of the tree is about 46 ps early
-  (the ECO's port-register step finds no leaf nearer the mean there); its
-  starting utilization is 48.6% against 50%,
+  (the ECO edit now delays that branch); its starting utilization is 48.6%
+  against 50%,
 - the top's ECO stage and sign-off on this RTL, on the partitions' final
-  views. On the routed top the stream unit's registers are clocked 45.4 ps
-  after the top's at SS (37.4 at FF), against its 30 ps input hold budget
-  and a clock margin of 0: the clock step balances on estimates, and once
-  routed the top's register tree came 84 ps earlier than estimated and the
-  stream unit's pin 51 ps earlier (`runs/top-route-10.rst`),
+  views. On main-route views the stream unit's registers are clocked
+  12.6 ps after the top's at SS against a clock margin of 0, and lane 1's
+  37.8 ps after, against 30 (`runs/top-route-11.rst`); the ECO stage's
+  balance on routed delays gained 3.7 ps of 33 in its trial
+  (`runs/top-eco-2.rst`),
 - the reload rate with reads due later than 30 cycles: 67.12 cycles a tile
   at 32, in order (`bench-12`). Meeting 32 needs a fourth reload a lane in
   flight or the lane lengths carried with the reload command
@@ -192,9 +217,9 @@ reads it:
   have not run on this RTL,
 - release latency of tiles with a quadrant denser than 4:1, 42 cycles
   against 24, bound by the tile-buffer write port,
-- the second revision: its patches no longer apply to this base (ECO 1's
-  bench and model, ECO 2's RTL and bench, the top's bench), and ECO 1 and
-  ECO 2 have not been routed or signed off on it,
+- the second revision: its patches apply to this base in order (ECO 1's
+  RTL, model and bench, ECO 2's RTL and bench, the top's bench; `05188c0`),
+  and ECO 1 and ECO 2 have not been routed or signed off on it,
 - `make signoff` as one command from a clean build folder, the hand-off
   views of both revisions, and release 1.0.
 
