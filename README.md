@@ -18,7 +18,7 @@ inward, with the save path to the west and the reload path to the east.
 ## Status
 
 **Not signed off as a whole.** The README's figures come from commits
-`2d10328` to `@LAST@` and the runs that they name. The RTL changed in three
+`2d10328` to `b2c7a45` and the runs that they name. The RTL changed in three
 places at `2d10328`, `a407ab4` and `9d0b3e6` (below), so every level was
 rebuilt on this machine, and the sign-off runs of earlier RTL
 (`signoff-lane-11`, `signoff-stream-6`, `signoff-top-3`) no longer describe
@@ -40,7 +40,8 @@ the design.
   first round, one region over the whole lane, to 48 GB (`lane-eco-16`),
   and both were killed by the kernel. The lane's rounds now end after six
   passes and the check works in regions of at most 60 um (`62bd4bb`,
-  `6c591fb`); @LANE@
+  `6c591fb`); `lane-eco-17` was routing its second round at the stop, so the lane
+  is not signed off on this RTL.
 - `zsr_stream`, 407.59 x 59.4 um (24,211 um2 against 24,600): rebuilt with
   eight save places and with a leaf buffer of its own for each memory, which
   took the clock-slew misses of the R data registers away
