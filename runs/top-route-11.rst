@@ -81,3 +81,30 @@ tap that its model had put 1.9 ps short, so the error lies in the model of
 lane 1's route from the register tree's nets, not in where the wire hangs.
 The move of the first buffer is taken back in the next commit, and lane 1's
 lateness stays open with the top.
+
+Lane 1's route, estimated against routed
+----------------------------------------
+
+The same comparison on ``top-route-12`` (arrivals at SS, the mean of
+early and late)::
+
+    pin                              routed   estimated   estimated - routed
+    delaybuf_0_clk/Y                  161.0     210.5        49.5
+    delaybuf_5_clk/Y                  275.8     327.0        51.2
+    clkbuf_regs_0_clk/Y               365.8     417.9        52.1
+    clkbuf_0_clk_regs/Y               391.0     444.2        53.2
+    clkbuf_route_u_lane1_1/Y          418.4     474.5        56.1
+    u_lane1/clk                       457.8     517.8        60.0
+    u_lane0/clk                       414.8     495.9        81.1
+    top registers' mean               704.2     788.3        84.1
+
+The estimate is long by about 50 ps down the delay chain and the register
+tree's root, and by 84 ps at the top's registers, so the tree's lower
+levels carry about 31 ps of it. Lane 0's route of five repeaters from the
+delay chain gathers as much as the tree (81.1 ps); lane 1's short route
+from the root gathers 60.0, and the stream unit's four repeaters round the
+unit 33.8 in ``top-route-10``. A route that leaves the tree high therefore
+comes late by up to 30 ps against a balance on estimates. This is not yet
+mended: the clock step would need its estimate corrected by where a
+route leaves the tree, or the balance made on routed delays with the
+route's buffers placed anew.
