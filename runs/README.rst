@@ -186,6 +186,7 @@ lane-eco-15       41eeae1  zsr_lane      ECO route          +5.2      0.0       
 lane-eco-16       62bd4bb  zsr_lane      ECO route          +5.2      0.0       +11.4   \         95     196.1 x 127.4   round 1 to 95 in six passes; its check, one region over the lane, killed at 48 GB
 top-route-11      02a9ab4  zsr_top       detailed route     \         \         \       0         0      821.6 x 205.2   main-route views; stream unit 12.6 ps late (45.4 before), lane 1 37.8 ps late
 top-route-12      9a37ab6  zsr_top       detailed route     \         \         \       0         0      821.6 x 205.2   main-route views; first buffer moved with the route: lane 1 42.6 ps late, stream unit 10.7
+ci-13             b2c7a45  all           CI script          \         \         \       \         \      \               .ci/run passes on a clean clone with an empty HOME in 14.3 min
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,
