@@ -18,7 +18,7 @@ inward, with the save path to the west and the reload path to the east.
 ## Status
 
 **Not signed off as a whole.** The README's figures come from commits
-`2d10328` to `@LAST@` and the runs that they name. The RTL changed in three
+`2d10328` to `5097899` and the runs that they name. The RTL changed in three
 places at `2d10328`, `a407ab4` and `9d0b3e6` (below), so every level was
 rebuilt on this machine, and the sign-off runs of earlier RTL
 (`signoff-lane-11`, `signoff-stream-6`, `signoff-top-3`) no longer describe
