@@ -195,7 +195,9 @@ address   name                   access  bits
                                          3 ``axi_write``, 4 ``axi_read``, 5 ``slot_range``
 0x010     ``SLOT_SELECT``        RW      6:0 slot shown in ``SLOT_STATUS``
 0x014     ``SLOT_STATUS``        RO      11:0 fragment count, 16 save pending, 17 reload held;
-                                         0 for a slot of ``SLOTS`` or above
+                                         0 for a slot of ``SLOTS`` or above. The count shows a
+                                         raster event one cycle later than bits 16 and 17 show a
+                                         command of the same cycle
 0x018     ``SAVES_DONE``         RO      31:0 every ``cmd_done`` of a save, one with
                                          ``cmd_done_error`` included, since core reset, wrapping
 0x01C     ``RELOADS_DONE``       RO      31:0 every ``cmd_done`` of a reload, one with

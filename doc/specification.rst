@@ -562,7 +562,10 @@ sends each lane its four block headers on ``rl_hdr`` in block order, and reads
 the payload. Payload reads are addressed one tile at a time, the oldest tile
 whose header beat has returned first, and only while the read beats
 outstanding leave room for a burst below the limit given in Latency and
-throughput. Header reads are never held back. A beat that
+throughput. The next tile is chosen when the tile before has all its payload
+addressed, or when a header is taken while none is waiting, among the tiles
+whose header has been taken by then. Its first burst then waits for room.
+Header reads are never held back. A beat that
 arrives in tile order goes to its lane at once. A beat of a later tile waits in
 the reorder buffer (128 entries of 256 bits in four ``fakeregfile_128x64``).
 The payload reads of a tile that is not the oldest in the stream unit are
