@@ -20,11 +20,17 @@ ZSR_ECO_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) 'DONT_USE_CELLS
 LANE_ECO_WORK = $(ZSR_BUILD)/zsr_lane_eco
 STREAM_ECO_WORK = $(ZSR_BUILD)/zsr_stream_eco
 STREAM_ECO_PASS2_WORK = $(ZSR_BUILD)/zsr_stream_eco_pass2
+STREAM_ECO_PASS3_WORK = $(ZSR_BUILD)/zsr_stream_eco_pass3
 TOP_ECO_WORK = $(ZSR_BUILD)/zsr_top_eco
 
-.PHONY: lane-eco stream-eco stream-eco-pass1 top-eco
+.PHONY: lane-eco stream-eco stream-eco-pass1 stream-eco-pass2 top-eco
 
-# zsr_eco: level, routed work home, routed results, ECO work home
+# An ECO's edit step repairs the nets at risk alone under a fanout limit of
+# 40 for the whole design, which its constraints then keep; a later pass
+# on that result starts from constraints without it (stream-eco-31 began
+# with 730 fanout buffers and setup at -431.9 ps before this).
+# zsr_eco: level, routed work home, routed results, ECO work home, and
+# variables of the ECO steps beyond ZSR_ECO_ORFS's (none, or NAME=VALUE)
 define zsr_eco
 	test -s $(3)/6_final.odb -a -s $(3)/6_final.spef -a -s $(3)/6_final.stamp
 	mkdir -p $(4)/results/asap7/$(1)/base
@@ -33,10 +39,10 @@ define zsr_eco
 	  rm -f $(4)/results/asap7/$(1)/base/5_eco_edit.stamp $(4)/results/asap7/$(1)/base/5_eco_edit.odb && \
 	  cp $(2)/floorplan.mk $(4)/floorplan.mk && \
 	  cp $(3)/6_final.odb $(4)/results/asap7/$(1)/base/routed.odb && \
-	  cp $(3)/6_final.sdc $(4)/results/asap7/$(1)/base/routed.sdc && \
+	  grep -v '^set_max_fanout [0-9.]* \[current_design\]$$' $(3)/6_final.sdc > $(4)/results/asap7/$(1)/base/routed.sdc && \
 	  cp $(3)/6_final.spef $(4)/results/asap7/$(1)/base/routed.spef && \
 	  { test ! -e $(3)/port_registers.txt || cp $(3)/port_registers.txt $(4)/results/asap7/$(1)/base/; } && \
-	  $(ZSR_ECO_ORFS) DESIGN_CONFIG=$(ZSR_ROOT)/flow/$(1)/config.mk WORK_HOME=$(4) \
+	  $(ZSR_ECO_ORFS) $(5) DESIGN_CONFIG=$(ZSR_ROOT)/flow/$(1)/config.mk WORK_HOME=$(4) \
 	    run RUN_SCRIPT=$(ZSR_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_eco_edit ZSR_ECO_STEP=edit && \
 	  test -s $(4)/results/asap7/$(1)/base/5_eco_edit.odb && \
 	  mv $(4)/results/asap7/$(1)/base/5_eco_edit.stamp.new $(4)/results/asap7/$(1)/base/5_eco_edit.stamp; fi
@@ -65,16 +71,24 @@ endef
 lane-eco:
 	$(call zsr_eco,zsr_lane,$(LANE_WORK),$(LANE_RESULTS),$(LANE_ECO_WORK))
 
-# The stream unit's stage runs twice. The first pass repairs on the
+# The stream unit's stage runs three times. The first pass repairs on the
 # routed unit's parasitics, and its whole-unit reroute moved enough wires
 # that sign-off then found setup -18.9 ps, hold -1.8 ps and 43 slew misses
 # (signoff-stream-5), which the second pass repairs on the first pass's
-# extracted parasitics, with only its own changes routed.
+# extracted parasitics, with only its own changes routed. The second
+# pass's rounds left more violations than the budget, and its whole-unit
+# round left an input port's wire long (setup -160.1 ps in
+# signoff-stream-7), so a third pass repairs on the second pass's
+# parasitics, and splits the nets that its repair leaves over the slew
+# limit.
 stream-eco-pass1:
 	$(call zsr_eco,zsr_stream,$(STREAM_WORK),$(STREAM_RESULTS),$(STREAM_ECO_WORK))
 
-stream-eco: stream-eco-pass1
+stream-eco-pass2: stream-eco-pass1
 	$(call zsr_eco,zsr_stream,$(STREAM_WORK),$(STREAM_ECO_WORK)/results/asap7/zsr_stream/base,$(STREAM_ECO_PASS2_WORK))
+
+stream-eco: stream-eco-pass2
+	$(call zsr_eco,zsr_stream,$(STREAM_WORK),$(STREAM_ECO_PASS2_WORK)/results/asap7/zsr_stream/base,$(STREAM_ECO_PASS3_WORK),ZSR_ECO_SPLIT_LEFT=1)
 
 # The top's own misses after routing (hold -0.9 ps at SS between two of its
 # registers in top-route-8) are repaired by the same stage.

@@ -323,6 +323,64 @@ if {$step eq "edit"} {
     }
     report_state design
   }
+  # The repair judges a net that it does not change from its own estimate of
+  # the wire, which a routed detour can exceed: stream-eco-30 left a BUFx5
+  # whose 125 um wire gave its far load 331.6 ps of slew on the extraction,
+  # which the repair estimated within the limit. With ZSR_ECO_SPLIT_LEFT
+  # set, each net still over the limit gets a buffer halfway from its
+  # driver to its farthest load over the limit, driving the loads beyond
+  # half that distance. The lane's stage and the stream unit's first two
+  # passes run without it.
+  if {[info exists ::env(ZSR_ECO_SPLIT_LEFT)] && $::env(ZSR_ECO_SPLIT_LEFT)} {
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set split 0
+    foreach name [slew_violation_nets] {
+      set net [$block findNet $name]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        log_step "$name: over the slew limit with no instance driver, left"
+        continue
+      }
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set far ""
+      set far_distance 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        if {[get_property [get_pins $pin] slew_max] <= $slew_limit} { continue }
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance >= $far_distance} {
+          set far_distance $distance
+          set far [list $x $y]
+        }
+      }
+      if {$far eq ""} {
+        log_step "$name: over the slew limit at no input pin, left"
+        continue
+      }
+      lassign $far far_x far_y
+      set mid_x [expr {($driver_x + $far_x) / 2}]
+      set mid_y [expr {($driver_y + $far_y) / 2}]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $far_distance / 2} {
+          lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+      }
+      log_step [format "%s: %d loads beyond %.1f um behind a buffer at (%.1f, %.1f), worst load slew %.1f ps" \
+        $name [llength $loads] [expr {$far_distance / 2 / $dbu}] [expr {$mid_x / $dbu}] [expr {$mid_y / $dbu}] \
+        [worst_load_slew [get_nets $name]]]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $loads] \
+        -location [list [expr {$mid_x / $dbu}] [expr {$mid_y / $dbu}]] \
+        -buffer_name split_slew -net_name split_slew
+      incr split
+    }
+    log_step "$split nets over the slew limit split"
+    report_state design
+  }
   set worst 0.0
   foreach name [changed_nets] {
     set net [get_nets -quiet $name]
@@ -474,6 +532,59 @@ if {$step eq "edit"} {
     foreach inst $partitions {
       log_step [format "%s: registers %.1f ps from the top's mean after the balance" [$inst getName] \
         [expr {[sta::time_ui_sta [expr {[partition_latency $inst] - [mean_clock_arrival clk slow]}]] * 1e12}]]
+    }
+
+    # The port budgets count from the mean arrival, but at SS the late
+    # derate makes the launch from a port later than the mean and the early
+    # derate makes a partition's pin earlier, by about 40 ps over the top's
+    # 0.4 ns of tree ahead of a pin, which no budget covers: in
+    # signoff-top-4 the inputs that run straight from a port to a partition
+    # missed setup by up to 10.5 ps (lane 0, clocked 27.5 ps before the
+    # top's registers; the stream unit 9.5 ps, 3.6 ps after them), while the
+    # partitions' outputs kept 61.7 ps and more. So a partition whose
+    # inputs miss setup by the slack margin at SS is clocked later, a tree
+    # buffer at a time, each beside its pin buffer, where the nets that it
+    # changes are a few um long and their estimate holds. It stops at a
+    # pass, or before its outputs' setup slack at SS or its inputs' hold
+    # slack falls under the margins.
+    proc partition_slacks {inst} {
+      set in_setup 1e30
+      set in_hold 1e30
+      set out_setup 1e30
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} { continue }
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq "" || [string match "scan_*" [[$iterm getMTerm] getName]]} { continue }
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        if {[$iterm isInputSignal]} {
+          if {$setup ne "INF" && $setup < $in_setup} { set in_setup $setup }
+          if {$hold ne "INF" && $hold < $in_hold} { set in_hold $hold }
+        } elseif {[$iterm isOutputSignal]} {
+          if {$setup ne "INF" && $setup < $out_setup} { set out_setup $setup }
+        }
+      }
+      return [list $in_setup $in_hold $out_setup]
+    }
+    set setup_margin [sta::time_sta_ui 5e-12]
+    set pad_hold_margin [sta::time_sta_ui [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]]
+    foreach inst $partitions {
+      set name [$inst getName]
+      set pads 0
+      while {1} {
+        lassign [partition_slacks $inst] in_setup in_hold out_setup
+        log_step [format "%s: inputs' setup %.1f ps, hold %.1f ps, outputs' setup %.1f ps, %d pad buffers" $name \
+          [expr {[sta::time_ui_sta $in_setup] * 1e12}] [expr {[sta::time_ui_sta $in_hold] * 1e12}] \
+          [expr {[sta::time_ui_sta $out_setup] * 1e12}] $pads]
+        if {$in_setup >= $setup_margin || $pads >= 3} { break }
+        if {$out_setup - $step < $setup_margin || $in_hold - $step < $pad_hold_margin} { break }
+        set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+        lassign [[$driver getInst] getLocation] x y
+        insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -net [get_nets [[[$inst findITerm clk] getNet] getName]] \
+          -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+          -buffer_name clkbuf_ecopad_$name -net_name clknet_ecopad_$name
+        incr pads
+      }
     }
     report_state balance
   }
