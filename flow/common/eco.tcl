@@ -568,6 +568,7 @@ if {$step eq "edit"} {
     }
     set setup_margin [sta::time_sta_ui 5e-12]
     set pad_hold_margin [sta::time_sta_ui [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]]
+    set all_pads 0
     foreach inst $partitions {
       set name [$inst getName]
       set pads 0
@@ -584,7 +585,14 @@ if {$step eq "edit"} {
           -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
           -buffer_name clkbuf_ecopad_$name -net_name clknet_ecopad_$name
         incr pads
+        incr all_pads
       }
+    }
+    # After the pads the incremental search crashed in the hold repair
+    # (signal 11 in its arrival search, on top-route-13), so the delays are
+    # found again from the start.
+    if {$all_pads} {
+      sta::delays_invalid
     }
     report_state balance
   }
