@@ -71,15 +71,16 @@ define zsr_eco
 endef
 
 # zsr_eco_swap: level, routed work home, results of the last ECO pass, swap
-# work home. Threshold-voltage swaps alone (flow/common/eco_swap.tcl) on
-# the routed and extracted result, so no cell moves and no wire changes,
-# then ORFS's finish and GDS.
+# work home. Second supply straps over memories under one strap, and
+# threshold-voltage swaps alone (flow/common/eco_swap.tcl), on the routed
+# and extracted result, so no cell moves and no signal wire changes, then
+# ORFS's finish and GDS.
 ZSR_ECO_SWAP_SCRIPT = $(ZSR_ROOT)/flow/common/eco_swap.tcl
 define zsr_eco_swap
 	test -s $(3)/6_final.odb -a -s $(3)/6_final.spef -a -s $(3)/6_final.stamp
 	mkdir -p $(4)/results/asap7/$(1)/base
 	if $(ZSR_STAMP) $(4)/results/asap7/$(1)/base/5_eco_swap.stamp $(3)/6_final.stamp \
-	  $(ZSR_ECO_SWAP_SCRIPT) $(ZSR_ROOT)/flow/$(1)/config.mk $(ZSR_ROOT)/constraints/$(1).sdc; then :; else \
+	  $(ZSR_ECO_SWAP_SCRIPT) $(ZSR_ROOT)/flow/common/macro_straps.py $(ZSR_ROOT)/flow/$(1)/config.mk $(ZSR_ROOT)/constraints/$(1).sdc; then :; else \
 	  rm -f $(4)/results/asap7/$(1)/base/5_eco_swap.stamp $(4)/results/asap7/$(1)/base/5_route.odb $(4)/results/asap7/$(1)/base/5_route.sdc && \
 	  cp $(2)/floorplan.mk $(4)/floorplan.mk && \
 	  cp $(3)/6_final.odb $(4)/results/asap7/$(1)/base/routed.odb && \
