@@ -203,6 +203,7 @@ top-eco-3         e6af33d  zsr_top       ECO route, GDS     -10.1     -28.5     
 signoff-top-4     87fb78c  zsr_top       sign-off           -10.5     -39.8     +10.3   \         0      821.6 x 205.2   SIGNOFF FAIL: setup 7 (worst tb0_rd_req_ready to lane 0's pin), levels (stream unit); DRC, LVS, gatesim pass; tool rows stand
 stream-eco-31     2e057fa  zsr_stream    ECO route, GDS     +6.8      0.0       +12.0   \         0      405.4 x 57.2    third pass on pass 2's parasitics: 120 cells; route step 5 violations, round 3 to 0; 51 min
 signoff-stream-8  dc57d05  zsr_stream    sign-off           -34.4     -50.0     +8.1    \         0      405.4 x 57.2    SIGNOFF OPEN: setup 3 (clock-gate enable), slew 1 (0.3381 ns), VSS IR 1.0000%; 25 checks pass
+lane-eco-19       dc57d05  zsr_lane      ECO route, GDS     \         \         \       \         0      196.1 x 127.4   make lane-eco's recipe into another folder: database, DEF, netlist, SDC identical to lane-eco-18; GDS equal (strmcmp); SPEF but its date
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,
