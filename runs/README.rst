@@ -204,6 +204,8 @@ signoff-top-4     87fb78c  zsr_top       sign-off           -10.5     -39.8     
 stream-eco-31     2e057fa  zsr_stream    ECO route, GDS     +6.8      0.0       +12.0   \         0      405.4 x 57.2    third pass on pass 2's parasitics: 120 cells; route step 5 violations, round 3 to 0; 51 min
 signoff-stream-8  dc57d05  zsr_stream    sign-off           -34.4     -50.0     +8.1    \         0      405.4 x 57.2    SIGNOFF OPEN: setup 3 (clock-gate enable), slew 1 (0.3381 ns), VSS IR 1.0000%; 25 checks pass
 lane-eco-19       dc57d05  zsr_lane      ECO route, GDS     \         \         \       \         0      196.1 x 127.4   make lane-eco's recipe into another folder: database, DEF, netlist, SDC identical to lane-eco-18; GDS equal (strmcmp); SPEF but its date
+stream-eco-32     7f1770b  zsr_stream    ECO route, GDS     +2.8      0.0       +11.5   \         0      405.4 x 57.2    fourth pass (slew net split) to 0 in round 2; swap step: 4 memory straps, 16 VT swaps; 48 min
+signoff-stream-9  f8680c9  zsr_stream    sign-off           +2.4      0.0       +11.3   \         0      405.4 x 57.2    SIGNOFF PASS (28 checks): IR 0.73%, port skew 36.1 ps, gate-level 22/22
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,
