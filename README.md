@@ -18,7 +18,7 @@ inward, with the save path to the west and the reload path to the east.
 ## Status
 
 **Not signed off as a whole.** The README's figures come from commits
-`2d10328` to `87fb78c` and the runs that they name. The RTL changed in three
+`2d10328` to `e55cf14` and the runs that they name. The RTL changed in three
 places at `2d10328`, `a407ab4` and `9d0b3e6` (below), so every level was
 rebuilt on this machine, and the sign-off runs of earlier RTL
 (`signoff-lane-11`, `signoff-stream-6`, `signoff-top-3`) no longer describe
@@ -37,34 +37,21 @@ the design.
   (`runs/lane-eco-18.rst`; `signoff-lane-14`, on the same database, failed
   only on three pending rows with nothing left under them).
 - `zsr_stream`, 407.59 x 59.4 um (24,211 um2 against 24,600): rebuilt with
-  eight save places and with a leaf buffer of its own for each memory, which
-  took the clock-slew misses of the R data registers away
-  (`stream-route-23`). On the routed database before its ECO stage the
-  sign-off command's timing groups give setup -34.6 ps at SS on 41
-  endpoints, hold -7.9 ps at FF on 3 (the AW slice's valid register from
-  `axi_awready`), 16 pins up to 0.324 ns of slew, every clock-slew item
-  passing and port-register skew 49.3 ps against 46.85 on 24 registers
-  (53.5 ps on 109 in `signoff-stream-6`). The ECO edit now puts a tree
-  buffer ahead of each leaf of such an early branch (22 to 28 ps early in a
-  probe on `stream-route-23`) and a delay cell in front of each hold
-  endpoint that the repair leaves (`41eeae1`). Its ECO stage ran at
-  `ec562b2` (`stream-eco-30`, `runs/stream-eco-30.rst`). The first pass
-  added 454 cells (104 tree buffers ahead of the distributors' early
-  leaves, 15 delay cells, among them the AW slice's valid register, -7.6
-  to +21.7 ps at FF) and routed to no violation in its second round. On
-  its extracted parasitics the second pass found setup -89.1 ps and 85
-  slew pins from one 86-load net that the first pass had routed long at
-  the unit's crowded west end, repaired them at its estimates (setup
-  +6.2 ps, hold +9.2 ps at FF) with one pin left at 0.3316 ns, whose net
-  the repair finds within the limit by its own estimate; its rounds left
-  138 violations, and a round that routed the whole unit again ended at
-  none. `signoff-stream-7` on it: SIGNOFF FAIL on setup -160.1 ps at SS
-  on 17 endpoints (an input through two delay cells, whose port wire the
-  whole-unit round left long), 3 slew pins up to 0.3308 ns and VSS IR
-  drop of 1% against 1%; port-register skew now passes, and LVS, DRC,
-  routing, gate-level 22 of 22 and 20 more checks pass, hold +1.8 ps. The
-  second pass judged its repairs on wires that its own whole-unit round
-  then replaced, so the unit needs a third pass on its own parasitics.
+  eight save places and with a leaf buffer of its own for each memory
+  (`stream-route-23`), then taken through its ECO stage as `make
+  stream-eco` writes it: four passes, each repairing on the extracted
+  parasitics of the one before and routing its own changes, and a swap
+  step that routes nothing. The second pass ended in a round that routed
+  the whole unit again (setup -160.1 ps at SS in `signoff-stream-7`); the
+  third repaired that (`stream-eco-31`, setup -34.4 ps, one slew pin and
+  VSS IR drop of 1.0000% in `signoff-stream-8`); the fourth split the
+  125 um net behind the slew pin, and the swap step added a second M5
+  supply strap over each of the two memories that lay under one strap and
+  met the -2.6 ps that the pass's rounds left with 16 threshold swaps
+  (`stream-eco-32`, `runs/stream-eco-32.rst`). **SIGNOFF PASS** in
+  `signoff-stream-9` (28 checks): setup +2.4 ps at SS, hold +11.3 ps,
+  IR drop 0.73%, port-register skew 36.1 ps against 46.85, clock slew
+  51.8 ps, gate-level 22 of 22, DRC, LVS and routing clean.
 - `zsr_top`, 821.61 x 216.0 um (3.80:1, 177,468 um2 against 185,000): the
   lanes keep the stream unit's link-row pitch, so the narrower lane widens
   the channels to 9.56 um (`d790094`). Routed (`top-route-10`) on the
@@ -132,17 +119,17 @@ quadrant take 66.00 cycles at 7.
 | reload throughput, alone and with saves | 64 cycles a tile, reads due within 24 cycles | 64.00 and 64.00 at the worst of ten read orders; 67.12 with every read due at 32 cycles (miss, not judged by the bench) | bench-10, bench-11, bench-12 |
 | release latency, every quadrant at most 4:1 | 24 cycles | 18 | bench-12 |
 | release latency, a quadrant denser than 4:1, cleared tiles included | 24 cycles | 42 (open, tile-buffer port bound) | bench-12 |
-| setup WNS, routed, SS with OCV | 0 | lane +6.1 ps; stream unit -160.1 ps on 17 endpoints (fails); top -10.5 ps on 7 (fails) | signoff-lane-15, signoff-stream-7, signoff-top-4 |
-| hold WNS, routed, every corner | 0 | lane +9.6 ps; stream unit +1.8 ps; top +10.3 ps | signoff-lane-15, signoff-stream-7, signoff-top-4 |
-| gate-level simulation | every run passes | lane 22 of 22; stream unit 22 of 22; top 24 of 24 | signoff-lane-15, signoff-stream-7, signoff-top-4 |
-| DRC, LVS, router | the deck's rules, the specification's limits | DRC, LVS and routing pass at every level | signoff-lane-15, signoff-stream-7, signoff-top-4 |
-| IR drop per rail | 1.0% in a partition, 2.0% at the top, 3% in all | lane 0.34%; stream unit VSS 1% (fails at the limit); top not run on this RTL | signoff-lane-15, signoff-stream-7 |
+| setup WNS, routed, SS with OCV | 0 | lane +6.1 ps; stream unit +2.4 ps; top -10.5 ps on 7 endpoints (fails, before the stream unit's last passes) | signoff-lane-15, signoff-stream-9, signoff-top-4 |
+| hold WNS, routed, every corner | 0 | lane +9.6 ps; stream unit +11.3 ps; top +10.3 ps | signoff-lane-15, signoff-stream-9, signoff-top-4 |
+| gate-level simulation | every run passes | lane 22 of 22; stream unit 22 of 22; top 24 of 24 | signoff-lane-15, signoff-stream-9, signoff-top-4 |
+| DRC, LVS, router | the deck's rules, the specification's limits | DRC, LVS and routing pass at every level | signoff-lane-15, signoff-stream-9, signoff-top-4 |
+| IR drop per rail | 1.0% in a partition, 2.0% at the top, 3% in all | lane 0.34%; stream unit 0.73% (1.0000% before the second memory straps, signoff-stream-8); top under its 'tool:' row | signoff-lane-15, signoff-stream-9, signoff-top-4 |
 | partition registers against the top's, every corner | each partition's port hold budgets and clock margin (30 ps a lane, 0 for the stream unit) | on final views: lanes 7.5 to 30.6 ps early at every corner (pass), stream unit 3.6 ps late at SS, 10.2 at FF, against no margin (fails); lane 1 was 37.8 ps late in top-route-11 | top-route-13 |
-| slew, capacitance, clock slew | 0.32 ns, 23.04 fF, 60 ps | lane within all three (clock slew 31.0 ps); stream unit 3 pins up to 0.3308 ns at SS (fails), capacitance and clock slew within | signoff-lane-15, signoff-stream-7 |
-| port-register skew in a partition | 5% of the period, 46.85 ps | lane 21.8 ps; stream unit within (49.3 ps before its ECO stage) | signoff-lane-15, signoff-stream-7 |
+| slew, capacitance, clock slew | 0.32 ns, 23.04 fF, 60 ps | lane within all three (clock slew 31.0 ps); stream unit within all three (clock slew 51.8 ps) | signoff-lane-15, signoff-stream-9 |
+| port-register skew in a partition | 5% of the period, 46.85 ps | lane 21.8 ps; stream unit 36.1 ps | signoff-lane-15, signoff-stream-9 |
 | SLVT share of cells | 28% at most | lane 7.1%, stream unit 4.4% placed | lane-route-8, stream-route-23 |
 | starting utilization | lane 46%, stream 50% | 45.8%, 48.6% (open: the stream unit's width is held by the links of lanes 0 and 3) | lane-route-8, stream-route-23 |
-| cells | twice the planned 55,000, 73,000 and 11,700 (the locked ceilings) | lane 52,322 placed (49,026 logic cells), stream unit 65,802 placed, top 15,826 placed | lane-route-8, signoff-lane-12, stream-route-23, top-route-10 |
+| cells | twice the planned 55,000, 73,000 and 11,700 (the locked ceilings) | lane 52,322 placed (49,026 logic cells), stream unit 65,802 placed (74,068 after its ECO stage), top 15,826 placed | lane-route-8, signoff-lane-12, stream-route-23, signoff-stream-9, top-route-10 |
 | line and branch coverage | 90% each | lane 100% and 100%; top 100% and 99.89% | signoff-lane-12, bench-12 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, lane 28, stream unit 28; control 20, 17 and 18 of 20 | mutants-10 |
 
@@ -195,9 +182,14 @@ Closed:
   (`a407ab4`, `bench-12`),
 - the documents' account of a core reset and an APB access, release
   latency by quadrant, read order, outstanding read beats, register
-  wording and the read latency that the reload rate assumes,
+  wording, the read latency that the reload rate assumes, the cycle by
+  which `SLOT_STATUS`'s count trails its pending and held bits, and when
+  the next payload tile is chosen (`cafd843`),
 - the codec lane on this RTL: SIGNOFF PASS in `signoff-lane-15`, on the
   result of its ECO stage as the stage writes it (`lane-eco-18`),
+- the stream unit on this RTL: SIGNOFF PASS in `signoff-stream-9`, on
+  the result of its ECO stage as `make stream-eco` writes it
+  (`stream-eco-32`),
 - the codec lane's earlier sign-offs on the RTL before `9d0b3e6`
   (`signoff-lane-8` to `signoff-lane-11`, SIGNOFF PASS),
 - the stream unit's clock slew: each memory has a leaf buffer of its own
@@ -217,16 +209,17 @@ Closed:
 Open, each with its figure in `signoff/pending` where the sign-off command
 reads it:
 
-- the stream unit's sign-off on this RTL: `signoff-stream-7` on the
-  result of its ECO stage fails on setup -160.1 ps at SS on 17 endpoints,
-  3 slew pins up to 0.3308 ns and VSS IR drop of 1% against 1%
-  (`runs/stream-eco-30.rst`). The stage's second pass ended in a round
-  that routed the whole unit again, which left the pass's repairs on
-  other wires than they were judged on; a third pass on its parasitics
-  has not run. The edit's slew repair has no remedy for a net that the
-  extraction puts over the limit and its own estimate under it when the
-  net is not changed (`place14114/A`, 0.3316 ns, in the second pass). Its
-  starting utilization is 48.6% against 50%,
+- weaknesses of the ECO stage: each pass that routes frees the nets
+  around its changes and routes them again, and such a net can come out
+  over a limit that it met before (`place14114/A` at 0.3381 ns after the
+  third pass), so the stream unit needed four passes; the swap step's
+  `report_worst_slack` reads a wrong whole-unit figure between a swap and
+  the next reading of the parasitics (-1,187.3 ps in `stream-eco-32`),
+  and its figures are taken after that reading. The stage stamps of the
+  lane's stage and of the stream unit's first three passes were written
+  again by hand for the `eco.tcl` of `2e057fa` and `dc57d05`, whose
+  changes do not run there (`lane-eco-19` repeats `lane-eco-18` byte for
+  byte); a clean `make` runs them again,
 - the top's sign-off on this RTL: `signoff-top-4` fails on setup
   -10.5 ps at SS on 7 endpoints, the worst from the port
   `tb0_rd_req_ready` to lane 0's pin on a net that the flow leaves
