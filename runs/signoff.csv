@@ -23,18 +23,18 @@ zsr_stream,bench_reload_cycles_per_tile,64
 zsr_stream,bench_reload_cycles_per_tile_concurrent,64
 zsr_stream,bench_save_cycles_per_tile,64
 zsr_stream,bench_save_cycles_per_tile_concurrent,64
-zsr_stream,cell_area_um2,11168.9
+zsr_stream,cell_area_um2,11184.4
 zsr_stream,core_area_um2,23206.9
 zsr_stream,die_area_um2,24211
 zsr_stream,excepted_endpoints,0
 zsr_stream,exceptions,2
-zsr_stream,hold_slack_ns,0.001775
+zsr_stream,hold_slack_ns,0.011296
 zsr_stream,period_ns,0.937
-zsr_stream,power_mw,69.2378
-zsr_stream,setup_slack_ns,-0.160077
+zsr_stream,power_mw,69.2624
+zsr_stream,setup_slack_ns,0.002422
 zsr_stream,synth_cells,64361
 zsr_stream,timed_endpoints,59584
-zsr_stream,wire_length_um,697418
+zsr_stream,wire_length_um,698631
 zsr_top,bench_release_latency_cycles,18
 zsr_top,bench_release_latency_dense_cycles,42
 zsr_top,bench_reload_cycles_per_tile,64

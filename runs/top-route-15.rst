@@ -1,8 +1,8 @@
 top-route-15: the top on the signed-off partitions' views
 =========================================================
 
-``make stream-abstract ZSR_PLACED=6_final.odb`` and ``make top-route`` at
-``7f1770b``, on the views of the lane of ``lane-eco-18`` (signed off in
+``make stream-abstract ZSR_PLACED=6_final.odb`` and ``make top-route`` with
+the flow of ``f8680c9``, on the views of the lane of ``lane-eco-18`` (signed off in
 ``signoff-lane-15``) and the stream unit of ``stream-eco-32`` (signed off
 in ``signoff-stream-9``): synthesis to GDS in 34 min, global routing
 without overflow, detailed routing with no violation at 14.3 GB.
@@ -19,12 +19,12 @@ The clock step::
 
 On the routed top, the ECO stage's edit step read the partitions'
 registers against the top's mean at SS: lane 0 -17.8 ps, lane 1 +15.0,
-lane 2 -6.5, lane 3 -19.4 and the stream unit +23.6 ps (after).
+lane 2 -6.5, lane 3 -19.4 and the stream unit +23.6 ps (after the route, before the stage's changes).
 
 top-eco-4
 ---------
 
-``make top-eco`` at ``7f1770b`` (its edit as of ``dc57d05``), 12 min::
+``make top-eco`` with the flow of ``f8680c9``, 12 min::
 
     routed  slow setup   -2.44 ps (tns    -3.72), hold   21.60 ps (tns     0.00)
     routed  fast setup  173.17 ps (tns     0.00), hold    3.98 ps (tns     0.00)
@@ -65,5 +65,5 @@ as it fails on any skew of the stream unit at SS. The pad that makes it
 late is what its inputs from the AXI ports need at SS (-0.9 to +20.1 ps
 at the ECO's estimates), where the late derate on the top's 0.73 ns
 register tree and the early derate on the 0.32 ns ahead of the unit's
-pin cost more than its port budgets allow; its inputs' hold stays 20.9 ps
-inside its budget at FF. The routed top is ``pictures/zsr_top_routed_eco4.png``.
+pin cost more than its port budgets allow; its inputs come 20.9 ps early at FF,
+inside their 30 ps hold budget. The routed top is ``pictures/zsr_top_routed_eco4.png``.
