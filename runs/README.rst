@@ -209,6 +209,8 @@ signoff-stream-9  f8680c9  zsr_stream    sign-off           +2.4      0.0       
 top-route-15      f8680c9  zsr_top       detailed route     -2.4      -3.7      +4.0    0         0      821.6 x 205.2   signed-off views; lanes -19.4 to +15.0 ps, stream unit +23.6 ps against the top's mean (ECO's reading)
 top-eco-4         f8680c9  zsr_top       ECO route, GDS     +8.1      0.0       +12.0   \         0      821.6 x 205.2   pads on lanes 0, 3, stream unit; early-arrival: lanes -7.8 to +2.5 ps (pass), stream 21.7 ps late (fails, margin 0)
 checks-final-4    e55cf14  all           own checks         -32.6     -1821.6   +10.0   \         \      \               flat timing fails on port-to-partition inputs at SS; early-arrival fails on the stream unit; 9 more pass
+signoff-top-5     28a12cf  zsr_top       sign-off           +7.7      0.0       +11.3   \         0      821.6 x 205.2   SIGNOFF OPEN: only the two 'tool:' rows (IR, port buffers); 27 checks pass, levels 2/2
+handoff-base-1    29a5419  all           hand-off views     \         \         \       \         \      \               11 views a level; M6 band check passes at every level; top GDS holds the partitions' GDS
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,

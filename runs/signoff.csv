@@ -41,16 +41,16 @@ zsr_top,bench_reload_cycles_per_tile,64
 zsr_top,bench_reload_cycles_per_tile_concurrent,64
 zsr_top,bench_save_cycles_per_tile,64
 zsr_top,bench_save_cycles_per_tile_concurrent,64
-zsr_top,cell_area_um2,2514.03
+zsr_top,cell_area_um2,2516.7
 zsr_top,core_area_um2,168594
 zsr_top,die_area_um2,177468
 zsr_top,excepted_endpoints,264
 zsr_top,exceptions,14
-zsr_top,hold_slack_ns,0.01029
+zsr_top,hold_slack_ns,0.011259
 zsr_top,max_delays_ns,10.937
 zsr_top,period_ns,0.937
-zsr_top,power_mw,228.516
-zsr_top,setup_slack_ns,-0.0105
+zsr_top,power_mw,228.509
+zsr_top,setup_slack_ns,0.007672
 zsr_top,synth_cells,15711
 zsr_top,timed_endpoints,18136
-zsr_top,wire_length_um,257444
+zsr_top,wire_length_um,256849

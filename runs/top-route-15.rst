@@ -67,3 +67,35 @@ at the ECO's estimates), where the late derate on the top's 0.73 ns
 register tree and the early derate on the 0.32 ns ahead of the unit's
 pin cost more than its port budgets allow; its inputs come 20.9 ps early at FF,
 inside their 30 ps hold budget. The routed top is ``pictures/zsr_top_routed_eco4.png``.
+
+signoff-top-5
+-------------
+
+``signoff run -j 12 signoff/zsr_top.toml --record`` on ``top-eco-4``'s
+result (``28a12cf``; 42 min): SIGNOFF OPEN, 27 checks pass, and only the
+two items under 'tool:' rows are open::
+
+    setup  +7.7 ps at SS, +126.1 at TT, +173.8 at FF (func)
+    hold   +33.1 ps at SS, +19.8 at TT, +11.3 at FF
+    levels 2 of 2: the lane (signoff-lane-15) and the stream unit (signoff-stream-9) signed off
+    OPEN  electrical: port_buffers, 2,774 ports that run straight to a partition pin ('tool:' row)
+    OPEN  ir: VDD 3.1003%, VSS 4.875% at u_stream, the partitions' current loaded at their centres ('tool:' row)
+    SIGNOFF OPEN zsr_top (not signed off): 27 passed; open: ir, electrical
+
+DRC, LVS, routing, gate-level 24 of 24, bench, coverage, mutants, clocks
+(16 of 16, clock slew 39.2 ps), crossings and goals pass. The own checks
+that stand in for the two 'tool:' rows pass on the same databases
+(``checks-final-4``): ``make port-buffers`` (840 lane ports and 1,862
+stream-unit ports each meet one buffer) and ``make partition-supply``
+(worst 0.160%, the stream unit's VDD).
+
+handoff-base-1
+--------------
+
+``make handoff`` at ``29a5419`` (10 min): every level's hand-off views
+(GDS, LEF, netlist, Liberty and SPEF at three corners, constraints of
+both modes; 11 files a level) in ``build/handoff/base``, from the final
+databases above. The M6 band check passes at every level (lane 24 bands
+of 1.8 um, stream unit 11, top 40, with the top's abstract; no M6 shape
+in a band), and the top's GDS holds the lane four times and the stream
+unit once as their own hand-off GDS.
