@@ -17,12 +17,16 @@ inward, with the save path to the west and the reload path to the east.
 
 ## Status
 
-**Not signed off as a whole.** The README's figures come from commits
-`2d10328` to `e55cf14` and the runs that they name. The RTL changed in three
-places at `2d10328`, `a407ab4` and `9d0b3e6` (below), so every level was
-rebuilt on this machine, and the sign-off runs of earlier RTL
-(`signoff-lane-11`, `signoff-stream-6`, `signoff-top-3`) no longer describe
-the design.
+**The lane and the stream unit are signed off (SIGNOFF PASS); the top is
+not.** The top's sign-off is OPEN: it passes every check but the two
+items that the sign-off command cannot judge on this design, which stay
+open under 'tool:' rows while own checks stand in for them and pass
+(below). The README's figures come from commits `2d10328` to
+`4b6536a` and the runs that they name. The RTL changed in three places at
+`2d10328`, `a407ab4` and `9d0b3e6` (below), so every level was rebuilt on
+this machine, and the sign-off runs of earlier RTL (`signoff-lane-11`,
+`signoff-stream-6`, `signoff-top-3`) no longer describe the design. Flat
+timing across the three levels still misses at SS (below).
 
 - `zsr_lane`, 198.23 x 129.6 um (25,691 um2 against a goal of 26,700):
   rebuilt with the staging-port mend (`lane-route-8`) and taken through
@@ -52,53 +56,36 @@ the design.
   `signoff-stream-9` (28 checks): setup +2.4 ps at SS, hold +11.3 ps,
   IR drop 0.73%, port-register skew 36.1 ps against 46.85, clock slew
   51.8 ps, gate-level 22 of 22, DRC, LVS and routing clean.
-- `zsr_top`, 821.61 x 216.0 um (3.80:1, 177,468 um2 against 185,000): the
-  lanes keep the stream unit's link-row pitch, so the narrower lane widens
-  the channels to 9.56 um (`d790094`). Routed (`top-route-10`) on the
-  partitions' views taken before their ECO stages, with no overflow and
-  no router violation. `make early-arrival` on it: lanes 11 to 25 ps early
-  at SS against their 30 ps clock margin (pass), the stream unit 45.4 ps
-  late at SS, 40.2 at TT and 37.4 at FF, against its 30 ps input hold
-  budget and its clock margin of 0 (fails). Two causes were found on it.
-  The clock step took the late arrival, which the late derate makes 5%
-  longer, against the sign-off command's mean of early and late: it now
-  takes the mean (`41eeae1`). The stream unit's route was cut by buffers on
-  the straight line from its tap to its pin on the unit's north edge, and
-  the wire ran round the unit, 23.4 ps longer than estimated: it now has
-  corners beside the unit (`02a9ab4`). Rebuilt so on the same views
-  (`top-route-11`), the stream unit is 12.6 ps late at SS and lanes 0, 2
-  and 3 within 12.1 ps of the top's mean, but lane 1 is 37.8 ps late, whose
-  route from the register tree's root net the clock step's model puts
-  41 ps early (`runs/top-route-11.rst`). The ECO stage's new balance on
-  routed delays moved the stream unit's route up one node in a trial on
-  `top-route-10` and gained 3.7 ps of 33 once routed (`top-eco-2`). The
-  clock step now estimates the clock wire on M6, where the routed top's
-  clock nets run 58% of their length under resistance-aware layer
-  assignment (on M5 the estimates came 60 to 93 ps long at the partitions'
-  pins and 84 ps at the top's registers, on M6 37 to 55 and 42 ps), and
-  aims each partition at the middle of the window that its constraints
-  allow: a lane 7.5 ps and the stream unit 20 ps before the top's
-  registers (`ec6c2fb`). Routed so on the partitions' final views
-  (`top-route-13`, no overflow, no router violation), every lane is
-  clocked 7.5 to 27.5 ps before the top's registers at SS, inside its
-  window (lane 1 had been 37.8 ps late), and the stream unit 3.6 ps late
-  at SS, 7.7 at TT and 10.2 at FF, against its clock margin of 0
-  (`make early-arrival` fails on it; `runs/top-route-13.rst`). Its ECO
-  stage (`top-eco-3`) took FF hold from -14.7 to +12.0 ps at its
-  estimates and left setup at -10.1 ps at SS, and routed to no violation.
-  `signoff-top-4` on it: SIGNOFF FAIL on setup -10.5 ps at SS on 7
-  endpoints (the worst a tile-buffer input that runs straight from a top
-  port to lane 0's pin) and on the stream unit's level; DRC, LVS,
-  routing, gate-level 24 of 24 and 21 more checks pass, hold +10.3 ps;
-  the two 'tool:' rows were tried again and stand.
+- `zsr_top`, 821.61 x 216.0 um (3.80:1, 177,468 um2 against 185,000):
+  routed on the views of the signed-off lane and stream unit
+  (`top-route-15`, no overflow, no router violation) and taken through its
+  ECO stage (`top-eco-4`). The clock step estimates the clock wire on M6
+  and aims each partition at the middle of the window that its
+  constraints allow. The ECO stage then clocks a partition one tree buffer
+  later, beside its pin buffer, while the inputs that run from the top's
+  ports straight into it miss setup at SS: the late derate on the top's
+  0.73 ns register tree, from which the port budgets count, and the early
+  derate on the tree ahead of a partition's pin cost more than those
+  budgets allow (`signoff-top-4` missed by 10.5 ps there). Lanes 0 and 3
+  and the stream unit took one such pad. `make early-arrival` on it: every
+  lane within 7.8 ps of the top's registers at SS, inside its 30 ps
+  margin, and the stream unit 21.7 ps late against its clock margin of 0
+  (fails). `signoff-top-5` on it: SIGNOFF OPEN, 27 checks
+  pass (setup +7.7 ps at SS, hold +11.3 ps, DRC, LVS, routing, gate-level
+  24 of 24, both levels signed off), and only the IR and port-buffer items
+  under their 'tool:' rows are open (`runs/top-route-15.rst`). The base
+  hand-off views are written and the M6 band check passes at every level
+  (`handoff-base-1`).
+
 
 Where the sign-off command cannot serve the design, an own check stands
 in and the item stays open under a 'tool:' row: the top's IR check loads
 each partition's whole current at the partition's centre
 (`runs/top-route-8.rst`), and `make partition-supply` judges the
-partitions' supply through the top's via stacks instead (0.159% for the
-stream unit in `top-route-9`); the port-buffer check cannot see the
-partitions' buffers, and `make port-buffers` stands in.
+partitions' supply through the top's via stacks instead (0.160% for the
+stream unit in `checks-final-4`); the port-buffer check cannot see the
+partitions' buffers, and `make port-buffers` stands in (it passes in
+`checks-final-4`).
 
 Save and reload each hold one tile every 64 cycles at 2:1, alone and
 together, at every read order of the orders runs, and saves do so on very
@@ -119,17 +106,17 @@ quadrant take 66.00 cycles at 7.
 | reload throughput, alone and with saves | 64 cycles a tile, reads due within 24 cycles | 64.00 and 64.00 at the worst of ten read orders; 67.12 with every read due at 32 cycles (miss, not judged by the bench) | bench-10, bench-11, bench-12 |
 | release latency, every quadrant at most 4:1 | 24 cycles | 18 | bench-12 |
 | release latency, a quadrant denser than 4:1, cleared tiles included | 24 cycles | 42 (open, tile-buffer port bound) | bench-12 |
-| setup WNS, routed, SS with OCV | 0 | lane +6.1 ps; stream unit +2.4 ps; top -10.5 ps on 7 endpoints (fails, before the stream unit's last passes) | signoff-lane-15, signoff-stream-9, signoff-top-4 |
-| hold WNS, routed, every corner | 0 | lane +9.6 ps; stream unit +11.3 ps; top +10.3 ps | signoff-lane-15, signoff-stream-9, signoff-top-4 |
-| gate-level simulation | every run passes | lane 22 of 22; stream unit 22 of 22; top 24 of 24 | signoff-lane-15, signoff-stream-9, signoff-top-4 |
-| DRC, LVS, router | the deck's rules, the specification's limits | DRC, LVS and routing pass at every level | signoff-lane-15, signoff-stream-9, signoff-top-4 |
-| IR drop per rail | 1.0% in a partition, 2.0% at the top, 3% in all | lane 0.34%; stream unit 0.73% (1.0000% before the second memory straps, signoff-stream-8); top under its 'tool:' row | signoff-lane-15, signoff-stream-9, signoff-top-4 |
-| partition registers against the top's, every corner | each partition's port hold budgets and clock margin (30 ps a lane, 0 for the stream unit) | on final views: lanes 7.5 to 30.6 ps early at every corner (pass), stream unit 3.6 ps late at SS, 10.2 at FF, against no margin (fails); lane 1 was 37.8 ps late in top-route-11 | top-route-13 |
+| setup WNS, routed, SS with OCV | 0 | lane +6.1 ps; stream unit +2.4 ps; top +7.7 ps by the partitions' views; flat across the levels -32.6 ps on 198 port-to-partition inputs (fails) | signoff-lane-15, signoff-stream-9, signoff-top-5, checks-final-4 |
+| hold WNS, routed, every corner | 0 | lane +9.6 ps; stream unit +11.3 ps; top +11.3 ps; flat +10.0 ps | signoff-lane-15, signoff-stream-9, signoff-top-5, checks-final-4 |
+| gate-level simulation | every run passes | lane 22 of 22; stream unit 22 of 22; top 24 of 24 | signoff-lane-15, signoff-stream-9, signoff-top-5 |
+| DRC, LVS, router | the deck's rules, the specification's limits | DRC, LVS and routing pass at every level | signoff-lane-15, signoff-stream-9, signoff-top-5 |
+| IR drop per rail | 1.0% in a partition, 2.0% at the top, 3% in all | lane 0.34%; stream unit 0.73% (1.0000% before the second memory straps, signoff-stream-8); top under its 'tool:' row (own check: 0.160% for the stream unit's supply through the top) | signoff-lane-15, signoff-stream-9, signoff-top-5, checks-final-4 |
+| partition registers against the top's, every corner | each partition's port hold budgets and clock margin (30 ps a lane, 0 for the stream unit) | every lane within 7.8 ps at SS and 21.5 ps at every corner (pass); the stream unit 21.7 ps late at SS against no margin (fails), 20.9 ps at FF inside its 30 ps hold budget | top-eco-4 |
 | slew, capacitance, clock slew | 0.32 ns, 23.04 fF, 60 ps | lane within all three (clock slew 31.0 ps); stream unit within all three (clock slew 51.8 ps) | signoff-lane-15, signoff-stream-9 |
 | port-register skew in a partition | 5% of the period, 46.85 ps | lane 21.8 ps; stream unit 36.1 ps | signoff-lane-15, signoff-stream-9 |
-| SLVT share of cells | 28% at most | lane 7.1%, stream unit 4.4% placed | lane-route-8, stream-route-23 |
+| SLVT share of cells | 28% at most | by area lane 4.7%, stream unit 3.7%, top 16.4% (final) | checks-final-4 |
 | starting utilization | lane 46%, stream 50% | 45.8%, 48.6% (open: the stream unit's width is held by the links of lanes 0 and 3) | lane-route-8, stream-route-23 |
-| cells | twice the planned 55,000, 73,000 and 11,700 (the locked ceilings) | lane 52,322 placed (49,026 logic cells), stream unit 65,802 placed (74,068 after its ECO stage), top 15,826 placed | lane-route-8, signoff-lane-12, stream-route-23, signoff-stream-9, top-route-10 |
+| cells | twice the planned 55,000, 73,000 and 11,700 (the locked ceilings) | final: lane 62,534 (1.14 times), stream unit 74,068 (1.01), top 17,168 (1.47), 341,372 in all | checks-final-4 |
 | line and branch coverage | 90% each | lane 100% and 100%; top 100% and 99.89% | signoff-lane-12, bench-12 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, lane 28, stream unit 28; control 20, 17 and 18 of 20 | mutants-10 |
 
@@ -190,6 +177,13 @@ Closed:
 - the stream unit on this RTL: SIGNOFF PASS in `signoff-stream-9`, on
   the result of its ECO stage as `make stream-eco` writes it
   (`stream-eco-32`),
+- the top on the signed-off partitions' views (`top-route-15`, its ECO
+  stage `top-eco-4`): every check of `signoff-top-5` passes but the two
+  items under 'tool:' rows,
+- the project's own checks on the final databases of this RTL, all but
+  flat timing and early arrival passing (`checks-final-4`), and the base
+  hand-off views with the M6 band check passing at every level
+  (`handoff-base-1`),
 - the codec lane's earlier sign-offs on the RTL before `9d0b3e6`
   (`signoff-lane-8` to `signoff-lane-11`, SIGNOFF PASS),
 - the stream unit's clock slew: each memory has a leaf buffer of its own
@@ -220,13 +214,23 @@ reads it:
   again by hand for the `eco.tcl` of `2e057fa` and `dc57d05`, whose
   changes do not run there (`lane-eco-19` repeats `lane-eco-18` byte for
   byte); a clean `make` runs them again,
-- the top's sign-off on this RTL: `signoff-top-4` fails on setup
-  -10.5 ps at SS on 7 endpoints, the worst from the port
-  `tb0_rd_req_ready` to lane 0's pin on a net that the flow leaves
-  untouched, and on the stream unit's level; on the partitions' final
-  views the stream unit's registers are clocked 3.6 ps after the top's at
-  SS (10.2 at FF) against a clock margin of 0, though aimed 20 ps before
-  them (`runs/top-route-13.rst`); the lanes are inside their windows,
+- the top's SIGNOFF PASS: `signoff-top-5` is OPEN on the IR and
+  port-buffer items under their 'tool:' rows (below), whose own checks
+  pass,
+- flat timing across the three levels (`checks-final-4`): func/SS setup
+  -32.6 ps on 198 endpoints, every one an input that runs from a top port
+  straight into a partition's registers (the lanes' `tb*_rd_req_ready`
+  -15.9 to -27.5 ps, the stream unit's `axi_rvalid` -32.6 ps), while the
+  sign-off command's top run meets them by the partitions' views; TT, FF
+  and every hold pass. The port budgets count from the mean clock arrival
+  and leave the derate on the clock trees at SS uncovered,
+- the stream unit's registers are clocked 21.7 ps after the top's at SS
+  against a clock margin of 0 (`make early-arrival` fails): the ECO
+  stage's pad, which its inputs from the AXI ports need at SS; its
+  constraints give all of the 20 ps beyond the top's budget to the port
+  wire. In `top-eco-4` the stage's balance by the mean moved its route up
+  one node and its pad by slack then clocked it one buffer later, two
+  rules that judge by different measures,
 - the reload rate with reads due later than 30 cycles: 67.12 cycles a tile
   at 32, in order (`bench-12`). Meeting 32 needs a fourth reload a lane in
   flight or the lane lengths carried with the reload command
@@ -235,9 +239,6 @@ reads it:
   request on tiles with a raw or very uneven quadrant (66.00 cycles at 7),
 - the top's IR figure under its 'tool:' row, and the port-buffer 'tool:'
   row,
-- flat timing, the scan shift, four-state and other own checks on the final
-  databases (`make -k checks`), and the M6 band check on the routed top,
-  have not run on this RTL,
 - release latency of tiles with a quadrant denser than 4:1, 42 cycles
   against 24, bound by the tile-buffer write port,
 - the second revision: its patches apply to this base in order (ECO 1's
@@ -248,7 +249,8 @@ reads it:
   against held nets beside the compressor; its second round was stopped
   for memory,
 - `make signoff` as one command from a clean build folder, the hand-off
-  views of both revisions, and release 1.0.
+  views of the second revision (the base's are written, `handoff-base-1`),
+  and release 1.0.
 
 ## Using it
 
