@@ -197,8 +197,8 @@ Closed:
   patch (`5a00024`), on the base before this RTL; ECO 2's new cells read
   the 4-bit save pointers of this RTL (`b4ea98d`, synthesized by
   `make eco2-cells`),
-- CI: `.ci/run` on a clean clone of `6c45f62` with an empty HOME passed in
-  12.9 minutes (`ci-16`).
+- CI: `.ci/run` on a clean clone of `a93a2e4` with an empty HOME passed in
+  14 minutes (`ci-17`).
 
 Open, each with its figure in `signoff/pending` where the sign-off command
 reads it:
