@@ -207,6 +207,14 @@ top mesh          M8, 1.6 um, centred on the bands, VSS and VDD alternating     
                   twelve pairs a lane pitch (17.316 um)                           crosses them
 ================  ==============================================================  ==========================================
 
+The memories' M4 supply bars meet the M5 straps that cross them. A memory
+that lies under only one M5 strap of a supply net (8.4 um wide against the
+5.4 um pitch) gets a second strap of that net over it at the partition's
+last ECO step, on the same track phase and as near the memory's middle as
+the routed M5 wires allow, with its M4 to M5 and M5 to M6 vias; in the
+stream unit these are reorder-buffer memories 0 and 3, whose VSS drop was
+at the partition's 1% limit with one strap (signoff-stream-8).
+
 One M9 pair stands in the middle of each channel between two lanes, where
 the rails of the channel reach the mesh only through M9, because the lanes
 block M1 to M6 on both sides. The M8 straps lie over the bands, where no
