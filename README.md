@@ -100,7 +100,7 @@ quadrant take 66.00 cycles at 7.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| top outline | about 4:1 (3.8 to 4.2), die at most 185,000 um2 | 821.61 x 216.0 um, 3.80:1, 177,468 um2, routed | top-route-10 |
+| top outline | about 4:1 (3.8 to 4.2), die at most 185,000 um2 | 821.61 x 216.0 um, 3.80:1, 177,468 um2, routed | top-route-15 |
 | partition dies | lane at most 26,700 um2, stream unit 24,600 um2 | lane 198.23 x 129.6 um, 25,691 um2; stream unit 407.59 x 59.4 um, 24,211 um2 | lane-route-8, stream-route-23 |
 | save throughput, alone and with reloads | 64 cycles a tile | 64.00 and 64.00 at the worst of ten read orders, of five very uneven tiles and of B responses 43 cycles late | bench-10, bench-11, bench-12 |
 | reload throughput, alone and with saves | 64 cycles a tile, reads due within 24 cycles | 64.00 and 64.00 at the worst of ten read orders; 67.12 with every read due at 32 cycles (miss, not judged by the bench) | bench-10, bench-11, bench-12 |
