@@ -83,28 +83,30 @@ T3     low       The done budget halves 830 ps around a 50 ps clock-to-       44
                  output, but an output budget holds none, since the           needed.
                  launching register is inside the lane. Halving around the
                  capture register's setup gives about 430 ps.
-U1     high      The top of the first full pass is 1092.6 x 221.4 um, 4.9:1   Lanes of about 200 x 130 um, a flat stream unit, the top at  open: the utilization check of the top's aspect
-                 against about 4:1, and about 46% of its area holds no cell.  3.8 to 4.2:1, and a die-area goal for every level in the     ratio, every die-area goal and the links' spans, and
-                 The lanes' 267 x 97 um outline sets the row's width, while   locked limits. The stream unit of 480 um on 9 band periods   the ``die_area_um2`` goals in each level's sign-off,
-                 the stream unit is 246 um wide.                              did not route over its reorder buffer, so it is 407.59 x     on the first top built on the new partitions;
-                                                                              59.4 um (11 periods, 47.1%) with lanes 0 and 3 linking on    ``stream-grt-10``, ``stream-grt-20``, ``top-grt-E1``
+U1     high      The top of the first full pass is 1092.6 x 221.4 um, 4.9:1   Lanes of about 200 x 130 um, a flat stream unit, the top at  the utilization check of the top's aspect ratio,
+                 against about 4:1, and about 46% of its area holds no cell.  3.8 to 4.2:1, and a die-area goal for every level in the     every die-area goal and the links' spans passes on
+                 The lanes' 267 x 97 um outline sets the row's width, while   locked limits. The stream unit of 480 um on 9 band periods   the final databases (``checks-final-4``), as do the
+                 the stream unit is 246 um wide.                              did not route over its reorder buffer, so it is 407.59 x     ``die_area_um2`` goals of ``signoff-lane-15``,
+                                                                              59.4 um (11 periods, 47.1%) with lanes 0 and 3 linking on    ``signoff-stream-9`` and ``signoff-top-5``
                                                                               its ends, and the top is 823.07 x 216.0 um, 3.81:1.
 U2     high      Reload takes 63.71 cycles a tile at the bench's own R order  Find each idle R cycle at a failing order and remove its     ``orders``: saves and reloads each 64.00 cycles a
                  but 63.71 to 66.79 (mean 65.30) over eight orders, and       cause in the RTL. The bench reports the worst of at least    tile alone and together at the worst of ten read
                  67.50 while saves run. Gate-level simulation fails from two  eight orders, alone and with saves.                          orders, over two repeats of the tile sequence
                  random starts.                                                                                                            (``bench-10``, ``bench-11``)
-U3     high      Hold misses by 25.5 ps in the stream unit at FF, 16.8 ps at  The top's route to each partition clock pin is built to      partly closed: on the routed top the AXI-input hold
-                 the top and 27.1 ps in flat timing, all on the AXI inputs.   track the register tree across corners, and what remains is  passes at TT and FF on the stream unit's views
-                 The top's long clock wire to the stream unit scales across   repaired on branches that only a port's path uses.           (``top-route-8``, partial run); ``make early-
-                 corners unlike its register tree, and the 60 ps early-                                                                    arrival`` on the routed levels puts the stream unit
-                 arrival budget meets thin setup slack on the same D pins.                                                                 20 to 22 ps late and lane 3 35 ps early, over its 30
-                                                                                                                                           ps output hold budget; flat timing still to run
-U4     medium    Tie-driven partition outputs (``st_reg_rd_data[31:16]``,     The top ties those ports and their loads itself and leaves   the top's sign-off electrical group on the routed
-                 ``sv_hdr[7:6]``) cross the top with no timing arc, with up   the partition pins unloaded, listed in the interface         top: no pin over the slew limit at any corner
-                 to 2.077 ns of slew on 19 pins.                              (Constant outputs).                                          (``top-route-8``, a partial run, not recorded)
-U5     high      The top's M6 to M9 via stacks, 4 x 17 cuts at a pitch of     Stacks of 3 x 3 cuts at 0.114 um, routed and judged, with    open: the top's sign-off DRC and IR drop on its next
-                 0.078 um, break M7.W.2 (820 markers) and V8.S.1-2 (133,044   the IR drop checked again for the fewer vias.                routed database
-                 markers).
+U3     high      Hold misses by 25.5 ps in the stream unit at FF, 16.8 ps at  The top's route to each partition clock pin is built to      partly closed: hold passes at every corner in the
+                 the top and 27.1 ps in flat timing, all on the AXI inputs.   track the register tree across corners, and what remains is  top's sign-off (+11.3 ps at FF, ``signoff-top-5``)
+                 The top's long clock wire to the stream unit scales across   repaired on branches that only a port's path uses.           and in flat timing (+10.0 ps at FF,
+                 corners unlike its register tree, and the 60 ps early-                                                                    ``checks-final-4``); ``make early-arrival`` puts
+                 arrival budget meets thin setup slack on the same D pins.                                                                 every lane within 7.8 ps of the top's registers at
+                                                                                                                                           SS and the stream unit 21.7 ps late against its
+                                                                                                                                           clock margin of 0 (open, ``top-eco-4``)
+U4     medium    Tie-driven partition outputs (``st_reg_rd_data[31:16]``,     The top ties those ports and their loads itself and leaves   the top's sign-off electrical group on the top of
+                 ``sv_hdr[7:6]``) cross the top with no timing arc, with up   the partition pins unloaded, listed in the interface         ``top-eco-4``: no pin over the slew limit at any
+                 to 2.077 ns of slew on 19 pins.                              (Constant outputs).                                          corner (``signoff-top-5``)
+U5     high      The top's M6 to M9 via stacks, 4 x 17 cuts at a pitch of     Stacks of 3 x 3 cuts at 0.114 um, routed and judged, with    the top's sign-off DRC passes on the top of
+                 0.078 um, break M7.W.2 (820 markers) and V8.S.1-2 (133,044   the IR drop checked again for the fewer vias.                ``top-eco-4`` (``signoff-top-5``); its IR figure
+                 markers).                                                                                                                 stays under a 'tool:' row, and ``make
+                                                                                                                                           partition-supply`` passes (``checks-final-4``)
 U6     medium    Five mutants survive as equivalent, performance-only or      Better tests for the survivors that can be caught, and a     partly closed: ``mutants-9`` passes at every level;
                  unreachable. A performance-only survivor shows that the      written argument in the mutant record for each equivalent    stream 94 and top 109 are caught by new ``hazards``
                  throughput checks miss a slowdown.                           one.                                                         cases, top 28 (the carry of ``SAVES_DONE`` byte 2,
@@ -119,9 +121,9 @@ U8     high      A payload read waits for its tile's header. If the fabric    Th
                  R idles for a whole read latency, so no rate of 64 cycles a  command carries each tile's lane lengths. The stream unit    reads, at the bound of 24 cycles (specification,
                  tile holds for every return order.                           already issues the header read of every tile it holds (up    Fabric); 64.00 cycles a tile at every order
                                                                               to four) before any payload read.                            (``bench-10``)
-U9     medium    A stream unit 60 um high at 24,000 um2 is 400 um wide, so    The stream unit keeps a core at least 478 um wide            open: the utilization check of the links' spans over
-                 lane 0 lies 19 um outside its span and its 294 link pins     (floorplan chapter), so that lanes 0 and 3 reach under its   lanes 0 and 3, on the first top built on the new
-                 cannot enter above the lane.                                 ends.                                                        partitions
+U9     medium    A stream unit 60 um high at 24,000 um2 is 400 um wide, so    The stream unit keeps a core at least 478 um wide            the utilization check of the links' spans over lanes
+                 lane 0 lies 19 um outside its span and its 294 link pins     (floorplan chapter), so that lanes 0 and 3 reach under its   0 and 3 passes on the final databases
+                 cannot enter above the lane.                                 ends.                                                        (``checks-final-4``)
 U10    medium    The corrected counts are 2.4 times the requirements'         The plan names the save-side block pair alone. The           hierarchical synthesis of every level at ``f3d23d6``
                  126,000 cells, and the plan claimed block buffers in both    specification gives the flops and cells of every module and  (specification, Cells by unit); the cell check holds
                  directions, which have no function on reload, where headers  the function and depth of every buffer. No reload-side       each level to twice its planned cells, so far on the
