@@ -212,7 +212,8 @@ checks-final-4    e55cf14  all           own checks         -32.6     -1821.6   
 signoff-top-5     28a12cf  zsr_top       sign-off           +7.7      0.0       +11.3   \         0      821.6 x 205.2   SIGNOFF OPEN: only the two 'tool:' rows (IR, port buffers); 27 checks pass, levels 2/2
 handoff-base-1    29a5419  all           hand-off views     \         \         \       \         \      \               11 views a level; M6 band check passes at every level; top GDS holds the partitions' GDS
 ci-17             a93a2e4  all           CI script          \         \         \       \         \      \               .ci/run passes on a clean clone with an empty HOME in 14 min
-eco1-7            a93a2e4  zsr_lane_eco1 ECO route, GDS     \         \         \       \         0      196.1 x 127.4   ECO 1 on the signed-off lane: 910 cells; route step 229, check +1,859; round 2 to 0; 45 min
+eco1-7            a93a2e4  zsr_lane      ECO 1, GDS         \         \         \       \         0      196.1 x 127.4   ECO 1 on the signed-off lane: 910 cells; route step 229, check +1,859; round 2 to 0; 45 min
+signoff-eco1-1    7132eb5  zsr_lane      sign-off           -5.1      -5.1      +8.5    \         0      196.1 x 127.4   ECO 1: SIGNOFF FAIL on setup at SS on 1 new endpoint; 28 checks pass (LVS, DRC, frozen, gate-level 24/24)
 ================  =======  ============  =================  ========  ========  ======  ========  =====  ==============  ===============================================================
 
 The commits ``926204f``, ``7a6bdb3``, ``a8ab017``, ``307bdb7``, ``0883b3a``,

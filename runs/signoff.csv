@@ -17,6 +17,24 @@ zsr_lane,setup_slack_ns,0.006117
 zsr_lane,synth_cells,53703
 zsr_lane,timed_endpoints,51188
 zsr_lane,wire_length_um,392087
+zsr_lane_eco1,bench_release_latency_cycles,18
+zsr_lane_eco1,bench_release_latency_dense_cycles,42
+zsr_lane_eco1,bench_reload_cycles_per_tile,64
+zsr_lane_eco1,bench_reload_cycles_per_tile_concurrent,64
+zsr_lane_eco1,bench_save_cycles_per_tile,64
+zsr_lane_eco1,bench_save_cycles_per_tile_concurrent,64
+zsr_lane_eco1,cell_area_um2,9979.4
+zsr_lane_eco1,core_area_um2,24987.7
+zsr_lane_eco1,die_area_um2,25691.1
+zsr_lane_eco1,excepted_endpoints,0
+zsr_lane_eco1,exceptions,2
+zsr_lane_eco1,hold_slack_ns,0.008508
+zsr_lane_eco1,period_ns,0.937
+zsr_lane_eco1,power_mw,38.2182
+zsr_lane_eco1,setup_slack_ns,-0.005115
+zsr_lane_eco1,synth_cells,54267
+zsr_lane_eco1,timed_endpoints,51524
+zsr_lane_eco1,wire_length_um,410646
 zsr_stream,bench_release_latency_cycles,18
 zsr_stream,bench_release_latency_dense_cycles,42
 zsr_stream,bench_reload_cycles_per_tile,64
