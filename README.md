@@ -22,7 +22,7 @@ not.** The top's sign-off is OPEN: it passes every check but the two
 items that the sign-off command cannot judge on this design, which stay
 open under 'tool:' rows while own checks stand in for them and pass
 (below). The README's figures come from commits `2d10328` to
-`4b6536a` and the runs that they name. The RTL changed in three places at
+`7d7780c` and the runs that they name. The RTL changed in three places at
 `2d10328`, `a407ab4` and `9d0b3e6` (below), so every level was rebuilt on
 this machine, and the sign-off runs of earlier RTL (`signoff-lane-11`,
 `signoff-stream-6`, `signoff-top-3`) no longer describe the design. Flat
@@ -242,12 +242,12 @@ reads it:
 - release latency of tiles with a quadrant denser than 4:1, 42 cycles
   against 24, bound by the tile-buffer write port,
 - the second revision: its patches apply to this base in order (ECO 1's
-  RTL, model and bench, ECO 2's RTL and bench, the top's bench; `05188c0`),
-  and ECO 1 and ECO 2 have not been routed or signed off on it. ECO 1 on
-  the signed-off lane (`eco1-6`): 910 cells, route step at 229 router
-  violations, and its check found 1,859 more, M2 shorts of the new nets
-  against held nets beside the compressor; its second round was stopped
-  for memory,
+  RTL, model and bench, ECO 2's RTL and bench, the top's bench; `05188c0`).
+  ECO 1 on the signed-off lane is routed to no violation (`eco1-7`, 910
+  cells, no base cell moved) and its sign-off fails only on setup -5.1 ps
+  at SS on one of its new endpoints (`signoff-eco1-1`; LVS, DRC, routing,
+  frozen, gate-level 24 of 24 and 24 more checks pass). ECO 2 has not been
+  routed or signed off on this base,
 - `make signoff` as one command from a clean build folder, the hand-off
   views of the second revision (the base's are written, `handoff-base-1`),
   and release 1.0.
