@@ -246,7 +246,7 @@ reads it:
   ECO 1 on the signed-off lane is routed to no violation (`eco1-7`, 910
   cells, no base cell moved) and its sign-off fails only on setup -5.1 ps
   at SS on one of its new endpoints (`signoff-eco1-1`; LVS, DRC, routing,
-  frozen, gate-level 24 of 24 and 24 more checks pass). ECO 2 has not been
+  frozen, gate-level 24 of 24 and 23 more checks pass). ECO 2 has not been
   routed or signed off on this base,
 - `make signoff` as one command from a clean build folder, the hand-off
   views of the second revision (the base's are written, `handoff-base-1`),
